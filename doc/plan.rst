@@ -1,0 +1,381 @@
+Galop-RSMP specification
+========================
+
+Galop-RSMP converts up to 32 time-interleaved sub-band channels from the
+converter-locked sample rate to their own baseband rates. It is hardened as
+one ASAP7 macro, ``rsmp``, that runs on a 1.10592 GHz sample clock (``sclk``,
+nine times the 122.88 MHz radio rate). The transceiver has eight receive
+paths, and eight copies of the macro stack in a column, one for each path.
+
+Every ``sclk`` cycle the block can take one slot, which is two consecutive
+complex 16-bit samples of one channel with a 5-bit channel tag, and it
+produces zero to two resampled complex 16-bit samples, each with its tag. The
+input never stalls, so the sustained input rate is two samples a cycle, or
+2.21184 GS/s. Configuration is an AHB-Lite slave on the fabric clock
+(``hclk``, 250 MHz, asynchronous to ``sclk``).
+
+The resampler is a transposed, decimating Farrow structure. Each input sample
+is multiplied by powers of its fractional offset, filtered by three fixed
+subfilters of ``TAPS`` coefficients, and scattered into ``TAPS`` open output
+bins. The bins live in ``TAPS`` two-port SRAM banks of 32 words, one word for
+each channel. ``TAPS`` is a parameter of the top level; 8 is the built value
+and 6 to 10 are supported.
+
+Normal operation
+----------------
+
+You program each channel with a rate word and an enable, arm the channels
+that should change, and let a strobe on the timing bus apply the change in
+every copy on the same input sample. After that, every slot of an enabled
+channel advances the channel's phase and scatters its contributions, and each
+closed bin leaves the block on ``dout_*`` a fixed 12 cycles after the slot
+that closed it.
+
+Arithmetic
+----------
+
+All quantities are integers. ``floor`` below is division rounded towards
+minus infinity, which is an arithmetic right shift for a power of two.
+
+Rate and phase
+~~~~~~~~~~~~~~
+
+Each channel has a 32-bit rate word ``R``, the number of output samples for
+each input sample as an unsigned fraction of 2^32. The accepted range is
+``0x8000_0000 <= R <= 0xFFFF_FFFF`` (0.5 <= R < 1), so the block decimates
+by a factor between 1 and 2. Each channel also has a 32-bit phase ``P`` and a
+bin pointer ``B`` that counts output bins modulo ``TAPS``.
+
+A slot of channel ``c`` holds samples ``s = 0`` and ``s = 1``, in time order.
+With ``P`` and ``B`` the channel's state before the slot:
+
+=============================  ================================================
+Quantity                       Definition
+=============================  ================================================
+``p0``                         ``P``
+``p1``, ``c0``                 ``p0 + R = c0 * 2^32 + p1``
+``p2``, ``c1``                 ``p1 + R = c1 * 2^32 + p2``
+``b0``                         ``B``
+``b1``                         ``(b0 + c0) mod TAPS``
+New state                      ``P = p2``, ``B = (b1 + c1) mod TAPS``
+=============================  ================================================
+
+``c0 + c1`` is 1 or 2 for every slot because ``R >= 2^31``. The slot table
+computes ``p0 + R`` and ``p0 + 2R`` side by side, so ``c1`` is known in the
+slot itself.
+
+Offsets and products
+~~~~~~~~~~~~~~~~~~~~
+
+For each sample ``s`` with phase ``ps`` and each component (I and Q) with
+value ``x`` (16-bit two's complement):
+
+=============  ===========================================  ==========================
+Quantity       Definition                                   Range
+=============  ===========================================  ==========================
+``mu``         ``floor(ps / 2^14) - 2^17``                  -2^17 to 2^17 - 1 (18 bits)
+``mu2``        ``floor(mu * mu / 2^18)``                    0 to 2^16 (18 bits)
+``v0``         ``4 * x``                                    18 bits
+``v1``         ``floor(x * mu / 2^16)``                     -2^16 + 1 to 2^16 (18 bits)
+``v2``         ``floor(x * mu2 / 2^16)``                    -2^15 to 2^15 - 1 (18 bits)
+=============  ===========================================  ==========================
+
+``mu`` is the sample's offset from the centre of its bin in units of 2^-18 of
+an output period, so it stands for a value in [-1/2, 1/2). It is the top 18
+bits of the phase with the top bit inverted. ``mu2`` reaches 2^16, which is
++1/4, when ``mu = -2^17``, which happens on every second sample at
+``R = 0x8000_0000``.
+
+Subfilters
+~~~~~~~~~~
+
+The coefficients ``C[k][j]`` (``k`` = 0, 1, 2 and ``j`` = 0 to ``TAPS-1``)
+are integers scaled by 2^``COEFF_FRAC``, with ``COEFF_FRAC`` = 14. They come
+from ``scripts/design_coefficients.py``, which writes the package
+``rtl/rsmp_coeff_pkg.sv``. Branches 0 and 2 are symmetric and branch 1 is
+antisymmetric::
+
+    C[k][TAPS-1-j] = (-1)^k * C[k][j]
+
+so each branch has ``ceil(TAPS/2)`` distinct constant products, and for an
+odd ``TAPS`` the middle coefficient of branch 1 is zero. The contribution of
+a sample to tap ``j`` is computed exactly and truncated once::
+
+    d[j] = floor((C[0][j]*v0 + C[1][j]*v1 + C[2][j]*v2) / 2^12)
+
+``d[j]`` is a 23-bit two's complement number with 4 fraction bits below the
+input's least significant bit. I and Q are computed alike. Each constant
+product is a shift-add network over the signed digits of the coefficient.
+
+Bins
+~~~~
+
+Output bin ``n`` of a channel collects ``d[n - b]`` from every sample with
+bin pointer ``b`` such that ``b <= n <= b + TAPS - 1``. Bin pointers are
+counted without wrap in this definition and held modulo ``TAPS`` in the
+hardware, and bank ``n mod TAPS`` holds bin ``n`` while it is open.
+
+A bin is closed by the carry of the sample that follows its last
+contributor. Bin ``b0`` closes in a slot with ``c0 = 1`` and bin ``b1``
+closes in a slot with ``c1 = 1``, so the slot that holds a bin's last
+contribution is always the slot that closes it. For bank ``k`` and a slot
+with ``r0 = (k - b0) mod TAPS`` and ``r1 = (k - b1) mod TAPS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Closed sum
+     - Written back
+     - Output lane
+   * - ``c0 = 1`` and ``r0 = 0``
+     - ``old + d_0[0]``
+     - ``d_1[TAPS-1]``, the first contribution to the new bin
+     - 0
+   * - ``c0 = 0``, ``c1 = 1`` and ``r0 = 0``
+     - ``old + d_0[0] + d_1[0]``
+     - 0
+     - 0
+   * - ``c0 = 1``, ``c1 = 1`` and ``r0 = 1``
+     - ``old + d_0[1] + d_1[0]``
+     - 0
+     - 1
+   * - Every other bank
+     - none
+     - ``old + d_0[r0] + d_1[r1]``
+     - none
+
+``d_s[j]`` is ``d[j]`` of sample ``s`` and ``old`` is the bank's entry for
+the channel.
+
+Sums are kept for I in bits 22:0 and Q in bits 45:23 of the bank word, and
+are added modulo 2^23. The coefficient script proves that no bin sum leaves
+the 23-bit range at ``R = 0x8000_0000``, where a bin collects the most
+contributions, so the modular sum equals the exact sum.
+
+Output scaling and rounding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bin sum grows as ``1/R``, so each closed sum ``S`` is multiplied by the top
+18 bits of the rate word that its closing slot used, ``r = floor(R / 2^14)``.
+That rate travels down the pipeline with the slot, so a sum closed before a
+rate change is scaled by the old rate. The output is::
+
+    y = saturate16(round(S * r / 2^22))
+
+where ``round`` is to nearest with ties away from zero and ``saturate16``
+clips to -32768 and 32767. In integers, with ``t = S * r``::
+
+    y = floor((t + 2^21 - 1) / 2^22)   when t < 0
+    y = floor((t + 2^21) / 2^22)       when t >= 0
+
+Output lanes
+~~~~~~~~~~~~
+
+A slot that closes one bin puts it on lane 0 (``dout_valid = 2'b01``), and a
+slot that closes two puts the lower bin on lane 0 and the higher on lane 1
+(``2'b11``). Lane 0 always carries bank ``b0`` and lane 1 bank
+``(b0 + 1) mod TAPS``. Both lanes carry the slot's tag. A lane that is not
+valid drives zero on its tag and data.
+
+Slot table and configuration state
+----------------------------------
+
+The slot table holds, for each channel, in flip-flops:
+
+==================  ======  ===============  ==============================================
+State               Bits    Reset value      Meaning
+==================  ======  ===============  ==============================================
+``rate_pending``    32      ``0x8000_0000``  Rate word that the next event loads
+``enable_pending``  1       0                Enable that the next event loads
+``rate_active``     32      ``0x8000_0000``  Rate word in use
+``enable_active``   1       0                Slots of the channel are processed
+``armed``           1       0                The next qualifying event loads the channel
+``phase``           32      0                ``P``
+``pointer``         4       0                ``B``
+``restart``         1       0                The next slot is a restart slot
+==================  ======  ===============  ==============================================
+
+A slot is processed when ``din_valid`` is high and the tagged channel's
+``enable_active`` is set, and it is dropped otherwise, with no change of
+state. The read of the channel state, the phase and pointer update and the
+write-back take one cycle, so a channel that holds consecutive slots sees its
+own update.
+
+Sync event
+~~~~~~~~~~
+
+The timing bus enters on ``tbus_s_*`` and leaves on ``tbus_n_*`` through one
+register stage without reset, so a copy in reset still forwards the bus. The
+registered strobe enters a 16-stage shift register, and the sync event is
+the stage that ``CTRL.SYNC_DELAY`` (0 to 15) selects. Every strobe therefore
+makes exactly one event, however close the strobes are. With the strobe
+sampled on ``tbus_s_sync`` at ``sclk`` edge ``t``, the event acts on edge
+``t + SYNC_DELAY + 2``.
+
+At the event, each channel that is armed, and for which the strobe
+qualifies, loads ``rate_pending`` into ``rate_active`` and
+``enable_pending`` into ``enable_active``, clears ``phase`` and ``pointer``,
+sets ``restart`` and clears ``armed``. Other channels are not disturbed.
+
+A strobe qualifies when ``CTRL.ARM_TIME_EN`` is 0, or when its time count
+``T`` (``tbus_s_time`` in the strobe's cycle) is at or after ``ARM_TIME``,
+that is ``(T - ARM_TIME) mod 2^48 < 2^47``. The comparison is made when the
+strobe arrives, and the result travels with it through the shift register.
+Software sets the same ``ARM_TIME`` in every copy before arming, so that a
+strobe that falls between the arm writes of two copies changes none of them.
+
+When several things meet on the event edge:
+
+- The slot sampled on ``din_*`` at edge ``t + SYNC_DELAY + 1`` is computed
+  with the old state and leaves the slot table as an ordinary slot. The
+  event's clear overrides its write-back.
+- The first slot of the channel sampled at edge ``t + SYNC_DELAY + 2`` or
+  later is the restart slot. It starts at ``P = 0`` and ``B = 0``.
+- A register write that lands on the event edge is applied after the event.
+  An arm write stays set for the next event, and a pending rate or enable
+  write is not loaded by this event.
+- ``SYNC_TIME`` captures the time count of every strobe when it arrives,
+  so it holds the newest strobe's count, not necessarily the one whose event
+  acted last.
+
+Restart
+~~~~~~~
+
+Slots that passed the slot table before the event finish in the pipeline and
+output the bins that they close. For a restart slot, every bank takes zero
+as the old entry, in place of its SRAM word and both forwarding registers.
+So the bins that were open before the event are dropped without output, no
+bank entry needs a valid flag, and the SRAM contents after power-up never
+reach an output.
+
+Pipeline and latency
+--------------------
+
+The pipeline never stalls. Each row below is one register rank, and the edge
+column counts ``sclk`` edges from the edge that samples the slot on
+``din_*``.
+
+====  ===========================  ========================================================
+Edge  Module                       Registered at this edge
+====  ===========================  ========================================================
+0     ``rsmp_input``               ``din_*`` port registers
+1     ``rsmp_slot_table``          ``mu`` bits, ``b0``, ``c0``, ``c1``, restart, rate, samples
+2     ``rsmp_offset_powers``       ``mu`` and ``mu2`` of both samples, one copy per multiplier group
+3     ``rsmp_tv_mult``             Partial products
+4     ``rsmp_tv_mult``             ``v0``, ``v1``, ``v2`` of both samples, I and Q
+5     ``rsmp_subfilter``           Constant products in carry-save form
+6     ``rsmp_branch_sum``          ``d[j]`` of both samples, I and Q
+7     ``rsmp_scatter``             Add value, new-bin value and close flag beside each bank
+8     ``rsmp_bank``                SRAM read of the channel's word, bank stage registers
+9     ``rsmp_bank``                Accumulator register and closed sum
+10    ``rsmp_output``              Lane selection
+11    ``rsmp_output``              Scaling products
+12    ``rsmp_output``              Rounded, saturated ``dout_*`` port registers
+====  ===========================  ========================================================
+
+The latency is the number of ``sclk`` edges from the edge that samples, on
+``din_*``, the slot that closes a bin to the edge that launches that bin on
+``dout_*``. It is 12 for every bin, every slot mix and every copy. The limit
+is 18.
+
+Banks and the accumulate loop
+-----------------------------
+
+Each bank is a ``fakeregfile_32x46`` behind the wrapper ``rsmp_sram_2p``,
+which ties the write mask high and drives both clock pins from ``sclk``. The
+read is synchronous: the address is sampled on edge 8 and the word is valid
+after it.
+
+In the cycle after edge 8 the bank selects the old entry, adds the add value
+and applies the new-bin value, and the result enters the accumulator register
+on edge 9. The SRAM is written from the accumulator register on edge 10, and
+the write register takes the same word on edge 10. A slot one cycle behind
+on the same channel reads its word on edge 9, before the write, and a slot
+two cycles behind reads on edge 10, the edge of the write. The bank
+therefore forwards the old entry from the accumulator register when the
+previous slot had the same tag, else from the write register when the slot
+before that had the same tag, else it uses the SRAM word. A restart slot
+uses zero.
+
+The loop from the accumulator register through the forward select, the
+23-bit add and the new-bin select back to the register closes in one cycle.
+
+Configuration bridge
+--------------------
+
+The registers live in the sample domain. The AHB-Lite slave on ``hclk``
+decides errors that the address phase or the write data show on its own,
+and passes every other access to the sample domain through a request and
+acknowledge bridge with a four-phase level handshake and two-flop
+synchronizers (``rsmp_sync``) in both directions. The slave holds
+``ahb_hreadyout`` low until the acknowledge returns. The address, write flag
+and write data are held stable in the fabric domain while the request is
+high, and the read data and error flag are held in the sample domain while
+the acknowledge is high.
+
+An access with an OKAY response takes at least four ``hclk`` cycles of wait
+state. The exact count varies with the phase of the two clocks, and software
+and testbenches must not rely on it.
+
+Resets
+------
+
+Every reset inside the block is synchronous, because the kit's scan
+flip-flops have no asynchronous reset.
+
+``srst_n`` resets the sample domain. It is asynchronous at its pin and
+passes a two-flop synchronizer, so the domain enters and leaves reset two
+``sclk`` edges after the pin changes. It must stay low for at least eight
+``hclk`` cycles. During ``srst_n`` alone:
+
+- ``din_*`` and ``tbus_s_sync`` are ignored, ``dout_valid`` is low and every
+  ``dout_*`` bit is zero.
+- Every channel returns to the reset values above (disabled and unarmed),
+  and ``CTRL``, ``ARM_TIME`` and ``SYNC_TIME`` return to zero.
+- ``tbus_n_*`` keeps forwarding ``tbus_s_*``.
+- The AHB slave answers every access with an ERROR response. An access that
+  waits for the bridge when the fabric half sees the reset ends with ERROR,
+  and whether its write took effect does not matter, because the reset
+  clears every register. An access whose address phase is on one of the
+  first two ``hclk`` edges after ``srst_n`` rises also ends with ERROR.
+  Accesses that start 2 ``sclk`` plus 3 ``hclk`` cycles or more after the
+  rise are served.
+
+``hresetn`` resets the fabric domain. It is released on an ``hclk`` edge, as
+AHB defines it, so it is timed as an ``hclk`` input and used without a
+synchronizer, and the slave leaves reset on the same edge as the master. An
+access whose address phase is on the first ``hclk`` edge after ``hresetn``
+rises is served normally. The sample half of the bridge sees ``hresetn``
+through a synchronizer. During ``hresetn`` alone:
+
+- The slave and the fabric half of the bridge return to idle, with
+  ``ahb_hreadyout`` high and ``ahb_hresp`` low.
+- The sample domain keeps running, and its registers keep their values.
+- A write in flight when ``hresetn`` asserts either takes effect exactly as
+  written or not at all. The order is free, and no response is given for it.
+
+A clock gate never hides a reset: its enable includes the domain's reset
+wherever the registers behind it have a reset value.
+
+Clocks and modes
+----------------
+
+=======  ======  ================  ================  ========================================
+Clock    Port    Period in func    Period in shift   Domain
+=======  ======  ================  ================  ========================================
+sclk     sclk    904.22 ps         5.0 ns            Datapath, slot table, banks, timing bus,
+                                                     sample half of the bridge, registers
+hclk     hclk    4.0 ns            5.0 ns            AHB-Lite slave, fabric half of the bridge
+=======  ======  ================  ================  ========================================
+
+In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1 and
+both clocks run at 200 MHz. The clocks are asynchronous. Each crossing is
+bounded by ``set_max_delay -ignore_clock_latency`` of one ``sclk`` period,
+with ``set_false_path -hold``.
+
+Every flip-flop is a scan flip-flop in one of 16 chains (``scan_in[15:0]``
+to ``scan_out[15:0]``), stitched by location after the first global
+placement. A chain never mixes clocks. Clock gates are instances of the
+wrapper ``rsmp_clock_gate`` around the kit's integrated clock gate, whose
+test enable is ``scan_en``. Synchronizers are instances of ``rsmp_sync``.
