@@ -339,8 +339,9 @@ passes a two-flop synchronizer, so the domain enters and leaves reset two
   and whether its write took effect does not matter, because the reset
   clears every register. An access whose address phase is on one of the
   first two ``hclk`` edges after ``srst_n`` rises also ends with ERROR.
-  Accesses that start 2 ``sclk`` plus 3 ``hclk`` cycles or more after the
-  rise are served.
+  Accesses whose address phase is five ``hclk`` cycles or more after the
+  rise are served. The margin covers one late resolution in each of the two
+  synchronizers on the way.
 
 ``hresetn`` resets the fabric domain. It is released on an ``hclk`` edge, as
 AHB defines it, so it is timed as an ``hclk`` input and used without a

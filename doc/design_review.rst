@@ -1,0 +1,129 @@
+Design review findings
+======================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it, and again for the cases below marked
+R2. Each row gives the failing case that was found, its severity, the fix
+that the specification now carries or the reason for none, and the test or
+run that covers it. Runs named ``test=...`` are runs of the top-level
+testbench ``tb/rsmp_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - A channel at R = 0.75 that holds every slot is re-armed to R = 0.6.
+       Clearing the phase, pointer and open flags in one cycle left up to
+       seven older slots in flight, so the first new bin held an old partial
+       sum.
+     - High
+     - The event acts only in the slot table and marks the channel's next
+       slot as a restart. Every bank takes zero as the old entry for a
+       restart slot. Older slots finish and output the bins they close.
+     - ``test=rearm``
+   * - DR-2
+     - Eight copies, SYNC_DELAY = 7 - k and two strobes four cycles apart.
+       A restartable counter fired copies 4 to 7 at cycle 7 and copies 0 to
+       2 at cycle 11.
+     - High
+     - The registered strobe feeds a 16-stage shift register tapped by
+       SYNC_DELAY, so every strobe makes one event SYNC_DELAY + 2 edges
+       after it is sampled.
+     - ``test=sync``
+   * - DR-3
+     - A write in the first ``hclk`` cycle after ``hresetn`` rises completed
+       OKAY while a synchronizer still held the slave in reset.
+     - High
+     - ``hresetn`` is timed as an ``hclk`` input and used without a
+       synchronizer in the fabric domain.
+     - ``test=resets``
+   * - DR-4
+     - Channel enables behind a clock gate kept their value through
+       ``srst_n`` because the gate's enable did not include the reset.
+     - Medium
+     - A clock gate's enable includes the domain's reset wherever the
+       registers behind it have a reset value.
+     - ``test=resets`` and the four-state reset simulation
+   * - DR-5
+     - 32 channels in round robin at R = 0.99. A bin closed by a slot's
+       second sample waited for the channel's next slot, 44 to 76 cycles
+       later.
+     - High
+     - The slot table computes the carry of the next sample (``p0 + 2R``),
+       so a bin closes in the slot of its last contribution. The latency is
+       12 edges for every bin.
+     - ``FIGURE latency_cycles`` in every run, ``test=schedules``
+   * - DR-6
+     - A full-scale tone saturated at R = 0.5 or left the top output bit
+       unused at R = 0.99, because a bin sum grows as 1/R.
+     - Medium
+     - The output stage multiplies each closed sum by the top 18 bits of
+       the rate word before rounding.
+     - ``test=gain``, ``test=fullscale``
+   * - DR-7
+     - TAPS = 8 and pointers 6, 7, 0, 1. A rule that compares pointers never
+       closed bin 7.
+     - Medium
+     - A bin closes on the carry of the sample that follows its last
+       contributor. No pointers are compared.
+     - ``test=workload``
+   * - DR-8
+     - Each bank's registers, forwarding and hold buffers need about
+       185 um2 at a routable density, more than a 7 x 16.8 um channel.
+     - Medium
+     - Each bank cluster gets about 190 um2 beside its SRAM's pin edge, and
+       the band widths come from the synthesized unit areas.
+     - ``doc/floorplan.rst`` and the first placement's run record
+   * - DR-9
+     - With the drop measured from the block's M9 pins, a chip grid above
+       the column adds its own drop.
+     - Medium
+     - No change. The 2% is the block's own requirement, measured from the
+       M9 pins. The integration notes state that the chip must deliver the
+       supply there.
+     - The sign-off IR check at SS with 2 mW for each SRAM
+   * - DR-10
+     - The cell limit of 100,000 lets a netlist of 150,000 cells pass.
+     - Medium
+     - No change. The limit is a ceiling. TAPS is set at the first
+       synthesis so that the count comes nearest the 50,000-cell estimate,
+       and the README reports the count.
+     - Cell count of every synthesis in ``runs/``
+   * - R2-1
+     - Channel 3 at R = 0.5 is armed with R = 0.75. A bin that its last slot
+       before the event closes reached the output multiplier after the event
+       and was scaled by the new rate, 1.5 times too large.
+     - High
+     - The top 18 bits of the rate that the slot table used travel with
+       each slot, and the output scales by that value.
+     - ``test=rearm``
+   * - R2-2
+     - Software arms copies 0 to 3 before a strobe and copies 4 to 7 after
+       it. The two groups restart on different strobes and stay misaligned.
+     - High
+     - An ``ARM_TIME`` register, set alike in every copy, qualifies each
+       strobe by its time count. Armed channels load only on a strobe at or
+       after ``ARM_TIME``.
+     - ``test=sync``
+   * - R2-3
+     - The outcome of a slot, an arm write or a pending write that meets the
+       sync event on one edge was not defined, and a model could restart two
+       samples off.
+     - Medium
+     - The slot in the event cycle uses the old state, the event's clear
+       overrides its write-back, and a register write on the event edge is
+       applied after the event.
+     - ``test=collide``
+   * - R2-4
+     - The 48-bit ``SYNC_TIME`` read as two words could mix the halves of two
+       strobes across a low-word wrap.
+     - Medium
+     - A read of ``SYNC_TIME_LO`` copies the upper bits into a holding
+       register in the same cycle, and ``SYNC_TIME_HI`` returns it.
+     - ``test=errors``
