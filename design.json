@@ -22,24 +22,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "sclk", "period_ns": 0.90422, "target_ns": 0.90422},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "sclk",
+      "period_ns": 0.90422,
+      "target_ns": 0.90422
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "srst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "srst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "rsmp_tb",
-    "files": ["model/rsmp_model.sv", "tb/rsmp_tb.sv"],
+    "files": [
+      "model/rsmp_model.sv",
+      "tb/rsmp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=schedules",
+      "+test=rates",
+      "+test=saturate",
+      "+test=rearm",
+      "+test=strobes",
+      "+test=sreset",
+      "+test=hreset",
+      "+test=errors",
+      "+test=tone",
+      "+test=meet"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rsmp_model.sv",
-  "macros": ["fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

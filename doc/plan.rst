@@ -76,7 +76,7 @@ Quantity       Definition                                   Range
 ``mu``         ``floor(ps / 2^14) - 2^17``                  -2^17 to 2^17 - 1 (18 bits)
 ``mu2``        ``floor(mu * mu / 2^18)``                    0 to 2^16 (18 bits)
 ``v0``         ``4 * x``                                    18 bits
-``v1``         ``floor(x * mu / 2^16)``                     -2^16 + 1 to 2^16 (18 bits)
+``v1``         ``floor(x * mu / 2^16)``                     -2^16 to 2^16 (18 bits)
 ``v2``         ``floor(x * mu2 / 2^16)``                    -2^15 to 2^15 - 1 (18 bits)
 =============  ===========================================  ==========================
 
@@ -209,7 +209,10 @@ The timing bus enters on ``tbus_s_*`` and leaves on ``tbus_n_*`` through one
 register stage without reset, so a copy in reset still forwards the bus. The
 registered strobe enters a 16-stage shift register, and the sync event is
 the stage that ``CTRL.SYNC_DELAY`` (0 to 15) selects. Every strobe therefore
-makes exactly one event, however close the strobes are. With the strobe
+makes exactly one event, however close the strobes are. The tap is read in
+the cycle of the event, so a change of ``SYNC_DELAY`` while a strobe is in
+the shift register can drop or repeat that strobe's event. Write ``CTRL``
+only while no strobe is in flight. With the strobe
 sampled on ``tbus_s_sync`` at ``sclk`` edge ``t``, the event acts on edge
 ``t + SYNC_DELAY + 2``.
 
@@ -377,6 +380,8 @@ with ``set_false_path -hold``.
 
 Every flip-flop is a scan flip-flop in one of 16 chains (``scan_in[15:0]``
 to ``scan_out[15:0]``), stitched by location after the first global
-placement. A chain never mixes clocks. Clock gates are instances of the
+placement. A chain never mixes clocks. Each ``scan_out`` pin shows the last
+flip-flop of its chain in every mode, so it has no defined value outside
+scan shift. Clock gates are instances of the
 wrapper ``rsmp_clock_gate`` around the kit's integrated clock gate, whose
 test enable is ``scan_en``. Synchronizers are instances of ``rsmp_sync``.

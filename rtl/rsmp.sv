@@ -1,7 +1,7 @@
 // Galop-RSMP resampler top level
 
 module rsmp #(
-  parameter int TAPS = 8
+  parameter int TAPS = 9
 ) (
   input  logic        sclk,
   input  logic        srst_n,
