@@ -1,0 +1,130 @@
+# Galop-RSMP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+DESIGN := rsmp
+BUILD := build/$(DESIGN)
+THREADS := 8
+TAPS :=
+
+include tools/tools.mk
+
+# Design files, from design.json
+export DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export TAPS THREADS
+
+# Kit views: LVT is the base threshold, SLVT is read for repair, and the RVT buffer drives the ports
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIBS := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEFS := $(PLATFORM_DIR)/lef
+slow_libs = $(foreach group,AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz \
+  OA_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib SIMPLE_$(1)_SS_nldm_211120.lib.gz,$(KIT_LIBS)/asap7sc7p5t_$(group))
+DRIVER_LIB := $(KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export SYNTH_LIBS := $(call slow_libs,LVT) $(DRIVER_LIB)
+export SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT) $(DRIVER_LIB)
+export LAYOUT_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT)
+export MACRO_LIBS := $(KIT_LIBS)/fakeregfile_32x46.lib
+export TECH_LEF := $(KIT_LEFS)/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(KIT_LEFS)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEFS)/asap7sc7p5t_28_R_1x_220121a.lef
+export MACRO_LEFS := $(KIT_LEFS)/fakeregfile_32x46.lef
+
+# Cells kept out of synthesis: the kit's slow small sizes, flip-flops without a scan twin, latches
+# and every threshold but LVT
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_ASAP7_75t_R *_ASAP7_75t_SL
+
+# Constraints
+export SIGNOFF_SDC_DIR := /opt/signoff
+export SYNTH_SDC := constraints/func.sdc
+export FLOW_SDC := constraints/flow.sdc
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/flow.sdc
+
+# Each stage runs again only when the content of its inputs changes. Its key is a hash of the
+# input files and settings, and the stage leaves a file named after the key.
+content_key = $(firstword $(shell (cat $(1) 2>/dev/null; echo '$(2)') | sha256sum))
+
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+EQUIVALENCE_BUDGET := 900
+export SYNTH_STAGES := $(SYNTH_DIR)/stages
+export SYNTH_NETLIST := $(SYNTH_DIR)/rsmp.v
+export FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
+export EQUIVALENCE_BUDGET
+
+SYNTH_KEY = $(call content_key,design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,\
+  $(TAPS) $(SYNTH_EFFORT) $(SYNTH_BY_UNIT) $(SYNTHESIS_VERSION) $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS))
+FLOORPLAN_KEY = $(call content_key,$(SYNTH_NETLIST) $(CONSTRAINTS) flow/settings.tcl flow/libs.tcl \
+  flow/timing_setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/pdn.tcl flow/scan_swap.tcl,\
+  $(LAYOUT_VERSION) $(SLOW_LIBS) $(CELL_LEFS))
+PLACE_KEY = $(call content_key,$(FLOORPLAN_DB) $(CONSTRAINTS) flow/settings.tcl flow/libs.tcl flow/timing_setup.tcl \
+  flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl,$(LAYOUT_VERSION) $(SLOW_LIBS))
+EQUIVALENCE_KEY = $(call content_key,$(PLACE_DIR)/rsmp_functional.v $(RTL_FILES) $(EQUIVALENCE),\
+  $(TAPS) $(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION) $(SYNTH_LIBS) $(LAYOUT_LIBS) $(MACRO_LIBS) $(EQUIVALENCE_BUDGET))
+
+.PHONY: synth floorplan place equivalence early check-floorplan ci-flow ci unit-areas \
+  synth-stage floorplan-stage place-stage equivalence-stage
+
+# Synthesis
+synth:
+	@$(MAKE) --no-print-directory synth-stage
+synth-stage: $(SYNTH_DIR)/key-$(SYNTH_KEY)
+$(SYNTH_DIR)/key-%:
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) $(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	touch $@
+
+# Synthesis with the cells grouped by unit, for the floorplan's area table
+unit-areas:
+	@$(MAKE) --no-print-directory synth-stage BUILD=$(BUILD)/units SYNTH_BY_UNIT=1
+
+# Floorplan, pins, power grid and scan flip-flops
+floorplan: synth
+	@$(MAKE) --no-print-directory floorplan-stage
+floorplan-stage: $(FLOORPLAN_DIR)/key-$(FLOORPLAN_KEY)
+$(FLOORPLAN_DIR)/key-%:
+	rm -rf $(FLOORPLAN_DIR)
+	mkdir -p $(FLOORPLAN_DIR)
+	STAGE_DIR=$(FLOORPLAN_DIR) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
+	$(CHECK_LAYOUT_LOG) $(FLOORPLAN_DIR)/floorplan.log
+	touch $@
+
+# Global placement, scan stitching and repair
+place: floorplan
+	@$(MAKE) --no-print-directory place-stage
+place-stage: $(PLACE_DIR)/key-$(PLACE_KEY)
+$(PLACE_DIR)/key-%:
+	rm -rf $(PLACE_DIR)
+	mkdir -p $(PLACE_DIR)
+	STAGE_DIR=$(PLACE_DIR) $(LAYOUT) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
+	$(CHECK_LAYOUT_LOG) $(PLACE_DIR)/place.log
+	touch $@
+
+# Equivalence of the placed netlist with the RTL
+equivalence: place
+	@$(MAKE) --no-print-directory equivalence-stage
+equivalence-stage: $(EQUIVALENCE_DIR)/key-$(EQUIVALENCE_KEY)
+$(EQUIVALENCE_DIR)/key-%:
+	rm -f $(EQUIVALENCE_DIR)/key-*
+	$(EQUIVALENCE) $(PLACE_DIR)/rsmp_functional.v $(EQUIVALENCE_DIR) 2>&1 | tee $(BUILD)/equivalence.log
+	touch $@
+
+# Constraints and taps of the placed design against the specification's limits
+early: place
+	signoff run signoff/rsmp.toml --early $(PLACE_DIR)/rsmp.def
+
+# Floorplan and scan targets of the placed design
+check-floorplan: place
+	CHECK_DEF=$(PLACE_DIR)/rsmp.def openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(PLACE_DIR)/check_floorplan.log
+
+# Flow checks of every landing
+ci-flow: equivalence early check-floorplan
+
+# Checks of every landing
+ci:
+	signoff run signoff/rsmp.toml --only lock,design,bench
+	@$(MAKE) --no-print-directory ci-flow

@@ -1,0 +1,287 @@
+Galop-RSMP floorplan and clocking
+=================================
+
+The ``rsmp`` macro is a rectangle 2.2 times as wide as it is tall, with its
+long edges facing north and south so that eight copies stack in a column.
+Samples enter on the west edge and leave on the east edge, and the logic is
+laid out in three bands in pipeline order between them. The bank SRAMs, one
+for each of the ``TAPS`` coefficients of a subfilter, stand in two rows in
+the east band, flush with the north and south edges,
+with their pins facing west towards the logic that feeds them. The timing bus
+crosses the west band from its south pins to its north pins.
+
+``TAPS`` is 9, the value whose synthesized cell count comes nearest the
+50,000-cell estimate. Every figure below comes from a run of ``make place``
+at ``TAPS = 9``, and the run record that produced it is named beside it. The outline stays
+provisional until RTL freeze, when the die size becomes a limit of the
+specification.
+
+Building the floorplan
+----------------------
+
+You build the floorplan and the placement from a clean checkout with::
+
+    make floorplan      # synthesis, die, SRAMs, pins, power grid, scan flip-flops
+    make place          # placement, scan chains, repair and reports
+    make check-floorplan
+
+``flow/floorplan.tcl`` computes the die from the synthesized netlist and the
+settings in ``flow/settings.tcl``. Nothing in the flow names an SRAM
+instance or a pin position. The SRAMs are found by their master and ordered
+by the bank index in their instance name, and the pins are found by their bus
+names. A change of ``TAPS`` or of the RTL gives a new floorplan with no edit.
+
+Unit areas
+----------
+
+The areas below are the synthesized cell areas of each unit, by the kit's
+LEF sizes, from the synthesis that keeps every module as a group of cells
+(``make unit-areas``, ``runs/004-nine-taps.rst``). That build has the same
+51,683 cells as the flat one, the nine SRAMs among them. The scan column is the area that the swap
+to scan flip-flops adds.
+
+========================  ======  =====  ==========  ==========  ======
+Unit                       Cells  Flops  Area (um2)  Scan (um2)  Band
+========================  ======  =====  ==========  ==========  ======
+``rsmp_input``                71     70        20.5         5.1  West
+``rsmp_slot_table``         7837   3459      1477.0       252.2  West
+``rsmp_regs``                101     69        24.2         5.0  West
+``rsmp_bridge_sample``      1266     80       185.0         5.8  West
+``rsmp_timing_bus``          412    145        67.5        10.6  West
+``rsmp_sync`` (reset)          4      2         0.7         0.1  West
+``rsmp_offset_powers``      1055    239       160.8        17.4  Middle
+``rsmp_tv_mult``            6191    662       866.5        48.3  Middle
+``rsmp_subfilter``          6386   2511      1224.8       183.1  Middle
+``rsmp_branch_sum``         8259    859      1174.7        62.6  Middle
+``rsmp_scatter``            7645    930      1034.7        67.8  East
+``rsmp_bank`` (9)           6832   2214      1062.7       161.4  East
+``rsmp_output``             5108    480       704.9        35.0  East
+``rsmp_ahb_slave``           176     84        33.2         6.1  East
+Top level                    331      0        22.0         0.0  East
+**Total**                  51674  11804      8059.3       860.5
+========================  ======  =====  ==========  ==========  ======
+
+The nine SRAMs add 9 x 6.08 x 16.8 = 919.3 um2.
+
+Die size
+--------
+
+Utilization is counted as the sign-off command counts it, as cells, taps and
+SRAMs over the core area at placement. Placement adds port buffers and
+repair, so the floorplan sizes the core for the synthesized area grown by
+the share that placement added in the last run:
+
+=====================================  =====================  ===================================
+Quantity                               Value                  Source
+=====================================  =====================  ===================================
+Synthesized cells                      8059.3 um2             ``runs/004-nine-taps.rst``
+Scan swap                              860.5 um2              Swap of 11,804 flip-flops
+SRAMs                                  919.3 um2              LEF
+Growth in placement                    6%                     ``runs/003-first-placement.rst``
+Taps                                   83.8 um2               2,874 taps, 0.108 x 0.27 um
+Target utilization                     53%                    Specification
+Core                                   208.710 x 93.690 um    347 rows of 3865 sites
+Core margin                            1.08 um                ``flow/settings.tcl``
+Die                                    210.870 x 95.850 um    Ratio 2.200
+=====================================  =====================  ===================================
+
+The core margin keeps the M5 and M6 straps clear of the pins, which lie on
+the die edge. The die height is rounded to whole rows and the width to whole
+sites, with the ratio of the die held at 2.2. The placement in
+``runs/004-nine-taps.rst`` reached 52.81% utilization.
+
+Bands
+-----
+
+A band's width is its cells, grown by 6%, with their scan area and SRAMs,
+spread at 53% over the core height of 93.69 um:
+
+======  ================================================  ===========  ==========
+Band    Units                                             Area (um2)   Width (um)
+======  ================================================  ===========  ==========
+West    Input, slot table, registers, sample half of the  2160         43.5
+        bridge, timing bus, reset synchronizer
+Middle  Offset powers, multipliers, subfilters,           3944         79.4
+        cross-branch sum
+East    Scatter, banks with SRAMs, output, AHB-Lite       4219         85.0
+        slave
+======  ================================================  ===========  ==========
+
+The five SRAM columns take 98.0 um at the east end, 13 um more than the east
+band's area asks, because bank 8 has its column to itself. The middle band
+is left about 67 um for an area that asks 79 um, so the subfilters and the
+cross-branch sum reach into the channels between the first SRAM columns. No
+fence holds a band. The pins at both ends and the SRAMs pull each unit into
+its place. In the placement of ``runs/004-nine-taps.rst`` the middle 80% of
+each unit's flip-flops lay at these x positions:
+
+=======================  ============  =============================
+Unit                     x (um)        Band boundary (um)
+=======================  ============  =============================
+Slot table               7 to 48       West ends at 44.6
+Offset powers            28 to 68
+Multipliers              58 to 80
+Subfilters               80 to 147
+Cross-branch sum         95 to 140     SRAM columns begin at 111.8
+Scatter                  129 to 175
+Banks                    121 to 194
+Output                   179 to 206
+AHB-Lite slave           200 to 203    Placement region
+=======================  ============  =============================
+
+The AHB-Lite slave's registers are bound to a region 10 um wide against the
+east edge beside its pins (``flow/regions.tcl``). Without it they followed
+the bridge to x = 56 to 120, away from ``hclk`` and the AHB-Lite pins
+(``runs/002-first-floorplan.rst``).
+
+SRAM rows
+---------
+
+Bank ``k`` stands in column ``k / 2``, on the south edge for an even ``k``
+(orientation R0) and on the north edge for an odd ``k`` (MX), so both rows
+show their pins to the west and their pin order mirrors about the centre
+line. Each bank's cluster of scatter registers, forward muxes, adder,
+accumulator and hold buffers lies in the channel west of its SRAM. The
+synthesized bank takes 118.1 um2 and its scan flip-flops 17.9 um2, which at
+the band's density needs the 190 um2 that the plan allowed. The cluster is
+therefore 190 / 16.8 = 11.31 um wide, and a column is
+
+    6.08 + 11.31 + 2 x 1.08 = 19.55 um, rounded up to 19.602 um (363 sites)
+
+The last column's SRAMs are flush with the east edge of the core. No row and
+no cell lies within 1.08 um (x) and 0.54 um (y) of an SRAM.
+
+The sizes for every accepted ``TAPS`` come from the same scripts
+(``runs/001-first-synthesis.rst``):
+
+====  ======  =======  ==================  ===========  ==============
+TAPS  Cells   Columns  Die (um)            East band    East share
+====  ======  =======  ==================  ===========  ==============
+6     41665   3        188.892 x 85.860    58.8 um      31% of core
+7     43802   4        195.426 x 88.830    78.4 um      41% of core
+8     47820   4        203.742 x 92.610    78.4 um      39% of core
+9     51683   5        210.870 x 95.850    98.0 um      47% of core (built)
+10    55367   5        219.186 x 99.630    98.0 um      45% of core
+====  ======  =======  ==================  ===========  ==============
+
+Every one of these floorplans was built, with its pins. With an odd
+``TAPS`` the last column holds one SRAM on the south edge and leaves its
+north corner to the logic. At 9 and 10 the fifth column leaves the middle
+band narrower than its area asks, as shown above. The placement at
+``TAPS = 8`` met timing with 58.4 ps to spare (``runs/003-first-placement.rst``)
+and the one at 9 with 38.6 ps.
+
+Pins
+----
+
+Every signal pin lies on the die edge, on a routing track of its layer.
+Pins of a group are 0.144 um apart (three M4 tracks) and alternate between M4
+and M6 on the west and east edges. The clock pins have 1 um of free edge on
+each side.
+
+=====  ======  ==================================================================
+Edge   Layers  Pins from south to north, or from west to east
+=====  ======  ==================================================================
+West   M4, M6  ``scan_in`` and ``scan_out`` of chains 0 to 7 at the south end,
+               ``srst_n``, ``din_valid``, ``din_tag``, ``din_i0``, ``din_q0``,
+               ``sclk`` (M6) at the centre line, ``din_i1``, ``din_q1``, then
+               ``scan_en`` and chains 8 to 15 at the north end
+East   M4, M6  Between the SRAM rows: ``hresetn``, ``ahb_*`` inputs and
+               outputs, ``hclk`` (M6), then ``dout_valid``, ``dout_tag0``,
+               ``dout_i0``, ``dout_q0``, ``dout_tag1``, ``dout_i1``,
+               ``dout_q1``
+South  M5      ``tbus_s_sync``, ``tbus_s_time[0]`` to ``[47]``, centred on the
+               west band, 0.144 um apart
+North  M5      ``tbus_n_*`` in the same order, layer and x positions as the
+               south pins
+Die    M9      ``VDD`` and ``VSS`` straps across the whole height
+=====  ======  ==================================================================
+
+The 163 east pins and ``hclk`` take 25.5 um between the SRAM rows, which
+leave 59.0 um at ``TAPS = 9`` and 49.0 um at ``TAPS = 6``.
+
+Power grid
+----------
+
+=======  ==========================  ========  =========  ========================
+Layer    Shape                       Width     Pitch      Joined to
+=======  ==========================  ========  =========  ========================
+M1, M2   Rails along every row       0.018 um  0.54 um    Each other, M5
+M5       Vertical straps             0.12 um   5.4 um     M2, M6
+M6       Horizontal straps           0.288 um  5.4 um     M5, M7
+M7       Vertical joints             0.544 um  10.8 um    M6, M8
+M8       Horizontal mesh             1.6 um    10.8 um    M7, M9
+M9       Vertical mesh, block pins   1.6 um    10.8 um    M8
+M5       Straps over each SRAM       0.12 um   1.52 um    SRAM's M4 rails, M6
+=======  ==========================  ========  =========  ========================
+
+M6 and M8 run the same way, so the M7 joints carry the current between them.
+With one joint of each supply every 10.8 um they cover about a tenth of M7.
+The M9 straps run the full height of the die, so stacked copies join through
+them and the chip feeds each copy there. The
+vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and
+M9 a cut pitch of 0.114 um, which the kit's spacing rules need. IR drop has
+not been analysed yet.
+
+Scan
+----
+
+Every flip-flop is the kit's scan flip-flop. Synthesis maps to plain
+flip-flops of the same drive, because the kit's only Q-output flip-flop has
+no scan twin, and ``flow/scan_swap.tcl`` swaps each of them after the
+floorplan. The swap keeps the instance name, its nets and its placement
+region.
+
+``flow/scan_stitch.tcl`` stitches the chains after a first rough global
+placement. Chains 0 to 14 hold the ``sclk`` flip-flops, cut into horizontal
+strips of equal count from south to north. Within a strip a chain runs east
+along the lower half and back west along the upper half, so both of its ends
+lie near its pins on the west edge. Chain 15 holds the ``hclk``
+flip-flops. Each chain ends on a flip-flop that the domain reset clears and
+that is no synchronizer's first stage, so that ``scan_out`` is known after
+reset. A strip without such a flip-flop takes the nearest one from another
+strip of its clock.
+
+=======  =====  ==========================
+Chains   Clock  Flip-flops
+=======  =====  ==========================
+0 to 14  sclk   780 to 783, 11,720 in all
+15       hclk   84
+=======  =====  ==========================
+
+Clocking
+--------
+
+=====  =======  =============  ==============  ==========  ===========  =======
+Clock  Pin      Period (func)  Period (shift)  Setup unc.  Hold unc.    Source
+=====  =======  =============  ==============  ==========  ===========  =======
+sclk   West M6  904.22 ps      5.0 ns          27.2 ps     8 ps         Limits
+hclk   East M6  4.0 ns         5.0 ns          120 ps      8 ps         Limits
+=====  =======  =============  ==============  ==========  ===========  =======
+
+In shift mode both clocks take 150 ps of setup uncertainty. The constraints
+are ``constraints/func.sdc`` and ``constraints/shift.sdc``, which share
+``constraints/common.sdc``, and the layout reads ``constraints/flow.sdc``.
+That file is the functional mode with ``scan_en`` left free, so that repair
+builds the ``scan_en`` tree and later pads the shift paths for hold.
+
+Port delays count from the mean clock arrival at the registers. The two
+clocks are asynchronous, and each crossing is bounded by one functional
+``sclk`` period (904.22 ps) of data path delay with no hold check. Two
+inputs have bounds of their own. ``srst_n`` passes a two-flop synchronizer
+and gets the same bound. ``hresetn`` also reaches the sample domain's
+synchronizer, and that path starts at the port's external delay, so its
+bound is that delay plus one ``sclk`` period. In shift mode ``srst_n`` is
+held high.
+
+Cells and nets are derated by 5% early and late, and the SRAM, whose
+Liberty view is typical only, by 10%. The clock trees are built in a later
+stage. The placement is timed with ideal clocks.
+
+What is not checked yet
+-----------------------
+
+No clock tree, routing, IR drop or DRC has been run on this floorplan. The
+cut pitches of the grid's vias follow the kit's rules but have not been
+through a DRC deck. Timing rests on the SRAM's typical-only Liberty view, so
+every slack through an SRAM is an estimate.
