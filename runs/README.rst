@@ -1,0 +1,24 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slacks are at
+SS (0.63 V, 100 C) with 5% OCV, the 10% SRAM derate and the specification's
+uncertainty. Until the clock tree is built they are timed with ideal clocks
+on estimated wires, and hold is only indicative. Overflow and DRC count
+appear once global and detailed routing run.
+
+=====================================  ===========  ===========  ======  ==========  ========  =======  =========================
+Record                                 TAPS, stage  WNS          TNS     Hold        Overflow  DRC      Area
+=====================================  ===========  ===========  ======  ==========  ========  =======  =========================
+``001-first-synthesis.rst``, before    8, synth     -748 ps [1]                      not run   not run  7,534 um2 cells
+``001-first-synthesis.rst``, after     8, synth     +9 ps [1]                        not run   not run  7,509 um2 cells
+``002-first-floorplan.rst``            8, place     +56.4 ps     0 ps    +12.6 ps    not run   not run  8,826 um2 cells, 54.17%
+``003-first-placement.rst``            8, place     +58.4 ps     0 ps    +13.3 ps    not run   not run  8,829 um2 cells, 52.90%
+``003-first-placement.rst``            9, place     +44.1 ps     0 ps    +12.5 ps    not run   not run  9,389 um2 cells, 52.72%
+``004-nine-taps.rst``                  9, place     +38.6 ps     0 ps    +13.1 ps    not run   not run  9,407 um2 cells, 52.81%
+=====================================  ===========  ===========  ======  ==========  ========  =======  =========================
+
+[1] The synthesis tool's own estimate of the layout.
+
+Cell areas count standard cells and taps by their LEF sizes. The percentages
+are cells, taps and SRAMs over the core.
