@@ -65,7 +65,7 @@ PLACE_KEY = $(call content_key,$(FLOORPLAN_DB) $(CONSTRAINTS) flow/settings.tcl 
 EQUIVALENCE_KEY = $(call content_key,$(PLACE_DIR)/rsmp_functional.v $(RTL_FILES) $(EQUIVALENCE),\
   $(TAPS) $(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION) $(SYNTH_LIBS) $(LAYOUT_LIBS) $(MACRO_LIBS) $(EQUIVALENCE_BUDGET))
 
-.PHONY: synth floorplan place equivalence early check-floorplan ci-flow ci unit-areas \
+.PHONY: xprop scan function-checks ci synth floorplan place equivalence early check-floorplan ci-flow ci unit-areas \
   synth-stage floorplan-stage place-stage equivalence-stage
 
 # Synthesis
@@ -124,7 +124,18 @@ check-floorplan: place
 # Flow checks of every landing
 ci-flow: equivalence early check-floorplan
 
+# Four-state reset check on the RTL and the synthesized netlist
+xprop: synth
+	THREADS=2 tests/xprop/run.sh --work $(BUILD)/tests/xprop
+
+# Scan shift through every chain of the placed netlist
+scan: place
+	THREADS=2 tests/scan/run.sh --work $(BUILD)/tests/scan
+
+# Testbench, mutants and the locked limits
+function-checks:
+	signoff run signoff/rsmp.toml --only lock,design,bench,mutants --out build/signoff/function -j 4
+
 # Checks of every landing
 ci:
-	signoff run signoff/rsmp.toml --only lock,design,bench
-	@$(MAKE) --no-print-directory ci-flow
+	scripts/ci.sh
