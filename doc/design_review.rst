@@ -35,21 +35,21 @@ testbench ``tb/rsmp_tb.sv``.
      - The registered strobe feeds a 16-stage shift register tapped by
        SYNC_DELAY, so every strobe makes one event SYNC_DELAY + 2 edges
        after it is sampled.
-     - ``test=sync``
+     - ``test=strobes``
    * - DR-3
      - A write in the first ``hclk`` cycle after ``hresetn`` rises completed
        OKAY while a synchronizer still held the slave in reset.
      - High
      - ``hresetn`` is timed as an ``hclk`` input and used without a
        synchronizer in the fabric domain.
-     - ``test=resets``
+     - ``test=hreset`` and ``test=sreset``
    * - DR-4
      - Channel enables behind a clock gate kept their value through
        ``srst_n`` because the gate's enable did not include the reset.
      - Medium
      - A clock gate's enable includes the domain's reset wherever the
        registers behind it have a reset value.
-     - ``test=resets`` and the four-state reset simulation
+     - ``test=sreset`` and the four-state reset check (``tests/xprop``)
    * - DR-5
      - 32 channels in round robin at R = 0.99. A bin closed by a slot's
        second sample waited for the channel's next slot, 44 to 76 cycles
@@ -65,7 +65,7 @@ testbench ``tb/rsmp_tb.sv``.
      - Medium
      - The output stage multiplies each closed sum by the top 18 bits of
        the rate word before rounding.
-     - ``test=gain``, ``test=fullscale``
+     - ``test=tone``, ``test=saturate``
    * - DR-7
      - TAPS = 8 and pointers 6, 7, 0, 1. A rule that compares pointers never
        closed bin 7.
@@ -110,7 +110,7 @@ testbench ``tb/rsmp_tb.sv``.
      - An ``ARM_TIME`` register, set alike in every copy, qualifies each
        strobe by its time count. Armed channels load only on a strobe at or
        after ``ARM_TIME``.
-     - ``test=sync``
+     - ``test=strobes``
    * - R2-3
      - The outcome of a slot, an arm write or a pending write that meets the
        sync event on one edge was not defined, and a model could restart two
@@ -119,7 +119,7 @@ testbench ``tb/rsmp_tb.sv``.
      - The slot in the event cycle uses the old state, the event's clear
        overrides its write-back, and a register write on the event edge is
        applied after the event.
-     - ``test=collide``
+     - ``test=meet``
    * - R2-4
      - The 48-bit ``SYNC_TIME`` read as two words could mix the halves of two
        strobes across a low-word wrap.
