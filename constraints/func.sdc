@@ -44,10 +44,6 @@ set_input_delay {*}$fabric_reference -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric_reference -max 1800.0 $fabric_outputs
 set_output_delay {*}$fabric_reference -min 0.0 $fabric_outputs
 
-# hresetn also enters the sample domain through a two-flop synchronizer. That path starts at the
-# port's external delay, so its bound is that delay plus one sample period.
-set_max_delay -ignore_clock_latency [expr {1800.0 + $crossing_bound}] -from [get_ports hresetn] -to [get_clocks sclk]
-
 # Sample reset, west edge
 # srst_n is asynchronous at its pin and enters the sample domain only through a two-flop
 # synchronizer, so its path to the first stage gets a bound of one sample period and no hold check.

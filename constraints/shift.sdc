@@ -41,6 +41,3 @@ set_input_delay {*}$fabric_reference -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric_reference -max 2000.0 $fabric_outputs
 set_output_delay {*}$fabric_reference -min 0.0 $fabric_outputs
 
-# hresetn also enters the sample domain through a two-flop synchronizer. That path starts at the
-# port's external delay, so its bound is that delay plus one sample period.
-set_max_delay -ignore_clock_latency [expr {2000.0 + $crossing_bound}] -from [get_ports hresetn] -to [get_clocks sclk]

@@ -433,12 +433,13 @@ module rsmp #(
   logic [31:0] bridge_write_data;
   logic        bridge_acknowledge;
   logic [31:0] bridge_read_data;
+  logic        fabric_reset;
 
   rsmp_bridge_sample u_bridge_sample (
     .clk                (sclk),
     .rst                (rst),
     .test_enable        (scan_en),
-    .hresetn            (hresetn),
+    .fabric_reset       (fabric_reset),
     .bridge_request     (bridge_request),
     .bridge_address     (bridge_address),
     .bridge_write       (bridge_write),
@@ -467,6 +468,7 @@ module rsmp #(
     .ahb_hreadyout      (ahb_hreadyout),
     .ahb_hresp          (ahb_hresp),
     .sample_reset       (rst),
+    .fabric_reset       (fabric_reset),
     .bridge_request     (bridge_request),
     .bridge_address     (bridge_address),
     .bridge_write       (bridge_write),

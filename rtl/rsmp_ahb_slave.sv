@@ -15,6 +15,7 @@ module rsmp_ahb_slave (
   output logic        ahb_hreadyout,
   output logic        ahb_hresp,
   input  logic        sample_reset,
+  output logic        fabric_reset,
   output logic        bridge_request,
   output logic [7:0]  bridge_address,
   output logic        bridge_write,
@@ -148,6 +149,11 @@ module rsmp_ahb_slave (
       ahb_hreadyout  <= state_next == IDLE || state_next == DONE || state_next == ERROR_LAST;
       ahb_hresp      <= state_next == ERROR_FIRST || state_next == ERROR_LAST;
     end
+  end
+
+  // Register the fabric reset for the sample half, so that the crossing starts at a flip-flop
+  always_ff @(posedge hclk) begin
+    fabric_reset <= !hresetn;
   end
 
   // Hold the address phase while the request is high.

@@ -4,7 +4,7 @@ module rsmp_bridge_sample (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_enable,
-  input  logic        hresetn,
+  input  logic        fabric_reset,
   input  logic        bridge_request,
   input  logic [7:0]  bridge_address,
   input  logic        bridge_write,
@@ -18,8 +18,7 @@ module rsmp_bridge_sample (
   input  logic [31:0] access_read_data
 );
 
-  logic fabric_reset_n;
-  logic fabric_reset;
+  logic fabric_in_reset;
   logic request;
   logic bridge_reset;
   logic stale_request;
@@ -30,8 +29,8 @@ module rsmp_bridge_sample (
   // Synchronize the fabric reset and the request
   rsmp_sync u_fabric_reset_sync (
     .clk      (clk),
-    .async_in (hresetn),
-    .sync_out (fabric_reset_n)
+    .async_in (fabric_reset),
+    .sync_out (fabric_in_reset)
   );
 
   rsmp_sync u_request_sync (
@@ -40,15 +39,14 @@ module rsmp_bridge_sample (
     .sync_out (request)
   );
 
-  assign fabric_reset = !fabric_reset_n;
-  assign bridge_reset = rst || fabric_reset;
+  assign bridge_reset = rst || fabric_in_reset;
 
   // Ignore a request that was high before a fabric reset until it is seen low, so that a short
-  // hresetn pulse never serves one access twice. The flag clears at most three sclk cycles after
-  // hresetn rises. A new request rises on the second hclk edge after the release at the earliest,
-  // more than 6 ns after hresetn rises with its 1.8 ns input delay, so none is lost.
+  // hresetn pulse never serves one access twice. The flag clears at most four sclk cycles after
+  // the registered fabric reset falls. A new request rises one hclk period after that fall at the
+  // earliest, and 4 ns is longer than four sclk periods, so none is lost.
   always_ff @(posedge clk) begin
-    if (fabric_reset) begin
+    if (fabric_in_reset) begin
       stale_request <= 1'b1;
     end else if (rst || !request) begin
       stale_request <= 1'b0;

@@ -32,17 +32,17 @@ modes = ["func"]
 reason = "srst_n is asynchronous at its pin and reaches only the two-flop synchronizer u_srst_sync"
 
 [[crossing]]
-scheme = "reset"
-from = ["srst_n"]
-modes = ["shift"]
-reason = "in shift mode srst_n still reaches only u_srst_sync, whose flip-flops are shifted like any other"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.bridge_request", "u_bridge_sample.bridge_acknowledge", "u_srst_sync.sync_out", "hresetn"]
-reason = "request and acknowledge levels of the four-phase bridge, the sample reset seen by the fabric half, and hresetn seen by the sample half"
+from = ["u_ahb_slave.bridge_request", "u_bridge_sample.bridge_acknowledge", "u_srst_sync.sync_out", "u_ahb_slave.fabric_reset"]
+reason = "request and acknowledge levels of the four-phase bridge, the sample reset seen by the fabric half, and the registered fabric reset seen by the sample half"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.bridge_address", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_write_data", "u_bridge_sample.bridge_read_data"]
 reason = "held stable while the request or the acknowledge is high, and captured under the synchronized request or acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched into chains after the first placement"
