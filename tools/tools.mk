@@ -16,3 +16,6 @@ EQUIVALENCE := tools/eqcheck.sh
 
 # Stage log check for constraints that match nothing
 CHECK_LAYOUT_LOG := tools/check_layout_log.sh
+
+# Timer settings for the block views
+export VIEW_TIMER_HOOK := tools/views_timer.tcl
