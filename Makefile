@@ -139,3 +139,127 @@ function-checks:
 # Checks of every landing
 ci:
 	scripts/ci.sh
+
+# Fast-corner views for the stages after placement
+export FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+
+# Python with the KLayout module, for the GDS and the layout picture
+PYTHON_EXE ?= python3
+
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+export PLACE_DB := $(PLACE_DIR)/place.odb
+export CTS_DB := $(CTS_DIR)/cts.odb
+export ROUTE_DB := $(ROUTE_DIR)/route.odb
+export FINAL_INPUT_DB := $(ROUTE_DB)
+CLOCK_STAGE := final
+
+CTS_KEY = $(call content_key,$(PLACE_DB) $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl flow/cts.tcl \
+  flow/report_stage.tcl,$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS))
+ROUTE_KEY = $(call content_key,$(CTS_DB) $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl flow/route.tcl \
+  flow/report_stage.tcl,$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS))
+FINAL_KEY = $(call content_key,$(FINAL_INPUT_DB) $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl flow/final.tcl \
+  flow/report_stage.tcl scripts/merge_gds.py scripts/layout_picture.py,$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS))
+
+.PHONY: cts route final signoff clock-report layout-timing cts-stage route-stage final-stage
+
+# Clock trees and timing repair against them
+cts: place
+	@$(MAKE) --no-print-directory cts-stage
+cts-stage: $(CTS_DIR)/key-$(CTS_KEY)
+$(CTS_DIR)/key-%:
+	rm -rf $(CTS_DIR)
+	mkdir -p $(CTS_DIR)
+	STAGE_DIR=$(CTS_DIR) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
+	$(CHECK_LAYOUT_LOG) $(CTS_DIR)/cts.log
+	touch $@
+
+# Global and detailed routing, antennas and fill
+route: cts
+	@$(MAKE) --no-print-directory route-stage
+route-stage: $(ROUTE_DIR)/key-$(ROUTE_KEY)
+$(ROUTE_DIR)/key-%:
+	rm -rf $(ROUTE_DIR)
+	mkdir -p $(ROUTE_DIR)
+	STAGE_DIR=$(ROUTE_DIR) $(LAYOUT) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
+	$(CHECK_LAYOUT_LOG) $(ROUTE_DIR)/route.log
+	touch $@
+
+# Final database, DEF, netlist, GDS and layout picture
+final: route
+	@$(MAKE) --no-print-directory final-stage
+final-stage: $(FINAL_DIR)/key-$(FINAL_KEY)
+$(FINAL_DIR)/key-%:
+	rm -rf $(FINAL_DIR)
+	mkdir -p $(FINAL_DIR)
+	STAGE_DIR=$(FINAL_DIR) $(LAYOUT) flow/final.tcl 2>&1 | tee $(FINAL_DIR)/final.log
+	$(CHECK_LAYOUT_LOG) $(FINAL_DIR)/final.log
+	$(PYTHON_EXE) scripts/merge_gds.py $(FINAL_DIR)/rsmp.def $(FINAL_DIR)/rsmp.gds 2>&1 | tee $(FINAL_DIR)/merge_gds.log
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DIR)/rsmp.gds $(FINAL_DIR)/layout.png 2>&1 | tee $(FINAL_DIR)/layout_picture.log
+	touch $@
+
+# Clock insertion and skew at every register and SRAM clock pin, at the slow corner
+clock-report:
+	CLOCK_DEF=$(BUILD)/$(CLOCK_STAGE)/rsmp.def CLOCK_REPORT=$(BUILD)/$(CLOCK_STAGE)/clock.rpt \
+	  openroad -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD)/$(CLOCK_STAGE)/clock_report.log
+
+# Timing checks of a layout between runs
+layout-timing: final
+	signoff run signoff/rsmp.toml --only slack,electrical,clocks --out build/signoff/layout-timing -j 4
+
+# Whole sign-off of the routed design and the project's own checks
+signoff: final
+	signoff run signoff/rsmp.toml
+	@$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final
+
+# Block views: LEF abstract and Liberty at SS, TT and FF, from the sign-off extraction
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+PAIR_CORNERS := SS FF
+VIEW_PARASITICS := build/signoff/rsmp/parasitics
+export VIEWS_DIR
+export VIEW_STAGE := final
+export VIEW_DEF := $(FINAL_DIR)/rsmp.def
+export VIEW_NETLIST := $(FINAL_DIR)/rsmp.v
+VIEWS_KEY = $(call content_key,$(VIEW_DEF) $(foreach corner,$(VIEW_CORNERS),$(VIEW_PARASITICS)/$(corner).spef) \
+  constraints/func.sdc constraints/common.sdc flow/views.tcl $(VIEW_TIMER_HOOK),$(LAYOUT_VERSION) $(SLOW_LIBS) $(MACRO_LIBS))
+
+.PHONY: views views-stage check-views pair-timing check-size
+
+# Views of the routed block, each corner in a session of its own
+views: final
+	@$(MAKE) --no-print-directory views-stage
+views-stage: $(VIEWS_DIR)/key-$(VIEWS_KEY)
+$(VIEWS_DIR)/key-%:
+	diff -q <(sed '/^GROUPS/,/^END GROUPS/d' $(VIEW_PARASITICS)/../layout/final.def) \
+	  <(sed '/^GROUPS/,/^END GROUPS/d' $(VIEW_DEF)) > /dev/null || \
+	  { echo "views: the sign-off extraction in $(VIEW_PARASITICS) is not of $(VIEW_DEF)"; exit 1; }
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$${SLOW_LIBS//_SS_/_$${corner}_}" VIEW_SPEF=$(VIEW_PARASITICS)/$$corner.spef \
+	    $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$corner.log; \
+	done
+	touch $@
+
+# Liberty views against the routed block, in the sign-off timer
+check-views: views
+	status=0; for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$${SLOW_LIBS//_SS_/_$${corner}_}" \
+	    sta -threads 4 -no_splash -exit scripts/check_views.tcl 2>&1 | tee $(VIEWS_DIR)/check_views_$$corner.log || status=1; \
+	done; exit $$status
+
+# Timing bus of two abutted copies, with the views and flat
+pair-timing: views
+	status=0; for corner in $(PAIR_CORNERS); do for model in liberty flat; do \
+	  PAIR_CORNER=$$corner PAIR_MODEL=$$model VIEW_LIBS="$${SLOW_LIBS//_SS_/_$${corner}_}" \
+	    $(LAYOUT) scripts/pair_timing.tcl 2>&1 | tee $(VIEWS_DIR)/pair_$${model}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# SLVT share, utilization at placement, outline and die
+check-size: final
+	status=0; for stage in place final; do \
+	  SIZE_DEF=$(BUILD)/$$stage/rsmp.def SIZE_STAGE=$$stage openroad -threads 4 -no_splash -exit scripts/check_size.tcl 2>&1 \
+	    | tee $(BUILD)/check_size_$$stage.log || status=1; \
+	done; exit $$status

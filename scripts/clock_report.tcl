@@ -1,0 +1,134 @@
+# Clock insertion and skew
+
+set insertion_low 250.0
+set insertion_high 350.0
+set skew_limit 80.0
+set clocks {sclk hclk}
+
+# Read the layout at the slow corner
+set platform $env(PLATFORM_DIR)
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $env(SLOW_LIBS) $env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+puts "clock_report: reading $env(CLOCK_DEF)"
+read_def $env(CLOCK_DEF)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Take parasitics from a given SPEF, from the routed wires or from the placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    set routed 1
+    break
+  }
+}
+if {[info exists env(CLOCK_SPEF)] && $env(CLOCK_SPEF) ne ""} {
+  puts "clock_report: parasitics from $env(CLOCK_SPEF)"
+  read_spef $env(CLOCK_SPEF)
+} elseif {$routed} {
+  puts "clock_report: extracting the routed wires"
+
+  # Give the cuts the platform's resistance in ohms, which the technology LEF leaves out
+  foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $env(CLOCK_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  puts "clock_report: estimating wires from the placement, clock wires on M5"
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# Collect the clock pins of every register and SRAM
+set sinks {}
+set seen {}
+foreach pin [concat [all_registers -edge_triggered -clock_pins] [get_pins -hierarchical */rclk] [get_pins -hierarchical */wclk]] {
+  set name [get_full_name $pin]
+  if {[dict exists $seen $name]} continue
+  dict set seen $name 1
+  lappend sinks $pin
+}
+puts "clock_report: [llength $sinks] register and SRAM clock pins"
+
+# Measure the rising edge at each pin, early and late, and take the midpoint as its insertion
+set faults 0
+set report [open $env(CLOCK_REPORT) w]
+foreach clock $clocks {
+  set pins 0
+  set sum 0.0
+  set early_min 1e9
+  set late_max -1e9
+  set middle_min 1e9
+  set middle_max -1e9
+  set sram_min 1e9
+  set sram_max -1e9
+  foreach pin $sinks {
+    with_output_to_variable result [list report_arrival -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $result -> early late]} continue
+    set middle [expr {($early + $late) / 2.0}]
+    incr pins
+    set sum [expr {$sum + $middle}]
+    set early_min [expr {min($early_min, $early)}]
+    set late_max [expr {max($late_max, $late)}]
+    if {$middle < $middle_min} {
+      set middle_min $middle
+      set first_pin [get_full_name $pin]
+    }
+    if {$middle > $middle_max} {
+      set middle_max $middle
+      set last_pin [get_full_name $pin]
+    }
+    if {[string match *fakeregfile* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+      set sram_min [expr {min($sram_min, $middle)}]
+      set sram_max [expr {max($sram_max, $middle)}]
+    }
+  }
+  if {$pins == 0} {
+    puts "clock_report: FAIL $clock reaches no register"
+    incr faults
+    continue
+  }
+  set mean [expr {$sum / $pins}]
+  set skew [expr {$middle_max - $middle_min}]
+  set lines [list \
+    [format "%s pins %d" $clock $pins] \
+    [format "%s insertion min %.1f ps (%s)" $clock $middle_min $first_pin] \
+    [format "%s insertion mean %.1f ps" $clock $mean] \
+    [format "%s insertion max %.1f ps (%s)" $clock $middle_max $last_pin] \
+    [format "%s skew %.1f ps" $clock $skew] \
+    [format "%s with derates early %.1f ps late %.1f ps" $clock $early_min $late_max]]
+  if {$sram_max > 0} {
+    lappend lines [format "%s SRAM pins %.1f to %.1f ps" $clock $sram_min $sram_max]
+  }
+  foreach line $lines {
+    puts "clock_report: $line"
+    puts $report $line
+  }
+  if {$middle_min < $insertion_low || $middle_max > $insertion_high} {
+    puts [format "clock_report: FAIL %s insertion %.1f to %.1f ps lies outside %.0f to %.0f ps" \
+      $clock $middle_min $middle_max $insertion_low $insertion_high]
+    incr faults
+  }
+  if {$skew > $skew_limit} {
+    puts [format "clock_report: FAIL %s skew %.1f ps is over %.0f ps" $clock $skew $skew_limit]
+    incr faults
+  }
+}
+close $report
+
+if {$faults} {
+  puts "clock_report: $faults faults"
+  exit 1
+}
+puts "clock_report: both clocks within limits"
