@@ -16,9 +16,15 @@ Record                                 TAPS, stage  WNS          TNS     Hold   
 ``003-first-placement.rst``            8, place     +58.4 ps     0 ps    +13.3 ps    not run   not run  8,829 um2 cells, 52.90%
 ``003-first-placement.rst``            9, place     +44.1 ps     0 ps    +12.5 ps    not run   not run  9,389 um2 cells, 52.72%
 ``004-nine-taps.rst``                  9, place     +38.6 ps     0 ps    +13.1 ps    not run   not run  9,407 um2 cells, 52.81%
+``005-clock-tree-and-routing.rst``     9, cts       +26.6 ps     0 ps    +5.9 ps     not run   not run  9,959 um2 cells
+``005-clock-tree-and-routing.rst``     9, route     +30.4 ps     0 ps    +3.6 ps     0         0        9,959 um2 cells, 55.63%
+``006-first-signoff.rst``              9, sign-off  +34.7 ps     0 ps    +3.9 ps     0         0        9,959 um2 cells, 55.63%
 =====================================  ===========  ===========  ======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.
+
+From ``005-clock-tree-and-routing.rst`` on, the clocks are propagated
+through the built trees, and the hold column gives the worse of SS and FF.
 
 Cell areas count standard cells and taps by their LEF sizes. The percentages
 are cells, taps and SRAMs over the core.
