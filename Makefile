@@ -132,9 +132,9 @@ xprop: synth
 scan: place
 	THREADS=2 tests/scan/run.sh --work $(BUILD)/tests/scan
 
-# Testbench, mutants and the locked limits
+# Testbench, coverage, mutants and the locked limits
 function-checks:
-	signoff run signoff/rsmp.toml --only lock,design,bench,mutants --out build/signoff/function -j 4
+	signoff run signoff/rsmp.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
 # Checks of every landing
 ci:

@@ -29,3 +29,10 @@ through the built trees, and the hold column gives the worse of SS and FF.
 
 Cell areas count standard cells and taps by their LEF sizes. The percentages
 are cells, taps and SRAMs over the core.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a499aef``, after ``007-reset-register-signoff.rst``.
+The measured outline at that commit is 210.870 x 95.850 um, which gives
+52.81% utilization at placement at a ratio of 2.200.

@@ -23,7 +23,7 @@ run_check() {
   fi
 }
 
-run_check "testbench, mutants and limits" make --no-print-directory function-checks
+run_check "testbench, coverage, mutants and limits" make --no-print-directory function-checks
 run_check "synthesis, floorplan and placement" make --no-print-directory place
 run_check "equivalence of the placed netlist" make --no-print-directory equivalence
 run_check "early sign-off of the placed design" make --no-print-directory early

@@ -69,13 +69,21 @@ Open, and listed in `signoff/pending`:
 
 The block is therefore not signed off.
 
+## RTL freeze
+
+The RTL is frozen at commit `a499aef`, the last change that a sign-off run
+called for (the registered fabric reset of run 007). The outline that
+gives 53% utilization at placement at 2.2:1 is 210.870 x 95.850 um, from
+that RTL. A later RTL change needs a reason from a report, a review or a
+failing test, and the testbench's coverage runs in CI from this point on.
+
 ## Building and testing
 
 The test command, which `.ci/run` calls on every landing, is:
 
     make ci
 
-It runs the testbench with mutants and the locked limits, the flow through
+It runs the testbench with coverage and mutants and the locked limits, the flow through
 global placement, the equivalence of the placed netlist with the RTL, the
 early sign-off of the placed design, the floorplan and scan check, the
 four-state reset check and the scan shift check, and ends with a count of
