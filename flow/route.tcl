@@ -57,8 +57,8 @@ foreach offset [dict keys $offsets] {
     [expr {double($offset) / $dbu}] [expr {double($pin_pitch) / $dbu}]]
 }
 
-# Return the number of congested edges in a global route's report
-proc overflow_count {report} {
+# Return the number of markers in a report of the global or detailed router
+proc marker_count {report} {
   if {![file exists $report]} {
     return 0
   }
@@ -71,14 +71,14 @@ proc overflow_count {report} {
 # Route globally
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $env(STAGE_DIR)/congestion.rpt -verbose
-puts "route: [overflow_count $env(STAGE_DIR)/congestion.rpt] congested edges in the first global route"
+puts "route: [marker_count $env(STAGE_DIR)/congestion.rpt] congested edges in the first global route"
 estimate_parasitics -global_routing
 puts [format "route: worst slack at global route: setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps" \
   [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
 
 # Repair only what the global routes broke, since every change reroutes nets that met their
 # capacity. The clock tree stage left every end with its margins.
-set overflow [overflow_count $env(STAGE_DIR)/congestion.rpt]
+set overflow [marker_count $env(STAGE_DIR)/congestion.rpt]
 set setup_worst [worst_slack -max]
 set hold_worst [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
 if {$setup_worst < 0.0} {
@@ -100,7 +100,7 @@ if {$setup_worst < 0.0 || $hold_worst < 0.0} {
   detailed_placement
   check_placement
   global_route -congestion_report_file $env(STAGE_DIR)/congestion_repair.rpt
-  set overflow [overflow_count $env(STAGE_DIR)/congestion_repair.rpt]
+  set overflow [marker_count $env(STAGE_DIR)/congestion_repair.rpt]
   puts "route: $overflow congested edges after repair"
   estimate_parasitics -global_routing
   puts [format "route: worst slack after repair: setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps" \
@@ -126,10 +126,7 @@ global_connect
 
 # Check antennas and the router's rules on the final wires
 set antenna_count [check_antennas -report_file $env(STAGE_DIR)/antenna.rpt]
-set drc_count 0
-if {[file exists $env(STAGE_DIR)/route_drc.rpt]} {
-  set drc_count [llength [regexp -all -inline {violation type} [read [open $env(STAGE_DIR)/route_drc.rpt]]]]
-}
+set drc_count [marker_count $env(STAGE_DIR)/route_drc.rpt]
 
 # Save the stage before extraction, which drops the router's patches
 write_db $env(STAGE_DIR)/route.odb

@@ -58,6 +58,19 @@ SRAM clock pins        288.0 to 301.6 ps
 The IR drop is as in run 006: 17.4 to 32.0 mV at the SRAMs on VDD, worst at
 bank 8, and 12.7 mV (2.0%) at the worst cell, a hold buffer beside bank 8.
 Each SRAM draws 8.1 mW in this analysis, the specification's 2 mW on top of
-the 6.1 mW that its Liberty view states.
+the 6.1 mW that its Liberty view states. A run of the power and IR checks
+alone, on the same layout with that view's power entries taken out of a
+scratch copy, so that each SRAM draws the specification's 2 mW, passed:
+
+=============================  ======================  ======================
+Figure                         SRAM at 8.1 mW          SRAM at 2 mW
+=============================  ======================  ======================
+Power at SS                    106.4 mW                51.6 mW
+IR drop, VDD                   5.07% (32.0 mV)         1.28% (8.1 mV)
+IR drop, VSS                   3.85% (24.2 mV)         1.13% (7.1 mV)
+=============================  ======================  ======================
+
+The grid therefore holds the specification's limit at the specification's
+SRAM power, and the miss comes from how the SRAM's own view is counted.
 
 Not checked: DRC on the 176 windows that the deck did not draw.
