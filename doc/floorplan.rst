@@ -212,7 +212,9 @@ M6       Horizontal straps           0.288 um  5.4 um     M5, M7
 M7       Vertical joints             0.544 um  10.8 um    M6, M8
 M8       Horizontal mesh             1.6 um    10.8 um    M7, M9
 M9       Vertical mesh, block pins   1.6 um    10.8 um    M8
-M5       Straps over each SRAM       0.12 um   1.52 um    SRAM's M4 rails, M6
+M5       Straps over each SRAM       0.216 um  0.76 um    SRAM's M4 rails, M6
+M6       Straps over each SRAM       0.288 um  2.16 um    M5, M7
+M7       Straps over each SRAM       0.544 um  1.52 um    M6, M8
 =======  ==========================  ========  =========  ========================
 
 M6 and M8 run the same way, so the M7 joints carry the current between them.
@@ -220,8 +222,16 @@ With one joint of each supply every 10.8 um they cover about a tenth of M7.
 The M9 straps run the full height of the die, so stacked copies join through
 them and the chip feeds each copy there. The
 vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and
-M9 a cut pitch of 0.114 um, which the kit's spacing rules need. IR drop has
-not been analysed yet.
+M9 a cut pitch of 0.114 um, which the kit's spacing rules need.
+
+Each SRAM takes its whole current through its eleven M4 rails of each
+supply. With M5 straps alone over it (0.12 um every 1.52 um), the static
+drop at the SRAMs reached 5.07% at the slow corner in the first sign-off
+runs (``runs/007-reset-register-signoff.rst``). The SRAM grid therefore has
+its own dense M5, M6 and M7 straps, which join the M8 mesh directly above
+it. The SRAMs' pins lie on M4 at their west edge and no bank signal needs to
+cross above an SRAM, so the straps take no routing that the banks use. ``runs/008-sram-power-grid.rst``
+gives the figures.
 
 Scan
 ----
@@ -267,11 +277,11 @@ builds the ``scan_en`` tree and later pads the shift paths for hold.
 
 Port delays count from the mean clock arrival at the registers. The two
 clocks are asynchronous, and each crossing is bounded by one functional
-``sclk`` period (904.22 ps) of data path delay with no hold check. Two
-inputs have bounds of their own. ``srst_n`` passes a two-flop synchronizer
-and gets the same bound. ``hresetn`` also reaches the sample domain's
-synchronizer, and that path starts at the port's external delay, so its
-bound is that delay plus one ``sclk`` period. In shift mode ``srst_n`` is
+``sclk`` period (904.22 ps) of data path delay with no hold check. One
+input has a bound of its own: ``srst_n`` passes a two-flop synchronizer
+and gets the same bound. ``hresetn`` is registered on ``hclk`` before the
+sample domain's synchronizer, so that crossing starts at a flip-flop like
+the others. In shift mode ``srst_n`` is
 held high.
 
 Cells and nets are derated by 5% early and late, and the SRAM, whose
@@ -281,7 +291,6 @@ stage. The placement is timed with ideal clocks.
 What is not checked yet
 -----------------------
 
-No clock tree, routing, IR drop or DRC has been run on this floorplan. The
-cut pitches of the grid's vias follow the kit's rules but have not been
-through a DRC deck. Timing rests on the SRAM's typical-only Liberty view, so
+The clock tree, routing, DRC, LVS and IR drop are checked by the later
+stages and the sign-off runs in ``runs/``. Timing rests on the SRAM's typical-only Liberty view, so
 every slack through an SRAM is an estimate.

@@ -23,10 +23,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $joint_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
-# M5 straps across the M4 rails of each SRAM
+# Dense M5, M6 and M7 straps over each SRAM. Its whole current enters through its M4 rails, and
+# with M5 alone over it the drop at the SRAM was 5% at the slow corner.
 define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE -halo [list $macro_halo_x $macro_halo_y]
-add_pdn_stripe -grid sram -layer M5 -width $strap_width_m5 -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2.0}]
+add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width_m5 -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2.0}]
+add_pdn_stripe -grid sram -layer M6 -width $sram_strap_width_m6 -pitch $sram_strap_pitch_m6 -offset [expr {$sram_strap_pitch_m6 / 2.0}]
+add_pdn_stripe -grid sram -layer M7 -width $sram_strap_width_m7 -pitch $sram_strap_pitch_m7 -offset [expr {$sram_strap_pitch_m7 / 2.0}]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $joint_cut_pitch
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen

@@ -33,7 +33,12 @@ set strap_pitch_m6 5.4
 set strap_width_m6 0.288
 set mesh_pitch 10.8
 set mesh_width 1.6
-set sram_strap_pitch 1.52
+set sram_strap_width_m5 0.216
+set sram_strap_pitch 0.76
+set sram_strap_width_m6 0.288
+set sram_strap_pitch_m6 2.16
+set sram_strap_width_m7 0.544
+set sram_strap_pitch_m7 1.52
 set mesh_cut_pitch 0.114
 set joint_width 0.544
 set joint_cut_pitch 0.078
