@@ -20,6 +20,8 @@ Record                                 TAPS, stage  WNS          TNS     Hold   
 ``005-clock-tree-and-routing.rst``     9, route     +30.4 ps     0 ps    +3.6 ps     0         0        9,959 um2 cells, 55.63%
 ``006-first-signoff.rst``              9, sign-off  +34.7 ps     0 ps    +3.9 ps     0         0        9,959 um2 cells, 55.63%
 ``007-reset-register-signoff.rst``     9, sign-off  +40.8 ps     0 ps    +2.5 ps     0         0        9,842 um2 cells, 55.03%
+``008-sram-power-grid.rst``, route    9, route     +28.6 ps     0 ps    +4.4 ps     0         0        9,880 um2 cells
+``008-sram-power-grid.rst``            9, sign-off  +34.4 ps     0 ps    +3.4 ps     0         0        9,797 um2 cells, 55.23%
 =====================================  ===========  ===========  ======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.
