@@ -212,6 +212,7 @@ layout-timing: final
 signoff: final
 	signoff run signoff/rsmp.toml
 	@$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final
+	@$(MAKE) --no-print-directory check-size check-views pair-timing xprop scan
 
 # Block views: LEF abstract and Liberty at SS, TT and FF, from the sign-off extraction
 VIEWS_DIR := $(BUILD)/views
@@ -263,3 +264,15 @@ check-size: final
 	  SIZE_DEF=$(BUILD)/$$stage/rsmp.def SIZE_STAGE=$$stage openroad -threads 4 -no_splash -exit scripts/check_size.tcl 2>&1 \
 	    | tee $(BUILD)/check_size_$$stage.log || status=1; \
 	done; exit $$status
+
+# Hand-off views of the signed-off block
+HANDOFF_DIR := $(BUILD)/handoff
+.PHONY: handoff
+handoff: views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/rsmp.gds $(FINAL_DIR)/rsmp.v $(FINAL_DIR)/rsmp.def $(HANDOFF_DIR)/
+	cp $(VIEWS_DIR)/rsmp.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rsmp_$(corner).lib) $(HANDOFF_DIR)/
+	for corner in $(VIEW_CORNERS); do cp $(VIEW_PARASITICS)/$$corner.spef $(HANDOFF_DIR)/rsmp_$$corner.spef; done
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)

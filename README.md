@@ -22,52 +22,55 @@ and the M9 supply straps run the full height.
 
 ## Targets and results
 
-The design is **not signed off**. The figures below come from the runs named
-beside them, on the commit given there, and `signoff/pending` lists every
-open item.
+`signoff run signoff/rsmp.toml` gave **SIGNOFF PASS** in run 008, a whole
+run on commit `fbfd1cf` (the layout with the SRAM power grid; the RTL is
+that of the freeze at `a499aef`). Its figures are recorded in
+`runs/signoff.csv`. The rows marked "own check" come from the project's own
+scripts on the same layout, which the sign-off command does not measure.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sample clock at SS, setup (func) | 904.22 ps, WNS >= 0 | +40.8 ps | 007 |
-| Hold at FF / SS (func) | >= 0 | +2.5 ps / +19.6 ps | 007 |
-| Scan shift, setup at SS | 5.0 ns | +605.8 ps | 007 |
-| Clock insertion at SS (sclk / hclk mean) | 250 to 350 ps | 302.6 / 298.4 ps | 007 |
-| Clock skew | 80 ps | 29.0 ps | 007 |
-| Port register skew | 45 ps | 14.4 ps | 007 |
-| Throughput | >= 2.21 GS/s | 2.2119 GS/s | 007 (bench) |
-| Latency, closing input to output | <= 18, same in every run | 12, spread 0 | 007 (bench) |
-| Cells (estimate 50,000, ceiling 100,000) | nearest by TAPS | 51,156 logic cells at TAPS 9 | 007 |
-| Outline | 2.2:1, long edges N/S | 210.870 x 95.850 um (2.200) | 004, 007 |
-| Utilization at placement | 53% | 52.81% | 004 |
-| SLVT share | <= 28% | 0% | 007 |
-| Routing layers | signal M1 to M7, power M8/M9 | M2 to M7 used, power pins on M9 | 007 |
-| Router violations, DRC, LVS | 0 | 0, 0, pass | 007 |
-| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | **5.07% VDD, 3.85% VSS (open)** | 007 |
-| Liberty views against extracted block | within 5 ps | 0.7 ps | views check, run 006 layout |
-| Two-copy timing bus (flat) | setup at SS, hold at FF | +472.6 ps, +86.4 ps | pair check, run 006 layout |
-| Coverage (lines / branches) | 90% | 99.5% / 98.5% | 007 |
-| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 007 |
+| Setup at SS, func (sclk 904.22 ps, hclk 4 ns) | >= 0 | +34.4 ps | run 008 |
+| Hold at FF / SS, func | >= 0 | +3.4 ps / +17.7 ps | run 008 |
+| Setup at SS, scan shift (5.0 ns) | >= 0 | +618.1 ps | run 008 |
+| Clock insertion at SS, mean (sclk / hclk) | 250 to 350 ps | 287.1 / 298.0 ps | run 008 |
+| Clock skew / port register skew | 80 ps / 45 ps | 27.4 / 13.0 ps | run 008 |
+| Throughput | >= 2.21 GS/s | 2.2119 GS/s | run 008 (testbench) |
+| Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 008 (testbench) |
+| Cells (estimate 50,000, ceiling 100,000) | TAPS nearest | 51,156 logic cells at TAPS 9 | run 008 |
+| Outline | 2.2:1, long edges N/S | 210.870 x 95.850 um | run 008, own check |
+| Utilization at placement | 53% | 52.81% | own check (`make check-size`) |
+| SLVT share | <= 28% | 0% | own check |
+| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 1.37% VDD, 1.58% VSS | run 008 |
+| Routing layers | signal M1 to M7, power M8/M9 | signal M2 to M7, pins on M9 | run 008 |
+| DRC, LVS, router violations | none | none | run 008 |
+| Coverage (lines / branches) | 90% | 99.5% / 98.5% | run 008 |
+| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 008 |
+| Liberty views against the extracted block | within 5 ps | 0.73 ps worst, SS, TT and FF | own check (`make check-views`) |
+| Two-copy timing bus, flat (setup SS / hold FF) | >= 0 | +449.0 ps / +82.9 ps (views: +447.7 / +83.0 ps) | own check (`make pair-timing`) |
+| Power at SS (workload) | | 106.8 mW | run 008 |
 
-Run numbers refer to the records in `runs/`. Runs 006 and 007 are whole
-`signoff run signoff/rsmp.toml` runs; run 007 was made on commit `a499aef`.
+Run numbers refer to the records in `runs/`.
 
 ## Closed and open
 
-Closed: the specification, reference model and testbench; the RTL at
-TAPS 9; synthesis, floorplan, placement, scan (16 chains), clock trees,
-routing and a GDS; every sign-off check but two, in both modes at SS, TT and
-FF with extracted parasitics.
+The block is signed off at its targets on the layout of run 008. The
+pending list is empty.
 
-Open, and listed in `signoff/pending`:
+Open points that no check fails:
 
-- Static IR drop. The worst drop is at the SRAMs (5.07% on VDD, 3.85% on
-  VSS, at bank 8) and 2.0% at the worst cell beside them, against the 2%
-  limit. The sign-off command adds the specification's 2 mW to each SRAM's
-  own Liberty power (6.1 mW), so each SRAM draws 8.1 mW there. The power
-  grid over the SRAMs is being strengthened.
-- The record row in `runs/signoff.csv`, written once the IR drop is closed.
-
-The block is therefore not signed off.
+- The SRAM's Liberty view is typical only, so slack through the SRAMs is an
+  estimate (derated by 10%), and so are its power and the IR drop at the
+  SRAMs. The sign-off command counts each SRAM at its Liberty power
+  (6.1 mW) plus the specification's 2 mW.
+- The SRAMs sit half an M4 track off the track grid, and the route stage
+  adds M4 tracks through their pins so that the router reaches them.
+  Snapping the SRAMs to the grid in `flow/macros.tcl` would remove that step.
+- The route stages carry a setup false path from `scan_en` into the `hclk`
+  registers, with its reason, because the flow's own constraints time that
+  static input from the `sclk` tree. Sign-off holds `scan_en` constant.
+- `tests/scan` checks the chains' lengths and data, not the order of
+  flip-flops within a chain.
 
 ## RTL freeze
 
@@ -93,6 +96,9 @@ passed and failed checks.
 |---|---|
 | `make synth`, `floorplan`, `place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make equivalence`, `early`, `check-floorplan` | Flow checks of the placed design |
+| `make cts`, `route`, `final` | Clock trees, routing, final database, GDS and layout picture |
+| `make signoff` | The whole sign-off run and the own checks (clock report, size, views, two-copy timing, reset, scan) |
+| `make views`, `handoff` | LEF and Liberty views at SS, TT and FF, and the hand-off set (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make xprop`, `scan` | Four-state reset check, scan shift check (`tests/README.rst`) |
 | `make function-checks` | Testbench, mutants and limits through the sign-off command |
 
