@@ -49,10 +49,10 @@ block. Clock uncertainty is in no table, so the top adds its own.
 The models were written without port drivers. Your top supplies the drivers
 and loads of its own nets.
 
-``srst_n``, and ``hresetn`` where it enters the sample domain, are bounded by
-``set_max_delay -ignore_clock_latency``. A model folds the clock latency into
-its arcs and cannot take it off again, so a top that applies the same bound to
-the model reads these two inputs about one insertion delay too optimistic.
+``srst_n`` is bounded by ``set_max_delay -ignore_clock_latency``. A model
+folds the clock latency into its arcs and cannot take it off again, so a top
+that applies the same bound to the model reads this input about one
+insertion delay too optimistic.
 These paths are judged inside the block by the sign-off command.
 
 Building the views
@@ -104,8 +104,9 @@ Make target            Script                               Passes when
                                                             die meet the specification
 =====================  ===================================  =====================================
 
-The figures below come from the routed layout of ``TAPS = 9`` with 61,851
-cells, with the views built from the extraction of its sign-off run.
+The figures below come from the signed-off layout of ``runs/008-sram-power-grid.rst``
+(``TAPS = 9``, 61,061 cells), with the views built from the extraction of
+that sign-off run.
 
 Models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -122,10 +123,9 @@ the model's arc at that port.
 ======  ===============  ==============  ===========  ========================
 Corner  Slacks compared  Worst error     Over 5 ps    Not judged (view high)
 ======  ===============  ==============  ===========  ========================
-SS      2,892            0.66 ps         0            ``srst_n`` 268 ps,
-                                                      ``hresetn`` 254 ps
-TT      2,892            0.68 ps         0            199 ps, 189 ps
-FF      2,892            0.56 ps         0            159 ps, 152 ps
+SS      2,896            0.50 ps         0            ``srst_n`` 254 ps
+TT      2,896            0.73 ps         0            ``srst_n`` 190 ps
+FF      2,896            0.31 ps         0            ``srst_n`` 154 ps
 ======  ===============  ==============  ===========  ========================
 
 Twenty slacks at each corner are unconstrained on both sides: ``scan_en``
@@ -154,14 +154,14 @@ block's.
 ======  =====  ===============  ==============  =====================
 Corner  Check  Models           Flat            Models minus flat
 ======  =====  ===============  ==============  =====================
-SS      Setup  471.6 ps         472.6 ps        -1.0 to 0.0 ps
-SS      Hold   174.5 ps         174.4 ps        -0.1 to +0.3 ps
-FF      Setup  666.8 ps         667.6 ps        -0.9 to 0.0 ps
-FF      Hold   86.5 ps          86.4 ps         0.0 to +0.4 ps
+SS      Setup  447.7 ps         449.0 ps        worst bit -1.3 ps
+SS      Hold   166.8 ps         166.8 ps        worst bit 0.0 ps
+FF      Setup  656.7 ps         657.8 ps        worst bit -1.1 ps
+FF      Hold   83.0 ps          82.9 ps         worst bit +0.1 ps
 ======  =====  ===============  ==============  =====================
 
-The last column is the spread over the 49 bits. On the timing bus the models
-are up to 1.0 ps pessimistic for setup and up to 0.4 ps optimistic for hold.
+The last column compares the worst bit of each. On the timing bus the
+models are about 1 ps pessimistic for setup and within 0.1 ps for hold.
 
 The pair is timed by the layout tool. The open timer leaves the nets that cross
 from one copy into the other without wires when each copy's parasitics are
@@ -211,8 +211,7 @@ What is not checked
   through the blocked layers is untested, and the abstract has not been
   compared with the GDS.
 - ``check_views`` compares the worst slack at each port and edge. An arc that
-  is not the worst at its port is not compared on its own, for example the
-  ``hclk`` setup of ``hresetn``, which lies behind its latency-free bound.
+  is not the worst at its port is not compared on its own.
 - Input edges other than ideal and ``BUFx4_ASAP7_75t_R``, and loads other than
   10 fF, are covered only by the pair, at about 1.5 fF.
 - The models are of the functional mode. Shift mode has no views.
