@@ -16,7 +16,7 @@ a 250 MHz fabric clock.
 ![Routed rsmp, 210.9 x 95.9 um](doc/layout.png)
 
 The routed block (`doc/layout.png`, drawn from the final GDS by
-`scripts/layout_picture.py` in run 007): samples enter on the west edge, the
+`scripts/layout_picture.py` in run 008): samples enter on the west edge, the
 nine bank SRAMs stand in the east band against the north and south edges,
 and the M9 supply straps run the full height.
 
