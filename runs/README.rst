@@ -36,5 +36,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``a499aef``, after ``007-reset-register-signoff.rst``.
-The measured outline at that commit is 210.870 x 95.850 um, which gives
-52.81% utilization at placement at a ratio of 2.200.
+The outline is 210.870 x 95.850 um at a ratio of 2.200. It gave 52.81%
+utilization at placement in ``004-nine-taps.rst``, and the signed-off layout
+of ``008-sram-power-grid.rst`` places at 52.30% in it (``make check-size``).

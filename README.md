@@ -39,7 +39,7 @@ scripts on the same layout, which the sign-off command does not measure.
 | Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 008 (testbench) |
 | Cells (estimate 50,000, ceiling 100,000) | TAPS nearest | 51,156 logic cells at TAPS 9 | run 008 |
 | Outline | 2.2:1, long edges N/S | 210.870 x 95.850 um | run 008, own check |
-| Utilization at placement | 53% | 52.81% | own check (`make check-size`) |
+| Utilization at placement | 53% | 52.30% | own check (`make check-size`) on the run 008 layout |
 | SLVT share | <= 28% | 0% | own check |
 | Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 1.37% VDD, 1.58% VSS | run 008 |
 | Routing layers | signal M1 to M7, power M8/M9 | signal M2 to M7, pins on M9 | run 008 |
@@ -76,8 +76,9 @@ Open points that no check fails:
 
 The RTL is frozen at commit `a499aef`, the last change that a sign-off run
 called for (the registered fabric reset of run 007). The outline that
-gives 53% utilization at placement at 2.2:1 is 210.870 x 95.850 um, from
-that RTL. A later RTL change needs a reason from a report, a review or a
+gives 53% utilization at placement at 2.2:1 is 210.870 x 95.850 um. It was
+sized in run 004 (52.81%), and the signed-off layout of run 008 places at
+52.30% in it. A later RTL change needs a reason from a report, a review or a
 failing test, and the testbench's coverage runs in CI from this point on.
 
 ## Building and testing
