@@ -100,3 +100,16 @@ max = 18
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 210.870 x 95.850 um, 53% utilization at 2.2:1
+[[goal]]
+figure = "die_area_um2"
+min = 20200.0
+max = 20212.0
+
+# Long edges north and south at 2.2:1
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 2.19
+max = 2.21
