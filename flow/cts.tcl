@@ -146,7 +146,8 @@ for {set index 0} {$index < [llength $sram_pins]} {incr index 2} {
   set feed [lindex $best 0]
   $read_clock connect $feed
   $write_clock connect $feed
-  set side [expr {[$inst getOrient] eq "MX" ? -1.0 : 1.0}]
+  set core [$block getCoreArea]
+  set side [expr {[$box yMin] < ([$core yMin] + [$core yMax]) / 2 ? 1.0 : -1.0}]
   set location [list [expr {double([$box xMin]) / $dbu - 2.0}] [expr {double([$box yMin]) / $dbu + $side * 1.0}]]
   set name [string map {\\ "" [ "" ] "" . _} [$inst getName]]
   set clock_pins [get_pins [list [$inst getName]/rclk [$inst getName]/wclk]]

@@ -42,31 +42,29 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, scan swap %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
 
-# Size the die at the aspect ratio for the target utilization at placement. The die height h
-# solves (ratio h - 2 margin)(h - 2 margin) = core area, and the taps follow from the rows.
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set placed_area [expr {$cell_area * (1.0 + $placement_growth) + $scan_growth + $macro_area}]
-set core_area [expr {$placed_area / $target_utilization}]
-for {set pass 0} {$pass < 2} {incr pass} {
-  set b [expr {-2.0 * $core_margin * ($aspect_ratio + 1.0)}]
-  set c [expr {4.0 * $core_margin * $core_margin - $core_area}]
-  set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $aspect_ratio)}]
-  set row_count [expr {int(round(($die_height - 2.0 * $core_margin) / $row_height))}]
-  set taps_per_row [expr {2 + ceil($aspect_ratio * $die_height / (2.0 * $tap_distance))}]
-  set core_area [expr {($placed_area + $row_count * $taps_per_row * $tap_area) / $target_utilization}]
-}
-set core_height [expr {$row_count * $row_height}]
-set site_count [expr {int(round(($aspect_ratio * ($core_height + 2.0 * $core_margin) - 2.0 * $core_margin) / $site_width))}]
-set core_width [expr {$site_count * $site_width}]
+# The outline was fixed at RTL freeze (doc/floorplan.rst, "Die size", gives its derivation from the
+# cell area). Rows and sites must tile the core exactly.
+set die_width $fixed_die_width
+set die_height $fixed_die_height
 set core_left $core_margin
 set core_bottom $core_margin
+set core_width [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
-set die_width [expr {$core_right + $core_margin}]
-set die_height [expr {$core_top + $core_margin}]
-puts [format "floorplan: die %.3f x %.3f um (ratio %.3f), core %.3f x %.3f um, %d rows of %d sites" \
-  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $row_count $site_count]
+set row_count [expr {int(round($core_height / $row_height))}]
+set site_count [expr {int(round($core_width / $site_width))}]
+if {abs($row_count * $row_height - $core_height) > 1e-6 || abs($site_count * $site_width - $core_width) > 1e-6} {
+  error [format "floorplan: core %.3f x %.3f um is not a whole number of rows and sites" $core_width $core_height]
+}
+puts [format "floorplan: die %.3f x %.3f um (ratio %.3f, %.1f um2), core %.3f x %.3f um, %d rows of %d sites" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
+  $core_width $core_height $row_count $site_count]
+
+# Utilization that the netlist is expected to reach at placement in this core, before taps
+set expected_area [expr {$cell_area * (1.0 + $placement_growth) + $scan_growth + $macro_area}]
+puts [format "floorplan: expected utilization at placement %.2f%% (target %.1f%%), before taps" \
+  [expr {100.0 * $expected_area / ($core_width * $core_height)}] [expr {100.0 * $target_utilization}]]
 
 # Make the die, rows and tracks
 initialize_floorplan -site $site_name \
@@ -89,3 +87,12 @@ source flow/scan_swap.tcl
 write_db $env(STAGE_DIR)/floorplan.odb
 write_def $env(STAGE_DIR)/floorplan.def
 report_design_area
+
+# Utilization of the floorplan: cells, taps and SRAMs over the core
+set instance_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set instance_area [expr {$instance_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "floorplan: utilization %.2f%% with taps and scan flip-flops, before placement repair" \
+  [expr {100.0 * $instance_area / ($core_width * $core_height)}]]

@@ -30,33 +30,6 @@ set tree_layers M5-M6
 set_routing_layers -signal $signal_layers -clock $tree_layers
 set_wire_rc -clock -layer M5
 
-# Give the SRAM pins M4 tracks of their own where they fall between the kit's tracks, so that
-# the router can reach them along M4 from the west
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set m4 [[ord::get_db_tech] findLayer M4]
-set on_track [dict create]
-foreach y [[$block findTrackGrid $m4] getGridY] {
-  dict set on_track $y 1
-}
-set pin_pitch [expr {2 * [$m4 getPitch]}]
-set offsets [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $macro_master} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    set box [$iterm getBBox]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {![dict exists $on_track $y]} {
-      dict set offsets [expr {$y % $pin_pitch}] 1
-    }
-  }
-}
-foreach offset [dict keys $offsets] {
-  make_tracks M4 -y_offset [expr {double($offset) / $dbu}] -y_pitch [expr {double($pin_pitch) / $dbu}]
-  puts [format "route: M4 tracks added at %.3f um plus multiples of %.3f um for the SRAM pins" \
-    [expr {double($offset) / $dbu}] [expr {double($pin_pitch) / $dbu}]]
-}
-
 # Return the number of markers in a report of the global or detailed router
 proc marker_count {report} {
   if {![file exists $report]} {

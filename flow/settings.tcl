@@ -8,14 +8,18 @@ set dont_use_cells $env(DONT_USE_CELLS)
 set repeater_cells {^(BUF|INV|HB|CKINV)}
 set scan_masters {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 
-# Floorplan
-set aspect_ratio 2.2
+# Floorplan: the outline fixed at RTL freeze, 2.2:1 with the long edges north and south. The core
+# keeps a margin of four rows on every side and holds 347 rows of 3865 sites.
+set fixed_die_width 210.870
+set fixed_die_height 95.850
 set target_utilization 0.53
 set core_margin 1.08
 set placement_growth 0.06
 set tap_distance 25.0
 set macro_halo_x 1.08
 set macro_halo_y 0.54
+set sram_south_orientation R0
+set sram_north_orientation MX
 set bank_cluster_area 190.0
 set west_band_width 45.0
 set fabric_region_width 10.0

@@ -3,12 +3,15 @@
 source flow/settings.tcl
 set def_file $env(CHECK_DEF)
 
-# Targets of the specification
+# Targets of the specification: the outline fixed at RTL freeze, 2.2:1 with the long edges north
+# and south
+set spec_die_width 210.870
+set spec_die_height 95.850
 set spec_ratio 2.2
+set ratio_bounds {2.19 2.21}
 set spec_utilization 53.0
 set spec_top_layer M7
 set spec_chains 16
-set ratio_tolerance 0.01
 set utilization_tolerance 1.5
 set scan_enable_fanout 64
 
@@ -39,7 +42,8 @@ proc expect {condition message} {
 }
 
 # Flow settings
-expect {abs($aspect_ratio - $spec_ratio) < 1e-9} "the floorplan aims at a ratio of $spec_ratio ($aspect_ratio)"
+expect {abs($fixed_die_width - $spec_die_width) < 1e-9 && abs($fixed_die_height - $spec_die_height) < 1e-9} \
+  "the floorplan sets the outline $spec_die_width x $spec_die_height um ($fixed_die_width x $fixed_die_height)"
 expect {abs(100.0 * $target_utilization - $spec_utilization) < 1e-9} "the floorplan aims at $spec_utilization% utilization ([expr {100.0 * $target_utilization}]%)"
 expect {$sample_chain_count + 1 == $spec_chains} "the stitch makes $spec_chains chains ([expr {$sample_chain_count + 1}])"
 
@@ -50,9 +54,11 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 set ratio [expr {$width / $height}]
 puts [format "check: die %.3f x %.3f um, core %.3f x %.3f um" $width $height [um [$core dx]] [um [$core dy]]]
+expect {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == round($spec_die_width * $dbu) && [$die yMax] == round($spec_die_height * $dbu)} \
+  [format "die is the fixed outline 0 0 %.3f %.3f um" $spec_die_width $spec_die_height]
 expect {$width > $height} "long edges run north and south"
-expect {abs($ratio - $spec_ratio) <= $ratio_tolerance * $spec_ratio} \
-  [format "outline ratio %.3f is %.1f:1 within %.0f%%" $ratio $spec_ratio [expr {100 * $ratio_tolerance}]]
+expect {$ratio >= [lindex $ratio_bounds 0] && $ratio <= [lindex $ratio_bounds 1]} \
+  [format "outline ratio %.4f is %.1f:1, within %s to %s" $ratio $spec_ratio {*}$ratio_bounds]
 
 # Utilization of cells, taps and macros over the core
 set instance_area 0.0
@@ -71,7 +77,22 @@ set utilization [expr {100.0 * $instance_area / ([um [$core dx]] * [um [$core dy
 expect {abs($utilization - $spec_utilization) <= $utilization_tolerance} \
   [format "utilization %.2f%% is %.0f%% within %.1f points" $utilization $spec_utilization $utilization_tolerance]
 
-# SRAMs: flush with the north or south core edge, pins facing west, one per bank
+# SRAMs: against the north or south core edge, pins facing west, origin on the site grid and
+# signal pins on the kit's M4 tracks, one per bank
+set m4_tracks [dict create]
+foreach y [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] {
+  dict set m4_tracks $y 1
+}
+set site_dbu 0
+set row_dbu 0
+foreach row [$block getRows] {
+  set site_dbu [[$row getSite] getWidth]
+  set row_dbu [[$row getSite] getHeight]
+  break
+}
+# Rows and the SRAM pins' M4 tracks meet again every 2.16 um, so an SRAM on both grids may stand
+# up to that far from its edge
+set track_period [expr {round(2.16 * $dbu)}]
 set bank_count 0
 foreach inst $macros {
   if {[[$inst getMaster] getName] ne $macro_master} {
@@ -83,13 +104,21 @@ foreach inst $macros {
   set orientation [$inst getOrient]
   set name [$inst getName]
   expect {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name is fixed"
-  if {[$box yMin] == [$core yMin]} {
-    expect {$orientation eq "R0"} "$name on the south edge is R0 ($orientation)"
-  } elseif {[$box yMax] == [$core yMax]} {
-    expect {$orientation eq "MX"} "$name on the north edge is MX ($orientation)"
-  } else {
-    expect 0 "$name is flush with the north or south core edge"
+  expect {$orientation in {R0 MX}} "$name faces its pins west ($orientation)"
+  expect {([$box yMin] - [$core yMin] < $track_period && [$box yMin] >= [$core yMin]) || ([$core yMax] - [$box yMax] < $track_period && [$box yMax] <= [$core yMax])} \
+    [format "%s lies within %.2f um of the north or south core edge" $name [um $track_period]]
+  expect {$site_dbu > 0 && ([$box xMin] - [$core xMin]) % $site_dbu == 0 && ([$box yMin] - [$core yMin]) % $row_dbu == 0} \
+    [format "%s has its origin on the site grid (%.3f %.3f um)" $name [um [$box xMin]] [um [$box yMin]]]
+  set off_track {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {![dict exists $m4_tracks $y]} {
+      lappend off_track [[$iterm getMTerm] getName]
+    }
   }
+  expect {[llength $off_track] == 0} "$name has every signal pin on an M4 track ([llength $off_track] off: [lrange $off_track 0 2])"
   expect {[$box xMax] <= [$core xMax] && [$box xMin] >= [$core xMax] - [$core dx] / 2} "$name lies in the east half of the core"
 }
 expect {$bank_count > 0 && [llength $macros] == $bank_count} "$bank_count SRAMs and no other macro"
