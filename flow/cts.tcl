@@ -181,10 +181,6 @@ set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Leave the scan_en paths into the hclk registers out of repair. The flow SDC frees scan_en and
-# counts its input delay from the sclk tree, while the crossing bound to hclk ignores clock
-# latency, so these paths lose the whole sclk insertion. Sign-off holds scan_en constant.
-set_false_path -setup -from [get_ports scan_en] -to [get_clocks hclk]
 estimate_parasitics -placement
 puts [format "cts: worst slack before repair: setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps" \
   [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]

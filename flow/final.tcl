@@ -15,9 +15,6 @@ set ::clock_tree_built 1
 source flow/timing_setup.tcl
 set_propagated_clock [all_clocks]
 
-# Leave the scan_en paths into the hclk registers out of the reports, as in the clock tree stage
-set_false_path -setup -from [get_ports scan_en] -to [get_clocks hclk]
-
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 write_db $env(STAGE_DIR)/final.odb
 write_def $env(STAGE_DIR)/rsmp.def

@@ -16,9 +16,6 @@ source flow/timing_setup.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Leave the scan_en paths into the hclk registers out of repair, as in the clock tree stage
-set_false_path -setup -from [get_ports scan_en] -to [get_clocks hclk]
-
 # Keep the SRAM inputs' extra hold margin, as in the clock tree stage
 set hold_margin 2.0
 set sram_hold_margin 15.0
