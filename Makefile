@@ -65,7 +65,7 @@ PLACE_KEY = $(call content_key,$(FLOORPLAN_DB) $(CONSTRAINTS) flow/settings.tcl 
 EQUIVALENCE_KEY = $(call content_key,$(PLACE_DIR)/rsmp_functional.v $(RTL_FILES) $(EQUIVALENCE),\
   $(TAPS) $(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION) $(SYNTH_LIBS) $(LAYOUT_LIBS) $(MACRO_LIBS) $(EQUIVALENCE_BUDGET))
 
-.PHONY: xprop scan function-checks ci synth floorplan place equivalence early check-floorplan ci-flow ci unit-areas \
+.PHONY: xprop scan xprop-only scan-only check-floorplan-only function-checks ci synth floorplan place equivalence early check-floorplan ci-flow ci unit-areas \
   synth-stage floorplan-stage place-stage equivalence-stage
 
 # Synthesis
@@ -117,19 +117,30 @@ $(EQUIVALENCE_DIR)/key-%:
 early: place
 	signoff run signoff/rsmp.toml --early $(PLACE_DIR)/rsmp.def
 
+# Own checks. Each target X builds what the check reads and then runs X-only, which checks the
+# files in build/ as they stand; signoff/rsmp.toml plants its faults in those files.
+
 # Floorplan and scan targets of the placed design
+CHECK_FLOORPLAN_DEF := $(PLACE_DIR)/rsmp.def
 check-floorplan: place
-	CHECK_DEF=$(PLACE_DIR)/rsmp.def openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(PLACE_DIR)/check_floorplan.log
+	@$(MAKE) --no-print-directory check-floorplan-only
+check-floorplan-only:
+	CHECK_DEF=$(CHECK_FLOORPLAN_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(dir $(CHECK_FLOORPLAN_DEF))check_floorplan.log
 
 # Flow checks of every landing
 ci-flow: equivalence early check-floorplan
 
 # Four-state reset check on the RTL and the synthesized netlist
 xprop: synth
+	@$(MAKE) --no-print-directory xprop-only
+xprop-only:
 	THREADS=2 tests/xprop/run.sh --work $(BUILD)/tests/xprop
 
 # Scan shift through every chain of the placed netlist
 scan: place
+	@$(MAKE) --no-print-directory scan-only
+scan-only:
 	THREADS=2 tests/scan/run.sh --work $(BUILD)/tests/scan
 
 # Testbench, coverage, mutants and the locked limits
@@ -162,7 +173,7 @@ ROUTE_KEY = $(call content_key,$(CTS_DB) $(CONSTRAINTS) flow/settings.tcl flow/t
 FINAL_KEY = $(call content_key,$(FINAL_INPUT_DB) $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl flow/final.tcl \
   flow/report_stage.tcl scripts/merge_gds.py scripts/layout_picture.py,$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS))
 
-.PHONY: cts route final signoff clock-report layout-timing cts-stage route-stage final-stage
+.PHONY: cts route final signoff clock-report clock-report-only layout-timing cts-stage route-stage final-stage
 
 # Clock trees and timing repair against them
 cts: place
@@ -200,7 +211,9 @@ $(FINAL_DIR)/key-%:
 	touch $@
 
 # Clock insertion and skew at every register and SRAM clock pin, at the slow corner
-clock-report:
+clock-report: final
+	@$(MAKE) --no-print-directory clock-report-only
+clock-report-only:
 	CLOCK_DEF=$(BUILD)/$(CLOCK_STAGE)/rsmp.def CLOCK_REPORT=$(BUILD)/$(CLOCK_STAGE)/clock.rpt \
 	  openroad -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD)/$(CLOCK_STAGE)/clock_report.log
 
@@ -211,7 +224,7 @@ layout-timing: final
 # Whole sign-off of the routed design and the project's own checks
 signoff: final
 	signoff run signoff/rsmp.toml
-	@$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final
+	@$(MAKE) --no-print-directory clock-report-only CLOCK_STAGE=final
 	@$(MAKE) --no-print-directory check-size check-views pair-timing xprop scan
 
 # Block views: LEF abstract and Liberty at SS, TT and FF, from the sign-off extraction
@@ -226,7 +239,7 @@ export VIEW_NETLIST := $(FINAL_DIR)/rsmp.v
 VIEWS_KEY = $(call content_key,$(VIEW_DEF) $(foreach corner,$(VIEW_CORNERS),$(VIEW_PARASITICS)/$(corner).spef) \
   constraints/func.sdc constraints/common.sdc flow/views.tcl $(VIEW_TIMER_HOOK),$(LAYOUT_VERSION) $(SLOW_LIBS) $(MACRO_LIBS))
 
-.PHONY: views views-stage check-views pair-timing check-size
+.PHONY: views views-stage check-views pair-timing check-size check-views-only pair-timing-only check-size-only
 
 # Views of the routed block, each corner in a session of its own
 views: final
@@ -246,6 +259,8 @@ $(VIEWS_DIR)/key-%:
 
 # Liberty views against the routed block, in the sign-off timer
 check-views: views
+	@$(MAKE) --no-print-directory check-views-only
+check-views-only:
 	status=0; for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_LIBS="$${SLOW_LIBS//_SS_/_$${corner}_}" \
 	    sta -threads 4 -no_splash -exit scripts/check_views.tcl 2>&1 | tee $(VIEWS_DIR)/check_views_$$corner.log || status=1; \
@@ -253,6 +268,8 @@ check-views: views
 
 # Timing bus of two abutted copies, with the views and flat
 pair-timing: views
+	@$(MAKE) --no-print-directory pair-timing-only
+pair-timing-only:
 	status=0; for corner in $(PAIR_CORNERS); do for model in liberty flat; do \
 	  PAIR_CORNER=$$corner PAIR_MODEL=$$model VIEW_LIBS="$${SLOW_LIBS//_SS_/_$${corner}_}" \
 	    $(LAYOUT) scripts/pair_timing.tcl 2>&1 | tee $(VIEWS_DIR)/pair_$${model}_$$corner.log || status=1; \
@@ -260,6 +277,8 @@ pair-timing: views
 
 # SLVT share, utilization at placement, outline and die
 check-size: final
+	@$(MAKE) --no-print-directory check-size-only
+check-size-only:
 	status=0; for stage in place final; do \
 	  SIZE_DEF=$(BUILD)/$$stage/rsmp.def SIZE_STAGE=$$stage openroad -threads 4 -no_splash -exit scripts/check_size.tcl 2>&1 \
 	    | tee $(BUILD)/check_size_$$stage.log || status=1; \
