@@ -65,7 +65,7 @@ PLACE_KEY = $(call content_key,$(FLOORPLAN_DB) $(CONSTRAINTS) flow/settings.tcl 
 EQUIVALENCE_KEY = $(call content_key,$(PLACE_DIR)/rsmp_functional.v $(RTL_FILES) $(EQUIVALENCE),\
   $(TAPS) $(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION) $(SYNTH_LIBS) $(LAYOUT_LIBS) $(MACRO_LIBS) $(EQUIVALENCE_BUDGET))
 
-.PHONY: xprop scan xprop-only scan-only check-floorplan-only function-checks ci synth floorplan place equivalence early check-floorplan ci-flow ci unit-areas \
+.PHONY: xprop scan xprop-only scan-only scan-chains-only check-floorplan-only function-checks ci synth floorplan place equivalence early check-floorplan ci-flow ci unit-areas \
   synth-stage floorplan-stage place-stage equivalence-stage
 
 # Synthesis
@@ -102,6 +102,7 @@ $(PLACE_DIR)/key-%:
 	mkdir -p $(PLACE_DIR)
 	STAGE_DIR=$(PLACE_DIR) $(LAYOUT) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
 	$(CHECK_LAYOUT_LOG) $(PLACE_DIR)/place.log
+	@$(MAKE) --no-print-directory scan-chains-only SCAN_STAGE=place
 	touch $@
 
 # Equivalence of the placed netlist with the RTL
@@ -137,11 +138,18 @@ xprop: synth
 xprop-only:
 	THREADS=2 tests/xprop/run.sh --work $(BUILD)/tests/xprop
 
-# Scan shift through every chain of the placed netlist
+# Scan chains of a stage's DEF in shift order, for the scan check and the hand-off
+SCAN_STAGE := place
+scan-chains-only:
+	SCAN_DEF=$(BUILD)/$(SCAN_STAGE)/rsmp.def SCAN_CHAINS=$(BUILD)/$(SCAN_STAGE)/rsmp.scan \
+	  openroad -no_splash -exit scripts/scan_chains.tcl 2>&1 | tee $(BUILD)/$(SCAN_STAGE)/scan_chains.log
+
+# Scan shift and chain order of a stage's netlist against its chain view
 scan: place
-	@$(MAKE) --no-print-directory scan-only
+	@$(MAKE) --no-print-directory scan-chains-only scan-only
 scan-only:
-	THREADS=2 tests/scan/run.sh --work $(BUILD)/tests/scan
+	THREADS=2 tests/scan/run.sh --netlist $(BUILD)/$(SCAN_STAGE)/rsmp.v --chains $(BUILD)/$(SCAN_STAGE)/rsmp.scan \
+	  --record $(PLACE_DIR)/place.log --work $(BUILD)/tests/scan/$(SCAN_STAGE)
 
 # Testbench, coverage, mutants and the locked limits
 function-checks:
@@ -208,6 +216,7 @@ $(FINAL_DIR)/key-%:
 	$(CHECK_LAYOUT_LOG) $(FINAL_DIR)/final.log
 	$(PYTHON_EXE) scripts/merge_gds.py $(FINAL_DIR)/rsmp.def $(FINAL_DIR)/rsmp.gds 2>&1 | tee $(FINAL_DIR)/merge_gds.log
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DIR)/rsmp.gds $(FINAL_DIR)/layout.png 2>&1 | tee $(FINAL_DIR)/layout_picture.log
+	@$(MAKE) --no-print-directory scan-chains-only SCAN_STAGE=final
 	touch $@
 
 # Clock insertion and skew at every register and SRAM clock pin, at the slow corner
@@ -225,7 +234,8 @@ layout-timing: final
 signoff: final
 	signoff run signoff/rsmp.toml
 	@$(MAKE) --no-print-directory clock-report-only CLOCK_STAGE=final
-	@$(MAKE) --no-print-directory check-size check-views pair-timing xprop scan
+	@$(MAKE) --no-print-directory check-size check-views pair-timing xprop
+	@$(MAKE) --no-print-directory scan SCAN_STAGE=final
 
 # Block views: LEF abstract and Liberty at SS, TT and FF, from the sign-off extraction
 VIEWS_DIR := $(BUILD)/views

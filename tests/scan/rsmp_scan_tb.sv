@@ -7,6 +7,9 @@ module rsmp_scan_tb;
   localparam realtime PERIOD = 5.0;
   localparam int CHAINS = 16;
   localparam int MAX_CYCLES = 8192;
+  localparam int MAX_LENGTH = 4096;
+  localparam int MAX_CODE_BITS = 12;
+  localparam int CHAIN_BITS = $clog2(CHAINS);
 
   // Run hclk a third of a period behind sclk and change the pins after both
   // edges. A chain that passed from an sclk flip-flop to an hclk flip-flop
@@ -68,6 +71,9 @@ module rsmp_scan_tb;
     .scan_out      (scan_out)
   );
 
+  // Flip-flop outputs in listed order, from the chain view
+  rsmp_scan_probes probes ();
+
   // Shift clocks
   initial begin
     forever begin
@@ -92,11 +98,30 @@ module rsmp_scan_tb;
   logic [15:0] shifted_in[MAX_CYCLES];
   logic [15:0] shifted_out[MAX_CYCLES];
 
+  // Flip-flop outputs after each order pattern. Pattern 0 is all zeros and 1 all ones, and 2 + k
+  // puts bit k of a code into every flip-flop, where the code holds the position in its low
+  // bits and the chain above them. The chain bits tell a swap between two chains at the same
+  // position.
+  logic [MAX_LENGTH-1:0] captured[CHAINS][MAX_CODE_BITS + CHAIN_BITS + 2];
+  logic zero_at[MAX_LENGTH];
+
+  function automatic logic order_bit(int pattern, int position, int chain, int code_bits);
+    int code;
+    if (pattern < 2) begin
+      return pattern[0];
+    end
+    code = position | (chain << code_bits);
+    return code[pattern - 2];
+  endfunction
+
   initial begin
     int seed;
     int cycles;
     int expected_length[CHAINS];
     int measured_length[CHAINS];
+    int inverters[CHAINS];
+    int longest;
+    int code_bits;
     int passed;
     int failed;
 
@@ -104,13 +129,21 @@ module rsmp_scan_tb;
     cycles = 0;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycles));
+    longest = 1;
     foreach (expected_length[chain]) begin
       expected_length[chain] = -1;
       void'($value$plusargs($sformatf("length%0d=%%d", chain), expected_length[chain]));
+      if (expected_length[chain] > longest) begin
+        longest = expected_length[chain];
+      end
     end
     if (cycles < 1 || cycles >= MAX_CYCLES) begin
       $fatal(1, "scan: +cycles=%0d is outside 1 to %0d", cycles, MAX_CYCLES - 1);
     end
+    if (longest > probes.LONGEST || longest > MAX_LENGTH) begin
+      $fatal(1, "scan: the longest chain has %0d flip-flops, the probes hold %0d", longest, probes.LONGEST);
+    end
+    code_bits = longest > 1 ? $clog2(longest) : 1;
     $display("scan: seed %0d, %0d shift cycles at %0.1f ns on both clocks", seed, cycles, PERIOD);
 
     // Drive a random pattern into every chain and record what leaves it
@@ -126,6 +159,23 @@ module rsmp_scan_tb;
     end
     shifted_out[cycles] = scan_out;
 
+    // Load the order patterns, each one the length of the longest chain, and read every listed
+    // flip-flop after it
+    $display("scan: loading %0d order patterns of %0d cycles", code_bits + CHAIN_BITS + 2, longest);
+    for (int pattern = 0; pattern < code_bits + CHAIN_BITS + 2; pattern++) begin
+      for (int cycle = 0; cycle < longest; cycle++) begin
+        int position;
+        position = longest - 1 - cycle;
+        foreach (expected_length[chain]) begin
+          scan_in[chain] = position < expected_length[chain] ? order_bit(pattern, position, chain, code_bits) : 1'b0;
+        end
+        #(PERIOD);
+      end
+      foreach (expected_length[chain]) begin
+        captured[chain][pattern] = MAX_LENGTH'(probes.stage[chain]);
+      end
+    end
+
     // A chain of length L shows its first known bit after L edges, because
     // every flip-flop starts unknown. Each stage inverts, since the scan
     // flip-flop has QN alone.
@@ -135,7 +185,22 @@ module rsmp_scan_tb;
       int length;
       int mismatches;
       int first_mismatch;
+      int misplaced;
+      int unknown;
+      int stuck;
+      int first_position;
+      int first_chain;
+      int first_code;
+      string first_reading;
+      logic polarity;
       logic inversion;
+
+      length = expected_length[chain];
+      if (length < 1 || length > cycles - 16) begin
+        $display("scan: FAIL chain %0d has no usable listed length (%0d)", chain, length);
+        failed += 3;
+        continue;
+      end
 
       measured_length[chain] = -1;
       for (int cycle = 1; cycle <= cycles; cycle++) begin
@@ -144,23 +209,94 @@ module rsmp_scan_tb;
           break;
         end
       end
-
-      length = expected_length[chain];
-      if (length < 1 || length > cycles - 16) begin
-        $display("scan: FAIL chain %0d has no usable recorded length (%0d)", chain, length);
-        failed += 2;
-        continue;
-      end
-
       if (measured_length[chain] == length) begin
         $display("scan: pass chain %0d length %0d", chain, length);
         passed++;
       end else begin
-        $display("scan: FAIL chain %0d length %0d, recorded %0d", chain, measured_length[chain], length);
+        $display("scan: FAIL chain %0d length %0d, listed %0d", chain, measured_length[chain], length);
         failed++;
       end
 
-      inversion = length % 2;
+      // Decode each flip-flop's chain and position from its outputs, against its own output for the all-zero
+      // pattern
+      misplaced = 0;
+      unknown = 0;
+      stuck = 0;
+      first_position = -1;
+      first_code = -1;
+      zero_at = '{default: 1'bx};
+      for (int position = 0; position < length; position++) begin
+        logic zero;
+        logic known;
+        int code;
+
+        zero = captured[chain][0][position];
+        known = !$isunknown(zero) && !$isunknown(captured[chain][1][position]);
+        code = 0;
+        for (int bit_index = 0; bit_index < code_bits + CHAIN_BITS; bit_index++) begin
+          known &= !$isunknown(captured[chain][bit_index + 2][position]);
+          code |= int'(captured[chain][bit_index + 2][position] ^ zero) << bit_index;
+        end
+        if (!known) begin
+          unknown++;
+        end else if (captured[chain][1][position] === zero) begin
+          stuck++;
+        end else begin
+          if (code >> code_bits == chain && code % (1 << code_bits) < length) begin
+            zero_at[code % (1 << code_bits)] = zero;
+          end
+          if (code == position + (chain << code_bits)) begin
+            continue;
+          end
+          misplaced++;
+        end
+        if (first_position < 0) begin
+          first_position = position;
+          first_chain = code >> code_bits;
+          first_code = code % (1 << code_bits);
+          first_reading = !known ? "reads unknown" : stuck > 0 ? "does not shift" : "";
+        end
+      end
+
+      // Count the inverters between stages in shift order, where a stage keeps the polarity of the
+      // one before it under the all-zero pattern
+      inverters[chain] = 0;
+      polarity = 1'b1;
+      for (int position = 0; position < length; position++) begin
+        if ($isunknown(zero_at[position])) begin
+          polarity = !polarity;
+        end else begin
+          if (zero_at[position] !== polarity) begin
+            inverters[chain]++;
+          end
+          polarity = !zero_at[position];
+        end
+      end
+
+      if (misplaced + unknown + stuck == 0) begin
+        $display("scan: pass chain %0d order, %0d flip-flops in listed order, %0d inverter%s between them",
+                 chain, length, inverters[chain], inverters[chain] == 1 ? "" : "s");
+        passed++;
+      end else begin
+        $display("scan: FAIL chain %0d order, %0d of %0d flip-flops out of listed order, %0d unknown, %0d not shifting",
+                 chain, misplaced, length, unknown, stuck);
+        if (first_reading != "") begin
+          $display("scan: chain %0d lists %s at position %0d, which %s", chain,
+                   probes.names[chain][first_position], first_position, first_reading);
+        end else if (first_chain < CHAINS && first_code < expected_length[first_chain]) begin
+          $display("scan: chain %0d lists %s at position %0d, but it sits on chain %0d at position %0d, where the view lists %s",
+                   chain, probes.names[chain][first_position], first_position, first_chain, first_code,
+                   probes.names[first_chain][first_code]);
+        end else begin
+          $display("scan: chain %0d lists %s at position %0d, which reads chain %0d position %0d, beyond the chains",
+                   chain, probes.names[chain][first_position], first_position, first_chain, first_code);
+        end
+        failed++;
+      end
+
+      // Compare every bit out with the bit in L cycles before. An inverter on the chain flips the
+      // data once more than the length says.
+      inversion = (length + inverters[chain]) % 2;
       mismatches = 0;
       first_mismatch = -1;
       for (int cycle = length; cycle <= cycles; cycle++) begin

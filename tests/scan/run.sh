@@ -4,19 +4,21 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=$root/build/rsmp/place/rsmp.v
+view=$root/build/rsmp/place/rsmp.scan
 record=$root/build/rsmp/place/place.log
 work=$root/build/rsmp/tests/scan
 seed=1
 chains=16
 
 usage() {
-  echo "usage: $0 [--netlist FILE] [--record FILE] [--work DIR] [--seed N]" >&2
+  echo "usage: $0 [--netlist FILE] [--chains FILE] [--record FILE] [--work DIR] [--seed N]" >&2
   exit 2
 }
 
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$(realpath -m "$2"); shift 2 ;;
+    --chains) view=$(realpath -m "$2"); shift 2 ;;
     --record) record=$(realpath -m "$2"); shift 2 ;;
     --work) work=$(realpath -m "$2"); shift 2 ;;
     --seed) seed=$2; shift 2 ;;
@@ -36,22 +38,44 @@ finish() {
   exit
 }
 
-# Read each chain's length from the stitch record
-if [ ! -s "$netlist" ] || [ ! -s "$record" ]; then
-  echo "scan: netlist $netlist or stitch record $record is missing"
-  failed=$((failed + 1))
-  finish
-fi
+# Count the pass and fail lines of a step
+tally() {
+  local lines=$1
+  passed=$((passed + $(grep -c '^scan: pass ' <<< "$lines")))
+  failed=$((failed + $(grep -c '^scan: FAIL ' <<< "$lines")))
+}
+
+# Read each chain's length from the chain view
+for input in "$netlist" "$view" "$record"; do
+  if [ ! -s "$input" ]; then
+    echo "scan: FAIL $input is missing or empty"
+    failed=$((failed + 1))
+    finish
+  fi
+done
 declare -a lengths
 while read -r chain length; do
   lengths[$chain]=$length
-done < <(sed -nE 's/^scan: chain ([0-9]+) has ([0-9]+) flip-flops$/\1 \2/p' "$record")
+done < <(awk '!/^#/ && NF >= 5 {print $1, $4}' "$view")
 if [ ${#lengths[@]} -ne $chains ]; then
-  echo "scan: the stitch record lists ${#lengths[@]} chains, not $chains"
+  echo "scan: FAIL the chain view lists ${#lengths[@]} chains, not $chains"
   failed=$((failed + 1))
   finish
 fi
-echo "scan: chain lengths ${lengths[*]} from $record"
+echo "scan: chain lengths ${lengths[*]} from $view"
+
+# Compare them with the stitch record
+declare -a stitched
+while read -r chain length; do
+  stitched[$chain]=$length
+done < <(sed -nE 's/^scan: chain ([0-9]+) has ([0-9]+) flip-flops$/\1 \2/p' "$record")
+if [ "${stitched[*]}" = "${lengths[*]}" ]; then
+  echo "scan: pass the view's lengths agree with the stitch record $record"
+  passed=$((passed + 1))
+else
+  echo "scan: FAIL the stitch record $record gives lengths ${stitched[*]:-none} against ${lengths[*]}"
+  failed=$((failed + 1))
+fi
 
 # Check that the chains hold every flip-flop of the netlist and that each is a scan flip-flop
 scan_flops=$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+\s' "$netlist")
@@ -77,8 +101,24 @@ else
   failed=$((failed + 1))
 fi
 
-# Write the cell models and the file list
+# Match the listed flip-flops with the netlist and write a probe for each
 mkdir -p "$work"
+rm -f "$work/scan_probes.sv"
+probes=$(python3 "$root/tests/scan/probes.py" --chains $chains "$view" "$netlist" "$work/scan_probes.sv" 2>&1)
+status=$?
+echo "$probes"
+tally "$probes"
+if [ $status -ne 0 ] && ! grep -q '^scan: FAIL ' <<< "$probes"; then
+  echo "scan: FAIL the probe writer ended with exit $status"
+  failed=$((failed + 1))
+fi
+if [ ! -s "$work/scan_probes.sv" ]; then
+  echo "scan: FAIL no probes written, the order cannot be checked"
+  failed=$((failed + 1))
+  finish
+fi
+
+# Write the cell models and the file list
 if ! "$root/tests/kit_cell_models.sh" "$work/kit_cells.v"; then
   echo "scan: no cell models, the netlist cannot run"
   failed=$((failed + 1))
@@ -89,10 +129,11 @@ fi
   python3 -c 'import json, sys; [print(m) for m in json.load(open(sys.argv[1])).get("macros", [])]' \
     "$root/design.json" | sed "s|.*|$root/macros/&.sv|"
   echo "$netlist"
+  echo "$work/scan_probes.sv"
   echo "$root/tests/scan/rsmp_scan_tb.sv"
 } > "$work/files.f"
 
-# Fill the longest chain twice over
+# Fill the longest chain twice over for the data, then once for each order pattern
 cycles=$((2 * longest + 64))
 arguments=("+seed=$seed" "+cycles=$cycles")
 for chain in "${!lengths[@]}"; do
@@ -104,7 +145,7 @@ if [ ! -x "$simulator" ]; then
   failed=$((failed + 1))
   finish
 fi
-echo "scan: shifting $netlist, seed $seed"
+echo "scan: shifting $netlist against $view, seed $seed"
 simulation_started=$(date +%s)
 "$simulator" "$work" "$work/files.f" rsmp_scan_tb "${arguments[@]}" 2>&1 | tee "$work/sim.log" | grep -E '^(scan|result):'
 status=${PIPESTATUS[0]}
