@@ -196,9 +196,10 @@ if {[worst_slack -max] < 0.0} {
 detailed_placement
 estimate_parasitics -placement
 
-# Repair hold at both corners. The SRAM inputs get 15 ps more than the registers, because the
-# SRAM's view is typical only.
-set hold_margin 2.0
+# Repair hold at both corners with 6 ps of margin, because hold inside a block can read a few
+# ps worse when the column is timed flat. The SRAM inputs get 15 ps more than the registers,
+# because the SRAM's view is typical only.
+set hold_margin 6.0
 set sram_hold_margin 15.0
 set_clock_uncertainty -hold [expr {8.0 + $sram_hold_margin}] [get_pins -hierarchical */rclk]
 set_clock_uncertainty -hold [expr {8.0 + $sram_hold_margin}] [get_pins -hierarchical */wclk]

@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Keep the SRAM inputs' extra hold margin, as in the clock tree stage
-set hold_margin 2.0
+set hold_margin 6.0
 set sram_hold_margin 15.0
 set_clock_uncertainty -hold [expr {8.0 + $sram_hold_margin}] [get_pins -hierarchical */rclk]
 set_clock_uncertainty -hold [expr {8.0 + $sram_hold_margin}] [get_pins -hierarchical */wclk]
@@ -47,7 +47,7 @@ puts [format "route: worst slack at global route: setup %.1f ps, hold slow %.1f 
   [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
 
 # Repair only what the global routes broke, since every change reroutes nets that met their
-# capacity. The clock tree stage left every end with its margins.
+# capacity. Hold is repaired again wherever the routes took an end below its margin.
 set overflow [marker_count $env(STAGE_DIR)/congestion.rpt]
 set setup_worst [worst_slack -max]
 set hold_worst [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
@@ -60,13 +60,13 @@ if {$setup_worst < 0.0} {
     repair_timing -setup -setup_margin 2.0
   }
 }
-if {$hold_worst < 0.0} {
+if {$hold_worst < $hold_margin} {
   set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $delay_cells
 }
-if {$setup_worst < 0.0 || $hold_worst < 0.0} {
+if {$setup_worst < 0.0 || $hold_worst < $hold_margin} {
   detailed_placement
   check_placement
   global_route -congestion_report_file $env(STAGE_DIR)/congestion_repair.rpt
