@@ -63,6 +63,7 @@ puts "clock_report: [llength $sinks] register and SRAM clock pins"
 
 # Measure the rising edge at each pin, early and late, and take the midpoint as its insertion
 set faults 0
+set reached {}
 set report [open $env(CLOCK_REPORT) w]
 foreach clock $clocks {
   set pins 0
@@ -75,7 +76,13 @@ foreach clock $clocks {
   set sram_max -1e9
   foreach pin $sinks {
     with_output_to_variable result [list report_arrival -digits 3 $pin]
-    if {![regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $result -> early late]} continue
+    if {[string first "($clock ^) r " $result] < 0} continue
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9\]+\\.\[0-9\]+):(-?\[0-9\]+\\.\[0-9\]+)" $result -> early late]} {
+      puts "clock_report: FAIL no rising $clock arrival could be read at [get_full_name $pin]"
+      incr faults
+      continue
+    }
+    dict set reached [get_full_name $pin] 1
     set middle [expr {($early + $late) / 2.0}]
     incr pins
     set sum [expr {$sum + $middle}]
@@ -126,6 +133,13 @@ foreach clock $clocks {
   }
 }
 close $report
+
+# Every register and SRAM clock pin must see a rising edge of one of the clocks
+set unreached [expr {[llength $sinks] - [dict size $reached]}]
+if {$unreached > 0} {
+  puts "clock_report: FAIL $unreached of [llength $sinks] clock pins see no rising clock edge"
+  incr faults
+}
 
 if {$faults} {
   puts "clock_report: $faults faults"
