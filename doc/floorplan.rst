@@ -6,15 +6,16 @@ long edges facing north and south so that eight copies stack in a column.
 Samples enter on the west edge and leave on the east edge, and the logic is
 laid out in three bands in pipeline order between them. The bank SRAMs, one
 for each of the ``TAPS`` coefficients of a subfilter, stand in two rows in
-the east band, flush with the north and south edges,
-with their pins facing west towards the logic that feeds them. The timing bus
+the east band against the north and south edges, with their pins facing west
+towards the logic that feeds them. The timing bus
 crosses the west band from its south pins to its north pins.
 
 ``TAPS`` is 9, the value whose synthesized cell count comes nearest the
 50,000-cell estimate. Every figure below comes from a run of ``make place``
-at ``TAPS = 9``, and the run record that produced it is named beside it. The outline stays
-provisional until RTL freeze, when the die size becomes a limit of the
-specification.
+at ``TAPS = 9``, and the run record that produced it is named beside it.
+The outline was derived as shown below and fixed at RTL freeze, after which
+it is a limit of the specification (210.870 x 95.850 um, a die area of
+20,200 to 20,212 um2 at a ratio of 2.19 to 2.21).
 
 Building the floorplan
 ----------------------
@@ -25,11 +26,14 @@ You build the floorplan and the placement from a clean checkout with::
     make place          # placement, scan chains, repair and reports
     make check-floorplan
 
-``flow/floorplan.tcl`` computes the die from the synthesized netlist and the
-settings in ``flow/settings.tcl``. Nothing in the flow names an SRAM
+``flow/floorplan.tcl`` takes the fixed die and core from
+``flow/settings.tcl`` and prints the utilization that it expects at
+placement and the one that it builds. Nothing in the flow names an SRAM
 instance or a pin position. The SRAMs are found by their master and ordered
 by the bank index in their instance name, and the pins are found by their bus
-names. A change of ``TAPS`` or of the RTL gives a new floorplan with no edit.
+names. The floorplan check fails when the die differs from the fixed
+outline, when the ratio leaves 2.19 to 2.21 or when the long edges do not
+face north and south.
 
 Unit areas
 ----------
@@ -68,8 +72,9 @@ Die size
 
 Utilization is counted as the sign-off command counts it, as cells, taps and
 SRAMs over the core area at placement. Placement adds port buffers and
-repair, so the floorplan sizes the core for the synthesized area grown by
-the share that placement added in the last run:
+repair, so the core was sized for the synthesized area grown by the share
+that placement added in the runs before it. The die below was derived so and
+is now fixed in ``flow/settings.tcl``:
 
 =====================================  =====================  ===================================
 Quantity                               Value                  Source
@@ -86,9 +91,10 @@ Die                                    210.870 x 95.850 um    Ratio 2.200
 =====================================  =====================  ===================================
 
 The core margin keeps the M5 and M6 straps clear of the pins, which lie on
-the die edge. The die height is rounded to whole rows and the width to whole
-sites, with the ratio of the die held at 2.2. The placement in
-``runs/004-nine-taps.rst`` reached 52.81% utilization.
+the die edge. The die height was rounded to whole rows and the width to
+whole sites, with the ratio of the die held at 2.2. The placement in
+``runs/004-nine-taps.rst`` reached 52.81% utilization, and the one with the
+SRAMs on the track grid in ``runs/009-fixed-outline.rst`` 52.88%.
 
 Bands
 -----
@@ -137,10 +143,21 @@ the bridge to x = 56 to 120, away from ``hclk`` and the AHB-Lite pins
 SRAM rows
 ---------
 
-Bank ``k`` stands in column ``k / 2``, on the south edge for an even ``k``
-(orientation R0) and on the north edge for an odd ``k`` (MX), so both rows
+Bank ``k`` stands in column ``k / 2``, at the south edge for an even ``k``
+(orientation R0) and at the north edge for an odd ``k`` (MX), so both rows
 show their pins to the west and their pin order mirrors about the centre
-line. Each bank's cluster of scatter registers, forward muxes, adder,
+line. The SRAM's signal pins are 0.096 um apart, at 0.108 um plus multiples
+of 0.096 um from its base, and the kit's M4 tracks lie at 0.012 um plus
+multiples of 0.048 um. Each SRAM therefore stands on the row nearest its
+edge at which its origin is on the row and site grid and every signal pin is
+on an M4 track. Rows and these tracks meet every 2.16 um (eight rows). The
+south SRAMs stand on row 4 (y = 2.160 um, 1.08 um above the core) and the
+north SRAMs on row 280 (y = 76.680 um, their top 1.29 um below the core
+edge). The rows between an SRAM and the core edge are cut with the
+SRAM's keep-out, so no cell is placed there. Placing the SRAMs flush and
+flipped (south MX, north R0), which also meets both grids, turned the read
+data pins towards the middle of the die and left four congested edges in
+the east band (``runs/009-fixed-outline.rst``). Each bank's cluster of scatter registers, forward muxes, adder,
 accumulator and hold buffers lies in the channel west of its SRAM. The
 synthesized bank takes 118.1 um2 and its scan flip-flops 17.9 um2, which at
 the band's density needs the 190 um2 that the plan allowed. The cluster is
@@ -148,8 +165,8 @@ therefore 190 / 16.8 = 11.31 um wide, and a column is
 
     6.08 + 11.31 + 2 x 1.08 = 19.55 um, rounded up to 19.602 um (363 sites)
 
-The last column's SRAMs are flush with the east edge of the core. No row and
-no cell lies within 1.08 um (x) and 0.54 um (y) of an SRAM.
+The last column's SRAMs end within one site of the east edge of the core.
+No row and no cell lies within 1.08 um (x) and 0.54 um (y) of an SRAM.
 
 The sizes for every accepted ``TAPS`` come from the same scripts
 (``runs/001-first-synthesis.rst``):
@@ -176,8 +193,9 @@ Pins
 
 Every signal pin lies on the die edge, on a routing track of its layer.
 Pins of a group are 0.144 um apart (three M4 tracks) and alternate between M4
-and M6 on the west and east edges. The clock pins have 1 um of free edge on
-each side.
+and M6 on the west and east edges. The clock pins have about 1 um of free
+edge on each side (0.972 um to ``din_i1[0]``, because ``sclk`` takes the
+track nearest the centre line).
 
 =====  ======  ==================================================================
 Edge   Layers  Pins from south to north, or from west to east
@@ -255,8 +273,8 @@ strip of its clock.
 =======  =====  ==========================
 Chains   Clock  Flip-flops
 =======  =====  ==========================
-0 to 14  sclk   780 to 783, 11,720 in all
-15       hclk   84
+0 to 14  sclk   779 to 783, 11,720 in all
+15       hclk   85
 =======  =====  ==========================
 
 Clocking
@@ -274,6 +292,11 @@ are ``constraints/func.sdc`` and ``constraints/shift.sdc``, which share
 ``constraints/common.sdc``, and the layout reads ``constraints/flow.sdc``.
 That file is the functional mode with ``scan_en`` left free, so that repair
 builds the ``scan_en`` tree and later pads the shift paths for hold.
+``scan_en`` reaches the registers of both clocks, so it has an input delay
+of 20% of the sample period (181 ps) against each clock. Its paths into the
+other clock's registers fall under the crossing bound, which leaves the
+``scan_en`` tree about 420 ps from the pin to every ``SE`` pin. No timing
+exception covers ``scan_en`` in the layout.
 
 Port delays count from the mean clock arrival at the registers. The two
 clocks are asynchronous, and each crossing is bounded by one functional
@@ -288,9 +311,9 @@ Cells and nets are derated by 5% early and late, and the SRAM, whose
 Liberty view is typical only, by 10%. The clock trees are built in a later
 stage. The placement is timed with ideal clocks.
 
-What is not checked yet
------------------------
+Estimates
+---------
 
-The clock tree, routing, DRC, LVS and IR drop are checked by the later
-stages and the sign-off runs in ``runs/``. Timing rests on the SRAM's typical-only Liberty view, so
-every slack through an SRAM is an estimate.
+Timing rests on the SRAM's typical-only Liberty view, so every slack
+through an SRAM is an estimate. The clock tree, routing, DRC, LVS and IR
+drop are checked by the later stages and the sign-off runs in ``runs/``.
