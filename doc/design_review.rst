@@ -3,7 +3,8 @@ Design review findings
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it, and again for the cases below marked
-R2. Each row gives the failing case that was found, its severity, the fix
+R2, and the routed layout was read again for the cases marked R3. Each row
+gives the failing case that was found, its severity, the fix
 that the specification now carries or the reason for none, and the test or
 run that covers it. Runs named ``test=...`` are runs of the top-level
 testbench ``tb/rsmp_tb.sv``.
@@ -127,3 +128,67 @@ testbench ``tb/rsmp_tb.sv``.
      - A read of ``SYNC_TIME_LO`` copies the upper bits into a holding
        register in the same cycle, and ``SYNC_TIME_HI`` returns it.
      - ``test=errors``
+   * - R3-1
+     - A new netlist gave a new die. ``flow/floorplan.tcl`` sized the outline
+       from the cell area of every run, so the frozen outline and its
+       utilization target moved with the RTL.
+     - High
+     - The die (210.870 x 95.850 um) and core are fixed values in
+       ``flow/settings.tcl``, and the derivation stays in the floorplan page.
+       The floorplan prints the utilization that it expects and builds. The
+       floorplan check fails on another die, on a ratio outside 2.19 to 2.21
+       and on long edges that do not face north and south.
+     - ``make check-floorplan`` with the fault ``moved_outline``, the goals
+       ``die_area_um2`` and ``die_aspect_ratio`` in run 009
+   * - R3-2
+     - The SRAMs stood half an M4 track off the kit's grid, and the route
+       stage added M4 tracks of its own through their pins.
+     - Medium
+     - Each SRAM stands on the nearest row to its edge at which its origin is
+       on the row and site grid and every signal pin on an M4 track (south
+       R0 on row 4, north MX on row 280). The added tracks are gone, and the
+       floorplan check fails on a pin off a track.
+     - ``make check-floorplan`` with the fault ``sram_off_m4_tracks``, run
+       009 routed with no overflow and no router violation
+   * - R3-3
+     - The layout constraints timed ``scan_en`` from ``sclk`` alone, so its
+       paths into the ``hclk`` registers lost the ``sclk`` insertion and the
+       clock tree, route and final stages carried a setup false path.
+     - Medium
+     - ``scan_en`` has an input delay of 20% of the sample period against
+       each clock (the second with ``-add_delay``). Repair sees every path,
+       and no exception remains.
+     - Run 009, clock tree and route stages
+   * - R3-4
+     - Each own check had been seen to fail once on a bad input, but nothing
+       repeated it.
+     - Medium
+     - Every own check has a ``[[fault]]`` entry in ``signoff/rsmp.toml``,
+       with its planter in ``tests/faults/``. The slow two run only in a
+       release run.
+     - The faults check of the sign-off command
+   * - R3-5
+     - The README gave DRC as clean without saying that the deck ran on 44
+       of the die's 220 windows.
+     - Low
+     - The README and the run records name the windows wherever the DRC
+       figure is quoted.
+     - Run 009
+   * - R3-6
+     - The scan check proved the chains' lengths and data, not the order of
+       their flip-flops.
+     - Medium
+     - ``scripts/scan_chains.tcl`` writes the chain view (one chain a line,
+       with clock and length) from the placed and the routed database. The
+       scan check marks each position with a code and reads every listed
+       flip-flop in turn.
+     - ``make scan`` with the fault ``swapped_scan_flops``, 53 passed on the
+       routed netlist of run 009
+   * - R3-7
+     - Hold at FF held at +3.4 ps with the 8 ps uncertainty in.
+     - Low
+     - Hold is repaired to 6 ps after the clock tree and again after global
+       routing. The worst path at FF (+6.7 ps) is a scan hop from a gated
+       register. The SRAM inputs keep their extra 15 ps in the flow and read
+       +24.2 ps at FF, so they do not set the figure.
+     - Run 009

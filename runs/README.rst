@@ -20,8 +20,11 @@ Record                                 TAPS, stage  WNS          TNS     Hold   
 ``005-clock-tree-and-routing.rst``     9, route     +30.4 ps     0 ps    +3.6 ps     0         0        9,959 um2 cells, 55.63%
 ``006-first-signoff.rst``              9, sign-off  +34.7 ps     0 ps    +3.9 ps     0         0        9,959 um2 cells, 55.63%
 ``007-reset-register-signoff.rst``     9, sign-off  +40.8 ps     0 ps    +2.5 ps     0         0        9,842 um2 cells, 55.03%
-``008-sram-power-grid.rst``, route    9, route     +28.6 ps     0 ps    +4.4 ps     0         0        9,880 um2 cells
+``008-sram-power-grid.rst``, route     9, route     +28.6 ps     0 ps    +4.4 ps     0         0        9,880 um2 cells
 ``008-sram-power-grid.rst``            9, sign-off  +34.4 ps     0 ps    +3.4 ps     0         0        9,797 um2 cells, 55.23%
+``009-fixed-outline.rst``, flush       9, route     +19.0 ps     0 ps    +0.2 ps     4         not run  stopped at global route
+``009-fixed-outline.rst``, 2 ps hold   9, sign-off  +33.5 ps     0 ps    +4.1 ps     0         0        9,960 um2 cells
+``009-fixed-outline.rst``              9, sign-off  +34.5 ps     0 ps    +6.7 ps     0         0        10,029 um2 cells, 56.43%
 =====================================  ===========  ===========  ======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.
@@ -36,6 +39,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``a499aef``, after ``007-reset-register-signoff.rst``.
-The outline is 210.870 x 95.850 um at a ratio of 2.200. It gave 52.81%
+The outline is 210.870 x 95.850 um at a ratio of 2.200, fixed in
+``flow/settings.tcl`` since ``009-fixed-outline.rst``. It gave 52.81%
 utilization at placement in ``004-nine-taps.rst``, and the signed-off layout
-of ``008-sram-power-grid.rst`` places at 52.30% in it (``make check-size``).
+of ``009-fixed-outline.rst`` places at 52.88% in it (``make check-size``).
