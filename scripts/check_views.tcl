@@ -109,6 +109,7 @@ set unconstrained 0
 set unjudged {}
 set failures {}
 set worst {0.0 none}
+set worst_by_arc {}
 dict for {port settings} $block_slacks {
   if {![dict exists $view_slacks $port]} {
     lappend failures "$port is missing from the view"
@@ -137,6 +138,16 @@ dict for {port settings} $block_slacks {
       }
       incr compared
       puts $report [format "%-22s %-7s %-15s %10.2f %10.2f %8.2f" $port $setting $figure $view $block $error]
+      if {[get_property [get_ports $port] direction] eq "output"} {
+        set arc "clock to output"
+      } elseif {[string match slack_max* $figure]} {
+        set arc setup
+      } else {
+        set arc hold
+      }
+      if {![dict exists $worst_by_arc $arc] || abs($error) > abs([lindex [dict get $worst_by_arc $arc] 0])} {
+        dict set worst_by_arc $arc [list $error "$port $setting $figure"]
+      }
       if {abs($error) > abs([lindex $worst 0])} {
         set worst [list $error "$port $setting $figure"]
       }
@@ -151,6 +162,14 @@ close $report
 # Verdict
 puts [format "check_views: %d slacks compared, %d unconstrained on both sides, worst error %.2f ps at %s" \
   $compared $unconstrained {*}$worst]
+foreach arc {setup hold "clock to output"} {
+  if {[dict exists $worst_by_arc $arc]} {
+    puts [format "check_views: worst %s error %.2f ps at %s" $arc {*}[dict get $worst_by_arc $arc]]
+  } else {
+    puts "check_views: FAIL no $arc slack was compared"
+    lappend failures "no $arc slack"
+  }
+}
 dict for {port error} $unjudged {
   puts "check_views: note  $port setup slack of the view differs by $error ps, a bound that ignores clock latency"
 }
