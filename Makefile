@@ -237,11 +237,25 @@ signoff: final
 	@$(MAKE) --no-print-directory check-size check-views pair-timing xprop
 	@$(MAKE) --no-print-directory scan SCAN_STAGE=final
 
+# Sign-off extraction of the routed block at every corner, for the views and the hand-off
+SIGNOFF_VERSION := $(shell signoff --version | head -n 1)
+EXTRACT_DIR := build/signoff/extract
+EXTRACT_KEY = $(call content_key,$(FINAL_DIR)/rsmp.def $(FINAL_DIR)/rsmp.gds $(SYNTH_NETLIST) signoff/rsmp.toml \
+  signoff/rsmp.limits.toml $(CONSTRAINTS),$(SIGNOFF_VERSION))
+
+.PHONY: extract extract-stage
+extract: final
+	@$(MAKE) --no-print-directory extract-stage
+extract-stage: $(EXTRACT_DIR)/key-$(EXTRACT_KEY)
+$(EXTRACT_DIR)/key-%:
+	signoff run signoff/rsmp.toml --only parasitics --out $(EXTRACT_DIR)
+	touch $@
+
 # Block views: LEF abstract and Liberty at SS, TT and FF, from the sign-off extraction
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 PAIR_CORNERS := SS FF
-VIEW_PARASITICS := build/signoff/rsmp/parasitics
+VIEW_PARASITICS := $(EXTRACT_DIR)/parasitics
 export VIEWS_DIR
 export VIEW_STAGE := final
 export VIEW_DEF := $(FINAL_DIR)/rsmp.def
@@ -252,7 +266,7 @@ VIEWS_KEY = $(call content_key,$(VIEW_DEF) $(foreach corner,$(VIEW_CORNERS),$(VI
 .PHONY: views views-stage check-views pair-timing check-size check-views-only pair-timing-only check-size-only
 
 # Views of the routed block, each corner in a session of its own
-views: final
+views: extract
 	@$(MAKE) --no-print-directory views-stage
 views-stage: $(VIEWS_DIR)/key-$(VIEWS_KEY)
 $(VIEWS_DIR)/key-%:
@@ -294,14 +308,19 @@ check-size-only:
 	    | tee $(BUILD)/check_size_$$stage.log || status=1; \
 	done; exit $$status
 
-# Hand-off views of the signed-off block
+# Hand-off set of the signed-off block, with a manifest of sizes and checksums
 HANDOFF_DIR := $(BUILD)/handoff
 .PHONY: handoff
 handoff: views
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_DIR)/rsmp.gds $(FINAL_DIR)/rsmp.v $(FINAL_DIR)/rsmp.def $(HANDOFF_DIR)/
-	cp $(VIEWS_DIR)/rsmp.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rsmp_$(corner).lib) $(HANDOFF_DIR)/
-	for corner in $(VIEW_CORNERS); do cp $(VIEW_PARASITICS)/$$corner.spef $(HANDOFF_DIR)/rsmp_$$corner.spef; done
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/rsmp.gds $(FINAL_DIR)/rsmp.v $(FINAL_DIR)/rsmp.def $(FINAL_DIR)/rsmp.scan $(HANDOFF_DIR)/
+	cp $(VIEWS_DIR)/rsmp.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rsmp_$(corner).lib $(VIEWS_DIR)/rsmp_$(corner).spef) \
+	  $(HANDOFF_DIR)/
+	for mode in func shift; do \
+	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(VIEWS_DIR)/rsmp_SS.spef \
+	    $(LAYOUT) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/../handoff_sdc_$$mode.log; \
+	done
+	cd $(HANDOFF_DIR) && for file in *; do \
+	  printf '%-20s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	done > ../handoff.manifest && mv ../handoff.manifest MANIFEST && cat MANIFEST
