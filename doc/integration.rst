@@ -4,57 +4,440 @@ Galop-RSMP integration notes
 Eight copies of ``rsmp`` stack in a column, one for each receive path. Each
 copy takes its path's down-converted slots on the west edge, sends its
 resampled samples to the baseband on the east edge, and passes the timing
-bus from its south edge to its north edge. This page gives what the chip
-must provide around each copy.
+bus from its south edge to its north edge. Software configures each copy
+through an AHB-Lite slave on the east edge.
+
+Figures measured on the layout name the run that made them. Run 009 is the
+routed layout with the fixed outline, and its figures come from the routed
+DEF (``build/rsmp/final/rsmp.def``) and the sign-off reports of that layout.
 
 Column
 ------
 
-The copies abut north to south with no offset. ``tbus_n_*`` of copy ``k``
-lands on ``tbus_s_*`` of copy ``k + 1``, because both pin rows have the same
-order, layer (M5) and x position. The bus is registered once in every copy,
-so copy ``k`` (0 at the bottom) sees a strobe ``k`` cycles after copy 0.
-Program ``CTRL.SYNC_DELAY = N - 1 - k`` in a column of ``N`` copies, and one
-strobe makes its sync event on the same ``sclk`` edge in every copy.
+The outline of a copy is 210.870 x 95.850 um, with the long edges facing
+north and south. Place every copy in orientation R0 (N) directly on top of
+the one below, with no gap and no offset. Copy ``k`` (0 at the bottom) then
+has its origin at (0, 95.850 ``k``) um in the column, and a column of eight
+copies is 210.870 x 766.800 um. A flipped or shifted copy breaks both the
+timing bus and the supply straps, which connect by abutment alone.
 
-The bottom copy's ``tbus_s_*`` is driven by the chip's timing generator and
-the top copy's ``tbus_n_*`` may be left open.
+The pins ``tbus_n_*`` of copy ``k`` touch the pins ``tbus_s_*`` of copy
+``k + 1`` at the seam. Both rows are on M5, in the same order and at the
+same x positions, so the bus passes from copy to copy without a wire. The
+bus is registered once in every copy, so copy ``k`` sees a strobe ``k``
+cycles after copy 0. Program ``CTRL.SYNC_DELAY = N - 1 - k`` in a column of
+``N`` copies, and one strobe makes its sync event on the same ``sclk`` edge
+in every copy. With the strobe sampled by copy 0 on edge ``t``, that is edge
+``t + N + 1``.
+
+The chip's timing generator drives ``tbus_s_*`` of the bottom copy within
+the input budget of the timing bus (see Port timing). The top copy's
+``tbus_n_*`` may be left open.
 
 The latency from a bin's closing slot to its output is 12 ``sclk`` cycles in
-every copy, so the baseband can align the antennas with one fixed delay.
+every copy, so the baseband can align the antennas with one fixed delay. The
+testbench measured 12 with a spread of 0 in run 009.
 
-Clocks
-------
+Keep-outs
+~~~~~~~~~
 
-``sclk`` (1.10592 GHz) and ``hclk`` (250 MHz) are asynchronous. The block's
-clock insertion delay is 250 to 350 ps with a skew within 80 ps at the slow
-corner. The port budgets count from the mean arrival at the block's
-registers, so the chip's clock tree must put the neighbours' registers in
-the same window. Both clocks run at 200 MHz in scan shift.
+The block's cells and SRAMs stay inside a core with a margin of 1.08 um on
+every side, but its wires reach the outline. Every signal pin lies on the
+die edge and reaches 0.084 um (M4 and M5) or 0.070 um (M6) into the outline.
+The LEF abstract blocks M1 to M9 over the whole outline. The chip must
+therefore keep to these rules:
+
+- Place no cell, wire or via of the chip inside the column's outline. The
+  chip connects only to the signal pins and to the M9 supply straps.
+- Reach each west and east pin from outside the outline, on the pin's layer
+  and track, and keep every other chip wire at its layer's spacing from the
+  outline.
+- Route nothing across the column. Signals that pass it go round it.
+
+At a seam the only wires within 0.3 um of the north and south edges are the
+pin access wires of the timing bus on M3 to M6, between x = 19.4 and
+28.8 um. Across a seam the wires of the two copies stay at least 0.09 um
+apart, which is more than the kit's spacing on these layers (run 009,
+routed DEF).
+
+Pins
+----
+
+Positions are pin centres along the edge, measured from the south-west
+corner of the outline: y on the west and east edges, x on the south and
+north edges. They come from the routed DEF of run 009 and are fixed by the
+pin script, so they do not change from run to run.
+
+On the west and east edges the pins alternate between M4 and M6 at a
+nominal 0.144 um, and each pin sits on the nearest track of its layer. Two
+neighbours are therefore 0.116 to 0.172 um apart, and pins on one layer are
+0.288 um apart on M4 and 0.256 or 0.320 um apart on M6. Where a row lists
+two layers, bit 0 (or the first pin) is on the first of them.
+
+=====  ======================================================  =======  =========  =========  ==========
+Edge   Pins, in order along the edge                           Layers   From (um)  To (um)    Pitch (um)
+=====  ======================================================  =======  =========  =========  ==========
+West   ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[7]``,      M4, M6   2.076      4.240      0.144
+       ``scan_out[7]``
+West   ``srst_n``                                              M4       41.292
+West   ``din_valid``                                           M6       41.424
+West   ``din_tag[0]`` to ``[4]``                               M4, M6   41.580     42.156     0.144
+West   ``din_i0[0]`` to ``[15]``                               M6, M4   42.320     44.460     0.144
+West   ``din_q0[0]`` to ``[15]``                               M6, M4   44.624     46.764     0.144
+West   ``sclk``                                                M6       47.952
+West   ``din_i1[0]`` to ``[15]``                               M4, M6   48.924     51.088     0.144
+West   ``din_q1[0]`` to ``[15]``                               M4, M6   51.228     53.392     0.144
+West   ``scan_en``                                             M4       91.308
+West   ``scan_in[8]``, ``scan_out[8]`` to ``scan_in[15]``,     M6, M4   91.472     93.612     0.144
+       ``scan_out[15]``
+East   ``hresetn``                                             M4       35.196
+East   ``ahb_hsel``, ``ahb_htrans[0]``, ``[1]``,               M6, M4   35.344     36.176     0.144
+       ``ahb_hwrite``, ``ahb_hsize[0]`` to ``[2]``
+East   ``ahb_haddr[0]`` to ``[11]``                            M4, M6   36.348     37.904     0.144
+East   ``ahb_hwdata[0]`` to ``[31]``                           M4, M6   38.076     42.512     0.144
+East   ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``        M4, M6   42.684     42.972     0.144
+East   ``ahb_hrdata[0]`` to ``[31]``                           M6, M4   43.088     47.580     0.144
+East   ``hclk``                                                M6       48.592
+East   ``dout_valid[0]``, ``[1]``                              M4, M6   49.596     49.744     0.144
+East   ``dout_tag0[0]`` to ``[4]``                             M4, M6   49.884     50.460     0.144
+East   ``dout_i0[0]`` to ``[15]``                              M6, M4   50.576     52.764     0.144
+East   ``dout_q0[0]`` to ``[15]``                              M6, M4   52.880     55.068     0.144
+East   ``dout_tag1[0]`` to ``[4]``                             M6, M4   55.184     55.760     0.144
+East   ``dout_i1[0]`` to ``[15]``                              M4, M6   55.932     58.064     0.144
+East   ``dout_q1[0]`` to ``[15]``                              M4, M6   58.236     60.368     0.144
+South  ``tbus_s_sync``, ``tbus_s_time[0]`` to ``[47]``         M5       20.028     26.940     0.144
+North  ``tbus_n_sync``, ``tbus_n_time[0]`` to ``[47]``         M5       20.028     26.940     0.144
+Both   ``VSS``, 19 straps over the full height                 M9       6.480      200.880    10.8
+Both   ``VDD``, 19 straps over the full height                 M9       11.880     206.280    10.8
+=====  ======================================================  =======  =========  =========  ==========
+
+On the west edge the scan inputs lie on M4 and the scan outputs on M6 at
+the south end, and the other way round at the north end. The pins between
+41.292 and 53.392 um face the down-converter and those between 35.196 and
+60.368 um on the east edge face the baseband and the fabric.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are M9 straps that run the full height of
-the block, so the straps of stacked copies join. M8 and M9 carry only power.
-The static IR drop inside the block stays within 2% of the supply at the
-slow corner, taking 2 mW for each SRAM, measured from the M9 pins. The chip
-must deliver the supply at those pins, because the block's figure leaves no
-share of the 2% for the chip's own grid.
+``VDD`` and ``VSS`` are the only supply pins. Each is a set of 19 M9
+straps, 1.6 um wide and 10.8 um apart, that run the full height of the
+copy. In the column the straps of the copies touch at every seam and form
+19 unbroken straps of each supply. M8 and M9 carry only power, and signals
+use M2 to M7.
+
+Power at SS
+~~~~~~~~~~~
+
+The sign-off command measured the power of one copy at the slow corner
+(0.63 V, 100 C) on the testbench's sustained workload, 8,467 ns at 1.10592
+GHz with ``hclk`` at 250 MHz. The switching activity comes from a
+simulation without cell delays, so glitch power is left out. The split
+below is summed from the sign-off command's power of every instance. The
+clock network is every cell whose output carries a clock (1,503 buffers,
+inverters and clock gates), and the registers are the 11,805 scan
+flip-flops, including the power at their clock pins.
+
+==================================  ============  ============  ============
+Part (run 009)                      Dynamic (mW)  Leakage (mW)  Total (mW)
+==================================  ============  ============  ============
+SRAMs, Liberty view (nine)          53.6          1.2           54.8
+SRAMs, 2 mW each added                                          18.0
+Clock network                       4.9           < 0.1         4.9
+Registers                           13.4          0.3           13.7
+Combinational logic                 14.9          0.4           15.3
+**Total**                           86.7          1.9           106.6
+==================================  ============  ============  ============
+
+The SRAM rows, and with them the total, are estimates (see Estimates). From
+the total of run 009, a copy draws about 169 mA from 0.63 V, and a column
+of eight copies about 1.35 A and 0.85 W at the same workload.
+
+IR drop
+~~~~~~~
+
+The specification holds the block's own static drop within 2% of the
+supply (12.6 mV) at the slow corner, taking 2 mW for each SRAM, measured
+from the M9 pins. The sign-off command counts each SRAM at its Liberty power
+plus those 2 mW, 8.1 mW in all, which puts more current into the SRAMs than
+the specification's figure. It solves the grid with every M9 strap held at
+the ideal supply over its whole length.
+
+======  ============  ==============  ==================================  ============================
+Supply  Drop          Drop (mV)       Worst node                          Position (um)
+======  ============  ==============  ==================================  ============================
+VDD     1.37%         8.64            SRAM of bank 4                      167.524, 10.704
+VSS     1.55%         9.75            SRAM of bank 8                      206.728, 9.936
+======  ============  ==============  ==================================  ============================
+
+These are the figures of run 009. Both worst nodes lie at an SRAM, so both
+are estimates. The block's figure leaves no share of the 2% for the chip.
+The chip must deliver the supply at the M9 straps, along their whole
+length, and any drop in its own grid up to the straps is outside the block's
+budget. If the column is fed only at its ends, the current of all eight
+copies runs along the straps, and that drop is the chip's to count.
+
+Clocks
+------
+
+=====  ========  ===========  =========  ============  =================  ================
+Clock  Pin       Frequency    Period     Shift period  Setup uncertainty  Hold uncertainty
+=====  ========  ===========  =========  ============  =================  ================
+sclk   West, M6  1.10592 GHz  904.22 ps  5.0 ns        27.2 ps            8 ps
+hclk   East, M6  250 MHz      4.0 ns     5.0 ns        120 ps             8 ps
+=====  ========  ===========  =========  ============  =================  ================
+
+In shift both clocks take 150 ps of setup uncertainty. The two clocks are
+asynchronous. Every crossing inside the block passes a two-flop
+synchronizer or a handshake, so the chip needs no phase relation between
+them.
+
+The block's clock trees keep the mean insertion delay at the registers
+between 250 and 350 ps at SS, with a skew within 80 ps, which is the window
+of the other copies and of the neighbours. The table gives the arrivals at the
+flip-flops' clock pins in run 009. Skew is the spread from the earliest to
+the latest flip-flop. At SS the skew among the port registers of run 009 was 15.4 ps
+on ``sclk`` (221 registers) and 3.6 ps on ``hclk`` (81 registers). The
+SRAMs' clock pins see ``sclk`` at 284.2 to 295.6 ps at SS (``make
+clock-report`` on the same layout).
+
+=====  ======  =========  ========  ========  =========
+Clock  Corner  Mean (ps)  Min (ps)  Max (ps)  Skew (ps)
+=====  ======  =========  ========  ========  =========
+sclk   SS      293.1      276.6     305.8     29.2
+sclk   TT      221.3      210.4     234.8     24.3
+sclk   FF      180.5      171.7     194.5     22.7
+hclk   SS      296.4      293.6     300.0     6.4
+hclk   TT      215.7      213.4     218.6     5.2
+hclk   FF      169.0      167.0     171.5     4.5
+=====  ======  =========  ========  ========  =========
+
+The port budgets below count from the mean arrival at the block's
+registers. The chip's trees must therefore give the registers of every
+neighbour that exchanges data with a copy (the down-converter, the
+baseband, the AHB-Lite master and the copies above and below) the same
+arrival as the block's own registers. Treat each copy's clock pin as a sink
+with the block's insertion delay, which the Liberty models carry on their
+clock pins.
+
+Between two copies, a later ``sclk`` at the upper copy costs hold on the
+timing bus and an earlier one costs setup. The difference between the
+arrivals at the ``sclk`` pins of adjacent copies must stay inside the sum of
+the ``tbus_n_*`` and ``tbus_s_*`` margins in the port timing table, which is
+96.9 ps for hold at FF and 353.0 ps for setup at SS (run 009).
+
+Port timing
+-----------
+
+The block was closed against the budgets below (``constraints/func.sdc``).
+An input delay is the time from the clock edge at the block's registers to
+the data at the pin, and the neighbour's launch and wire must fit in it. An
+output delay is the time that the block leaves, before the next edge, for
+the wire and the neighbour's capture. Every minimum delay is 0, so a
+neighbour must not change an input before the clock edge at the block's
+registers, and must not need an output held past it. Inputs were timed with
+a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load.
+
+The margin columns give the block's worst slack at each group in run 009,
+setup at SS and hold at FF, on top of the budget. They absorb a difference
+in clock arrival between a copy and its neighbour.
+
+==================================  =====  ===========  ============  ============  ===========
+Ports                               Clock  Input delay  Output delay  Setup margin  Hold margin
+==================================  =====  ===========  ============  ============  ===========
+``din_*``                           sclk   362 ps                     267.0 ps      17.0 ps
+``tbus_s_*``                        sclk   452 ps                     192.9 ps      20.5 ps
+``tbus_n_*``                        sclk                452 ps        160.1 ps      76.4 ps
+``dout_*``                          sclk                452 ps        268.3 ps      45.8 ps
+``ahb_*`` inputs, ``hresetn``       hclk   1.8 ns
+``ahb_hrdata``, ``ahb_hreadyout``,  hclk                1.8 ns        1,903.3 ps    49.3 ps
+``ahb_hresp``
+``scan_in[14:0]``,                  sclk   361.7 ps     361.7 ps
+``scan_out[14:0]``
+``scan_in[15]``, ``scan_out[15]``   hclk   1.6 ns       1.6 ns
+==================================  =====  ===========  ============  ============  ===========
+
+Measured at the ``sclk`` pin, the ``din_*`` budget is 362 ps plus the
+insertion delay of the corner (293.1 ps at SS in run 009). The scan ports
+take 40% of their clock's period in the functional mode. In shift every
+port has 2.0 ns of input and output delay against the 5.0 ns shift clock.
+
+``hresetn`` is released on an ``hclk`` edge, as AHB defines it, and is
+timed as an ``hclk`` input, so the chip must drive it from the fabric's
+``hclk`` domain. ``srst_n`` is asynchronous and passes a two-flop
+synchronizer. Its path from the pin to the first stage is bounded at one
+sample period (904.22 ps) with no hold check, so the chip needs only a
+clean edge on it.
+
+Timing views
+------------
+
+``make views`` writes the LEF abstract and one Liberty model for each
+corner into ``build/rsmp/views/``, and ``make handoff`` collects them in
+``build/rsmp/handoff/`` with the GDS, the routed netlist and DEF, the
+parasitics of each corner, the constraints of both modes and the chain view
+(see Scan), and lists every file with its size and SHA-256 checksum in
+``MANIFEST``. The views and the parasitics come from the sign-off
+extraction of the routed block. The kit has one set of RC rules for every
+corner, so the three SPEF files are identical. The constraints
+``rsmp_func.sdc`` and ``rsmp_shift.sdc`` are the modes' constraints as the
+timer read them on the routed block, with each port budget counted from the
+clock pin of the register that stands for the mean arrival.
+
+======  =================  ================
+Corner  Model              Conditions
+======  =================  ================
+SS      ``rsmp_SS.lib``    0.63 V, 100 C
+TT      ``rsmp_TT.lib``    0.70 V, 25 C
+FF      ``rsmp_FF.lib``    0.77 V, 0 C
+======  =================  ================
+
+Every arc counts from the macro's clock pin and contains the block's clock
+tree, so time the top with propagated clocks. To read the models as the
+block was signed off, the top must add what the tables leave out:
+
+================================  ===============================================
+Item                              Block's value
+================================  ===============================================
+On-chip variation                 5% early and late on cells. Apply it to the
+                                  macro instances, because the clock-to-output
+                                  tables hold none
+SRAM derate                       10% on its cells, inside the block. No port arc
+                                  passes through an SRAM
+Clock uncertainty                 As in the clock table. The models hold none
+Port drivers and loads            None in the models. The top supplies its own
+================================  ===============================================
+
+The models cover the functional mode. Shift has no views. ``srst_n`` is
+bounded with ``set_max_delay -ignore_clock_latency``, which a model cannot
+express, so the model reads it about one insertion delay too optimistic.
+Leave it untimed at the top, because the block's sign-off judges it.
+
+How the models were built and how closely they follow the routed block is
+in *Galop-RSMP block views*, sections Using the models and Checks.
 
 Reset and start-up
 ------------------
 
 1. Hold ``srst_n`` and ``hresetn`` low for at least eight ``hclk`` cycles,
    with both clocks running.
-2. Release ``hresetn`` on an ``hclk`` edge and ``srst_n`` at any time. Wait
-   five ``hclk`` cycles after ``srst_n`` rises before the first access.
-3. Write ``RATE_PENDING[c]`` and ``ENABLE_PENDING`` for the channels, and
-   ``ARM_TIME`` with ``CTRL.ARM_TIME_EN`` if several copies must change
-   together.
-4. Write ``ARM`` in every copy, then let the timing generator send a strobe.
-   ``EVENT_COUNT`` and ``RATE_ACTIVE[c]`` show that the event has acted.
+2. Release ``hresetn`` on an ``hclk`` edge and ``srst_n`` at any time. The
+   sample domain leaves reset two ``sclk`` edges after ``srst_n`` rises.
+   Start the first access at least five ``hclk`` cycles after the rise of
+   ``srst_n``, because earlier accesses get an ERROR response.
+3. Write ``CTRL.SYNC_DELAY`` in every copy as the Column section gives it.
+   If several copies must change together, write the same ``ARM_TIME`` in every copy and set
+   ``CTRL.ARM_TIME_EN``.
+4. Write ``RATE_PENDING[c]`` and ``ENABLE_PENDING`` for the channels.
+5. Write ``ARM`` in every copy, then let the timing generator send a
+   strobe. ``EVENT_COUNT``, ``ENABLE_ACTIVE`` and ``RATE_ACTIVE[c]`` show
+   that the event has acted.
 
-A rate or enable change follows the same steps. Slots that were in the
+A later rate or enable change repeats steps 4 and 5. Slots that were in the
 pipeline at the event finish normally, and the bins still open in the banks
-are dropped.
+are dropped. Write ``CTRL`` only while no strobe is in flight, because a
+change of ``SYNC_DELAY`` can drop or repeat that strobe's event.
+
+The SRAMs need no clearing after power-up. The first slot of a channel
+after an event reads zero in place of the SRAM word, so their contents never
+reach an output.
+
+A copy in reset still forwards the timing bus, so you can reset one copy
+without disturbing those above it. A strobe that reaches a copy while its
+sample domain is in reset makes no event there. During ``hresetn`` alone
+the sample domain keeps running. The full behaviour of each reset is in
+*Galop-RSMP specification*, section Resets.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop of the kit (``SDFH``, 11,805 in run
+009) on one of 16 chains, and no chain mixes clocks. Chains 0 to 14 hold
+the ``sclk`` flip-flops and chain 15 the ``hclk`` flip-flops. ``scan_en``
+selects the scan input of every flip-flop and is the test enable of every
+clock gate, so all gated clocks run while it is high.
+
+=====  ==================  ===================  =====  ======  ===================
+Chain  Input               Output               Clock  Length  ``scan_out`` shows
+=====  ==================  ===================  =====  ======  ===================
+0      ``scan_in[0]``      ``scan_out[0]``      sclk   782     True
+1      ``scan_in[1]``      ``scan_out[1]``      sclk   781     Inverted
+2      ``scan_in[2]``      ``scan_out[2]``      sclk   783     Inverted
+3      ``scan_in[3]``      ``scan_out[3]``      sclk   782     True
+4      ``scan_in[4]``      ``scan_out[4]``      sclk   782     True
+5      ``scan_in[5]``      ``scan_out[5]``      sclk   782     True
+6      ``scan_in[6]``      ``scan_out[6]``      sclk   779     Inverted
+7      ``scan_in[7]``      ``scan_out[7]``      sclk   779     Inverted
+8      ``scan_in[8]``      ``scan_out[8]``      sclk   782     True
+9      ``scan_in[9]``      ``scan_out[9]``      sclk   781     Inverted
+10     ``scan_in[10]``     ``scan_out[10]``     sclk   781     Inverted
+11     ``scan_in[11]``     ``scan_out[11]``     sclk   782     True
+12     ``scan_in[12]``     ``scan_out[12]``     sclk   781     Inverted
+13     ``scan_in[13]``     ``scan_out[13]``     sclk   781     Inverted
+14     ``scan_in[14]``     ``scan_out[14]``     sclk   782     True
+15     ``scan_in[15]``     ``scan_out[15]``     hclk   85      Inverted
+=====  ==================  ===================  =====  ======  ===================
+
+The lengths are those of run 009 and add up to 11,805. The flip-flops have
+only a QN output, and each stage drives the next stage's scan input from
+QN, so every stage inverts. A bit shifted in on ``scan_in`` leaves
+``scan_out`` after as many cycles as the chain is long, inverted when the
+length is odd. The scan shift check found no inverter between the stages
+and confirmed the length, order and polarity of every chain on the routed
+netlist of run 009.
+
+While it shifts, the tester must hold:
+
+- ``scan_en`` at 1,
+- ``srst_n`` at 1,
+- both ``sclk`` and ``hclk`` running at 200 MHz (5.0 ns).
+
+The phase between the two clocks is free in shift, because no chain passes
+from one clock to the other. Neither sign-off mode times a change of
+``scan_en``, because each holds it constant, so switch it only while both
+clocks are stopped. In shift the scan ports kept at least 2.5 ns of setup
+margin at SS and 15.3 ps of hold margin at FF against their 2.0 ns budgets
+(run 009). Outside shift each
+``scan_out`` pin shows the last flip-flop of its chain and has no defined
+value, so the chip must not use it.
+
+The chain view ``build/rsmp/final/rsmp.scan`` is the hand-off list of the
+chains for the chip's test tools. It is written with the routed block. Each
+line that does not start with ``#`` holds one chain: its index, its
+``scan_in`` port, its clock port, its length ``L``, the ``L`` flip-flop
+instances in shift order from ``scan_in``, and its ``scan_out`` port.
+Instance names are those of the routed netlist (``build/rsmp/final/rsmp.v``)
+without the Verilog escape, and buffers on the scan nets are not listed.
+The format is described fully in *Reset and scan checks*, section Scan
+chain view.
+
+Estimates
+---------
+
+The SRAM's Liberty view is typical only. The block times the SRAM at every
+corner with a 10% derate and counts its power at the typical figures. The
+SRAM rows and the total of the power table, both IR-drop figures, and every
+slack of a path through an SRAM are therefore estimates. The worst of those
+slacks in run 009 are:
+
+========================================  ==========================================
+Path                                      Slack
+========================================  ==========================================
+From an SRAM's read data, setup at SS     53.7 ps (bank 0 into its accumulator)
+Into an SRAM's write data, hold at FF     24.2 ps (bank 8)
+========================================  ==========================================
+
+The Liberty view gives each SRAM 6.1 mW on the workload of run 009. The
+block's worst setup path at SS (34.5 ps in run 009) does not touch an SRAM.
+
+What is not checked
+-------------------
+
+- No column of copies has been placed, routed or checked for DRC. The
+  spacing across a seam is read from the routed DEF of one copy.
+- No top has been routed to the pins through the blocked layers.
+- The chip's supply network up to the M9 straps is not modelled, and the
+  drop along the straps of a column is not known.
+- Capture cycles (``scan_en`` at 0 between shifts) were neither timed as a
+  mode of their own nor simulated. They fall under the functional
+  constraints, whose ``sclk`` to ``hclk`` crossings have no hold check, so
+  pulse only one of the two clocks in a capture cycle.
