@@ -104,9 +104,9 @@ Make target            Script                               Passes when
                                                             die meet the specification
 =====================  ===================================  =====================================
 
-The figures below come from the signed-off layout of ``runs/008-sram-power-grid.rst``
-(``TAPS = 9``, 61,061 cells), with the views built from the extraction of
-that sign-off run.
+The figures below come from the signed-off layout of
+``runs/009-fixed-outline.rst`` (``TAPS = 9``, 64,453 cells), with the views
+built from the sign-off extraction of that layout (``make extract``).
 
 Models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -123,10 +123,20 @@ the model's arc at that port.
 ======  ===============  ==============  ===========  ========================
 Corner  Slacks compared  Worst error     Over 5 ps    Not judged (view high)
 ======  ===============  ==============  ===========  ========================
-SS      2,896            0.50 ps         0            ``srst_n`` 254 ps
-TT      2,896            0.73 ps         0            ``srst_n`` 190 ps
-FF      2,896            0.31 ps         0            ``srst_n`` 154 ps
+SS      2,896            0.57 ps         0            ``srst_n`` 261 ps
+TT      2,896            0.71 ps         0            ``srst_n`` 198 ps
+FF      2,896            0.41 ps         0            ``srst_n`` 162 ps
 ======  ===============  ==============  ===========  ========================
+
+By kind of arc, the worst difference of view and block was:
+
+======  ==========  ==========  ================
+Corner  Setup       Hold        Clock to output
+======  ==========  ==========  ================
+SS      -0.50 ps    +0.47 ps    -0.57 ps
+TT      -0.48 ps    +0.39 ps    -0.71 ps
+FF      -0.41 ps    +0.38 ps    -0.37 ps
+======  ==========  ==========  ================
 
 Twenty slacks at each corner are unconstrained on both sides: ``scan_en``
 under case analysis, the unread ``ahb_htrans[0]``, and the hold of ``srst_n``.
@@ -154,14 +164,14 @@ block's.
 ======  =====  ===============  ==============  =====================
 Corner  Check  Models           Flat            Models minus flat
 ======  =====  ===============  ==============  =====================
-SS      Setup  447.7 ps         449.0 ps        worst bit -1.3 ps
-SS      Hold   166.8 ps         166.8 ps        worst bit 0.0 ps
-FF      Setup  656.7 ps         657.8 ps        worst bit -1.1 ps
-FF      Hold   83.0 ps          82.9 ps         worst bit +0.1 ps
+SS      Setup  421.1 ps         422.4 ps        worst bit -1.3 ps
+SS      Hold   194.4 ps         194.0 ps        worst bit +0.4 ps
+FF      Setup  642.6 ps         643.5 ps        worst bit -0.9 ps
+FF      Hold   95.4 ps          94.9 ps         worst bit +0.5 ps
 ======  =====  ===============  ==============  =====================
 
 The last column compares the worst bit of each. On the timing bus the
-models are about 1 ps pessimistic for setup and within 0.1 ps for hold.
+models are about 1 ps pessimistic for setup and within 0.5 ps for hold.
 
 The pair is timed by the layout tool. The open timer leaves the nets that cross
 from one copy into the other without wires when each copy's parasitics are
@@ -176,8 +186,8 @@ Size and thresholds
 =====================  ====================  ===================  ===================
 Figure                 Specification         Placed               Routed
 =====================  ====================  ===================  ===================
-SLVT share of cells    At most 28%           0.00% of 55,920      0.00% of 61,851
-Utilization            53%, within 1 point   52.81%               55.63%, not judged
+SLVT share of cells    At most 28%           0.00% of 56,181      0.00% of 64,453
+Utilization            53%, within 1 point   52.88%               56.43%, not judged
 Outline                2.2:1 within 1%       2.200                2.200
 Long edges             North and south       Yes                  Yes
 Die                    210.870 x 95.850 um   210.870 x 95.850 um  210.870 x 95.850 um
@@ -185,14 +195,15 @@ Die                    210.870 x 95.850 um   210.870 x 95.850 um  210.870 x 95.8
 
 Utilization counts cells, taps and SRAMs without fill over the core, and is
 judged on the placement. Cells exclude taps, fill and decaps. The die is the
-floorplan's outline at ``TAPS = 9`` and enters the locked limits at RTL
-freeze.
+outline fixed at RTL freeze, which the locked limits hold as goals.
 
 Seen to fail
 ~~~~~~~~~~~~
 
 Each check was run once on a doctored input. The models in these runs were
-those of the clock tree stage.
+those of the clock tree stage. The planted faults of ``signoff/rsmp.toml``
+repeat such a failure for every own check in each sign-off run
+(*Reset and scan checks*, section Planted faults).
 
 =====================================================  ===========================================
 Bad input                                              Outcome
