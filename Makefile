@@ -17,6 +17,7 @@ export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 export TAPS THREADS
 
 # Kit views: LVT is the base threshold, SLVT is read for repair, and the RVT buffer drives the ports
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIBS := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEFS := $(PLATFORM_DIR)/lef
