@@ -37,13 +37,13 @@ about 8%.
 The script therefore fits the zero-phase response ``A(f)`` of ``h`` in least
 squares, with these weights on a grid step of 1/512:
 
-============================  ======  ======
-Band                          Target  Weight
-============================  ======  ======
-Passband, 0 to 0.2            1       1
-Alias bands, up to ``m`` = 32 0       10
-Stopband, 0.8 to 32.2         0       0.3
-============================  ======  ======
+=============================  ======  ======
+Band                           Target  Weight
+=============================  ======  ======
+Passband, 0 to 0.2             1       1
+Alias bands, up to ``m`` = 32  0       10
+Stopband, 0.8 to 32.2          0       0.3
+=============================  ======  ======
 
 The alias bands are inside the stopband, so they carry both weights.
 ``A(0) = 1`` is held by a penalty weight of 10^4. ``A(f)`` is computed in
