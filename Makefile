@@ -231,8 +231,9 @@ clock-report-only:
 layout-timing: final
 	signoff run signoff/rsmp.toml --only slack,electrical,clocks --out build/signoff/layout-timing -j 4
 
-# Whole sign-off of the routed design and the project's own checks
-signoff: final
+# Whole sign-off of the routed design and the project's own checks. The views come first, because
+# the planted faults of the sign-off run time them.
+signoff: views
 	signoff run signoff/rsmp.toml
 	@$(MAKE) --no-print-directory clock-report-only CLOCK_STAGE=final
 	@$(MAKE) --no-print-directory check-size check-views pair-timing xprop
