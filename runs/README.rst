@@ -25,6 +25,7 @@ Record                                 TAPS, stage  WNS          TNS     Hold   
 ``009-fixed-outline.rst``, flush       9, route     +19.0 ps     0 ps    +0.2 ps     4         not run  stopped at global route
 ``009-fixed-outline.rst``, 2 ps hold   9, sign-off  +33.5 ps     0 ps    +4.1 ps     0         0        9,960 um2 cells
 ``009-fixed-outline.rst``              9, sign-off  +34.5 ps     0 ps    +6.7 ps     0         0        10,029 um2 cells, 56.43%
+``010-release.rst``                    9, release   +34.5 ps     0 ps    +6.7 ps     0         0        10,029 um2 cells, 56.43%
 =====================================  ===========  ===========  ======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.

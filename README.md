@@ -24,7 +24,8 @@ and the M9 supply straps run the full height.
 
 `signoff run signoff/rsmp.toml --record` gave **SIGNOFF PASS** in run 009, a
 whole run on commit `efd3e82` (the fixed outline, with the RTL of the freeze
-at `a499aef`). Its figures are recorded in `runs/signoff.csv`. The rows
+at `a499aef`). Its figures are recorded in `runs/signoff.csv`, and the
+release run of run 010 on commit `b3a5c1b` gave the same figures. The rows
 marked "own check" come from the project's own scripts on the same layout,
 which the sign-off command does not measure.
 
@@ -86,6 +87,36 @@ Open points that no check fails:
   between the last flip-flop of a chain and `scan_out`.
 - The three SPEF files of the hand-off are identical, because the kit has
   one set of RC rules for every corner.
+
+## Release 1.0
+
+Release 1.0 is commit `b3a5c1b`, tagged `rsmp-1.0`. The release run
+`signoff run signoff/rsmp.toml --release` on it gave **SIGNOFF PASS** with
+nothing pending (run 010): 30 checks passed, among them all eight planted
+faults of the own checks and the record check against the figures of run
+009. Its figures are those of the table above. The block is signed off at
+every target of the limits, on the layout of run 009, with the RTL of the
+freeze.
+
+`make handoff` collects the set that chip integration takes in
+`build/rsmp/handoff/`, with a `MANIFEST` of sizes and SHA-256 checksums:
+
+| File | Contents |
+|---|---|
+| `rsmp.gds`, `rsmp.def` | Routed block |
+| `rsmp.lef` | Abstract for placement and routing at the top |
+| `rsmp_SS.lib`, `rsmp_TT.lib`, `rsmp_FF.lib` | Timing models, within 0.71 ps of the extracted block |
+| `rsmp.v` | Routed netlist |
+| `rsmp_SS.spef`, `rsmp_TT.spef`, `rsmp_FF.spef` | Extracted parasitics (one set of RC rules serves every corner) |
+| `rsmp_func.sdc`, `rsmp_shift.sdc` | Constraints of both modes as timed on the routed block |
+| `rsmp.scan` | Scan chains in shift order, with clock and length |
+
+`doc/integration.rst` tells a chip team how to place, power, clock, test and
+time the column. The open points and known weaknesses are those listed
+under "Closed and open". To rebuild, run `make signoff` and then
+`make handoff` from a clean checkout. A fresh clone did so in about an hour
+in run 010 and gave the same figures and the same files, apart from the
+time stamps in the GDS and SPEF.
 
 ## RTL freeze
 
