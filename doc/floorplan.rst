@@ -194,7 +194,7 @@ Pins
 Every signal pin lies on the die edge, on a routing track of its layer.
 Pins of a group are 0.144 um apart (three M4 tracks) and alternate between M4
 and M6 on the west and east edges. The clock pins have about 1 um of free
-edge on each side (0.972 um to ``din_i1[0]``, because ``sclk`` takes the
+edge on each side (0.972 um to ``din_i1[0]`` in the routed DEF of run 009, because ``sclk`` takes the
 track nearest the centre line).
 
 =====  ======  ==================================================================
@@ -269,6 +269,9 @@ flip-flops. Each chain ends on a flip-flop that the domain reset clears and
 that is no synchronizer's first stage, so that ``scan_out`` is known after
 reset. A strip without such a flip-flop takes the nearest one from another
 strip of its clock.
+
+The chain lengths below are those of the chain view of the layout in
+``runs/009-fixed-outline.rst``.
 
 =======  =====  ==========================
 Chains   Clock  Flip-flops
