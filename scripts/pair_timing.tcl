@@ -56,6 +56,56 @@ if {$model eq "flat"} {
   }
   close $output
   puts "pair_timing: left out $dropped nets that touch a port alone"
+
+  # Join the copies at their pins
+  # Each copy's parasitics end at its own pin nodes, which leaves every load across the seam
+  # without a resistive path to its driver. The pins abut at zero offset, so each top net is
+  # written as 1 mOhm resistors from its first node to the others.
+  set joins_spef $views_dir/rsmp_pair_joins_$corner.spef
+  set output [open $joins_spef w]
+  puts $output "*SPEF \"ieee 1481-1999\"
+*DESIGN \"rsmp_pair\"
+*DATE \"[clock format [clock seconds]]\"
+*VENDOR \"Galop-RSMP\"
+*PROGRAM \"pair_timing.tcl\"
+*VERSION \"1\"
+*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER \[\]
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY"
+  set joined 0
+  foreach net [get_nets *] {
+    set nodes {}
+    set connections {}
+    foreach port [get_ports -quiet -of_objects $net] {
+      lappend nodes [get_full_name $port]
+      lappend connections "*P [get_full_name $port] [string toupper [string index [get_property $port direction] 0]]"
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set node [regsub {/([^/]+)$} [get_full_name $pin] {:\1}]
+      lappend nodes $node
+      lappend connections "*I $node [string toupper [string index [get_property $pin direction] 0]]"
+    }
+    if {[llength $nodes] < 2} continue
+    puts $output "\n*D_NET [get_full_name $net] 0\n*CONN\n[join $connections \n]\n*RES"
+    set index 0
+    foreach node [lrange $nodes 1 end] {
+      puts $output "[incr index] [lindex $nodes 0] $node 0.001"
+    }
+    puts $output "*END"
+    incr joined
+  }
+  close $output
+  puts "pair_timing: joined $joined top nets at the copies' pins"
+
+  # Read the joins, then each copy under its instance
+  # The joins are read first because, read last, they also silence the timer's warning about
+  # unjoined loads on the nets that they miss.
+  read_spef $joins_spef
   foreach copy {copy0 copy1} {
     read_spef -path $copy $copy_spef
   }
@@ -88,10 +138,44 @@ if {[info exists env(VIEW_TIMER_HOOK)] && $env(VIEW_TIMER_HOOK) ne ""} {
   source $env(VIEW_TIMER_HOOK)
 }
 
+# Check the wires across the seam
+# A load that no resistor joins to its driver takes the driver's arrival unchanged. A zero delay
+# from driver to load therefore marks a broken join, here and from the sclk port to both copies.
+set failures {}
+if {$model eq "flat"} {
+  set wire_delays {}
+  foreach pin [concat [get_pins {copy0/tbus_n_*}] [get_pins {copy0/sclk copy1/sclk}]] {
+    set inner [get_nets [get_full_name $pin]]
+    if {[get_property $pin direction] eq "output"} {
+      set drivers [get_pins -of_objects $inner -filter "direction == output"]
+      set loads [get_pins -of_objects [get_nets [string map {copy0/tbus_n_ copy1/tbus_s_} [get_full_name $pin]]] \
+        -filter "direction == input"]
+    } else {
+      set drivers [get_ports sclk]
+      set loads [get_pins -of_objects $inner -filter "direction == input"]
+    }
+    if {[llength $drivers] != 1 || [llength $loads] == 0} {
+      lappend failures "[get_full_name $pin] shows [llength $drivers] drivers and [llength $loads] loads"
+      continue
+    }
+    foreach load $loads {
+      set delay [expr {[get_property $load arrival_max_rise] - [get_property $drivers arrival_max_rise]}]
+      lappend wire_delays $delay
+      if {$delay <= 0} {
+        lappend failures [format "%s reaches %s with no wire delay, not joined" \
+          [get_full_name $drivers] [get_full_name $load]]
+      }
+    }
+  }
+  if {[llength $wire_delays]} {
+    puts [format "pair_timing: wires across the seam and from sclk take %.2f to %.2f ps on %d loads" \
+      [tcl::mathfunc::min {*}$wire_delays] [tcl::mathfunc::max {*}$wire_delays] [llength $wire_delays]]
+  }
+}
+
 # Time every bit of the bus between the copies
 set report [open $views_dir/pair_timing_${model}_$corner.rpt w]
 puts $report [format "%-22s %10s %10s" pin "setup ps" "hold ps"]
-set failures {}
 set worst [dict create setup {Inf ""} hold {Inf ""}]
 set pins [get_pins {copy0/tbus_n_*}]
 foreach pin $pins {
