@@ -106,3 +106,17 @@ build = "python3 tests/faults/swap_scan_flops.py build/rsmp/place/rsmp.scan"
 command = "make scan-only"
 says = "flip-flops out of listed order"
 needs = ["build/rsmp/place/rsmp.v", "build/rsmp/place/rsmp.scan", "build/rsmp/place/place.log"]
+
+[[fault]]
+name = "sync_delay_without_reset"
+patch = "tests/faults/drop_sync_delay_reset.patch"
+command = "make xprop-only"
+says = "xprop: FAIL CTRL reads its reset value after srst_n in mid-traffic"
+needs = ["build/rsmp/synth/rsmp.v"]
+
+[[fault]]
+name = "inverted_scan_out"
+build = "python3 tests/faults/invert_scan_out.py build/rsmp/final/rsmp.v"
+command = "make scan-only SCAN_STAGE=final"
+says = "through an inverter after its last flip-flop"
+needs = ["build/rsmp/final/rsmp.v", "build/rsmp/final/rsmp.scan", "build/rsmp/place/place.log"]

@@ -192,8 +192,12 @@ module rsmp_scan_tb;
       int first_chain;
       int first_code;
       string first_reading;
+      int first_inverter;
+      int complements;
       logic polarity;
       logic inversion;
+      logic last_polarity;
+      logic port_polarity;
 
       length = expected_length[chain];
       if (length < 1 || length > cycles - 16) begin
@@ -261,6 +265,7 @@ module rsmp_scan_tb;
       // Count the inverters between stages in shift order, where a stage keeps the polarity of the
       // one before it under the all-zero pattern
       inverters[chain] = 0;
+      first_inverter = -1;
       polarity = 1'b1;
       for (int position = 0; position < length; position++) begin
         if ($isunknown(zero_at[position])) begin
@@ -268,14 +273,17 @@ module rsmp_scan_tb;
         end else begin
           if (zero_at[position] !== polarity) begin
             inverters[chain]++;
+            if (first_inverter < 0) begin
+              first_inverter = position;
+            end
           end
           polarity = !zero_at[position];
         end
       end
+      last_polarity = (length + inverters[chain]) % 2;
 
       if (misplaced + unknown + stuck == 0) begin
-        $display("scan: pass chain %0d order, %0d flip-flops in listed order, %0d inverter%s between them",
-                 chain, length, inverters[chain], inverters[chain] == 1 ? "" : "s");
+        $display("scan: pass chain %0d order, %0d flip-flops in listed order", chain, length);
         passed++;
       end else begin
         $display("scan: FAIL chain %0d order, %0d of %0d flip-flops out of listed order, %0d unknown, %0d not shifting",
@@ -294,10 +302,27 @@ module rsmp_scan_tb;
         failed++;
       end
 
-      // Compare every bit out with the bit in L cycles before. An inverter on the chain flips the
-      // data once more than the length says.
-      inversion = (length + inverters[chain]) % 2;
+      // Hold every flip-flop to the polarity of the view, in which each stage inverts and nothing
+      // else on the chain does
+      if (unknown + stuck > 0) begin
+        $display("scan: FAIL chain %0d polarity, not known while flip-flops read unknown or do not shift", chain);
+        failed++;
+      end else if (inverters[chain] == 0) begin
+        $display("scan: pass chain %0d polarity, no inverter between flip-flops", chain);
+        passed++;
+      end else begin
+        $display("scan: FAIL chain %0d polarity, %0d inverter%s between flip-flops, first in front of %s at position %0d",
+                 chain, inverters[chain], inverters[chain] == 1 ? "" : "s", probes.names[chain][first_inverter],
+                 first_inverter);
+        failed++;
+      end
+
+      // Compare every bit at scan_out with the bit put in L cycles before, inverted when L is odd as
+      // the view gives. The port must also keep the polarity of the last flip-flop, which the order
+      // patterns gave, so an inverter after it fails even where one between flip-flops undoes it.
+      inversion = length % 2;
       mismatches = 0;
+      complements = 0;
       first_mismatch = -1;
       for (int cycle = length; cycle <= cycles; cycle++) begin
         if (shifted_out[cycle][chain] !== (shifted_in[cycle - length][chain] ^ inversion)) begin
@@ -306,15 +331,34 @@ module rsmp_scan_tb;
           end
           mismatches++;
         end
+        if (shifted_out[cycle][chain] === (shifted_in[cycle - length][chain] ^ !inversion)) begin
+          complements++;
+        end
       end
-      if (mismatches == 0) begin
-        $display("scan: pass chain %0d shifts %0d bits %s", chain, cycles - length + 1,
-                 inversion ? "inverted" : "true");
-        passed++;
-      end else begin
-        $display("scan: FAIL chain %0d, %0d of %0d bits differ, first at cycle %0d", chain, mismatches,
-                 cycles - length + 1, first_mismatch);
+      if (mismatches > 0 && complements < cycles - length + 1) begin
+        $display("scan: FAIL chain %0d at scan_out[%0d], %0d of %0d bits differ, first at cycle %0d", chain, chain,
+                 mismatches, cycles - length + 1, first_mismatch);
         failed++;
+      end else begin
+        string shown;
+        port_polarity = mismatches == 0 ? inversion : !inversion;
+        shown = $sformatf("chain %0d shifts %0d bits %s at scan_out[%0d]", chain, cycles - length + 1,
+                          port_polarity ? "inverted" : "true", chain);
+        if (port_polarity != inversion) begin
+          shown = {shown, $sformatf(" where the view gives %s", inversion ? "inverted" : "true")};
+        end
+        if (unknown + stuck == 0 && port_polarity != last_polarity) begin
+          $display("scan: FAIL %s, through an inverter after its last flip-flop %s", shown,
+                   probes.names[chain][length - 1]);
+          failed++;
+        end else if (port_polarity != inversion) begin
+          $display("scan: FAIL %s, through %0d inverter%s between flip-flops", shown,
+                   inverters[chain], inverters[chain] == 1 ? "" : "s");
+          failed++;
+        end else begin
+          $display("scan: pass %s", shown);
+          passed++;
+        end
       end
     end
 

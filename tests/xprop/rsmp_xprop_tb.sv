@@ -24,10 +24,13 @@ module rsmp_xprop_tb;
   localparam logic [11:0] EVENT_COUNT = 12'h01C;
   localparam logic [11:0] SYNC_TIME_LO = 12'h020;
   localparam logic [11:0] SYNC_TIME_HI = 12'h024;
+  localparam logic [11:0] ARM_TIME_LO = 12'h028;
+  localparam logic [11:0] ARM_TIME_HI = 12'h02C;
   localparam logic [11:0] RATE_PENDING = 12'h100;
   localparam logic [11:0] RATE_ACTIVE = 12'h200;
   localparam logic [31:0] ID_VALUE = 32'h5253_4D50;
   localparam logic [31:0] CHANNELS = (32'd1 << 5) | (32'd1 << 17);
+  localparam logic [31:0] RATE_RESET = 32'h8000_0000;
 
   logic        sclk = 1'b0;
   logic        hclk = 1'b0;
@@ -318,6 +321,58 @@ module rsmp_xprop_tb;
     observe(name, response === 1'b1, $sformatf("response %b", response));
   endtask
 
+  // Writable registers, each with its reset value and the value written before the mid-traffic
+  // reset. They are written in table order.
+  typedef struct {
+    string       name;
+    logic [11:0] address;
+    logic [31:0] reset_value;
+    bit          write;
+    logic [31:0] written_value;
+  } register_type;
+
+  register_type writable[$];
+
+  // Readbacks of the table, one check per register name for each
+  typedef enum int {
+    WRITTEN,
+    FIRST_RESET,
+    MID_TRAFFIC_RESET
+  } readback_type;
+
+  string readback_checks[3] = '{" holds the written value", " reads its reset value after the first srst_n",
+                                " reads its reset value after srst_n in mid-traffic"};
+
+  function automatic void writable_register(string name, logic [11:0] address, logic [31:0] reset_value,
+                                            logic [31:0] written_value, bit write = 1'b1);
+    writable.push_back('{name, address, reset_value, write, written_value});
+    foreach (readback_checks[index]) begin
+      string check;
+      check = {name, readback_checks[index]};
+      if (!samples.exists(check)) begin
+        declare(check);
+      end
+    end
+  endfunction
+
+  // Read every writable register and compare it with its reset value or the value written
+  task automatic read_writable(readback_type readback);
+    foreach (writable[index]) begin
+      logic response;
+      logic [31:0] read_data;
+      logic [31:0] expected;
+      if (readback == WRITTEN && !writable[index].write) begin
+        continue;
+      end
+      expected = readback == WRITTEN ? writable[index].written_value : writable[index].reset_value;
+      ahb_transfer(writable[index].address, 1'b0, '0, response, read_data);
+      observe({writable[index].name, readback_checks[readback]},
+              response === 1'b0 && read_data === expected,
+              $sformatf("%s at %h, response %b, data %h, expected %h", writable[index].name,
+                        writable[index].address, response, read_data, expected));
+    end
+  endtask
+
   // Main sequence
   initial begin
     int seed;
@@ -349,6 +404,18 @@ module rsmp_xprop_tb;
     declare("no output after srst_n in mid-traffic");
     declare("ENABLE_ACTIVE clear after srst_n");
 
+    // List the writable registers. ARM comes last, once ARM_TIME_EN and an ARM_TIME far ahead of
+    // the time count keep every strobe from qualifying, so that the armed channels stay armed.
+    writable_register("ARM_TIME_LO", ARM_TIME_LO, '0, 32'hA5A5_5A5A);
+    writable_register("ARM_TIME_HI", ARM_TIME_HI, '0, 32'h0000_4C3B);
+    writable_register("CTRL", CTRL, '0, 32'h0000_010B);
+    for (int channel = 0; channel < 32; channel++) begin
+      writable_register("RATE_PENDING", RATE_PENDING + 12'(4 * channel), RATE_RESET,
+                        RATE_RESET | (32'(channel) << 24) | 32'h005A_A55A);
+    end
+    writable_register("ENABLE_PENDING", ENABLE_PENDING, '0, 32'h3C3C_C3C3);
+    writable_register("ARM", ARM, '0, 32'h0F0F_F0F0);
+
     $display("xprop: seed %0d, hclk offset %0.3f ns, both resets low", seed, hclk_offset);
 
     // Release hresetn after an hclk edge while srst_n stays low, and access in the first cycle
@@ -367,9 +434,13 @@ module rsmp_xprop_tb;
     $display("xprop: %0.3f ns, srst_n released", $realtime);
     expect_error("ERROR in the first hclk cycle after srst_n", ID, 1'b1);
 
-    // Configure two channels and arm them for the next strobe
+    // Read the identifier and every writable register at its reset value
     repeat (6) @(posedge hclk);
     read_register("ID reads back", ID, ID_VALUE, 1'b1);
+    $display("xprop: %0.3f ns, reading %0d writable registers after the first srst_n", $realtime, writable.size());
+    read_writable(FIRST_RESET);
+
+    // Configure two channels and arm them for the next strobe
     write_register("configuration writes OKAY", CTRL, 32'd2);
     write_register("configuration writes OKAY", RATE_PENDING + 12'd20, 32'hF000_0000);
     write_register("configuration writes OKAY", ENABLE_PENDING, CHANNELS);
@@ -393,6 +464,15 @@ module rsmp_xprop_tb;
     $display("xprop: %0.3f ns, %0d samples on lane 0, %0d on lane 1", $realtime, lane_samples[0],
              lane_samples[1]);
 
+    // Move every writable register off its reset value and read it back
+    $display("xprop: %0.3f ns, writing %0d writable registers", $realtime, writable.size());
+    foreach (writable[index]) begin
+      if (writable[index].write) begin
+        write_register("configuration writes OKAY", writable[index].address, writable[index].written_value);
+      end
+    end
+    read_writable(WRITTEN);
+
     // Reset the sample domain alone in mid-traffic. Every channel must come out disabled.
     @(posedge hclk);
     #1.3;
@@ -408,6 +488,8 @@ module rsmp_xprop_tb;
     $display("xprop: %0.3f ns, srst_n released", $realtime);
     repeat (10) @(posedge hclk);
     read_register("ENABLE_ACTIVE clear after srst_n", ENABLE_ACTIVE, '0, 1'b1);
+    $display("xprop: %0.3f ns, reading %0d writable registers after srst_n", $realtime, writable.size());
+    read_writable(MID_TRAFFIC_RESET);
     repeat (STROBE_GAP * 3) @(posedge sclk);
 
     // Report
