@@ -121,13 +121,33 @@ Address     Name                    Access  Reset        Fields
 ``0x024``   ``SYNC_TIME_HI``        RO      0            [15:0] Bits 47:32, as held at the last ``SYNC_TIME_LO`` read
 ``0x028``   ``ARM_TIME_LO``         RW      0            Bits 31:0 of ``ARM_TIME``
 ``0x02C``   ``ARM_TIME_HI``         RW      0            [15:0] Bits 47:32 of ``ARM_TIME``
+``0x030``   ``SAT_STATUS``          RW1C    0            Bit c: an output sample of channel c saturated.
+                                                         Writing 1 clears, 0 has no effect
 ``0x100``   ``RATE_PENDING[c]``     RW      0x8000_0000  ``rate_pending`` of channel c at ``0x100 + 4c``
 ``0x200``   ``RATE_ACTIVE[c]``      RO      0x8000_0000  ``rate_active`` of channel c at ``0x200 + 4c``
 ==========  ======================  ======  ===========  ===============================================
 
+``SAT_STATUS`` was added in release 1.1. In release 1.0 its address is not
+in the table and gives an ERROR response.
+
 Read ``SYNC_TIME_LO`` first. The read copies bits 47:32 of the same capture
 into a holding register in the same ``sclk`` cycle, and ``SYNC_TIME_HI``
 returns that register, so the two halves always belong to one strobe.
+
+Saturation status
+~~~~~~~~~~~~~~~~~
+
+Bit c of ``SAT_STATUS`` is set when a sample of channel c leaves on either
+``dout`` lane with its I or Q value clipped by the output rounding
+(``plan.rst``, "Saturation status"). It is set on the ``sclk`` edge after
+the edge that launches the sample on ``dout_*``, and it stays set until
+software writes 1 to it or the sample domain is reset. A sample that lands
+exactly on -32768 or 32767 without clipping does not set it.
+
+A typical handler reads ``SAT_STATUS``, lowers the gain ahead of each channel
+whose bit is set, and writes the value it read back to ``SAT_STATUS``. Only
+the bits that were read are cleared, so a channel that saturates after the
+read is not lost.
 
 Error responses
 ~~~~~~~~~~~~~~~
@@ -171,6 +191,13 @@ An access in the first ``hclk`` cycle after     ERROR response
 ``srst_n`` rises
 An access in the first ``hclk`` cycle after     Served normally
 ``hresetn`` rises
+A ``SAT_STATUS`` write of 1 to bit c on the     The bit ends set, so the new saturation is not
+edge where a saturation sets bit c              lost. A later write of 1 clears it
+Both lanes carry a saturated sample of          The bit is set once, as for one lane. Two
+channel c on the same edge                      channels saturating on one edge set both bits
+A ``SAT_STATUS`` read on the edge where a       The read returns the value held before the edge,
+saturation sets bit c                           so bit c reads as it was. The next read shows it
+                                                set
 A write and a read of one register in           Served in AHB order. The bridge carries one access
 consecutive transfers                           at a time, so the read returns the written value
 ==============================================  ====================================================

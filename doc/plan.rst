@@ -178,6 +178,19 @@ slot that closes two puts the lower bin on lane 0 and the higher on lane 1
 ``(b0 + 1) mod TAPS``. Both lanes carry the slot's tag. A lane that is not
 valid drives zero on its tag and data.
 
+Saturation status
+~~~~~~~~~~~~~~~~~
+
+A sample saturates when ``saturate16`` changes it, that is when
+``round(S * r / 2^22)`` lies below -32768 or above 32767. Each lane flags a
+valid sample whose I or Q value saturates, in a register beside the
+``dout_*`` port registers (edge 12). On the next edge (13) the flags set the
+bits of ``SAT_STATUS`` named by ``dout_tag0`` and ``dout_tag1``. A bit that a
+flag sets on an edge ends set, whatever a write of that edge asks, and a
+write of 1 clears it on any other edge. The flags, the status and the lanes
+are cleared by the sample domain's reset. ``SAT_STATUS`` was added in
+release 1.1 by a functional change of the routed layout of release 1.0.
+
 Slot table and configuration state
 ----------------------------------
 
@@ -275,6 +288,7 @@ Edge  Module                       Registered at this edge
 10    ``rsmp_output``              Lane selection
 11    ``rsmp_output``              Scaling products
 12    ``rsmp_output``              Rounded, saturated ``dout_*`` port registers
+13    ``rsmp_regs``                ``SAT_STATUS`` bits of the lanes that saturated on edge 12
 ====  ===========================  ========================================================
 
 The latency is the number of ``sclk`` edges from the edge that samples, on
@@ -335,7 +349,8 @@ passes a two-flop synchronizer, so the domain enters and leaves reset two
 - ``din_*`` and ``tbus_s_sync`` are ignored, ``dout_valid`` is low and every
   ``dout_*`` bit is zero.
 - Every channel returns to the reset values above (disabled and unarmed),
-  and ``CTRL``, ``ARM_TIME`` and ``SYNC_TIME`` return to zero.
+  and ``CTRL``, ``ARM_TIME``, ``SYNC_TIME`` and ``SAT_STATUS`` return to
+  zero.
 - ``tbus_n_*`` keeps forwarding ``tbus_s_*``.
 - The AHB slave answers every access with an ERROR response. An access that
   waits for the bridge when the fabric half sees the reset ends with ERROR,
