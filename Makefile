@@ -11,9 +11,10 @@ TAPS :=
 
 include tools/tools.mk
 
-# Design files, from design.json
-export DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Design files, from design.json, or from eco/rsmp_eco.json for the ECO's copy of the sources
+DESIGN_JSON := design.json
+export DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export TAPS THREADS
 
 # Kit views: LVT is the base threshold, SLVT is read for repair, and the RVT buffer drives the ports
@@ -56,7 +57,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/rsmp.v
 export FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
 export EQUIVALENCE_BUDGET
 
-SYNTH_KEY = $(call content_key,design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,\
+SYNTH_KEY = $(call content_key,$(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,\
   $(TAPS) $(SYNTH_EFFORT) $(SYNTH_BY_UNIT) $(SYNTHESIS_VERSION) $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS))
 FLOORPLAN_KEY = $(call content_key,$(SYNTH_NETLIST) $(CONSTRAINTS) flow/settings.tcl flow/libs.tcl \
   flow/timing_setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/pdn.tcl flow/scan_swap.tcl,\
@@ -148,9 +149,10 @@ scan-chains-only:
 # Scan shift and chain order of a stage's netlist against its chain view
 scan: place
 	@$(MAKE) --no-print-directory scan-chains-only scan-only
+SCAN_RECORD = $(PLACE_DIR)/place.log
 scan-only:
 	THREADS=2 tests/scan/run.sh --netlist $(BUILD)/$(SCAN_STAGE)/rsmp.v --chains $(BUILD)/$(SCAN_STAGE)/rsmp.scan \
-	  --record $(PLACE_DIR)/place.log --work $(BUILD)/tests/scan/$(SCAN_STAGE)
+	  --record $(SCAN_RECORD) --work $(BUILD)/tests/scan/$(SCAN_STAGE)
 
 # Testbench, coverage, mutants and the locked limits
 function-checks:
@@ -182,7 +184,7 @@ ROUTE_KEY = $(call content_key,$(CTS_DB) $(CONSTRAINTS) flow/settings.tcl flow/t
 FINAL_KEY = $(call content_key,$(FINAL_INPUT_DB) $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl flow/final.tcl \
   flow/report_stage.tcl scripts/merge_gds.py scripts/layout_picture.py,$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS))
 
-.PHONY: cts route final signoff clock-report clock-report-only layout-timing cts-stage route-stage final-stage
+.PHONY: cts route final signoff signoff-base clock-report clock-report-only layout-timing cts-stage route-stage final-stage
 
 # Clock trees and timing repair against them
 cts: place
@@ -231,9 +233,10 @@ clock-report-only:
 layout-timing: final
 	signoff run signoff/rsmp.toml --only slack,electrical,clocks --out build/signoff/layout-timing -j 4
 
-# Whole sign-off of the routed design and the project's own checks. The views come first, because
-# the planted faults of the sign-off run time them.
-signoff: views
+# Whole sign-off of the routed design of release 1.0 and the project's own checks. The views come
+# first, because the planted faults of the sign-off run time them. make signoff signs off the
+# current release, 1.1, further below.
+signoff-base: views
 	signoff run signoff/rsmp.toml
 	@$(MAKE) --no-print-directory clock-report-only CLOCK_STAGE=final
 	@$(MAKE) --no-print-directory check-size check-views pair-timing xprop
@@ -241,8 +244,9 @@ signoff: views
 
 # Sign-off extraction of the routed block at every corner, for the views and the hand-off
 SIGNOFF_VERSION := $(shell signoff --version | head -n 1)
+SIGNOFF_CONFIG := signoff/rsmp.toml
 EXTRACT_DIR := build/signoff/extract
-EXTRACT_KEY = $(call content_key,$(FINAL_DIR)/rsmp.def $(FINAL_DIR)/rsmp.gds $(SYNTH_NETLIST) signoff/rsmp.toml \
+EXTRACT_KEY = $(call content_key,$(FINAL_DIR)/rsmp.def $(FINAL_DIR)/rsmp.gds $(SYNTH_NETLIST) $(SIGNOFF_CONFIG) \
   signoff/rsmp.limits.toml $(CONSTRAINTS),$(SIGNOFF_VERSION))
 
 .PHONY: extract extract-stage
@@ -250,7 +254,7 @@ extract: final
 	@$(MAKE) --no-print-directory extract-stage
 extract-stage: $(EXTRACT_DIR)/key-$(EXTRACT_KEY)
 $(EXTRACT_DIR)/key-%:
-	signoff run signoff/rsmp.toml --only parasitics --out $(EXTRACT_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(EXTRACT_DIR)
 	touch $@
 
 # Block views: LEF abstract and Liberty at SS, TT and FF, from the sign-off extraction
@@ -304,16 +308,19 @@ pair-timing-only:
 # SLVT share, utilization at placement, outline and die
 check-size: final
 	@$(MAKE) --no-print-directory check-size-only
+SIZE_DEFS = place:$(PLACE_DIR)/rsmp.def final:$(FINAL_DIR)/rsmp.def
 check-size-only:
-	status=0; for stage in place final; do \
-	  SIZE_DEF=$(BUILD)/$$stage/rsmp.def SIZE_STAGE=$$stage openroad -threads 4 -no_splash -exit scripts/check_size.tcl 2>&1 \
+	status=0; for entry in $(SIZE_DEFS); do stage=$${entry%%:*}; \
+	  SIZE_DEF=$${entry#*:} SIZE_STAGE=$$stage openroad -threads 4 -no_splash -exit scripts/check_size.tcl 2>&1 \
 	    | tee $(BUILD)/check_size_$$stage.log || status=1; \
 	done; exit $$status
 
 # Hand-off set of the signed-off block, with a manifest of sizes and checksums
 HANDOFF_DIR := $(BUILD)/handoff
-.PHONY: handoff
+.PHONY: handoff handoff-only
 handoff: views
+	@$(MAKE) --no-print-directory handoff-only
+handoff-only:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/rsmp.gds $(FINAL_DIR)/rsmp.v $(FINAL_DIR)/rsmp.def $(FINAL_DIR)/rsmp.scan $(HANDOFF_DIR)/
@@ -326,3 +333,91 @@ handoff: views
 	cd $(HANDOFF_DIR) && for file in *; do \
 	  printf '%-20s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
 	done > ../handoff.manifest && mv ../handoff.manifest MANIFEST && cat MANIFEST
+
+# Release 1.1: the saturation status, added by a functional ECO on the routed layout of release 1.0.
+# The sources of 1.0 stay as they are. eco/sat_status.patch changes a copy of them, which is
+# synthesized on its own, and flow/eco.tcl patches the routed database of 1.0 with the changed
+# cones of that netlist.
+ECO_BUILD := build/rsmp_eco
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCH := eco/sat_status.patch
+ECO_DESIGN := eco/rsmp_eco.json
+ECO_COPIED := design.json rtl model tb macros tests sim
+ECO_SOURCES_KEY = $(call content_key,$(ECO_PATCH) $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f),)
+
+.PHONY: eco-sources eco-sources-stage eco-synth
+eco-sources:
+	@$(MAKE) --no-print-directory eco-sources-stage
+eco-sources-stage: $(ECO_SOURCES)/key-$(ECO_SOURCES_KEY)
+$(ECO_SOURCES)/key-%:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r $(ECO_COPIED) $(ECO_SOURCES)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $(ECO_PATCH)
+	touch $@
+
+# Synthesis of the changed sources, the reference of the ECO's equivalence
+eco-synth: eco-sources
+	@$(MAKE) --no-print-directory synth-stage BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+
+# Patch of the routed database of 1.0: changed cones, new flip-flops on the sample tree's leaves and
+# in the scan chains, spare cells, repair and routing of the touched nets
+ECO_DIR := $(ECO_BUILD)/eco
+ECO_SCAN_MAP := DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
+  DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
+ECO_KEY = $(call content_key,$(ROUTE_DB) $(FINAL_DIR)/rsmp.v $(FINAL_DIR)/rsmp.scan $(ECO_BUILD)/synth/rsmp.v \
+  eco/changed.txt scripts/eco_patch.py $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl flow/eco.tcl \
+  flow/report_stage.tcl,$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(ECO_SCAN_MAP))
+
+.PHONY: eco eco-stage eco-final
+eco: final eco-synth
+	@$(MAKE) --no-print-directory eco-stage
+eco-stage: $(ECO_DIR)/key-$(ECO_KEY)
+$(ECO_DIR)/key-%:
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_patch.py --base $(FINAL_DIR)/rsmp.v --new $(ECO_BUILD)/synth/rsmp.v \
+	  --libs $(SLOW_LIBS) $(MACRO_LIBS) --changed eco/changed.txt --ignore 'port:scan_out*' \
+	  --scan-map '$(ECO_SCAN_MAP)' --tcl $(ECO_DIR)/patch.tcl 2>&1 | tee $(ECO_DIR)/patch.log
+	STAGE_DIR=$(ECO_DIR) ECO_BASE_DB=$(ROUTE_DB) ECO_BASE_CHAINS=$(FINAL_DIR)/rsmp.scan ECO_PATCH_TCL=$(ECO_DIR)/patch.tcl \
+	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+	$(CHECK_LAYOUT_LOG) $(ECO_DIR)/eco.log
+	touch $@
+
+# Final database, DEF, netlist, GDS and picture of the ECO layout
+eco-final: eco
+	@$(MAKE) --no-print-directory final-stage BUILD=$(ECO_BUILD) FINAL_INPUT_DB=$(ECO_DIR)/eco.odb
+
+# Own checks of the ECO layout, each on the files in build/ as they stand
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) \
+  SIGNOFF_CONFIG=signoff/rsmp_eco.toml EXTRACT_DIR=build/signoff/extract_eco
+.PHONY: eco-views eco-xprop-only eco-scan-only eco-clock-report-only eco-check-size-only eco-check-views-only \
+  eco-pair-timing-only eco-handoff
+eco-views: eco-final
+	@$(ECO_MAKE) extract-stage
+	@$(ECO_MAKE) views-stage
+eco-xprop-only:
+	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 $(ECO_SOURCES)/tests/xprop/run.sh --source $(ECO_SOURCES) \
+	  --netlist $(ECO_BUILD)/synth/rsmp.v --work $(ECO_BUILD)/tests/xprop
+eco-scan-only:
+	@$(ECO_MAKE) scan-only SCAN_STAGE=final SCAN_RECORD=$(ECO_DIR)/eco.log
+eco-clock-report-only:
+	CLOCK_WATCH='u_regs.sat_status*/CLK u_output.dout_saturated*/CLK' CLOCK_SPARES='spare_*' \
+	  $(ECO_MAKE) clock-report-only CLOCK_STAGE=final
+eco-check-size-only:
+	@$(ECO_MAKE) check-size-only SIZE_DEFS="place:$(PLACE_DIR)/rsmp.def final:$(ECO_BUILD)/final/rsmp.def"
+eco-check-views-only:
+	@$(ECO_MAKE) check-views-only
+eco-pair-timing-only:
+	@$(ECO_MAKE) pair-timing-only
+eco-handoff: eco-views
+	@$(ECO_MAKE) handoff-only
+
+# Whole sign-off of release 1.1 and the project's own checks on its layout
+signoff: eco-views
+	signoff run signoff/rsmp_eco.toml
+	@$(MAKE) --no-print-directory eco-clock-report-only eco-check-size-only eco-check-views-only \
+	  eco-pair-timing-only eco-xprop-only eco-scan-only
+
+print-%:
+	@echo $($*)

@@ -50,16 +50,42 @@ if {[info exists env(CLOCK_SPEF)] && $env(CLOCK_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Collect the clock pins of every register and SRAM
+# Collect the clock pins of every register and SRAM. Spare flip-flops, whose clock pin is tied low
+# until a metal fix uses them, are left out only where CLOCK_SPARES names them and the pin is tied.
+set spare_patterns [expr {[info exists env(CLOCK_SPARES)] ? $env(CLOCK_SPARES) : {}}]
 set sinks {}
 set seen {}
+set spares 0
 foreach pin [concat [all_registers -edge_triggered -clock_pins] [get_pins -hierarchical */rclk] [get_pins -hierarchical */wclk]] {
   set name [get_full_name $pin]
   if {[dict exists $seen $name]} continue
   dict set seen $name 1
+  set spare 0
+  foreach pattern $spare_patterns {
+    if {[string match $pattern [get_full_name [get_cells -of_objects $pin]]]} {
+      set spare 1
+    }
+  }
+  if {$spare} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1 || ![string match TIELO* [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]]} {
+      puts "clock_report: FAIL spare $name is not tied low"
+      incr spares -1000000
+    }
+    incr spares
+    continue
+  }
   lappend sinks $pin
 }
 puts "clock_report: [llength $sinks] register and SRAM clock pins"
+if {$spares < 0} {
+  puts "clock_report: FAIL a spare flip-flop has a clock"
+  exit 1
+}
+if {$spares > 0} {
+  puts "clock_report: $spares spare flip-flops with the clock pin tied low are left out"
+}
+set watch_patterns [expr {[info exists env(CLOCK_WATCH)] ? $env(CLOCK_WATCH) : {}}]
 
 # Measure the rising edge at each pin, early and late, and take the midpoint as its insertion
 set faults 0
@@ -84,6 +110,13 @@ foreach clock $clocks {
     }
     dict set reached [get_full_name $pin] 1
     set middle [expr {($early + $late) / 2.0}]
+    foreach pattern $watch_patterns {
+      if {[string match $pattern [get_full_name $pin]]} {
+        set line [format "%s insertion %.1f ps at %s" $clock $middle [get_full_name $pin]]
+        puts "clock_report: $line"
+        puts $report $line
+      }
+    }
     incr pins
     set sum [expr {$sum + $middle}]
     set early_min [expr {min($early_min, $early)}]
