@@ -369,24 +369,39 @@ ECO_KEY = $(call content_key,$(ROUTE_DB) $(FINAL_DIR)/rsmp.v $(FINAL_DIR)/rsmp.s
   eco/changed.txt scripts/eco_patch.py $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl flow/eco.tcl \
   flow/report_stage.tcl,$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(ECO_SCAN_MAP))
 
-.PHONY: eco eco-stage eco-final
+ECO_PATCH_COMMAND = python3 scripts/eco_patch.py --base $(FINAL_DIR)/rsmp.v --new $(ECO_BUILD)/synth/rsmp.v \
+  --libs $(SLOW_LIBS) $(MACRO_LIBS) --changed eco/changed.txt --ignore 'port:scan_out*' --scan-map '$(ECO_SCAN_MAP)'
+
+.PHONY: eco eco-stage eco-final eco-patch-only
 eco: final eco-synth
 	@$(MAKE) --no-print-directory eco-stage
 eco-stage: $(ECO_DIR)/key-$(ECO_KEY)
 $(ECO_DIR)/key-%:
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
-	python3 scripts/eco_patch.py --base $(FINAL_DIR)/rsmp.v --new $(ECO_BUILD)/synth/rsmp.v \
-	  --libs $(SLOW_LIBS) $(MACRO_LIBS) --changed eco/changed.txt --ignore 'port:scan_out*' \
-	  --scan-map '$(ECO_SCAN_MAP)' --tcl $(ECO_DIR)/patch.tcl 2>&1 | tee $(ECO_DIR)/patch.log
+	$(ECO_PATCH_COMMAND) --tcl $(ECO_DIR)/patch.tcl 2>&1 | tee $(ECO_DIR)/patch.log
 	STAGE_DIR=$(ECO_DIR) ECO_BASE_DB=$(ROUTE_DB) ECO_BASE_CHAINS=$(FINAL_DIR)/rsmp.scan ECO_PATCH_TCL=$(ECO_DIR)/patch.tcl \
 	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 	$(CHECK_LAYOUT_LOG) $(ECO_DIR)/eco.log
 	touch $@
 
+# Patch alone, into a scratch file, for the check of the changed registers
+eco-patch-only:
+	mkdir -p $(ECO_BUILD)/patch-check
+	$(ECO_PATCH_COMMAND) --tcl $(ECO_BUILD)/patch-check/patch.tcl
+
 # Final database, DEF, netlist, GDS and picture of the ECO layout
 eco-final: eco
 	@$(MAKE) --no-print-directory final-stage BUILD=$(ECO_BUILD) FINAL_INPUT_DB=$(ECO_DIR)/eco.odb
+
+# Testbench, coverage and mutants of release 1.1, on the changed copy of the sources
+.PHONY: eco-function-checks eco-xprop
+eco-function-checks: eco-sources
+	signoff run signoff/rsmp_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco-function -j 4
+
+# Four-state reset check of release 1.1 on its RTL and synthesized netlist
+eco-xprop: eco-synth
+	@$(MAKE) --no-print-directory eco-xprop-only
 
 # Own checks of the ECO layout, each on the files in build/ as they stand
 ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) \

@@ -30,6 +30,8 @@ run_check "early sign-off of the placed design" make --no-print-directory early
 run_check "floorplan and scan targets" make --no-print-directory check-floorplan
 run_check "four-state reset check" make --no-print-directory xprop
 run_check "scan shift through every chain" make --no-print-directory scan
+run_check "testbench, coverage and mutants of release 1.1" make --no-print-directory eco-function-checks
+run_check "four-state reset check of release 1.1" make --no-print-directory eco-xprop
 
 if [ "${failed}" -gt 0 ]; then
   echo "ci: failed: ${failures[*]}"

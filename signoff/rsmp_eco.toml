@@ -88,3 +88,86 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched into chains after the first placement"
 
+
+# Faults that the project's own checks must catch on release 1.1
+
+[[fault]]
+name = "moved_outline"
+build = "python3 tests/faults/move_outline.py build/rsmp/place/rsmp.def"
+command = "make check-floorplan-only"
+says = "FAIL  die is the fixed outline"
+needs = ["build/rsmp/place/rsmp.def"]
+
+[[fault]]
+name = "sram_off_m4_tracks"
+build = "python3 tests/faults/move_sram_off_track.py build/rsmp/place/rsmp.def"
+command = "make check-floorplan-only"
+says = "signal pin on an M4 track (152 off"
+needs = ["build/rsmp/place/rsmp.def"]
+
+[[fault]]
+name = "rvt_clock_tree"
+build = "python3 tests/faults/clock_buffers_to_rvt.py build/rsmp_eco/final/rsmp.def"
+command = "make eco-clock-report-only"
+says = "FAIL sclk insertion"
+needs = ["build/rsmp_eco/final/rsmp.def"]
+release = true
+
+[[fault]]
+name = "slvt_over_share"
+build = "python3 tests/faults/swap_to_slvt.py build/rsmp_eco/final/rsmp.def"
+command = "make eco-check-size-only"
+says = "FAIL  SLVT share"
+needs = ["build/rsmp/place/rsmp.def", "build/rsmp_eco/final/rsmp.def"]
+
+[[fault]]
+name = "optimistic_view_arc"
+build = "python3 tests/faults/shift_liberty_arc.py build/rsmp_eco/views/rsmp_SS.lib"
+command = "make eco-check-views-only"
+says = "FAIL, SS view is off the block"
+needs = ["build/rsmp_eco/final/rsmp.v", "build/rsmp_eco/views/rsmp_SS.lib", "build/rsmp_eco/views/rsmp_TT.lib", "build/rsmp_eco/views/rsmp_FF.lib", "build/rsmp_eco/views/rsmp_SS.spef", "build/rsmp_eco/views/rsmp_TT.spef", "build/rsmp_eco/views/rsmp_FF.spef"]
+release = true
+
+[[fault]]
+name = "unregistered_sync_strobe"
+build = "python3 tests/faults/bypass_timing_bus.py build/rsmp_eco/final/rsmp.v"
+command = "make eco-pair-timing-only THREADS=4"
+says = "FAIL copy0/tbus_n_sync has no setup path"
+needs = ["build/rsmp_eco/final/rsmp.v", "build/rsmp_eco/views/rsmp_SS.lib", "build/rsmp_eco/views/rsmp_FF.lib", "build/rsmp_eco/views/rsmp_SS.spef", "build/rsmp_eco/views/rsmp_FF.spef"]
+
+[[fault]]
+name = "request_without_reset"
+patch = "tests/faults/drop_request_reset.patch"
+build = "make eco-sources"
+command = "make eco-xprop-only"
+says = "xprop: FAIL ID reads back"
+needs = ["build/rsmp_eco/synth/rsmp.v"]
+
+[[fault]]
+name = "sync_delay_without_reset"
+patch = "tests/faults/drop_sync_delay_reset.patch"
+build = "make eco-sources"
+command = "make eco-xprop-only"
+says = "xprop: FAIL CTRL reads its reset value after srst_n in mid-traffic"
+needs = ["build/rsmp_eco/synth/rsmp.v"]
+
+[[fault]]
+name = "swapped_scan_flops"
+build = "python3 tests/faults/swap_scan_flops.py build/rsmp_eco/final/rsmp.scan"
+command = "make eco-scan-only"
+says = "flip-flops out of listed order"
+needs = ["build/rsmp_eco/final/rsmp.v", "build/rsmp_eco/final/rsmp.scan", "build/rsmp_eco/eco/eco.log"]
+
+[[fault]]
+name = "inverted_scan_out"
+build = "python3 tests/faults/invert_scan_out.py build/rsmp_eco/final/rsmp.v"
+command = "make eco-scan-only"
+says = "through an inverter after its last flip-flop"
+needs = ["build/rsmp_eco/final/rsmp.v", "build/rsmp_eco/final/rsmp.scan", "build/rsmp_eco/eco/eco.log"]
+
+[[fault]]
+name = "undeclared_change"
+build = "sed -i '/bridge_read_data/d' eco/changed.txt"
+command = "make eco-patch-only"
+says = "changed but no pattern of eco/changed.txt names it"
+needs = ["build/rsmp/final/rsmp.v", "build/rsmp_eco/synth/rsmp.v"]
