@@ -192,3 +192,34 @@ testbench ``tb/rsmp_tb.sv``.
        register. The SRAM inputs keep their extra 15 ps in the flow and read
        +24.2 ps at FF, so they do not set the figure.
      - Run 009
+
+Change request of release 1.1
+-----------------------------
+
+Release 1.0 was signed off and handed over with the RTL frozen. The change
+below is the one reason for which the RTL of release 1.1 differs from it.
+It is made as a patch (``eco/sat_status.patch``) to a copy of the frozen
+sources and as a functional ECO of the routed layout of 1.0, so the sources
+and scripts of 1.0 still rebuild its database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Request
+     - Severity
+     - Change
+     - Covered by
+   * - CR-1
+     - The baseband software sets each channel's gain ahead of the
+       resampler and cannot see that a channel's output clipped, because
+       the output rounding saturates silently.
+     - Medium
+     - ``SAT_STATUS`` at ``0x030``, RW1C, one sticky bit for each channel,
+       set from a flag rank beside the ``dout`` port registers one edge
+       after the clipped sample leaves. A set wins over a clear of the same
+       edge. ``0x030`` no longer gives an ERROR response. Nothing else in
+       the function changes.
+     - ``test=status``, ``test=errors``, the four-state reset check, the
+       equivalence of the patched layout with the resynthesized RTL

@@ -314,6 +314,59 @@ Cells and nets are derated by 5% early and late, and the SRAM, whose
 Liberty view is typical only, by 10%. The clock trees are built in a later
 stage. The placement is timed with ideal clocks.
 
+Release 1.1 and spare cells
+---------------------------
+
+Release 1.1 keeps the floorplan, pins, placement and clock trees of release
+1.0. ``flow/eco.tcl`` adds the cones of the saturation status to the routed
+database of 1.0 in free sites near the logic that they join, with every
+cell of 1.0 fixed, and removes the gates of 1.0 that no longer drive
+anything. The 34 new flip-flops (``u_regs.sat_status`` and
+``u_output.dout_saturated``) take ``sclk`` from the leaf net of the nearest
+base flip-flop that ``sclk`` reaches without a clock gate, and each is
+stitched into the shortest sample chain after the chain member nearest to
+it. The sample chains then hold 783 or 784 flip-flops (11,754 in all) and
+chain 15 is unchanged.
+
+The ECO also leaves three clusters of spare cells for a later metal-only
+fix. Each is placed at the mean position of the cells of its unit, after
+the new cells, and legalized into free sites. The register block
+(``u_regs``) stands inside the slot table's band, so its cluster and the
+slot table's lie about 2.5 um apart.
+
+================  ===============  ===========================================
+Cluster           Centre (um)      Beside
+================  ===============  ===========================================
+``spare_regs``    30.3, 52.0       The register block (``u_regs``)
+``spare_slots``   27.8, 52.1       The slot table (``u_slot_table``)
+``spare_output``  188.4, 63.4      The output stage (``u_output``)
+================  ===============  ===========================================
+
+Every cluster holds the same mix, 13 cells and 1.79 um2:
+
+===================  =====  ============  =================================================
+Cell                 Count  Area (um2)    Inputs
+===================  =====  ============  =================================================
+``INVx2``            2      0.117         Tied low
+``NAND2x1``          2      0.175         Tied low
+``NOR2x1``           2      0.175         Tied low
+``AO22x1``           1      0.131         Tied low
+``OA22x2``           1      0.146         Tied low
+``XOR2x1``           1      0.175         Tied low
+``BUFx2``            1      0.073         Tied low
+``DFFHQNx1``         2      0.583         ``D`` and ``CLK`` tied low
+``TIELOx1``          1      0.044         Drives the cluster's inputs
+===================  =====  ============  =================================================
+
+The gates are marked do-not-touch, so repair leaves them alone. The spare
+flip-flops are not, because the tree builder refuses a do-not-touch
+flip-flop, and the repair of the ECO gave each of their tied pins a tie cell
+of its own (12 more ``TIELOx1``, 0.52 um2). The three clusters with those
+ties take 5.9 um2. A metal fix reaches a spare by cutting its input from the
+tie net and joining its pins on the routing layers. The spare flip-flops
+are no scan flip-flops and stand on no chain, and the clock report leaves
+them out only while their clock pin is tied low.
+
 Estimates
 ---------
 

@@ -350,8 +350,8 @@ the sample domain keeps running. The full behaviour of each reset is in
 Scan
 ----
 
-Every flip-flop is a scan flip-flop of the kit (``SDFH``, 11,805 in run
-009) on one of 16 chains, and no chain mixes clocks. Chains 0 to 14 hold
+Every flip-flop is a scan flip-flop of the kit (``SDFH``, 11,839 in
+release 1.1) on one of 16 chains, and no chain mixes clocks. Chains 0 to 14 hold
 the ``sclk`` flip-flops and chain 15 the ``hclk`` flip-flops. ``scan_en``
 selects the scan input of every flip-flop and is the test enable of every
 clock gate, so all gated clocks run while it is high.
@@ -359,25 +359,28 @@ clock gate, so all gated clocks run while it is high.
 =====  ==================  ===================  =====  ======  ===================
 Chain  Input               Output               Clock  Length  ``scan_out`` shows
 =====  ==================  ===================  =====  ======  ===================
-0      ``scan_in[0]``      ``scan_out[0]``      sclk   782     True
-1      ``scan_in[1]``      ``scan_out[1]``      sclk   781     Inverted
-2      ``scan_in[2]``      ``scan_out[2]``      sclk   783     Inverted
-3      ``scan_in[3]``      ``scan_out[3]``      sclk   782     True
-4      ``scan_in[4]``      ``scan_out[4]``      sclk   782     True
-5      ``scan_in[5]``      ``scan_out[5]``      sclk   782     True
-6      ``scan_in[6]``      ``scan_out[6]``      sclk   779     Inverted
-7      ``scan_in[7]``      ``scan_out[7]``      sclk   779     Inverted
-8      ``scan_in[8]``      ``scan_out[8]``      sclk   782     True
-9      ``scan_in[9]``      ``scan_out[9]``      sclk   781     Inverted
-10     ``scan_in[10]``     ``scan_out[10]``     sclk   781     Inverted
-11     ``scan_in[11]``     ``scan_out[11]``     sclk   782     True
-12     ``scan_in[12]``     ``scan_out[12]``     sclk   781     Inverted
-13     ``scan_in[13]``     ``scan_out[13]``     sclk   781     Inverted
-14     ``scan_in[14]``     ``scan_out[14]``     sclk   782     True
+0      ``scan_in[0]``      ``scan_out[0]``      sclk   784     True
+1      ``scan_in[1]``      ``scan_out[1]``      sclk   784     True
+2      ``scan_in[2]``      ``scan_out[2]``      sclk   784     True
+3      ``scan_in[3]``      ``scan_out[3]``      sclk   784     True
+4      ``scan_in[4]``      ``scan_out[4]``      sclk   784     True
+5      ``scan_in[5]``      ``scan_out[5]``      sclk   784     True
+6      ``scan_in[6]``      ``scan_out[6]``      sclk   784     True
+7      ``scan_in[7]``      ``scan_out[7]``      sclk   784     True
+8      ``scan_in[8]``      ``scan_out[8]``      sclk   784     True
+9      ``scan_in[9]``      ``scan_out[9]``      sclk   783     Inverted
+10     ``scan_in[10]``     ``scan_out[10]``     sclk   783     Inverted
+11     ``scan_in[11]``     ``scan_out[11]``     sclk   783     Inverted
+12     ``scan_in[12]``     ``scan_out[12]``     sclk   783     Inverted
+13     ``scan_in[13]``     ``scan_out[13]``     sclk   783     Inverted
+14     ``scan_in[14]``     ``scan_out[14]``     sclk   783     Inverted
 15     ``scan_in[15]``     ``scan_out[15]``     hclk   85      Inverted
 =====  ==================  ===================  =====  ======  ===================
 
-The lengths are those of run 009 and add up to 11,805. The flip-flops have
+The lengths are those of release 1.1 (run 011) and add up to 11,839. The
+ECO of release 1.1 stitched its 34 new flip-flops into the shortest sample
+chains, so every sample chain is one or two flip-flops longer than in
+release 1.0. The flip-flops have
 only a QN output, and each stage drives the next stage's scan input from
 QN, so every stage inverts. A bit shifted in on ``scan_in`` leaves
 ``scan_out`` after as many cycles as the chain is long, inverted when the

@@ -193,8 +193,8 @@ An access in the first ``hclk`` cycle after     Served normally
 ``hresetn`` rises
 A ``SAT_STATUS`` write of 1 to bit c on the     The bit ends set, so the new saturation is not
 edge where a saturation sets bit c              lost. A later write of 1 clears it
-Both lanes carry a saturated sample of          The bit is set once, as for one lane. Two
-channel c on the same edge                      channels saturating on one edge set both bits
+Both lanes carry a saturated sample of          The bit is set once, as for one lane. Both
+channel c on the same edge                      lanes of an edge carry one channel
 A ``SAT_STATUS`` read on the edge where a       The read returns the value held before the edge,
 saturation sets bit c                           so bit c reads as it was. The next read shows it
                                                 set
