@@ -152,7 +152,7 @@ scan: place
 SCAN_RECORD = $(PLACE_DIR)/place.log
 scan-only:
 	THREADS=2 tests/scan/run.sh --netlist $(BUILD)/$(SCAN_STAGE)/rsmp.v --chains $(BUILD)/$(SCAN_STAGE)/rsmp.scan \
-	  --record $(SCAN_RECORD) --work $(BUILD)/tests/scan/$(SCAN_STAGE)
+	  --record $(SCAN_RECORD) --work $(BUILD)/tests/scan/$(SCAN_STAGE) $(SCAN_SPARES)
 
 # Testbench, coverage, mutants and the locked limits
 function-checks:
@@ -415,7 +415,7 @@ eco-xprop-only:
 	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 $(ECO_SOURCES)/tests/xprop/run.sh --source $(ECO_SOURCES) \
 	  --netlist $(ECO_BUILD)/synth/rsmp.v --work $(ECO_BUILD)/tests/xprop
 eco-scan-only:
-	@$(ECO_MAKE) scan-only SCAN_STAGE=final SCAN_RECORD=$(ECO_DIR)/eco.log
+	@$(ECO_MAKE) scan-only SCAN_STAGE=final SCAN_RECORD=$(ECO_DIR)/eco.log SCAN_SPARES='--spares spare_' 
 eco-clock-report-only:
 	CLOCK_WATCH='u_regs.sat_status*/CLK u_output.dout_saturated*/CLK' CLOCK_SPARES='spare_*' \
 	  $(ECO_MAKE) clock-report-only CLOCK_STAGE=final

@@ -1275,7 +1275,7 @@ diff -ruN a/tb/rsmp_tb.sv b/tb/rsmp_tb.sv
 diff -ruN a/tests/xprop/rsmp_xprop_tb.sv b/tests/xprop/rsmp_xprop_tb.sv
 --- a/tests/xprop/rsmp_xprop_tb.sv
 +++ b/tests/xprop/rsmp_xprop_tb.sv
-@@ -415,6 +415,7 @@
+@@ -418,6 +418,7 @@
      end
      writable_register("ENABLE_PENDING", ENABLE_PENDING, '0, 32'h3C3C_C3C3);
      writable_register("ARM", ARM, '0, 32'h0F0F_F0F0);

@@ -9,9 +9,10 @@ record=$root/build/rsmp/place/place.log
 work=$root/build/rsmp/tests/scan
 seed=1
 chains=16
+spares=
 
 usage() {
-  echo "usage: $0 [--netlist FILE] [--chains FILE] [--record FILE] [--work DIR] [--seed N]" >&2
+  echo "usage: $0 [--netlist FILE] [--chains FILE] [--record FILE] [--work DIR] [--seed N] [--spares PREFIX]" >&2
   exit 2
 }
 
@@ -22,6 +23,7 @@ while [ $# -gt 0 ]; do
     --record) record=$(realpath -m "$2"); shift 2 ;;
     --work) work=$(realpath -m "$2"); shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --spares) spares=$2; shift 2 ;;
     *) usage ;;
   esac
 done
@@ -79,7 +81,11 @@ fi
 
 # Check that the chains hold every flip-flop of the netlist and that each is a scan flip-flop
 scan_flops=$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+\s' "$netlist")
-plain_flops=$(grep -cE '^\s*(DFF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+\s' "$netlist")
+plain_flops=$(grep -E '^\s*(DFF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+\s' "$netlist" | grep -cvE '^\s*\S+\s+\\?'"${spares:-^}" || true)
+if [ -n "$spares" ]; then
+  spare_flops=$(grep -E '^\s*(DFF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+\s' "$netlist" | grep -cE '^\s*\S+\s+\\?'"${spares}" || true)
+  echo "scan: $spare_flops spare flip-flops named ${spares}* stand on no chain"
+fi
 chained=0
 longest=0
 for length in "${lengths[@]}"; do

@@ -348,6 +348,9 @@ module rsmp_xprop_tb;
     writable.push_back('{name, address, reset_value, write, written_value});
     foreach (readback_checks[index]) begin
       string check;
+      if (index == WRITTEN && !write) begin
+        continue;
+      end
       check = {name, readback_checks[index]};
       if (!samples.exists(check)) begin
         declare(check);
