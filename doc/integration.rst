@@ -8,8 +8,49 @@ bus from its south edge to its north edge. Software configures each copy
 through an AHB-Lite slave on the east edge.
 
 Figures measured on the layout name the run that made them. Run 009 is the
-routed layout with the fixed outline, and its figures come from the routed
-DEF (``build/rsmp/final/rsmp.def``) and the sign-off reports of that layout.
+routed layout of release 1.0, and its figures come from the routed DEF
+(``build/rsmp/final/rsmp.def``) and the sign-off reports of that layout. Run
+011 is release 1.1, the same layout with the saturation status added by a
+functional ECO (``build/rsmp_eco/final/rsmp.def``). The sections after
+Release 1.1 give the figures of run 009. Those that the ECO can move are
+given again for run 011 in the table of Release 1.1, and the port margins
+and per-corner clock tables were not written out again for it.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register and changes nothing else that you integrate.
+The outline, pins, pin order, abutment, supply straps and keep-outs are
+those of release 1.0, and the sign-off command's frozen check proved that no
+cell of 1.0 moved. The views, the netlist, the parasitics and the chain view
+of the hand-off are new.
+
+``SAT_STATUS`` at ``0x030`` holds one sticky bit for each channel, set when
+a sample of that channel leaves either ``dout`` lane with its I or Q value
+clipped by the output rounding. Software lowers the gain ahead of each
+channel whose bit is set and writes the value it read back to clear exactly
+those bits. A write and a set of one bit on the same ``sclk`` edge leave it
+set. Release 1.0 answers an access to ``0x030`` with ERROR, so software can
+tell the releases apart by reading it after reset (``doc/interface.rst``).
+
+=====================================  ====================  ====================
+Figure                                 Run 009 (1.0)         Run 011 (1.1)
+=====================================  ====================  ====================
+Setup at SS, hold at FF / SS           +34.5 / +6.7 / +21.5  +34.3 / +7.0 / +20.2
+Mean ``sclk`` / ``hclk`` arrival, SS   293.1 / 296.4 ps      294.6 / 296.4 ps
+Clock skew, port register skew         29.2 / 15.4 ps        29.4 / 15.9 ps
+Power at SS (workload)                 106.6 mW              106.7 mW
+IR drop, VDD / VSS                     1.37% / 1.55%         1.37% / 1.55%
+Liberty views, worst error             0.71 ps               4.45 ps
+Timing bus, hold at FF (views)         +95.4 ps              +95.6 ps
+Sample chains                          779 to 783            783 to 784
+=====================================  ====================  ====================
+
+The ECO also left three clusters of spare cells (13 cells each, gates with
+inputs tied low and two flip-flops with ``D`` and ``CLK`` tied low) beside
+the register block, the slot table and the output stage, for a later
+metal-only fix (``doc/floorplan.rst``, section Release 1.1 and spare cells).
+The spare flip-flops stand on no scan chain.
 
 Column
 ------

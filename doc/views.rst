@@ -104,9 +104,10 @@ Make target            Script                               Passes when
                                                             die meet the specification
 =====================  ===================================  =====================================
 
-The figures below come from the signed-off layout of
-``runs/009-fixed-outline.rst`` (``TAPS = 9``, 64,453 cells), with the views
-built from the sign-off extraction of that layout (``make extract``).
+The figures below come from the signed-off layout of release 1.1,
+``runs/011-eco-sat-status.rst`` (``TAPS = 9``, 64,914 cells), with the views
+built from the sign-off extraction of that layout (``make eco-views``). Those
+of release 1.0 (run 009) are in its run record.
 
 Models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -123,9 +124,9 @@ the model's arc at that port.
 ======  ===============  ==============  ===========  ========================
 Corner  Slacks compared  Worst error     Over 5 ps    Not judged (view high)
 ======  ===============  ==============  ===========  ========================
-SS      2,896            0.57 ps         0            ``srst_n`` 261 ps
-TT      2,896            0.71 ps         0            ``srst_n`` 198 ps
-FF      2,896            0.41 ps         0            ``srst_n`` 162 ps
+SS      2,896            4.45 ps         0            ``srst_n`` 263 ps
+TT      2,896            3.07 ps         0            ``srst_n`` 200 ps
+FF      2,896            2.52 ps         0            ``srst_n`` 164 ps
 ======  ===============  ==============  ===========  ========================
 
 By kind of arc, the worst difference of view and block was:
@@ -133,10 +134,17 @@ By kind of arc, the worst difference of view and block was:
 ======  ==========  ==========  ================
 Corner  Setup       Hold        Clock to output
 ======  ==========  ==========  ================
-SS      -0.50 ps    +0.47 ps    -0.57 ps
-TT      -0.48 ps    +0.39 ps    -0.71 ps
-FF      -0.41 ps    +0.38 ps    -0.37 ps
+SS      -0.50 ps    +0.46 ps    -4.45 ps
+TT      -0.48 ps    +0.38 ps    -3.07 ps
+FF      -0.42 ps    +0.38 ps    -2.52 ps
 ======  ==========  ==========  ================
+
+The worst clock-to-output error lies at the hold arc of ``dout_tag0[1]`` and
+``dout_tag1[1]``. In release 1.0 it was 0.57 ps. The tag registers of
+release 1.1 also drive the decode of ``SAT_STATUS``, and the model takes
+that internal load differently from the extracted block. The view's
+clock-to-output is the shorter, which is the safe side for hold at the
+neighbour, but the error is close to the 5 ps bar.
 
 Twenty slacks at each corner are unconstrained on both sides: ``scan_en``
 under case analysis, the unread ``ahb_htrans[0]``, and the hold of ``srst_n``.
@@ -155,7 +163,11 @@ copy 0 on the south pins of copy 1, and times the 49 bits of the timing bus
 from copy 0's ``tbus_n`` registers to copy 1's ``tbus_s`` registers, once
 with the models and once flat with both routed netlists and each copy's
 parasitics read under its instance path. The abutted pins have no wire of
-their own. ``sclk`` reaches both copies' pins at the same instant, as in the
+their own, so the script writes a small parasitics file that joins each top
+net at the copies' pins with a 1 mOhm resistor and reads it ahead of the
+copies. It fails when a load across the seam, or a copy's first ``sclk``
+buffer, arrives with no wire delay, which is what the timer gave every seam
+net before the join. ``sclk`` reaches both copies' pins at the same instant, as in the
 column, where every copy's clock arrives within the neighbours' window. Each
 copy's tree latency then comes from its netlist and parasitics when flat, and
 from its model's arcs otherwise. The period, uncertainty and derates are the
@@ -164,19 +176,19 @@ block's.
 ======  =====  ===============  ==============  =====================
 Corner  Check  Models           Flat            Models minus flat
 ======  =====  ===============  ==============  =====================
-SS      Setup  421.1 ps         422.4 ps        worst bit -1.3 ps
-SS      Hold   194.4 ps         194.0 ps        worst bit +0.4 ps
-FF      Setup  642.6 ps         643.5 ps        worst bit -0.9 ps
-FF      Hold   95.4 ps          94.9 ps         worst bit +0.5 ps
+SS      Setup  420.5 ps         421.0 ps        worst bit -0.5 ps
+SS      Hold   195.0 ps         195.0 ps        worst bit 0.0 ps
+FF      Setup  642.4 ps         642.6 ps        worst bit -0.2 ps
+FF      Hold   95.6 ps          95.7 ps         worst bit -0.1 ps
 ======  =====  ===============  ==============  =====================
 
 The last column compares the worst bit of each. On the timing bus the
-models are about 1 ps pessimistic for setup and within 0.5 ps for hold.
+models are within 0.5 ps of the flat timing. Before the seam was joined, the
+flat setup at SS was 1.3 ps better than the models, because the seam wires
+were timed at 0 ps.
 
-The pair is timed by the layout tool. The open timer leaves the nets that cross
-from one copy into the other without wires when each copy's parasitics are
-read under its instance path, and on the placed design its flat hold on the
-bus was 8.8 ps off the models. An unread input leaves a net that touches only
+The pair is timed by the layout tool. On the placed design the open timer's
+flat hold on the bus was 8.8 ps off the models. An unread input leaves a net that touches only
 its port in the flow's extraction, which the layout tool refuses under an
 instance path, so the script leaves such nets out.
 

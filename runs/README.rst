@@ -26,6 +26,8 @@ Record                                 TAPS, stage  WNS          TNS     Hold   
 ``009-fixed-outline.rst``, 2 ps hold   9, sign-off  +33.5 ps     0 ps    +4.1 ps     0         0        9,960 um2 cells
 ``009-fixed-outline.rst``              9, sign-off  +34.5 ps     0 ps    +6.7 ps     0         0        10,029 um2 cells, 56.43%
 ``010-release.rst``                    9, release   +34.5 ps     0 ps    +6.7 ps     0         0        10,029 um2 cells, 56.43%
+``011-eco-sat-status.rst``, flow       9, ECO       +28.6 ps     0 ps    +7.1 ps     0         0        stage report after routing
+``011-eco-sat-status.rst``             9, sign-off  +34.3 ps     0 ps    +7.0 ps     0         0        10,084 um2 cells, 56.70%
 =====================================  ===========  ===========  ======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.
@@ -44,3 +46,9 @@ The outline is 210.870 x 95.850 um at a ratio of 2.200, fixed in
 ``flow/settings.tcl`` since ``009-fixed-outline.rst``. It gave 52.81%
 utilization at placement in ``004-nine-taps.rst``, and the signed-off layout
 of ``009-fixed-outline.rst`` places at 52.88% in it (``make check-size``).
+
+Release 1.1 changes the RTL for the change request CR-1 alone, as a patch to
+a copy of the frozen sources (``eco/sat_status.patch``), and its layout is a
+functional ECO of the routed database of ``009-fixed-outline.rst``
+(``011-eco-sat-status.rst``). Its sign-off figures stand in
+``runs/signoff.csv`` under the name ``rsmp_eco``.

@@ -16,3 +16,20 @@ rsmp,setup_slack_ns,0.034501
 rsmp,synth_cells,51292
 rsmp,timed_endpoints,48051
 rsmp,wire_length_um,370809
+rsmp_eco,bench_latency_cycles,12
+rsmp_eco,bench_throughput_gsps,2.2119
+rsmp_eco,cell_area_um2,10083.6
+rsmp_eco,core_area_um2,19554
+rsmp_eco,die_area_um2,20211.9
+rsmp_eco,die_aspect_ratio,2.2
+rsmp_eco,excepted_endpoints,310
+rsmp_eco,exceptions,9
+rsmp_eco,hold_slack_ns,0.006973
+rsmp_eco,latency_spread_cycles,0
+rsmp_eco,max_delays_ns,0.90422
+rsmp_eco,period_ns,0.90422
+rsmp_eco,power_mw,106.738
+rsmp_eco,setup_slack_ns,0.034254
+rsmp_eco,synth_cells,51871
+rsmp_eco,timed_endpoints,48187
+rsmp_eco,wire_length_um,387015

@@ -11,62 +11,70 @@ output. It takes two complex 16-bit samples every cycle with no
 backpressure and gives zero to two tagged samples a cycle, 12 cycles after
 the input that closes each bin. Eight copies stack in a column and share a
 registered timing bus for aligned rate changes. Configuration is AHB-Lite on
-a 250 MHz fabric clock.
+a 250 MHz fabric clock. Release 1.1 adds a sticky saturation status for
+each channel, added to the routed layout of release 1.0 by a functional ECO.
 
 ![Routed rsmp, 210.9 x 95.9 um](doc/layout.png)
 
-The routed block (`doc/layout.png`, drawn from the final GDS by
-`scripts/layout_picture.py` in run 009): samples enter on the west edge, the
+The routed block of release 1.1 (`doc/layout.png`, drawn from the final GDS
+by `scripts/layout_picture.py` in run 011): samples enter on the west edge, the
 nine bank SRAMs stand in the east band against the north and south edges,
 and the M9 supply straps run the full height.
 
 ## Targets and results
 
-`signoff run signoff/rsmp.toml --record` gave **SIGNOFF PASS** in run 009, a
-whole run on commit `efd3e82` (the fixed outline, with the RTL of the freeze
-at `a499aef`). Its figures are recorded in `runs/signoff.csv`, and the
-release run of run 010 on commit `b3a5c1b` gave the same figures. The rows
-marked "own check" come from the project's own scripts on the same layout,
-which the sign-off command does not measure.
+`signoff run signoff/rsmp_eco.toml --record` gave **SIGNOFF PASS** in run
+011, a whole run of release 1.1 on the ECO layout, from the working tree of
+commit `a0a8aa5` with the scan check's spare option of the next commit
+(30 checks passed, the frozen check among them). Its figures are recorded in
+`runs/signoff.csv` under `rsmp_eco`. The rows marked "own check" come from
+the project's own scripts on the same layout, which the sign-off command
+does not measure. Release 1.0 (runs 009 and 010) met the same targets with
+the figures of its run records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, func (sclk 904.22 ps, hclk 4 ns) | >= 0 | +34.5 ps | run 009 |
-| Hold at FF / SS, func | >= 0 | +6.7 ps / +21.5 ps | run 009 |
-| Setup at SS, scan shift (5.0 ns) | >= 0 | +503.3 ps | run 009 |
-| Clock insertion at SS, mean (sclk / hclk) | 250 to 350 ps | 293.1 / 296.4 ps | run 009 |
-| Clock skew / port register skew | 80 ps / 45 ps | 29.2 / 15.4 ps | run 009 |
-| Throughput | >= 2.21 GS/s | 2.2119 GS/s | run 009 (testbench) |
-| Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 009 (testbench) |
-| Cells (estimate 50,000, ceiling 100,000) | TAPS nearest | 51,156 logic cells at TAPS 9 | run 009 |
-| Die area | 20,200 to 20,212 um2 | 20,211.9 um2 (210.870 x 95.850 um) | run 009 |
-| Die ratio, long edges N/S | 2.19 to 2.21 | 2.200 | run 009, own check (`make check-floorplan`) |
-| Utilization at placement | 53% | 52.88% | own check (`make check-size`) on the run 009 layout |
+| Setup at SS, func (sclk 904.22 ps, hclk 4 ns) | >= 0 | +34.3 ps | run 011 |
+| Hold at FF / SS, func | >= 0 | +7.0 ps / +20.2 ps | run 011 |
+| Setup at SS, scan shift (5.0 ns) | >= 0 | +487.1 ps | run 011 |
+| Clock insertion at SS, mean (sclk / hclk) | 250 to 350 ps | 294.6 / 296.4 ps | run 011 |
+| Clock skew / port register skew | 80 ps / 45 ps | 29.4 / 15.9 ps | run 011 |
+| New flip-flops' clock insertion at SS | 250 to 350 ps | 290.0 to 301.8 ps | own check (`make eco-clock-report-only`) |
+| Throughput | >= 2.21 GS/s | 2.2119 GS/s | run 011 (testbench) |
+| Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 011 (testbench) |
+| Cells (estimate 50,000, ceiling 100,000) | TAPS nearest | 51,642 logic cells at TAPS 9 | run 011 |
+| Die area | 20,200 to 20,212 um2 | 20,211.9 um2 (210.870 x 95.850 um) | run 011 |
+| Die ratio, long edges N/S | 2.19 to 2.21 | 2.200 | run 011, own check (`make eco-check-size-only`) |
+| Utilization at placement | 53% | 52.88% (release 1.0's placement, which the ECO keeps) | own check |
 | SLVT share | <= 28% | 0% | own check |
-| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 1.37% VDD, 1.55% VSS | run 009 |
-| Routing layers | signal M1 to M7, power M8/M9 | signal M2 to M7, pins on M9 | run 009 |
-| DRC (44 of the die's 220 windows), LVS, router violations | none | none | run 009 |
-| Coverage (lines / branches) | 90% | 99.5% / 98.5% | run 009 |
-| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 009 |
-| Liberty views against the extracted block | within 5 ps | 0.71 ps worst, SS, TT and FF | own check (`make check-views`) |
-| Two-copy timing bus, setup at SS (views / flat) | >= 0 | +421.1 / +422.4 ps | own check (`make pair-timing`) |
-| Two-copy timing bus, hold at SS (views / flat) | >= 0 | +194.4 / +194.0 ps | own check |
-| Two-copy timing bus, setup at FF (views / flat) | >= 0 | +642.6 / +643.5 ps | own check |
-| Two-copy timing bus, hold at FF (views / flat) | >= 0 | +95.4 / +94.9 ps | own check |
-| Power at SS (workload) | | 106.6 mW | run 009 |
+| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 1.37% VDD, 1.55% VSS | run 011 |
+| Routing layers | signal M1 to M7, power M8/M9 | signal M2 to M7, pins on M9 | run 011 |
+| DRC (44 of the die's 220 windows), LVS, router violations | none | none | run 011 |
+| Frozen against release 1.0 (ports, pins, pin order, outline, placement, clock tree) | no change outside the listed exceptions | 691 cells added, 230 removed, 0 moved, 0 resized, 1,541 nets rerouted | run 011 |
+| Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 011 |
+| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 011 |
+| Liberty views against the extracted block | within 5 ps | 4.45 ps worst (SS clock to output) | own check (`make eco-check-views-only`) |
+| Two-copy timing bus, setup at SS (views / flat) | >= 0 | +420.5 / +421.0 ps | own check (`make eco-pair-timing-only`) |
+| Two-copy timing bus, hold at SS (views / flat) | >= 0 | +195.0 / +195.0 ps | own check |
+| Two-copy timing bus, setup at FF (views / flat) | >= 0 | +642.4 / +642.6 ps | own check |
+| Two-copy timing bus, hold at FF (views / flat) | >= 0 | +95.6 / +95.7 ps | own check |
+| Power at SS (workload) | | 106.7 mW | run 011 |
 
 Run numbers refer to the records in `runs/`. The own checks ran on the
-layout of run 009, built from commit `efd3e82`.
+layout of run 011, built from the same tree.
 
 ## Closed and open
 
-The block is signed off at its targets on the layout of run 009, with the
-outline goals of the limits. The pending list is empty. The points of the
-layout review (R3-1 to R3-7 in `doc/design_review.rst`) are fixed: the
-outline is fixed in the settings, the SRAMs stand on the row and M4 track
-grids, `scan_en` is timed against both clocks with no exception, every own
-check has a planted fault, the scan check proves the chain order against
-the chain view, and hold has 6.7 ps of margin at FF.
+Release 1.1 is signed off at every target on the ECO layout of run 011. The
+pending list is empty. The change request (CR-1 in
+`doc/design_review.rst`) is the only reason for the RTL change, which
+stands as `eco/sat_status.patch` on a copy of the frozen sources. The ECO
+stage rebuilds the layout from the routed database of release 1.0, which
+`make route` rebuilds from the sources of 1.0 in this tree. The flat
+two-copy timing joins the copies at the seam, so the timer no longer warns
+of seam nets without resistors. The reset check reads every writable
+register back after each reset, and the scan check reads every chain at its
+`scan_out` port; both have planted faults.
 
 Open points that no check fails:
 
@@ -78,15 +86,46 @@ Open points that no check fails:
   windows.
 - One mutant survives: a clock gate's test enable held at 1, which changes
   power only and no value at the ports.
-- The testbench cannot see on which `sclk` edge an AHB-Lite write lands,
-  so its "meet" cases check outcomes, not edges.
-- The four-state reset check passes with the reset of `CTRL.SYNC_DELAY`
-  removed, because it reads no writable register back after reset
-  (`tests/README.rst`).
-- The scan check reads each flip-flop's QN, so it cannot see an inverter
-  between the last flip-flop of a chain and `scan_out`.
+- The testbench cannot see on which `sclk` edge an AHB-Lite access lands,
+  so its "meet" cases, and the set of `SAT_STATUS` meeting a clear or a
+  read, check that each outcome matches an edge of the transfer's window,
+  not the edge itself. A set on edge 12 or 14 instead of 13 would pass it.
+- The Liberty views are 4.45 ps from the block at the hold arc of
+  `dout_tag0[1]` (0.57 ps in 1.0), because the tag registers now also drive
+  the status decode. It is under the 5 ps bar, with little margin.
+- The patch script finds a changed register only where random vectors reach
+  the change. The AHB-Lite slave's changed registers differ on about one
+  input in 2^15 and are patched because `eco/changed.txt` names them; the
+  equivalence check of sign-off is the proof.
+- The scan check does not see two inverters in a row after a chain's last
+  flip-flop, and it never captures (`tests/README.rst`).
 - The three SPEF files of the hand-off are identical, because the kit has
   one set of RC rules for every corner.
+- No column of copies has been assembled or checked for DRC, and the LEF
+  abstract has not been compared with the GDS.
+
+## Release 1.1
+
+Release 1.1 will be the commit tagged `rsmp-1.1` (see Release 1.0 for the
+release run of 1.0). What changed:
+
+- `SAT_STATUS` at `0x030` (RW1C), a sticky saturation bit for each channel
+  (`doc/interface.rst`, `doc/plan.rst`). `0x030` no longer gives ERROR.
+- `eco/sat_status.patch` changes a copy of the frozen RTL, model, testbench
+  and reset check; `make eco` synthesizes the copy and patches the routed
+  database of 1.0 (`scripts/eco_patch.py`, `flow/eco.tcl`), with spare
+  cells for a later metal fix (`doc/floorplan.rst`).
+- `signoff/rsmp_eco.toml` signs the ECO off with the same limits and a
+  `[frozen]` table against release 1.0.
+- `make eco-handoff` collects the hand-off set of release 1.0's list in
+  `build/rsmp_eco/handoff/`, with the views, netlist, parasitics and chain
+  view of the ECO layout.
+
+Re-signed: the whole sign-off (run 011) and every own check on the ECO
+layout. Release 1.0 is still built by `make route` and `make final` from
+the sources in this tree, which the ECO leaves as they were, and signed off
+by `make signoff-base` (`signoff/rsmp.toml`); its release commit is
+`b3a5c1b`.
 
 ## Release 1.0
 
@@ -113,8 +152,8 @@ freeze.
 
 `doc/integration.rst` tells a chip team how to place, power, clock, test and
 time the column. The open points and known weaknesses are those listed
-under "Closed and open". To rebuild, run `make signoff` and then
-`make handoff` from a clean checkout. A fresh clone did so in about an hour
+under "Closed and open" of that release. To rebuild release 1.0, run
+`make signoff-base` and then `make handoff` from a clean checkout. A fresh clone did so in about an hour
 in run 010 and gave the same figures and the same files, apart from the
 time stamps in the GDS and SPEF.
 
@@ -126,6 +165,9 @@ called for (the registered fabric reset of run 007). The outline of
 in `flow/settings.tcl`. The signed-off layout of run 009 places at 52.88%
 in it. A later RTL change needs a reason from a report, a review or a
 failing test, and the testbench's coverage runs in CI from this point on.
+The one change since, the saturation status of release 1.1 (CR-1), is a
+patch to a copy of the frozen sources (`eco/sat_status.patch`), so `rtl/`
+still holds the RTL of the freeze.
 
 ## Building and testing
 
@@ -136,7 +178,8 @@ The test command, which `.ci/run` calls on every landing, is:
 It runs the testbench with coverage and mutants and the locked limits, the flow through
 global placement, the equivalence of the placed netlist with the RTL, the
 early sign-off of the placed design, the floorplan and scan check, the
-four-state reset check and the scan shift check, and ends with a count of
+four-state reset check and the scan shift check, then the testbench,
+coverage, mutants and reset check of release 1.1, and ends with a count of
 passed and failed checks.
 
 | Target | What it does |
@@ -144,7 +187,11 @@ passed and failed checks.
 | `make synth`, `floorplan`, `place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make equivalence`, `early`, `check-floorplan` | Flow checks of the placed design |
 | `make cts`, `route`, `final` | Clock trees, routing, final database, GDS, layout picture and chain view |
-| `make signoff` | The whole sign-off run and the own checks (clock report, size, views, two-copy timing, reset, scan) |
+| `make signoff` | Release 1.1: the base layout, the ECO, the whole sign-off run and the own checks (clock report, size, views, two-copy timing, reset, scan) |
+| `make signoff-base` | The same for release 1.0 alone (`signoff/rsmp.toml`) |
+| `make eco-sources`, `eco-synth`, `eco`, `eco-final` | Copy and patch of the sources, their synthesis, the ECO of the routed database, and its final database, GDS and chain view |
+| `make eco-views`, `eco-handoff` | Views and hand-off set of release 1.1 in `build/rsmp_eco/` |
+| `make eco-function-checks`, `eco-xprop` | Testbench, coverage and mutants, and the reset check, of release 1.1 |
 | `make extract`, `views` | Sign-off extraction of the routed block, and its LEF and Liberty views at SS, TT and FF |
 | `make handoff` | The hand-off set in `build/rsmp/handoff/`: GDS, LEF, Liberty, routed netlist and DEF, SPEF, SDC of both modes, chain view, and `MANIFEST` with sizes and checksums |
 | `make xprop`, `scan` | Four-state reset check, scan shift and chain order check (`tests/README.rst`) |
@@ -158,12 +205,14 @@ faults of `signoff/rsmp.toml` use.
 The project needs the sign-off command `signoff`, which judges every build
 against `signoff/rsmp.limits.toml`, and the synthesis, layout, simulation and
 equivalence tools that `tools/README.rst` lists with their versions. Only a
-`SIGNOFF PASS` of `signoff run signoff/rsmp.toml` is a sign-off.
+`SIGNOFF PASS` of `signoff run signoff/rsmp_eco.toml` (release 1.1) or
+`signoff/rsmp.toml` (release 1.0) is a sign-off.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
+| `eco/` | Patch of release 1.1 to a copy of the frozen sources, its design description and the registers it changes |
 | `doc/` | Specification (`plan.rst`), interface and registers (`interface.rst`), floorplan, coefficients, integration notes, review findings |
 | `rtl/`, `macros/` | RTL, one module per file, and the bank SRAM's simulation model |
 | `model/`, `tb/` | Bit-exact reference model and the self-checking testbench |
