@@ -89,6 +89,15 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched into chains after the first placement"
 
 
+# Targets of the ECO: no cell of release 1.0 moves or changes size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # Faults that the project's own checks must catch on release 1.1
 
 [[fault]]
