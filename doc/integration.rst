@@ -38,7 +38,7 @@ Figure                                 Run 009 (1.0)         Run 011 (1.1)
 =====================================  ====================  ====================
 Setup at SS, hold at FF / SS           +34.5 / +6.7 / +21.5  +34.3 / +7.0 / +20.2
 Mean ``sclk`` / ``hclk`` arrival, SS   293.1 / 296.4 ps      294.6 / 296.4 ps
-Clock skew, port register skew         29.2 / 15.4 ps        29.4 / 15.9 ps
+Clock skew, port register skew         29.2 / 15.4 ps        37.9 / 15.9 ps
 Power at SS (workload)                 106.6 mW              106.7 mW
 IR drop, VDD / VSS                     1.37% / 1.55%         1.37% / 1.55%
 Liberty views, worst error             0.71 ps               4.45 ps

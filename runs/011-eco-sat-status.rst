@@ -114,7 +114,7 @@ Hold, func, FF                  +6.7 ps               +7.0 ps
 Hold, func, SS                  +21.5 ps              +20.2 ps
 Setup, shift, SS                +503.3 ps             +487.1 ps
 Mean ``sclk`` / ``hclk``, SS    293.1 / 296.4 ps      294.6 / 296.4 ps
-Clock skew, port skew           29.2 ps, 15.4 ps      29.4 ps, 15.9 ps
+Clock skew, port skew           29.2 ps, 15.4 ps      37.9 ps, 15.9 ps
 Logic cells in sign-off         51,156                51,642
 Placed cells (no taps, fill)    64,453                64,914
 Utilization after routing       56.43%                56.70%
@@ -136,8 +136,8 @@ FF (a scan hop from ``u_output.dout_saturated[1]``).
 Own checks
 ----------
 
-On the same layout: the clock report (new flip-flops 290.0 to 301.8 ps,
-``sclk`` skew 29.4 ps, the six spare flip-flops left out with their tied
+On the same layout: the clock report (new flip-flops 291.3 to 315.7 ps,
+``sclk`` skew 37.9 ps, the six spare flip-flops left out with their tied
 clocks), size (SLVT 0%), views within 4.45 ps of the extracted block, the
 two-copy bus, the four-state reset check (120 passed) and the scan check
 (69 passed, the six spares counted apart) all passed.
@@ -163,6 +163,26 @@ Corner  Setup, views  Setup, flat  Hold, views  Hold, flat
 SS      +420.5 ps     +421.0 ps    +195.0 ps    +195.0 ps
 FF      +642.4 ps     +642.6 ps    +95.6 ps     +95.7 ps
 ======  ============  ===========  ===========  ==========
+
+Clock leaves
+------------
+
+The stage clocks each new flip-flop from the leaf of the nearest base
+flip-flop that ``sclk`` reaches without a clock gate. Only 313 base
+flip-flops qualify, and 27 of the 34 new ones found their nearest among the
+input registers on ``clknet_leaf_76_sclk``. That leaf gained 27 sinks, and
+three status flip-flops moved up to 5 um by the legalizer sit at its far
+end. Their clock arrives at 315.7 ps and the ``sclk`` skew rose from 29.2 to
+37.9 ps, which the sign-off command also reads. Both stay inside the window
+of 250 to 350 ps and the 80 ps bound. Choosing the leaf after legalization
+and spreading the new sinks over several leaves would give the skew back.
+An earlier clock report of this layout, before the bracket names were
+escaped, had read 290.0 to 301.8 ps and 29.4 ps, and the commit message of
+the ECO stage quotes those figures.
+
+The clock report fails a flip-flop named as a spare whose clock pin is not
+tied low: with the new status flip-flops named as spares it printed
+``FAIL spare u_regs.sat_status[0]$_SDFF_PP0_/CLK is not tied low``.
 
 What failed or went unchecked
 -----------------------------

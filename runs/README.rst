@@ -28,6 +28,7 @@ Record                                 TAPS, stage  WNS          TNS     Hold   
 ``010-release.rst``                    9, release   +34.5 ps     0 ps    +6.7 ps     0         0        10,029 um2 cells, 56.43%
 ``011-eco-sat-status.rst``, flow       9, ECO       +28.6 ps     0 ps    +7.1 ps     0         0        stage report after routing
 ``011-eco-sat-status.rst``             9, sign-off  +34.3 ps     0 ps    +7.0 ps     0         0        10,084 um2 cells, 56.70%
+``012-release-1-1.rst``                9, release   +34.3 ps     0 ps    +7.0 ps     0         0        10,084 um2 cells, 56.70%
 =====================================  ===========  ===========  ======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.

@@ -38,8 +38,8 @@ the figures of its run records.
 | Hold at FF / SS, func | >= 0 | +7.0 ps / +20.2 ps | run 011 |
 | Setup at SS, scan shift (5.0 ns) | >= 0 | +487.1 ps | run 011 |
 | Clock insertion at SS, mean (sclk / hclk) | 250 to 350 ps | 294.6 / 296.4 ps | run 011 |
-| Clock skew / port register skew | 80 ps / 45 ps | 29.4 / 15.9 ps | run 011 |
-| New flip-flops' clock insertion at SS | 250 to 350 ps | 290.0 to 301.8 ps | own check (`make eco-clock-report-only`) |
+| Clock skew / port register skew | 80 ps / 45 ps | 37.9 / 15.9 ps | run 011 |
+| New flip-flops' clock insertion at SS | 250 to 350 ps | 291.3 to 315.7 ps | own check (`make eco-clock-report-only`) |
 | Throughput | >= 2.21 GS/s | 2.2119 GS/s | run 011 (testbench) |
 | Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 011 (testbench) |
 | Cells (estimate 50,000, ceiling 100,000) | TAPS nearest | 51,642 logic cells at TAPS 9 | run 011 |
@@ -90,6 +90,13 @@ Open points that no check fails:
   so its "meet" cases, and the set of `SAT_STATUS` meeting a clear or a
   read, check that each outcome matches an edge of the transfer's window,
   not the edge itself. A set on edge 12 or 14 instead of 13 would pass it.
+- 27 of the 34 new flip-flops share one clock leaf (`clknet_leaf_76_sclk`),
+  because the ECO takes the leaf of the nearest flip-flop that `sclk`
+  reaches ungated and most of them lie nearest the same input register.
+  That leaf now arrives at 315.7 ps and the `sclk` skew rose from 29.2 to
+  37.9 ps, inside the 250 to 350 ps window and the 80 ps bound. Spreading
+  the new sinks over several leaves, or a leaf buffer of their own, would
+  give the skew back.
 - The Liberty views are 4.45 ps from the block at the hold arc of
   `dout_tag0[1]` (0.57 ps in 1.0), because the tag registers now also drive
   the status decode. It is under the 5 ps bar, with little margin.
@@ -106,8 +113,16 @@ Open points that no check fails:
 
 ## Release 1.1
 
-Release 1.1 will be the commit tagged `rsmp-1.1` (see Release 1.0 for the
-release run of 1.0). What changed:
+Release 1.1 is commit `0dbb4d5`, tagged `rsmp-1.1`. The release run
+`signoff run signoff/rsmp_eco.toml --release` on it gave **SIGNOFF PASS**
+with nothing pending (run 012): 31 checks passed, among them the frozen
+check against release 1.0, the ECO's two goals (no cell of 1.0 moved or
+resized), all eleven planted faults and the record check against the
+figures of run 011, which are those of the table above. `make signoff` from
+a fresh clone of `a085db3`, which differs from the release commit only in
+those two goals and in documents, rebuilt release 1.0 to its routed
+database, the ECO and its views in 67 minutes, and gave every figure of the
+table and the same patch. What changed:
 
 - `SAT_STATUS` at `0x030` (RW1C), a sticky saturation bit for each channel
   (`doc/interface.rst`, `doc/plan.rst`). `0x030` no longer gives ERROR.
