@@ -7,9 +7,8 @@ release 1.0 stay as they were, so ``make route`` still rebuilds the routed
 database of 1.0 (run 009). ``make eco`` applies ``eco/sat_status.patch`` to a
 copy of the sources, synthesizes the copy, and patches the routed database of
 1.0 with ``scripts/eco_patch.py`` and ``flow/eco.tcl``. The whole
-``signoff run signoff/rsmp_eco.toml --record`` on the ECO layout, from the
-working tree of commit ``a0a8aa5`` with the scan check's spare option of the
-commit after it, took 25 minutes and ended in ``SIGNOFF PASS``.
+``signoff run signoff/rsmp_eco.toml --record`` on the ECO layout, on commit
+``a5c185d``, took 25 minutes and ended in ``SIGNOFF PASS``.
 
 Patch
 -----

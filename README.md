@@ -24,8 +24,7 @@ and the M9 supply straps run the full height.
 ## Targets and results
 
 `signoff run signoff/rsmp_eco.toml --record` gave **SIGNOFF PASS** in run
-011, a whole run of release 1.1 on the ECO layout, from the working tree of
-commit `a0a8aa5` with the scan check's spare option of the next commit
+011, a whole run of release 1.1 on the ECO layout, on commit `a5c185d`
 (30 checks passed, the frozen check among them). Its figures are recorded in
 `runs/signoff.csv` under `rsmp_eco`. The rows marked "own check" come from
 the project's own scripts on the same layout, which the sign-off command
