@@ -325,11 +325,11 @@ anything. The 34 new flip-flops (``u_regs.sat_status`` and
 ``u_output.dout_saturated``) take ``sclk`` from the leaf net of the nearest
 base flip-flop that ``sclk`` reaches without a clock gate, and each is
 stitched into the shortest sample chain after the chain member nearest to
-it. The sample chains then hold 783 or 784 flip-flops (11,754 in all) and
+it. In run 011 the sample chains then hold 783 or 784 flip-flops (11,754 in all) and
 chain 15 is unchanged.
 
 The ECO also leaves three clusters of spare cells for a later metal-only
-fix. Each is placed at the mean position of the cells of its unit, after
+fix. The centres below are those of the layout of run 011. Each is placed at the mean position of the cells of its unit, after
 the new cells, and legalized into free sites. The register block
 (``u_regs``) stands inside the slot table's band, so its cluster and the
 slot table's lie about 2.5 um apart.
@@ -342,7 +342,8 @@ Cluster           Centre (um)      Beside
 ``spare_output``  188.4, 63.4      The output stage (``u_output``)
 ================  ===============  ===========================================
 
-Every cluster holds the same mix, 13 cells and 1.79 um2:
+Every cluster holds the same mix, 13 cells and 1.62 um2 by the cells' LEF
+sizes:
 
 ===================  =====  ============  =================================================
 Cell                 Count  Area (um2)    Inputs
@@ -362,7 +363,7 @@ The gates are marked do-not-touch, so repair leaves them alone. The spare
 flip-flops are not, because the tree builder refuses a do-not-touch
 flip-flop, and the repair of the ECO gave each of their tied pins a tie cell
 of its own (12 more ``TIELOx1``, 0.52 um2). The three clusters with those
-ties take 5.9 um2. A metal fix reaches a spare by cutting its input from the
+ties take 5.38 um2. A metal fix reaches a spare by cutting its input from the
 tie net and joining its pins on the routing layers. The spare flip-flops
 are no scan flip-flops and stand on no chain, and the clock report leaves
 them out only while their clock pin is tied low.
