@@ -19,3 +19,7 @@ CHECK_LAYOUT_LOG := tools/check_layout_log.sh
 
 # Timer settings for the block views
 export VIEW_TIMER_HOOK := tools/views_timer.tcl
+
+# Netlist of the two-copy assembly, with the block as a cell of its view
+SYNTHESIZE_PAIR = gatesyn --run-record $(PAIR_SYNTH_DIR)/run.json --top rsmp_pair --threads $(THREADS) \
+  $(addprefix --lib ,$(PAIR_SYNTH_LIBS)) -o $(PAIR_SYNTH_DIR)/rsmp_pair.v
