@@ -434,5 +434,10 @@ signoff: eco-views
 	@$(MAKE) --no-print-directory eco-clock-report-only eco-check-size-only eco-check-views-only \
 	  eco-pair-timing-only eco-xprop-only eco-scan-only
 
+# Two-copy testbench on the sources of release 1.1, bus joined at the seam
+.PHONY: pair-test
+pair-test: eco-sources
+	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 tests/pair/run.sh --source $(ECO_SOURCES) --work build/rsmp_pair/tests/pair
+
 print-%:
 	@echo $($*)

@@ -180,3 +180,10 @@ build = "sed -i '/bridge_read_data/d' eco/changed.txt"
 command = "make eco-patch-only"
 says = "changed but no pattern of eco/changed.txt names it"
 needs = ["build/rsmp/final/rsmp.v", "build/rsmp_eco/synth/rsmp.v"]
+
+[[fault]]
+name = "pair_same_sync_delay"
+patch = "tests/faults/pair_same_sync_delay.patch"
+build = "make eco-sources"
+command = "make pair-test"
+says = "pair: FAIL sync event on the same edge in both copies"
