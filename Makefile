@@ -239,7 +239,7 @@ layout-timing: final
 signoff-base: views
 	signoff run signoff/rsmp.toml
 	@$(MAKE) --no-print-directory clock-report-only CLOCK_STAGE=final
-	@$(MAKE) --no-print-directory check-size check-views pair-timing xprop
+	@$(MAKE) --no-print-directory check-size check-views pair-timing-only xprop
 	@$(MAKE) --no-print-directory scan SCAN_STAGE=final
 
 # Sign-off extraction of the routed block at every corner, for the views and the hand-off
@@ -269,7 +269,7 @@ export VIEW_NETLIST := $(FINAL_DIR)/rsmp.v
 VIEWS_KEY = $(call content_key,$(VIEW_DEF) $(foreach corner,$(VIEW_CORNERS),$(VIEW_PARASITICS)/$(corner).spef) \
   constraints/func.sdc constraints/common.sdc flow/views.tcl $(VIEW_TIMER_HOOK),$(LAYOUT_VERSION) $(SLOW_LIBS) $(MACRO_LIBS))
 
-.PHONY: views views-stage check-views pair-timing check-size check-views-only pair-timing-only check-size-only
+.PHONY: views views-stage check-views check-size check-views-only pair-timing-only check-size-only
 
 # Views of the routed block, each corner in a session of its own
 views: extract
@@ -296,12 +296,14 @@ check-views-only:
 	    sta -threads 4 -no_splash -exit scripts/check_views.tcl 2>&1 | tee $(VIEWS_DIR)/check_views_$$corner.log || status=1; \
 	done; exit $$status
 
-# Timing bus of two abutted copies, with the views and flat
-pair-timing: views
-	@$(MAKE) --no-print-directory pair-timing-only
+# Timing bus of two abutted copies, with the views and flat: the assembled pair of release 1.2 when
+# PAIR_NETLIST and PAIR_SPEF name it (make pair-timing), else a top written by the script
+PAIR_NETLIST :=
+PAIR_SPEF :=
 pair-timing-only:
 	status=0; for corner in $(PAIR_CORNERS); do for model in liberty flat; do \
 	  PAIR_CORNER=$$corner PAIR_MODEL=$$model VIEW_LIBS="$${SLOW_LIBS//_SS_/_$${corner}_}" \
+	  PAIR_NETLIST=$(PAIR_NETLIST) PAIR_SPEF=$(PAIR_SPEF) \
 	    $(LAYOUT) scripts/pair_timing.tcl 2>&1 | tee $(VIEWS_DIR)/pair_$${model}_$$corner.log || status=1; \
 	done; done; exit $$status
 
@@ -424,7 +426,7 @@ eco-check-size-only:
 eco-check-views-only:
 	@$(ECO_MAKE) check-views-only
 eco-pair-timing-only:
-	@$(ECO_MAKE) pair-timing-only
+	@$(ECO_MAKE) pair-timing-only PAIR_NETLIST=$(PAIR_LAYOUT_DIR)/rsmp_pair.v PAIR_SPEF=$(PAIR_LAYOUT_DIR)/rsmp_pair.spef
 eco-handoff: eco-views
 	@$(ECO_MAKE) handoff-only
 
@@ -434,10 +436,69 @@ signoff: eco-views
 	@$(MAKE) --no-print-directory eco-clock-report-only eco-check-size-only eco-check-views-only \
 	  eco-pair-timing-only eco-xprop-only eco-scan-only
 
+# Release 1.2: two copies of the release 1.1 block abutted at the seam, for the qualification of the
+# seam. The pair is built from the block's hand-off and adds no cell of its own.
+PAIR_BUILD := build/rsmp_pair
+PAIR_SYNTH_DIR := $(PAIR_BUILD)/synth
+PAIR_LAYOUT_DIR := $(PAIR_BUILD)/layout
+PAIR_BLOCK := $(ECO_BUILD)/handoff
+PAIR_RTL := pair/rsmp_pair.sv
+PAIR_SYNTH_LIBS := $(KIT_LIBS)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz $(PAIR_BLOCK)/rsmp_SS.lib
+PAIR_SEAM_WINDOW := 19.5 93.6 27.5 98.1
+PAIR_KEY = $(call content_key,$(PAIR_RTL) $(PAIR_SYNTH_LIBS) $(PAIR_BLOCK)/rsmp.lef $(PAIR_BLOCK)/rsmp.gds \
+  flow/pair.tcl scripts/merge_pair_gds.py scripts/pair_pictures.py tools/tools.mk,\
+  $(SYNTHESIS_VERSION) $(LAYOUT_VERSION) $(PAIR_SEAM_WINDOW))
+export PAIR_SYNTH_DIR
+
+.PHONY: pair pair-stage
+pair: eco-handoff
+	@$(MAKE) --no-print-directory pair-stage
+pair-stage: $(PAIR_BUILD)/key-$(PAIR_KEY)
+$(PAIR_BUILD)/key-%:
+	rm -rf $(PAIR_BUILD)/key-* $(PAIR_SYNTH_DIR) $(PAIR_LAYOUT_DIR)
+	mkdir -p $(PAIR_SYNTH_DIR) $(PAIR_LAYOUT_DIR)
+	$(SYNTHESIZE_PAIR) $(PAIR_RTL) 2>&1 | tee $(PAIR_SYNTH_DIR)/synth.log
+	PAIR_DIR=$(PAIR_LAYOUT_DIR) PAIR_NETLIST=$(PAIR_SYNTH_DIR)/rsmp_pair.v PAIR_BLOCK_LEF=$(PAIR_BLOCK)/rsmp.lef \
+	  PAIR_BLOCK_LIB=$(PAIR_BLOCK)/rsmp_SS.lib $(LAYOUT) flow/pair.tcl 2>&1 | tee $(PAIR_LAYOUT_DIR)/pair.log
+	$(PYTHON_EXE) scripts/merge_pair_gds.py $(PAIR_LAYOUT_DIR)/rsmp_pair.def $(PAIR_BLOCK)/rsmp.lef $(PAIR_BLOCK)/rsmp.gds \
+	  $(PAIR_LAYOUT_DIR)/rsmp_pair.gds 2>&1 | tee $(PAIR_LAYOUT_DIR)/merge_gds.log
+	$(PYTHON_EXE) scripts/pair_pictures.py $(PAIR_LAYOUT_DIR)/rsmp_pair.gds $(PAIR_LAYOUT_DIR)/pair.png \
+	  $(PAIR_LAYOUT_DIR)/seam.png $(PAIR_SEAM_WINDOW) 2>&1 | tee $(PAIR_LAYOUT_DIR)/pictures.log
+	touch $@
+
+# Timing bus of the assembled pair, each copy by its view and flat, at SS and FF
+.PHONY: pair-timing
+pair-timing: pair
+	@$(MAKE) --no-print-directory eco-pair-timing-only
+
+# Sign-off checks of the pair, which is no signed-off level: its verdict is PARTIAL by design, since
+# the block's whole sign-off judges the ports' buffers and budgets and the IR drop
+PAIR_CHECKS := macros,placement,routing,grid,drc,lvs,goals
+PAIR_SEEDS := 2 3 4 5
+PAIR_RECORD :=
+.PHONY: pair-checks pair-checks-only pair-drc-seeds pair-seam-only
+pair-checks: pair
+	@$(MAKE) --no-print-directory pair-checks-only
+pair-checks-only:
+	signoff run signoff/rsmp_pair.toml --only $(PAIR_CHECKS) --out build/signoff/rsmp_pair $(PAIR_RECORD)
+
+# Further draws of the deck's windows, side by side, and the seam windows that all draws checked
+pair-drc-seeds: pair
+	mkdir -p build/signoff
+	status=0; for seed in $(PAIR_SEEDS); do \
+	  signoff run signoff/rsmp_pair.toml --only drc --seed $$seed --out build/signoff/rsmp_pair-drc-$$seed -j 2 \
+	    > build/signoff/rsmp_pair-drc-$$seed.log 2>&1 & \
+	done; for seed in $(PAIR_SEEDS); do wait -n || status=1; done; \
+	for seed in $(PAIR_SEEDS); do tail -n 3 build/signoff/rsmp_pair-drc-$$seed.log; done; exit $$status
+pair-seam-only:
+	$(PYTHON_EXE) scripts/seam_windows.py build/signoff/rsmp_pair $(foreach seed,$(PAIR_SEEDS),build/signoff/rsmp_pair-drc-$(seed)) \
+	  | tee build/rsmp_pair/seam_windows.txt
+
 # Two-copy testbench on the sources of release 1.1, bus joined at the seam
 .PHONY: pair-test
 pair-test: eco-sources
-	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 tests/pair/run.sh --source $(ECO_SOURCES) --work build/rsmp_pair/tests/pair
+	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 tests/pair/run.sh --source $(ECO_SOURCES) --work $(PAIR_BUILD)/tests/pair
 
 print-%:
 	@echo $($*)

@@ -1,0 +1,21 @@
+include = "signoff/rsmp_pair.limits.toml"
+design = "pair/rsmp_pair.json"
+
+[files]
+synth = "build/rsmp_pair/synth/rsmp_pair.v"
+def = "build/rsmp_pair/layout/rsmp_pair.def"
+gds = "build/rsmp_pair/layout/rsmp_pair.gds"
+
+# Release 1.1 of the block, from the hand-off of the ECO layout
+[[macro]]
+name = "rsmp"
+lef = "build/rsmp_eco/handoff/rsmp.lef"
+gds = "build/rsmp_eco/handoff/rsmp.gds"
+lib = { slow = "build/rsmp_eco/handoff/rsmp_SS.lib", typical = "build/rsmp_eco/handoff/rsmp_TT.lib", fast = "build/rsmp_eco/handoff/rsmp_FF.lib" }
+report = "build/signoff/rsmp_eco/report.json"
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["macros/fakeregfile_32x46.sv"]
