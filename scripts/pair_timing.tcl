@@ -7,22 +7,51 @@ set propagated [expr {$env(VIEW_STAGE) ne "place"}]
 set bus_width 48
 puts "pair_timing: $corner corner, copies timed by their [expr {$model eq "flat" ? "netlists and parasitics" : "Liberty views"}]"
 
-# Write the top: copy 0 below, copy 1 above, copy 0's north pins on copy 1's south pins
-set top $views_dir/rsmp_pair_${model}_$corner.v
-set output [open $top w]
-puts $output "module rsmp_pair (sclk, scan_en, tbus_s_sync, tbus_s_time, tbus_n_sync, tbus_n_time);
-  input sclk;
-  input scan_en;
-  input tbus_s_sync;
-  input \[[expr {$bus_width - 1}]:0\] tbus_s_time;
-  output tbus_n_sync;
-  output \[[expr {$bus_width - 1}]:0\] tbus_n_time;
-  wire bus_sync;
-  wire \[[expr {$bus_width - 1}]:0\] bus_time;
-  rsmp copy0 (.sclk(sclk), .scan_en(scan_en), .tbus_s_sync(tbus_s_sync), .tbus_s_time(tbus_s_time), .tbus_n_sync(bus_sync), .tbus_n_time(bus_time));
-  rsmp copy1 (.sclk(sclk), .scan_en(scan_en), .tbus_s_sync(bus_sync), .tbus_s_time(bus_time), .tbus_n_sync(tbus_n_sync), .tbus_n_time(tbus_n_time));
+# Take the assembled pair, or write a top for a block that has none
+# Release 1.0 has no assembly, so its two copies are joined by a top written here with the same
+# instance and port names: copy 0 below, copy 1 above, copy 0's north pins on copy 1's south pins.
+if {[info exists env(PAIR_NETLIST)] && $env(PAIR_NETLIST) ne ""} {
+  set top $env(PAIR_NETLIST)
+  puts "pair_timing: assembled pair $top"
+} else {
+  set top $views_dir/rsmp_pair_${model}_$corner.v
+  set ports {}
+  set declarations {}
+  set connections {}
+  foreach copy {0 1} {
+    set pins [list sclk input 1 scan_en input 1]
+    if {$copy == 0} {
+      lappend pins tbus_s_sync input 1 tbus_s_time input $bus_width
+    } else {
+      lappend pins tbus_n_sync output 1 tbus_n_time output $bus_width
+    }
+    set instance_pins {}
+    foreach {pin direction width} $pins {
+      set range ""
+      if {$width > 1} {
+        set range "\[[expr {$width - 1}]:0\] "
+      }
+      lappend ports copy${copy}_$pin
+      lappend declarations "  $direction ${range}copy${copy}_$pin;"
+      lappend instance_pins ".$pin\(copy${copy}_$pin)"
+    }
+    if {$copy == 0} {
+      lappend instance_pins ".tbus_n_sync(seam_sync)" ".tbus_n_time(seam_time)"
+    } else {
+      lappend instance_pins ".tbus_s_sync(seam_sync)" ".tbus_s_time(seam_time)"
+    }
+    lappend connections "  rsmp u_copy$copy ([join $instance_pins {, }]);"
+  }
+  set output [open $top w]
+  puts $output "module rsmp_pair ([join $ports {, }]);
+[join $declarations \n]
+  wire seam_sync;
+  wire \[[expr {$bus_width - 1}]:0\] seam_time;
+[join $connections \n]
 endmodule"
-close $output
+  close $output
+  puts "pair_timing: no assembled pair, top written to $top"
+}
 
 # Read the copies
 if {$model eq "flat"} {
@@ -58,12 +87,16 @@ if {$model eq "flat"} {
   puts "pair_timing: left out $dropped nets that touch a port alone"
 
   # Join the copies at their pins
-  # Each copy's parasitics end at its own pin nodes, which leaves every load across the seam
-  # without a resistive path to its driver. The pins abut at zero offset, so each top net is
-  # written as 1 mOhm resistors from its first node to the others.
-  set joins_spef $views_dir/rsmp_pair_joins_$corner.spef
-  set output [open $joins_spef w]
-  puts $output "*SPEF \"ieee 1481-1999\"
+  # The assembled pair brings the extraction of its own wires: the ports over the copies' pins and
+  # the bus across the seam. Without an assembly, each top net is written as 1 mOhm resistors from
+  # its first node to the others, since the pins abut at zero offset.
+  if {[info exists env(PAIR_SPEF)] && $env(PAIR_SPEF) ne ""} {
+    set joins_spef $env(PAIR_SPEF)
+    puts "pair_timing: wires of the pair from $joins_spef"
+  } else {
+    set joins_spef $views_dir/rsmp_pair_joins_$corner.spef
+    set output [open $joins_spef w]
+    puts $output "*SPEF \"ieee 1481-1999\"
 *DESIGN \"rsmp_pair\"
 *DATE \"[clock format [clock seconds]]\"
 *VENDOR \"Galop-RSMP\"
@@ -77,36 +110,37 @@ if {$model eq "flat"} {
 *C_UNIT 1 PF
 *R_UNIT 1 OHM
 *L_UNIT 1 HENRY"
-  set joined 0
-  foreach net [get_nets *] {
-    set nodes {}
-    set connections {}
-    foreach port [get_ports -quiet -of_objects $net] {
-      lappend nodes [get_full_name $port]
-      lappend connections "*P [get_full_name $port] [string toupper [string index [get_property $port direction] 0]]"
+    set joined 0
+    foreach net [get_nets *] {
+      set nodes {}
+      set connections {}
+      foreach port [get_ports -quiet -of_objects $net] {
+        lappend nodes [get_full_name $port]
+        lappend connections "*P [get_full_name $port] [string toupper [string index [get_property $port direction] 0]]"
+      }
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set node [regsub {/([^/]+)$} [get_full_name $pin] {:\1}]
+        lappend nodes $node
+        lappend connections "*I $node [string toupper [string index [get_property $pin direction] 0]]"
+      }
+      if {[llength $nodes] < 2} continue
+      puts $output "\n*D_NET [get_full_name $net] 0\n*CONN\n[join $connections \n]\n*RES"
+      set index 0
+      foreach node [lrange $nodes 1 end] {
+        puts $output "[incr index] [lindex $nodes 0] $node 0.001"
+      }
+      puts $output "*END"
+      incr joined
     }
-    foreach pin [get_pins -quiet -of_objects $net] {
-      set node [regsub {/([^/]+)$} [get_full_name $pin] {:\1}]
-      lappend nodes $node
-      lappend connections "*I $node [string toupper [string index [get_property $pin direction] 0]]"
-    }
-    if {[llength $nodes] < 2} continue
-    puts $output "\n*D_NET [get_full_name $net] 0\n*CONN\n[join $connections \n]\n*RES"
-    set index 0
-    foreach node [lrange $nodes 1 end] {
-      puts $output "[incr index] [lindex $nodes 0] $node 0.001"
-    }
-    puts $output "*END"
-    incr joined
+    close $output
+    puts "pair_timing: joined $joined top nets at the copies' pins"
   }
-  close $output
-  puts "pair_timing: joined $joined top nets at the copies' pins"
 
   # Read the joins, then each copy under its instance
   # The joins are read first because, read last, they also silence the timer's warning about
   # unjoined loads on the nets that they miss.
   read_spef $joins_spef
-  foreach copy {copy0 copy1} {
+  foreach copy {u_copy0 u_copy1} {
     read_spef -path $copy $copy_spef
   }
 }
@@ -115,10 +149,10 @@ if {$model eq "flat"} {
 # Both copies take sclk at their pins at the same instant, as in the column, where the clock
 # arrives at every copy within the neighbours' window. Each copy's tree latency comes from its
 # netlist and parasitics when flat, and from the arcs of its view otherwise.
-create_clock -name sclk -period 904.22 [get_ports sclk]
+create_clock -name sclk -period 904.22 [get_ports {copy0_sclk copy1_sclk}]
 set_clock_uncertainty -setup 27.2 [get_clocks sclk]
 set_clock_uncertainty -hold 8.0 [get_clocks sclk]
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {copy0_scan_en copy1_scan_en}]
 if {$propagated} {
   set_propagated_clock [get_clocks sclk]
 }
@@ -144,14 +178,14 @@ if {[info exists env(VIEW_TIMER_HOOK)] && $env(VIEW_TIMER_HOOK) ne ""} {
 set failures {}
 if {$model eq "flat"} {
   set wire_delays {}
-  foreach pin [concat [get_pins {copy0/tbus_n_*}] [get_pins {copy0/sclk copy1/sclk}]] {
+  foreach pin [concat [get_pins {u_copy0/tbus_n_*}] [get_pins {u_copy0/sclk u_copy1/sclk}]] {
     set inner [get_nets [get_full_name $pin]]
     if {[get_property $pin direction] eq "output"} {
       set drivers [get_pins -of_objects $inner -filter "direction == output"]
-      set loads [get_pins -of_objects [get_nets [string map {copy0/tbus_n_ copy1/tbus_s_} [get_full_name $pin]]] \
+      set loads [get_pins -of_objects [get_nets [string map {u_copy0/tbus_n_ u_copy1/tbus_s_} [get_full_name $pin]]] \
         -filter "direction == input"]
     } else {
-      set drivers [get_ports sclk]
+      set drivers [get_ports [string map {u_copy0/ copy0_ u_copy1/ copy1_} [get_full_name $pin]]]
       set loads [get_pins -of_objects $inner -filter "direction == input"]
     }
     if {[llength $drivers] != 1 || [llength $loads] == 0} {
@@ -177,7 +211,7 @@ if {$model eq "flat"} {
 set report [open $views_dir/pair_timing_${model}_$corner.rpt w]
 puts $report [format "%-22s %10s %10s" pin "setup ps" "hold ps"]
 set worst [dict create setup {Inf ""} hold {Inf ""}]
-set pins [get_pins {copy0/tbus_n_*}]
+set pins [get_pins {u_copy0/tbus_n_*}]
 foreach pin $pins {
   set name [get_full_name $pin]
   set slacks {}
@@ -201,7 +235,7 @@ foreach pin $pins {
 }
 close $report
 if {[llength $pins] != $bus_width + 1} {
-  lappend failures "copy0 shows [llength $pins] timing bus pins, not [expr {$bus_width + 1}]"
+  lappend failures "u_copy0 shows [llength $pins] timing bus pins, not [expr {$bus_width + 1}]"
 }
 
 # Show the worst paths
