@@ -445,7 +445,7 @@ PAIR_BLOCK := $(ECO_BUILD)/handoff
 PAIR_RTL := pair/rsmp_pair.sv
 PAIR_SYNTH_LIBS := $(KIT_LIBS)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
   $(KIT_LIBS)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz $(PAIR_BLOCK)/rsmp_SS.lib
-PAIR_SEAM_WINDOW := 19.5 93.6 27.5 98.1
+PAIR_SEAM_WINDOW := 19.8 95.25 23.4 96.45
 PAIR_KEY = $(call content_key,$(PAIR_RTL) $(PAIR_SYNTH_LIBS) $(PAIR_BLOCK)/rsmp.lef $(PAIR_BLOCK)/rsmp.gds \
   flow/pair.tcl scripts/merge_pair_gds.py scripts/pair_pictures.py tools/tools.mk,\
   $(SYNTHESIS_VERSION) $(LAYOUT_VERSION) $(PAIR_SEAM_WINDOW))
@@ -477,7 +477,7 @@ pair-timing: pair
 PAIR_CHECKS := macros,placement,routing,grid,drc,lvs,goals
 PAIR_SEEDS := 2 3 4 5
 PAIR_RECORD :=
-.PHONY: pair-checks pair-checks-only pair-drc-seeds pair-seam-only
+.PHONY: pair-checks pair-checks-only pair-drc-seeds pair-drc-seeds-only pair-seam-only
 pair-checks: pair
 	@$(MAKE) --no-print-directory pair-checks-only
 pair-checks-only:
@@ -485,6 +485,8 @@ pair-checks-only:
 
 # Further draws of the deck's windows, side by side, and the seam windows that all draws checked
 pair-drc-seeds: pair
+	@$(MAKE) --no-print-directory pair-drc-seeds-only
+pair-drc-seeds-only:
 	mkdir -p build/signoff
 	status=0; for seed in $(PAIR_SEEDS); do \
 	  signoff run signoff/rsmp_pair.toml --only drc --seed $$seed --out build/signoff/rsmp_pair-drc-$$seed -j 2 \

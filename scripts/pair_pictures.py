@@ -21,6 +21,9 @@ view.load_layer_props(os.path.join(os.environ["PLATFORM_DIR"], "KLayout", "asap7
 for layer in view.each_layer():
     shown = layer.source_layer in colours and layer.source_datatype == 0
     layer.visible = shown or layer.source_layer == 235
+    if layer.source_layer == 235:
+        layer.frame_color = 0x000000
+        layer.dither_pattern = 1
     if shown:
         layer.fill_color = colours[layer.source_layer]
         layer.frame_color = colours[layer.source_layer]
@@ -35,14 +38,7 @@ height = int(width * box.height() / box.width())
 view.save_image(pair_png, width, height)
 print(f"pair_pictures: wrote {pair_png} ({width} x {height})")
 
-# Draw the seam at the bus crossing, with the pin shapes and their names
-for layer in view.each_layer():
-    if layer.source_layer in colours and layer.source_datatype == 2:
-        layer.visible = True
-        layer.fill_color = colours[layer.source_layer]
-        layer.frame_color = 0x000000
-        layer.dither_pattern = 1
-view.set_config("text-visible", "true")
+# Draw the seam at the bus crossing
 window = db.DBox(*seam)
 view.zoom_box(window)
 width = 1200

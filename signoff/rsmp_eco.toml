@@ -141,8 +141,8 @@ release = true
 name = "unregistered_sync_strobe"
 build = "python3 tests/faults/bypass_timing_bus.py build/rsmp_eco/final/rsmp.v"
 command = "make eco-pair-timing-only THREADS=4"
-says = "FAIL copy0/tbus_n_sync has no setup path"
-needs = ["build/rsmp_eco/final/rsmp.v", "build/rsmp_eco/views/rsmp_SS.lib", "build/rsmp_eco/views/rsmp_FF.lib", "build/rsmp_eco/views/rsmp_SS.spef", "build/rsmp_eco/views/rsmp_FF.spef"]
+says = "FAIL u_copy0/tbus_n_sync has no setup path"
+needs = ["build/rsmp_eco/final/rsmp.v", "build/rsmp_eco/views/rsmp_SS.lib", "build/rsmp_eco/views/rsmp_FF.lib", "build/rsmp_eco/views/rsmp_SS.spef", "build/rsmp_eco/views/rsmp_FF.spef", "build/rsmp_pair/layout/rsmp_pair.v", "build/rsmp_pair/layout/rsmp_pair.spef"]
 
 [[fault]]
 name = "request_without_reset"
