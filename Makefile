@@ -176,13 +176,15 @@ export CTS_DB := $(CTS_DIR)/cts.odb
 export ROUTE_DB := $(ROUTE_DIR)/route.odb
 export FINAL_INPUT_DB := $(ROUTE_DB)
 CLOCK_STAGE := final
+GDS_MERGE_OPTIONS :=
 
 CTS_KEY = $(call content_key,$(PLACE_DB) $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl flow/cts.tcl \
   flow/report_stage.tcl,$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS))
 ROUTE_KEY = $(call content_key,$(CTS_DB) $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl flow/route.tcl \
   flow/report_stage.tcl,$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS))
 FINAL_KEY = $(call content_key,$(FINAL_INPUT_DB) $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl flow/final.tcl \
-  flow/report_stage.tcl scripts/merge_gds.py scripts/layout_picture.py,$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS))
+  flow/report_stage.tcl scripts/merge_gds.py scripts/layout_picture.py,$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS) \
+  $(GDS_MERGE_OPTIONS))
 
 .PHONY: cts route final signoff signoff-base clock-report clock-report-only layout-timing cts-stage route-stage final-stage
 
@@ -217,7 +219,8 @@ $(FINAL_DIR)/key-%:
 	mkdir -p $(FINAL_DIR)
 	STAGE_DIR=$(FINAL_DIR) $(LAYOUT) flow/final.tcl 2>&1 | tee $(FINAL_DIR)/final.log
 	$(CHECK_LAYOUT_LOG) $(FINAL_DIR)/final.log
-	$(PYTHON_EXE) scripts/merge_gds.py $(FINAL_DIR)/rsmp.def $(FINAL_DIR)/rsmp.gds 2>&1 | tee $(FINAL_DIR)/merge_gds.log
+	$(PYTHON_EXE) scripts/merge_gds.py $(FINAL_DIR)/rsmp.def $(FINAL_DIR)/rsmp.gds $(GDS_MERGE_OPTIONS) 2>&1 \
+	  | tee $(FINAL_DIR)/merge_gds.log
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DIR)/rsmp.gds $(FINAL_DIR)/layout.png 2>&1 | tee $(FINAL_DIR)/layout_picture.log
 	@$(MAKE) --no-print-directory scan-chains-only SCAN_STAGE=final
 	touch $@
@@ -393,8 +396,10 @@ eco-patch-only:
 	$(ECO_PATCH_COMMAND) --tcl $(ECO_BUILD)/patch-check/patch.tcl
 
 # Final database, DEF, netlist, GDS and picture of the ECO layout
+# The SRAM is drawn as its LEF pins in the GDS of release 1.1 (doc/floorplan.rst, "SRAM in the GDS").
 eco-final: eco
-	@$(MAKE) --no-print-directory final-stage BUILD=$(ECO_BUILD) FINAL_INPUT_DB=$(ECO_DIR)/eco.odb
+	@$(MAKE) --no-print-directory final-stage BUILD=$(ECO_BUILD) FINAL_INPUT_DB=$(ECO_DIR)/eco.odb \
+	  GDS_MERGE_OPTIONS=--black-box-pins
 
 # Testbench, coverage and mutants of release 1.1, on the changed copy of the sources
 .PHONY: eco-function-checks eco-xprop
@@ -430,11 +435,14 @@ eco-pair-timing-only:
 eco-handoff: eco-views
 	@$(ECO_MAKE) handoff-only
 
-# Whole sign-off of release 1.1 and the project's own checks on its layout
-signoff: eco-views
+# Whole sign-off of release 1.1, the checks of the two-copy assembly of release 1.2, and the
+# project's own checks. The pair's checks take the block's report of the run before them.
+signoff: eco-views pair
 	signoff run signoff/rsmp_eco.toml
+	@$(MAKE) --no-print-directory -j 2 pair-checks-only pair-drc-seeds-only
+	@$(MAKE) --no-print-directory pair-seam-only
 	@$(MAKE) --no-print-directory eco-clock-report-only eco-check-size-only eco-check-views-only \
-	  eco-pair-timing-only eco-xprop-only eco-scan-only
+	  eco-pair-timing-only eco-xprop-only eco-scan-only pair-test
 
 # Release 1.2: two copies of the release 1.1 block abutted at the seam, for the qualification of the
 # seam. The pair is built from the block's hand-off and adds no cell of its own.
@@ -477,11 +485,12 @@ pair-timing: pair
 PAIR_CHECKS := macros,placement,routing,grid,drc,lvs,goals
 PAIR_SEEDS := 2 3 4 5
 PAIR_RECORD :=
+PAIR_JOBS := 7
 .PHONY: pair-checks pair-checks-only pair-drc-seeds pair-drc-seeds-only pair-seam-only
 pair-checks: pair
 	@$(MAKE) --no-print-directory pair-checks-only
 pair-checks-only:
-	signoff run signoff/rsmp_pair.toml --only $(PAIR_CHECKS) --out build/signoff/rsmp_pair $(PAIR_RECORD)
+	signoff run signoff/rsmp_pair.toml --only $(PAIR_CHECKS) --out build/signoff/rsmp_pair -j $(PAIR_JOBS) $(PAIR_RECORD)
 
 # Further draws of the deck's windows, side by side, and the seam windows that all draws checked
 pair-drc-seeds: pair

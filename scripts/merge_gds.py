@@ -2,12 +2,14 @@
 
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
 
 platform = os.environ["PLATFORM_DIR"]
 def_path, gds_path = sys.argv[1], sys.argv[2]
+black_box_pins = "--black-box-pins" in sys.argv[3:]
 
 # Cells without a layout of their own: the SRAM stays empty and is read as its LEF pins
 black_boxes = {"fakeregfile_32x46"}
@@ -37,6 +39,31 @@ for cell in layout.each_cell():
 for path in kit_gds:
     print(f"merge_gds: reading {os.path.basename(path)}")
     layout.read(path)
+
+# Draw each black box as its LEF pins, when asked
+# The SRAM has no layout in the kit. Sign-off takes it as its LEF pins, and the supply vias land on
+# its M4 supply pins, so a deck at a level above reads those landings as M4 of even width unless
+# the cell carries the pins as metal.
+if black_box_pins:
+    lef_paths = {os.path.splitext(os.path.basename(path))[0]: path for path in os.environ["MACRO_LEFS"].split()}
+    for name in sorted(black_boxes):
+        cell = layout.cell(name)
+        if cell is None:
+            continue
+        text = open(lef_paths[name]).read()
+        shapes = 0
+        for pin in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1[ \t]*$", text, re.S | re.M):
+            layer_name = None
+            for line in pin.group(2).splitlines():
+                words = line.replace(";", " ").split()
+                if words[:1] == ["LAYER"]:
+                    layer_name = words[1]
+                elif words[:1] == ["RECT"]:
+                    number = int(re.fullmatch(r"M(\d)", layer_name).group(1))
+                    target = layout.layer(db.LayerInfo({1: 19, 2: 20}.get(number, number * 10), 0))
+                    cell.shapes(target).insert(db.DBox(*(float(word) for word in words[1:5])))
+                    shapes += 1
+        print(f"merge_gds: drew {name} as {shapes} LEF pin shapes")
 
 # Refuse a cell that is still empty, unless it is a black box
 used = set(top.called_cells())

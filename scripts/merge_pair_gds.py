@@ -1,7 +1,6 @@
 """GDS of the two-copy assembly."""
 
 import os
-import re
 import sys
 
 import klayout.db as db
@@ -9,7 +8,7 @@ import klayout.db as db
 platform = os.environ["PLATFORM_DIR"]
 def_path, block_lef, block_gds, gds_path = sys.argv[1:5]
 block = "rsmp"
-black_boxes = {"fakeregfile_32x46": os.path.join(platform, "lef", "fakeregfile_32x46.lef")}
+black_boxes = ["fakeregfile_32x46"]
 
 # Read the DEF with the kit's layer map and the block's abstract
 technology = db.Technology()
@@ -36,30 +35,12 @@ layout.read(block_gds)
 if layout.cell(block).is_empty():
     sys.exit(f"merge_pair_gds: {block_gds} has no cell {block}")
 
-# Draw each black box as its LEF pins
-# The SRAM has no layout, so its cell is empty in the block's GDS. The block's sign-off took it as
-# its LEF pins, and the block's vias land on its M4 supply pins. The pair's GDS carries the same
-# pin shapes as metal, or those landings would stand alone in the deck.
-for name, lef_path in black_boxes.items():
+# Refuse a block whose SRAM is empty
+# The block's vias land on the SRAM's M4 supply pins, so the block's GDS must carry them.
+for name in black_boxes:
     cell = layout.cell(name)
-    if cell is None:
-        continue
-    if not cell.is_empty():
-        sys.exit(f"merge_pair_gds: {name} has a layout of its own in {block_gds}")
-    text = open(lef_path).read()
-    shapes = 0
-    for pin in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1[ \t]*$", text, re.S | re.M):
-        layer_name = None
-        for line in pin.group(2).splitlines():
-            words = line.replace(";", " ").split()
-            if words[:1] == ["LAYER"]:
-                layer_name = words[1]
-            elif words[:1] == ["RECT"]:
-                number = int(re.fullmatch(r"M(\d)", layer_name).group(1))
-                target = layout.layer(db.LayerInfo({1: 19, 2: 20}.get(number, number * 10), 0))
-                cell.shapes(target).insert(db.DBox(*(float(word) for word in words[1:5])))
-                shapes += 1
-    print(f"merge_pair_gds: drew {name} as {shapes} LEF pin shapes")
+    if cell is not None and cell.is_empty():
+        sys.exit(f"merge_pair_gds: {name} is empty in {block_gds}; write the block's GDS with its LEF pins")
 
 # Keep only the pair's top cell and what it calls
 for cell in list(layout.top_cells()):
