@@ -223,3 +223,77 @@ and scripts of 1.0 still rebuild its database.
        the function changes.
      - ``test=status``, ``test=errors``, the four-state reset check, the
        equivalence of the patched layout with the resynthesized RTL
+
+Review of the two-copy assembly (release 1.2)
+---------------------------------------------
+
+Release 1.2 assembles two copies of the release 1.1 block at the seam
+(``rsmp_pair``, ``doc/floorplan.rst``). The plan for the assembly was
+reviewed by working the sign-off command's rules through it before it was
+built. The block itself does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-11
+     - The command restates a port delay against the mean clock arrival at
+       the level's own registers, and the pair has none. With the block's
+       budgets on the pair's ports, ``copy1_tbus_n_*`` would miss setup at
+       SS by about 133 ps and ``copy*_din_*`` hold at FF by about 163 ps,
+       while input setup and output hold would read too kind by the same
+       amounts.
+     - High
+     - The pair is not a timed level. Its locked limits hold no clocks or
+       port budgets, and the bus between the copies is timed by
+       ``make pair-timing`` on the assembled pair, through both views and
+       flat. Port budgets stay judged at the block, from its registers.
+     - ``make pair-timing`` (``runs/013-pair-assembly.rst``)
+   * - DR-12
+     - The command wants a buffer at each port that switches. The pair's
+       ports meet the copies' pins directly, and the buffers lie inside the
+       block, so ``electrical:port_buffers`` would fail on every one.
+       A ring of buffers would change the abutment, and listing the ports
+       as analog would misstate them.
+     - High
+     - The command runs on the pair with ``--only`` macros, placement,
+       routing, grid, drc, lvs and goals, and its verdict there is
+       ``PARTIAL`` by design. The block stays the one signed-off level.
+     - ``make pair-checks`` (run 013)
+   * - DR-13
+     - The pair has 22 x 20 windows of 9.585 um and the deck runs on 88 of
+       them. With no wire of the pair's own the draw is uniform, and both
+       windows at the bus crossing are left out with a probability of about
+       0.64.
+     - Medium
+     - The pair lays its own M5 wire over each pair of bus pins, so the
+       draw takes the window just below the seam at the crossing first. ``make pair-drc-seeds`` draws four
+       more sets of windows, and ``make pair-seam-only`` lists the seam
+       windows that each run checked and those never checked.
+     - Run 013, ``build/rsmp_pair/seam_windows.txt``
+   * - DR-14
+     - Copy 0 is reset alone in mid-traffic, so its ``CTRL.SYNC_DELAY``
+       returns to 0 while copy 1 also has 0. The next strobe makes copy 0's
+       event one edge before copy 1's, and copy 0 leaves reset with every
+       channel disabled, so the outputs differ.
+     - Medium
+     - After a reset of either copy the two-copy testbench programs
+       ``SYNC_DELAY`` again and arms both copies on one strobe, and
+       compares outputs and event edges only for strobes that both copies
+       accept.
+     - ``make pair-test`` (``tests/pair/rsmp_pair_tb.sv``), in CI
+   * - DR-15
+     - The pair's supply pins would be the same full-height M9 straps that
+       the copies draw from, so every load node would sit at the ideal
+       supply and the pair would read about 0% of drop, while the block
+       would give up 0.3% of its 2% for it.
+     - Medium
+     - No share is taken. The pair is not a level, so the block keeps its
+       2% (DR-9), and the chip must deliver the supply along the whole
+       length of the straps (``doc/integration.rst``).
+     - Run 011 (the block's IR drop), ``doc/integration.rst``

@@ -368,6 +368,116 @@ tie net and joining its pins on the routing layers. The spare flip-flops
 are no scan flip-flops and stand on no chain, and the clock report leaves
 them out only while their clock pin is tied low.
 
+Two-copy assembly (release 1.2)
+-------------------------------
+
+``rsmp_pair`` holds two copies of the release 1.1 block, as they stand in
+the column, so that the seam can be taken through the sign-off command's
+layout and deck checks. It is an assembly for qualification, not a level
+that is signed off. ``make pair`` builds it from the block's hand-off
+(``build/rsmp_eco/handoff/``):
+
+- ``pair/rsmp_pair.sv`` is the pair's one module, synthesized into
+  ``build/rsmp_pair/synth/rsmp_pair.v`` with the block as a cell of its
+  slow view.
+- ``flow/pair.tcl`` builds the floorplan, places both copies, draws the
+  ports and supplies, joins the bus, extracts the pair's wires and writes
+  the database, DEF, netlist and SPEF in ``build/rsmp_pair/layout/``.
+- ``scripts/merge_pair_gds.py`` writes the GDS with the block's GDS as a
+  cell that the top places twice, and ``scripts/pair_pictures.py`` draws
+  the pictures below.
+
+=============  =================  ==========  ===========
+Instance       Origin (um)        Orient      Edge
+=============  =================  ==========  ===========
+``u_copy0``    0, 0               R0          South
+``u_copy1``    0, 95.850          R0          North
+=============  =================  ==========  ===========
+
+The die is 210.870 x 191.700 um (40,423.8 um2, ratio 1.100), the two
+outlines with no gap. It has no rows and no cell of its own, because the
+block's abstract blocks M1 to M9 over its whole outline. A mirrored copy
+would put its north bus pins on the south edge and its straps on other
+tracks, so both copies stay in R0.
+
+.. image:: pair.png
+   :alt: The two copies of rsmp stacked with no gap
+
+Tracks
+~~~~~~
+
+The block was routed on the kit's tracks from its own origin. Its height of
+95.850 um is not a whole number of M4 pitches (0.048 um) or M6 pitches
+(0.064 um), so copy 1's pins lie 42 nm above the tracks of a grid that runs
+on from copy 0. The pair therefore repeats each horizontal layer's tracks
+from each copy's origin, and the seam is the boundary between the two
+grids. Every port is centred on a track of its layer, and the flow stops if
+one is not. A chip that places copies of the column on a uniform grid must
+reach the pins of every odd copy from off-grid tracks, or repeat its own
+tracks in the same way (``doc/integration.rst``).
+
+Ports and supplies
+~~~~~~~~~~~~~~~~~~
+
+Each west and east pin of a copy is a port of the pair, named ``copy0_`` or
+``copy1_`` before the block's pin name (``copy0_din_i0[3]``,
+``copy1_ahb_hwdata[31]``, ``copy0_sclk``). The flow finds each port's shape
+from the abstract, as the pin shape that the port's net meets on the die's
+edge, and draws the port with the same layer and rectangle. It stops when a
+port meets no such pin, more than one, or the pin of another name. The bus
+enters at ``copy0_tbus_s_*`` on the south edge and leaves at
+``copy1_tbus_n_*`` on the north edge: 636 signal ports in all.
+
+``VDD`` and ``VSS`` are ports over the 19 M9 straps of each supply. Each
+strap of a copy runs the copy's full height, so the port over the strap of
+both copies covers 0 to 191.700 um and the straps of the two copies touch
+at the seam. The flow stops if a strap of one copy has no partner in the
+other.
+
+Bus across the seam
+~~~~~~~~~~~~~~~~~~~
+
+The 49 pins ``tbus_n_*`` of copy 0 and ``tbus_s_*`` of copy 1 lie on M5 at
+the same x positions (20.016 to 26.952 um) and with the same width
+(0.024 um), so each pair of pins touches at y = 95.850 um. The touch alone
+would join them in the layout. The pair also lays one M5 wire over each
+pair of pins, from the foot of copy 0's pin to the head of copy 1's
+(95.766 to 95.934 um), within the pins' own shapes, for two reasons:
+
+- The sign-off command's routing check traces routed nets and refuses a
+  layout that has none. A join by touch alone is not a net to it.
+- The deck draws its windows first where the level's own wires lie. The
+  window just below the seam at the bus crossing is then taken in every
+  run, while the one just above it is left to the draw.
+
+The wire never leaves the pins, so it adds no spacing to the copies' own
+wires, and its 0.144 um of M5 add less than a picosecond to the bus. The
+flow stops if a pair of pins differs in layer, x position or width, or
+fails to meet at the seam.
+
+.. image:: seam.png
+   :alt: M4 (orange), M5 (green) and M3 (blue) at the seam above the bus crossing
+
+The picture shows the window x = 19.8 to 23.4 um and y = 95.25 to
+96.45 um, with the seam as a black line. The M5 bus bits run through it,
+and the nearest wires of the copies on other layers stay about 0.1 um from
+each other across it.
+
+SRAM in the GDS
+~~~~~~~~~~~~~~~
+
+The bank SRAM has no layout in the kit. In the GDS of release 1.0 its cell
+is empty, and the sign-off command took it as its LEF pins. The block's
+supply vias land on the SRAM's M4 supply pins, so a deck at any level above
+the block sees those landings alone. The first run on the pair flagged each
+of them as an M4 shape of even width (rule ``M4.W.3``, 1,350 markers, every
+one inside an SRAM's outline, ``runs/013-pair-assembly.rst``). The GDS of
+release 1.1 therefore carries the SRAM's LEF pins as metal in the SRAM's
+cell (``scripts/merge_gds.py --black-box-pins`` in ``make eco-final``), and
+the block was signed off again on it (``runs/014-sram-pins-in-gds.rst``).
+The routed database and every other shape are as before. The pair's GDS
+merge stops if the block's SRAM cell is empty.
+
 Estimates
 ---------
 

@@ -95,11 +95,39 @@ therefore keep to these rules:
   outline.
 - Route nothing across the column. Signals that pass it go round it.
 
-At a seam the only wires within 0.3 um of the north and south edges are the
-pin access wires of the timing bus on M3 to M6, between x = 19.4 and
-28.8 um. Across a seam the wires of the two copies stay at least 0.09 um
-apart, which is more than the kit's spacing on these layers (run 009,
-routed DEF).
+Two copies of release 1.1 were assembled at the seam as ``rsmp_pair``
+(``doc/floorplan.rst``) and put through the sign-off command's layout and
+deck checks (run 013). That is the evidence for every seam of the column,
+since each seam is the same:
+
+- LVS traced each of the pair's ports to its copy's pin in the GDS, and each
+  bus bit to its partner across the seam and to nothing else, so the
+  abstract's pins agree with the layout.
+- ``VDD`` and ``VSS`` each passed the power grid check as one net through
+  both copies, joined only where the M9 straps touch at the seam.
+- The deck found no marker in any window that it checked. It checks a
+  fifth of the pair's windows in a run, so run 013 lists the seam windows
+  that five draws checked and those that none did.
+- The nearest wires of the two copies on M3 and M4 stay about 0.1 um apart
+  across the seam, more than the kit's spacing on these layers.
+
+Tracks
+~~~~~~
+
+The outline's height of 95.850 um is not a whole number of the M4 pitch
+(0.048 um) or the M6 pitch (0.064 um). The west and east pins of copy
+``k`` lie on the block's own tracks counted from the copy's origin, so in a
+grid that runs on from copy 0 the pins of every odd copy lie 42 nm above a
+track on M4 and M6. Repeat the tracks of those layers from each copy's
+origin where the chip reaches the pins, as the pair does, or let the router
+reach the odd copies' pins off the grid.
+
+The SRAM has no layout in the kit. In the GDS of release 1.1 its cell
+(``fakeregfile_32x46``) holds the SRAM's LEF pins as metal, because the
+block's supply vias land on the SRAM's M4 supply pins and a deck would
+otherwise read those landings alone as M4 of even width. Keep that cell, or
+replace it with the SRAM's layout, when you merge the block's GDS. The GDS
+of release 1.0 has the cell empty.
 
 Pins
 ----
@@ -476,8 +504,12 @@ block's worst setup path at SS (34.5 ps in run 009) does not touch an SRAM.
 What is not checked
 -------------------
 
-- No column of copies has been placed, routed or checked for DRC. The
-  spacing across a seam is read from the routed DEF of one copy.
+- A pair of copies was assembled and checked (run 013), not a column of
+  eight. The pair shows the seam, the bus and the straps joined. It does
+  not show the drop along the straps of a column fed only at its ends, or
+  the skew that the chip's clock trees leave between copies.
+- The deck checks a fifth of the pair's windows in a run. Run 013 lists the
+  seam windows that no run checked.
 - No top has been routed to the pins through the blocked layers.
 - The chip's supply network up to the M9 straps is not modelled, and the
   drop along the straps of a column is not known.

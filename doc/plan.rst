@@ -400,3 +400,29 @@ flip-flop of its chain in every mode, so it has no defined value outside
 scan shift. Clock gates are instances of the
 wrapper ``rsmp_clock_gate`` around the kit's integrated clock gate, whose
 test enable is ``scan_en``. Synchronizers are instances of ``rsmp_sync``.
+
+Two copies at the seam
+----------------------
+
+Release 1.2 adds no function. It assembles two copies of the release 1.1
+block, ``rsmp_pair``, to qualify the seam that every pair of neighbours in
+the column shares. ``u_copy0`` is the south copy at (0, 0) and ``u_copy1``
+the north copy at (0, 95.850) um, both in R0, with no gap. Copy 0's
+``tbus_n_*`` drives copy 1's ``tbus_s_*`` at the seam, and every other pin
+of each copy is a port of the pair with the prefix ``copy0_`` or
+``copy1_``. ``doc/floorplan.rst`` describes the layout.
+
+The pair is not a level that is signed off. It has no cell, register or
+port buffer of its own, so the sign-off command runs on it only the checks
+that judge the layout and the GDS: macros, placement, routing, grid, drc,
+lvs and goals. Port budgets, IR drop and timing stay with the block, and
+the bus between the copies is timed by ``make pair-timing``.
+
+Programmed as the column asks, copy 0 with ``CTRL.SYNC_DELAY = 1`` and copy
+1 with 0, one strobe that enters at copy 0 makes its sync event on the same
+edge in both, three edges after copy 0 samples it. Given the same samples
+and programming otherwise, the two copies then give the same outputs on
+every edge. After a reset of one copy, ``CTRL`` is zero in that copy, so
+software programs ``SYNC_DELAY`` again and arms both copies on one strobe
+before their outputs agree again. The two-copy testbench
+(``tests/pair/rsmp_pair_tb.sv``) checks these rules.

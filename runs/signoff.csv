@@ -33,3 +33,8 @@ rsmp_eco,setup_slack_ns,0.034254
 rsmp_eco,synth_cells,51871
 rsmp_eco,timed_endpoints,48187
 rsmp_eco,wire_length_um,387015
+rsmp_pair,cell_area_um2,0
+rsmp_pair,core_area_um2,40423.8
+rsmp_pair,die_area_um2,40423.8
+rsmp_pair,die_aspect_ratio,1.1
+rsmp_pair,wire_length_um,7.056
