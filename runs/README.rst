@@ -29,9 +29,15 @@ Record                                 TAPS, stage  WNS          TNS     Hold   
 ``011-eco-sat-status.rst``, flow       9, ECO       +28.6 ps     0 ps    +7.1 ps     0         0        stage report after routing
 ``011-eco-sat-status.rst``             9, sign-off  +34.3 ps     0 ps    +7.0 ps     0         0        10,084 um2 cells, 56.70%
 ``012-release-1-1.rst``                9, release   +34.3 ps     0 ps    +7.0 ps     0         0        10,084 um2 cells, 56.70%
+``013-pair-assembly.rst``              9, pair      +421.0 ps    0 ps    +95.7 ps    not run   0        two copies, no cell of its own
+``014-sram-pins-in-gds.rst``           9, sign-off  +34.3 ps     0 ps    +7.0 ps     0         0        10,084 um2 cells, 56.70%
+``015-release-1-2.rst``                9, release   +34.3 ps     0 ps    +7.0 ps     0         0        10,084 um2 cells, 56.70%
 =====================================  ===========  ===========  ======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.
+
+The row of ``013-pair-assembly.rst`` gives the timing bus between the two
+copies, flat, setup at SS and hold at FF.
 
 From ``005-clock-tree-and-routing.rst`` on, the clocks are propagated
 through the built trees, and the hold column gives the worse of SS and FF.
@@ -53,3 +59,10 @@ a copy of the frozen sources (``eco/sat_status.patch``), and its layout is a
 functional ECO of the routed database of ``009-fixed-outline.rst``
 (``011-eco-sat-status.rst``). Its sign-off figures stand in
 ``runs/signoff.csv`` under the name ``rsmp_eco``.
+
+Release 1.2 adds no function. It assembles two copies of the release 1.1
+block at the seam (``013-pair-assembly.rst``), whose sign-off figures stand
+under ``rsmp_pair``. The assembly found the SRAM's cell empty in the block's
+GDS, and the block was signed off again with the SRAM drawn as its LEF pins
+(``014-sram-pins-in-gds.rst``), with every figure of ``rsmp_eco`` as
+before.

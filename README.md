@@ -13,6 +13,8 @@ the input that closes each bin. Eight copies stack in a column and share a
 registered timing bus for aligned rate changes. Configuration is AHB-Lite on
 a 250 MHz fabric clock. Release 1.1 adds a sticky saturation status for
 each channel, added to the routed layout of release 1.0 by a functional ECO.
+Release 1.2 assembles two copies of release 1.1 at the seam (`rsmp_pair`)
+and takes the seam through the sign-off command's layout and deck checks.
 
 ![Routed rsmp, 210.9 x 95.9 um](doc/layout.png)
 
@@ -21,81 +23,126 @@ by `scripts/layout_picture.py` in run 011): samples enter on the west edge, the
 nine bank SRAMs stand in the east band against the north and south edges,
 and the M9 supply straps run the full height.
 
+![Two copies abutted, 210.9 x 191.7 um](doc/pair.png)
+
+The pair of release 1.2 (`doc/pair.png`, drawn by `scripts/pair_pictures.py`
+from the pair's GDS of run 013): copy 0 south, copy 1 north, both in R0 with
+no gap. `doc/seam.png` shows the timing bus crossing the seam.
+
 ## Targets and results
 
 `signoff run signoff/rsmp_eco.toml --record` gave **SIGNOFF PASS** in run
-011, a whole run of release 1.1 on the ECO layout, on commit `a5c185d`
-(30 checks passed, the frozen check among them). Its figures are recorded in
-`runs/signoff.csv` under `rsmp_eco`. The rows marked "own check" come from
-the project's own scripts on the same layout, which the sign-off command
-does not measure. Release 1.0 (runs 009 and 010) met the same targets with
-the figures of its run records.
+014, a whole run of release 1.1 on the ECO layout, on commit `b52bcb2`
+(30 checks passed, the frozen check among them). Run 014 repeats run 011
+(commit `a5c185d`) on the same routed database, with the SRAM drawn as its
+LEF pins in the GDS, and gave every figure of run 011. The figures are
+recorded in `runs/signoff.csv` under `rsmp_eco`. The rows marked "own
+check" come from the project's own scripts on the same layout, which the
+sign-off command does not measure. The rows marked "pair" come from the
+two-copy assembly of release 1.2 (run 013), on which the command runs only
+its layout and deck checks. Release 1.0 (runs 009 and 010) met the same
+targets with the figures of its run records. The release run and a fresh
+clone's `make signoff` on the release commit of 1.2, `e2a945d`, repeated
+every figure of the table (run 015).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, func (sclk 904.22 ps, hclk 4 ns) | >= 0 | +34.3 ps | run 011 |
-| Hold at FF / SS, func | >= 0 | +7.0 ps / +20.2 ps | run 011 |
-| Setup at SS, scan shift (5.0 ns) | >= 0 | +487.1 ps | run 011 |
-| Clock insertion at SS, mean (sclk / hclk) | 250 to 350 ps | 294.6 / 296.4 ps | run 011 |
-| Clock skew / port register skew | 80 ps / 45 ps | 37.9 / 15.9 ps | run 011 |
+| Setup at SS, func (sclk 904.22 ps, hclk 4 ns) | >= 0 | +34.3 ps | run 014 |
+| Hold at FF / SS, func | >= 0 | +7.0 ps / +20.2 ps | run 014 |
+| Setup at SS, scan shift (5.0 ns) | >= 0 | +487.1 ps | run 014 |
+| Clock insertion at SS, mean (sclk / hclk) | 250 to 350 ps | 294.6 / 296.4 ps | run 014 |
+| Clock skew / port register skew | 80 ps / 45 ps | 37.9 / 15.9 ps | run 014 |
 | New flip-flops' clock insertion at SS | 250 to 350 ps | 291.3 to 315.7 ps | own check (`make eco-clock-report-only`) |
-| Throughput | >= 2.21 GS/s | 2.2119 GS/s | run 011 (testbench) |
-| Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 011 (testbench) |
-| Cells (estimate 50,000, ceiling 100,000) | TAPS nearest | 51,642 logic cells at TAPS 9 | run 011 |
-| Die area | 20,200 to 20,212 um2 | 20,211.9 um2 (210.870 x 95.850 um) | run 011 |
-| Die ratio, long edges N/S | 2.19 to 2.21 | 2.200 | run 011, own check (`make eco-check-size-only`) |
+| Throughput | >= 2.21 GS/s | 2.2119 GS/s | run 014 (testbench) |
+| Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 014 (testbench) |
+| Cells (estimate 50,000, ceiling 100,000) | TAPS nearest | 51,642 logic cells at TAPS 9 | run 014 |
+| Die area | 20,200 to 20,212 um2 | 20,211.9 um2 (210.870 x 95.850 um) | run 014 |
+| Die ratio, long edges N/S | 2.19 to 2.21 | 2.200 | run 014, own check (`make eco-check-size-only`) |
 | Utilization at placement | 53% | 52.88% (release 1.0's placement, which the ECO keeps) | own check |
 | SLVT share | <= 28% | 0% | own check |
-| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 1.37% VDD, 1.55% VSS | run 011 |
-| Routing layers | signal M1 to M7, power M8/M9 | signal M2 to M7, pins on M9 | run 011 |
-| DRC (44 of the die's 220 windows), LVS, router violations | none | none | run 011 |
-| Frozen against release 1.0 (ports, pins, pin order, outline, placement, clock tree) | no change outside the listed exceptions | 691 cells added, 230 removed, 0 moved, 0 resized, 1,541 nets rerouted | run 011 |
-| Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 011 |
-| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 011 |
+| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 1.37% VDD, 1.55% VSS | run 014 |
+| Routing layers | signal M1 to M7, power M8/M9 | signal M2 to M7, pins on M9 | run 014 |
+| DRC (44 of the die's 220 windows), LVS, router violations | none | none | run 014 |
+| Frozen against release 1.0 (ports, pins, pin order, outline, placement, clock tree) | no change outside the listed exceptions | 691 cells added, 230 removed, 0 moved, 0 resized, 1,541 nets rerouted | run 014 |
+| Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 014 |
+| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 014 |
 | Liberty views against the extracted block | within 5 ps | 4.45 ps worst (SS clock to output) | own check (`make eco-check-views-only`) |
-| Two-copy timing bus, setup at SS (views / flat) | >= 0 | +420.5 / +421.0 ps | own check (`make eco-pair-timing-only`) |
-| Two-copy timing bus, hold at SS (views / flat) | >= 0 | +195.0 / +195.0 ps | own check |
-| Two-copy timing bus, setup at FF (views / flat) | >= 0 | +642.4 / +642.6 ps | own check |
-| Two-copy timing bus, hold at FF (views / flat) | >= 0 | +95.6 / +95.7 ps | own check |
-| Power at SS (workload) | | 106.7 mW | run 011 |
+| Two-copy timing bus on the assembled pair, setup at SS (views / flat) | >= 0 | +420.5 / +421.0 ps | own check (`make pair-timing`), run 013 |
+| Two-copy timing bus, hold at SS (views / flat) | >= 0 | +195.0 / +195.0 ps | own check, run 013 |
+| Two-copy timing bus, setup at FF (views / flat) | >= 0 | +642.4 / +642.6 ps | own check, run 013 |
+| Two-copy timing bus, hold at FF (views / flat) | >= 0 | +95.6 / +95.7 ps | own check, run 013 |
+| Pair outline, two copies with no gap | 40,423.0 to 40,424.5 um2, ratio 1.095 to 1.105 | 40,423.8 um2 (210.870 x 191.700 um), 1.100 | pair, run 013 |
+| Pair LVS: each port to its copy's pin, each bus bit to its partner | pass | pass | pair, run 013 |
+| Pair grid: VDD and VSS each one net through both copies | pass | pass | pair, run 013 |
+| Pair routing, placement and macros (the block's LEF, GDS and Liberty) | pass | pass | pair, run 013 |
+| Pair DRC, 88 of 440 windows a run | no marker | none in five draws; 29 of the 44 seam windows and both at the bus crossing checked | pair, run 013 |
+| Two-copy testbench, copies at SYNC_DELAY 1 and 0 | identical outputs, same latency | 37 passed, latency 12 and 12 | own check (`make pair-test`) |
+| Power at SS (workload) | | 106.7 mW | run 014 |
 
 Run numbers refer to the records in `runs/`. The own checks ran on the
-layout of run 011, built from the same tree.
+layout of run 014, built from the same tree.
 
 ## Closed and open
 
-Release 1.1 is signed off at every target on the ECO layout of run 011. The
+Release 1.1 is signed off at every target on the ECO layout of run 014. The
 pending list is empty. The change request (CR-1 in
 `doc/design_review.rst`) is the only reason for the RTL change, which
 stands as `eco/sat_status.patch` on a copy of the frozen sources. The ECO
 stage rebuilds the layout from the routed database of release 1.0, which
-`make route` rebuilds from the sources of 1.0 in this tree. The flat
-two-copy timing joins the copies at the seam, so the timer no longer warns
-of seam nets without resistors. The reset check reads every writable
-register back after each reset, and the scan check reads every chain at its
-`scan_out` port; both have planted faults.
+`make route` rebuilds from the sources of 1.0 in this tree. The reset check
+reads every writable register back after each reset, and the scan check
+reads every chain at its `scan_out` port; both have planted faults.
+
+Release 1.2 is the two-copy assembly of the signed-off block. Every check
+that the command ran on the pair passed in run 013, the two-copy
+testbench passes in CI and fails on its planted fault, and the bus meets
+setup and hold on the assembly at SS and FF. The pair's verdict is
+`SIGNOFF PARTIAL` by design (`doc/design_review.rst`, DR-11 and DR-12).
 
 Open points that no check fails:
 
+- The deck checks 88 of the pair's 440 windows in a run. Five draws checked
+  29 of the 44 windows that touch the seam, among them the one just below
+  the seam at the bus crossing (c2r9) in every draw and the one just above
+  it (c2r10) in one. These 15 seam windows were never checked: c0r10,
+  c1r9, c6r10, c7r10, c9r9, c11r10, c12r9, c15r10, c17r9, c17r10, c18r10,
+  c19r9, c19r10, c20r9 and c21r9 (column and row of 9.585 um windows from
+  the south-west corner, `runs/013-pair-assembly.rst`).
+- The pair stands for the seams of a column, not for the column. It does
+  not show the drop along the straps of eight copies fed only at their
+  ends, nor the skew that the chip's clock trees leave between copies.
+- The block's height is no whole number of M4 or M6 pitches, so the pins
+  of every odd copy lie 42 nm off a track grid that runs on from copy 0.
+  The pair repeats the tracks in each copy (`doc/integration.rst`).
+- The pair's own wires (0.144 um of M5 for each bus bit, and the ports) are
+  extracted with resistances estimated from their size, because the
+  technology LEF gives none. They add under 1.3 ps to any path.
 - The SRAM's Liberty view is typical only, so slack through the SRAMs is an
   estimate (derated by 10%), and so are its power and the IR drop at the
   SRAMs. The sign-off command counts each SRAM at its Liberty power
-  (6.1 mW) plus the specification's 2 mW.
-- The DRC deck of an ordinary sign-off run covers 44 of the die's 220
+  (6.1 mW) plus the specification's 2 mW. The SRAM has no layout, and the
+  GDS of release 1.1 carries its LEF pins in its place (run 014).
+- The DRC deck of an ordinary sign-off run covers 44 of the block's 220
   windows.
+- The command's check of the RTL against the netlist (`rtl`) rests 1,300
+  of its 36,630 compare points (the direct taps of the cross-branch sum) on
+  20,000 random cycles rather than a proof (a note of run 014). Its
+  equivalence check (`equiv`) passes in full with `scan_en` at 0.
 - One mutant survives: a clock gate's test enable held at 1, which changes
   power only and no value at the ports.
 - The testbench cannot see on which `sclk` edge an AHB-Lite access lands,
   so its "meet" cases, and the set of `SAT_STATUS` meeting a clear or a
   read, check that each outcome matches an edge of the transfer's window,
   not the edge itself. A set on edge 12 or 14 instead of 13 would pass it.
-- 27 of the 34 new flip-flops share one clock leaf (`clknet_leaf_76_sclk`),
-  because the ECO takes the leaf of the nearest flip-flop that `sclk`
-  reaches ungated and most of them lie nearest the same input register.
-  That leaf now arrives at 315.7 ps and the `sclk` skew rose from 29.2 to
-  37.9 ps, inside the 250 to 350 ps window and the 80 ps bound. Spreading
-  the new sinks over several leaves, or a leaf buffer of their own, would
-  give the skew back.
+- The two-copy testbench runs the RTL at the default `TAPS` only, and
+  leaves out `ARM_TIME`, `SAT_STATUS`, strobes near a reset's edges and an
+  access in flight when a reset asserts (`tests/README.rst`).
+- 27 of the 34 new flip-flops of release 1.1 share one clock leaf
+  (`clknet_leaf_76_sclk`), because the ECO takes the leaf of the nearest
+  flip-flop that `sclk` reaches ungated. That leaf arrives at 315.7 ps and
+  the `sclk` skew rose from 29.2 to 37.9 ps, inside the 250 to 350 ps
+  window and the 80 ps bound. Spreading the new sinks over several leaves
+  would give the skew back.
 - The Liberty views are 4.45 ps from the block at the hold arc of
   `dout_tag0[1]` (0.57 ps in 1.0), because the tag registers now also drive
   the status decode. It is under the 5 ps bar, with little margin.
@@ -107,8 +154,40 @@ Open points that no check fails:
   flip-flop, and it never captures (`tests/README.rst`).
 - The three SPEF files of the hand-off are identical, because the kit has
   one set of RC rules for every corner.
-- No column of copies has been assembled or checked for DRC, and the LEF
-  abstract has not been compared with the GDS.
+
+## Release 1.2
+
+Release 1.2 is commit `e2a945d`, tagged `rsmp-1.2`. It adds no
+function and keeps the block of release 1.1. What it adds:
+
+- `rsmp_pair`, two copies of the release 1.1 block abutted at the seam
+  (`pair/rsmp_pair.sv`, `flow/pair.tcl`, `make pair`), described in
+  `doc/floorplan.rst` and `doc/plan.rst`. The bus bits are joined by the
+  touch of their pins and an M5 wire of the pair's own over each pair of
+  pins. VDD and VSS are the M9 straps of both copies, joined at the seam.
+- `signoff/rsmp_pair.toml`, with the locked pair limits and the block and
+  the SRAM as macros. `make pair-checks` runs the command's macros,
+  placement, routing, grid, drc, lvs and goals checks on the pair, and
+  `make pair-drc-seeds` four more draws of the deck's windows.
+  `make pair-seam-only` lists the seam windows that they checked.
+- `make pair-timing` times the bus on the assembled pair.
+- `make pair-test`, the two-copy testbench, in CI.
+- The GDS of release 1.1 now draws the SRAM as its LEF pins (run 014), and
+  the block was signed off whole again on it.
+
+The pair's verdict is `SIGNOFF PARTIAL` by design: the command judges a
+level's port buffers, port budgets, timing, power and IR drop by its own
+cells and registers, and the pair has none, so those checks stay with the
+block's whole sign-off (run 014). The release run
+`signoff run signoff/rsmp_eco.toml --release` on the release commit gave
+**SIGNOFF PASS** with nothing pending (run 015): 31 checks passed, among
+them all twelve planted faults (the two-copy testbench's and the bus fault
+on the assembled pair included) and the record check against the figures
+of the table. `make signoff` from a fresh clone of `e2a945d` rebuilt
+release 1.0, the ECO layout (the same DEF), the views and the pair in 77
+minutes, signed the block off whole again, passed the pair's seven checks
+and four deck draws with the same seam windows, and repeated every figure
+of the table in its own checks (run 015).
 
 ## Release 1.1
 
@@ -193,15 +272,15 @@ It runs the testbench with coverage and mutants and the locked limits, the flow 
 global placement, the equivalence of the placed netlist with the RTL, the
 early sign-off of the placed design, the floorplan and scan check, the
 four-state reset check and the scan shift check, then the testbench,
-coverage, mutants and reset check of release 1.1, and ends with a count of
-passed and failed checks.
+coverage, mutants and reset check of release 1.1 and the two-copy
+testbench, and ends with a count of passed and failed checks.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make equivalence`, `early`, `check-floorplan` | Flow checks of the placed design |
 | `make cts`, `route`, `final` | Clock trees, routing, final database, GDS, layout picture and chain view |
-| `make signoff` | Release 1.1: the base layout, the ECO, the whole sign-off run and the own checks (clock report, size, views, two-copy timing, reset, scan) |
+| `make signoff` | Releases 1.1 and 1.2: the base layout, the ECO, the pair, the block's whole sign-off run, the pair's checks and deck draws, and the own checks (clock report, size, views, two-copy timing, reset, scan, two-copy testbench) |
 | `make signoff-base` | The same for release 1.0 alone (`signoff/rsmp.toml`) |
 | `make eco-sources`, `eco-synth`, `eco`, `eco-final` | Copy and patch of the sources, their synthesis, the ECO of the routed database, and its final database, GDS and chain view |
 | `make eco-views`, `eco-handoff` | Views and hand-off set of release 1.1 in `build/rsmp_eco/` |
@@ -210,6 +289,8 @@ passed and failed checks.
 | `make handoff` | The hand-off set in `build/rsmp/handoff/`: GDS, LEF, Liberty, routed netlist and DEF, SPEF, SDC of both modes, chain view, and `MANIFEST` with sizes and checksums |
 | `make xprop`, `scan` | Four-state reset check, scan shift and chain order check (`tests/README.rst`) |
 | `make function-checks` | Testbench, mutants and limits through the sign-off command |
+| `make pair`, `pair-checks`, `pair-drc-seeds`, `pair-seam-only` | The two-copy assembly in `build/rsmp_pair/`, the command's checks on it, four more draws of the deck, and the seam windows that the draws checked |
+| `make pair-timing`, `pair-test` | Timing bus on the assembled pair at SS and FF, and the two-copy testbench |
 
 Each stage saves its database under `build/rsmp/` and runs again only when
 the content of its inputs changes. Each own check `X` also has a target
@@ -219,18 +300,20 @@ faults of `signoff/rsmp.toml` use.
 The project needs the sign-off command `signoff`, which judges every build
 against `signoff/rsmp.limits.toml`, and the synthesis, layout, simulation and
 equivalence tools that `tools/README.rst` lists with their versions. Only a
-`SIGNOFF PASS` of `signoff run signoff/rsmp_eco.toml` (release 1.1) or
-`signoff/rsmp.toml` (release 1.0) is a sign-off.
+`SIGNOFF PASS` of `signoff run signoff/rsmp_eco.toml` (release 1.1 and the
+block of 1.2) or `signoff/rsmp.toml` (release 1.0) is a sign-off. The runs
+on `signoff/rsmp_pair.toml` end in `SIGNOFF PARTIAL` by design.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `eco/` | Patch of release 1.1 to a copy of the frozen sources, its design description and the registers it changes |
+| `pair/` | The two-copy assembly's RTL and design description |
 | `doc/` | Specification (`plan.rst`), interface and registers (`interface.rst`), floorplan, coefficients, integration notes, review findings |
 | `rtl/`, `macros/` | RTL, one module per file, and the bank SRAM's simulation model |
 | `model/`, `tb/` | Bit-exact reference model and the self-checking testbench |
-| `tests/`, `sim/` | Own checks (four-state reset, scan shift) and the kit cell models they use |
+| `tests/`, `sim/` | Own checks (four-state reset, scan shift, two-copy testbench) and the kit cell models they use |
 | `constraints/` | Constraints by mode |
 | `flow/`, `scripts/` | Layout scripts and settings, own checks of the layout |
 | `tools/` | Everything that names a particular tool |
