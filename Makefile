@@ -505,6 +505,7 @@ pair-drc-seeds-only:
 pair-seam-only:
 	$(PYTHON_EXE) scripts/seam_windows.py build/signoff/rsmp_pair $(foreach seed,$(PAIR_SEEDS),build/signoff/rsmp_pair-drc-$(seed)) \
 	  | tee build/rsmp_pair/seam_windows.txt
+	$(PYTHON_EXE) scripts/seam_spacing.py $(PAIR_LAYOUT_DIR)/rsmp_pair.gds | tee build/rsmp_pair/seam_spacing.txt
 
 # Two-copy testbench on the sources of release 1.1, bus joined at the seam
 .PHONY: pair-test

@@ -460,8 +460,10 @@ fails to meet at the seam.
 
 The picture shows the window x = 19.8 to 23.4 um and y = 95.25 to
 96.45 um, with the seam as a black line. The M5 bus bits run through it,
-and the nearest wires of the copies on other layers stay about 0.1 um from
-each other across it.
+and the nearest shapes of the two copies that do not join lie 0.104 um
+apart on M3, 0.114 um on M4 and 0.067 um on M5 (``make pair-seam-only``,
+which runs ``scripts/seam_spacing.py`` on the pair's GDS; figures of the
+pair built in run 015).
 
 SRAM in the GDS
 ~~~~~~~~~~~~~~~

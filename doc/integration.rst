@@ -108,8 +108,12 @@ since each seam is the same:
 - The deck found no marker in any window that it checked. It checks a
   fifth of the pair's windows in a run, so run 013 lists the seam windows
   that five draws checked and those that none did.
-- The nearest wires of the two copies on M3 and M4 stay about 0.1 um apart
-  across the seam, more than the kit's spacing on these layers.
+- Across the seam, the nearest shapes of the two copies that do not join
+  lie 0.104 um apart on M3, 0.114 um on M4 and 0.067 um on M5, and none
+  lie within 0.5 um on M1, M2 or M6 to M9; only the 49 bus pins on M5 and
+  the 38 M9 straps touch (``scripts/seam_spacing.py`` on the pair's GDS of
+  run 015, a measurement, not a check; the deck judges the spacing in the
+  windows that it checks).
 
 Tracks
 ~~~~~~

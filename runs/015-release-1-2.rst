@@ -70,6 +70,22 @@ of the release run), its views and hand-off, and the pair, and ran:
   RTL and on the netlist; the scan check 64 of 64; the two-copy testbench
   37 of 37, latency 12 cycles in both copies.
 
+After the release, ``scripts/seam_spacing.py`` (now part of ``make
+pair-seam-only``) measured the pair's GDS of this clone, the nearest
+shapes of the two copies across the seam that do not join::
+
+    seam_spacing: M1: no shapes of the two copies within 0.5 um of each other; 0 shapes of copy 0 touch copy 1
+    seam_spacing: M3: nearest 0.104 um at (22.761, 95.841); 0 shapes of copy 0 touch copy 1
+    seam_spacing: M4: nearest 0.114 um at (23.697, 95.841); 0 shapes of copy 0 touch copy 1
+    seam_spacing: M5: nearest 0.067 um at (25.524, 95.819); 49 shapes of copy 0 touch copy 1
+    seam_spacing: M9: no shapes of the two copies within 0.5 um of each other; 38 shapes of copy 0 touch copy 1
+
+M2 and M6 to M8 read as M1. The three nearest spots lie at the bus crossing,
+in c2r9 just below the seam, a window that every draw of the deck checked
+(run 013). The
+script refuses a GDS that is not the pair of two copies (it was run on the
+block's GDS, and stopped).
+
 The pictures of the pair and the seam came out identical to
 ``doc/pair.png`` and ``doc/seam.png``. Every figure of the README's table
 repeated.

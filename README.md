@@ -169,7 +169,8 @@ function and keeps the block of release 1.1. What it adds:
   the SRAM as macros. `make pair-checks` runs the command's macros,
   placement, routing, grid, drc, lvs and goals checks on the pair, and
   `make pair-drc-seeds` four more draws of the deck's windows.
-  `make pair-seam-only` lists the seam windows that they checked.
+  `make pair-seam-only` lists the seam windows that they checked, and
+  measures the nearest shapes of the two copies across the seam.
 - `make pair-timing` times the bus on the assembled pair.
 - `make pair-test`, the two-copy testbench, in CI.
 - The GDS of release 1.1 now draws the SRAM as its LEF pins (run 014), and
@@ -289,7 +290,7 @@ testbench, and ends with a count of passed and failed checks.
 | `make handoff` | The hand-off set in `build/rsmp/handoff/`: GDS, LEF, Liberty, routed netlist and DEF, SPEF, SDC of both modes, chain view, and `MANIFEST` with sizes and checksums |
 | `make xprop`, `scan` | Four-state reset check, scan shift and chain order check (`tests/README.rst`) |
 | `make function-checks` | Testbench, mutants and limits through the sign-off command |
-| `make pair`, `pair-checks`, `pair-drc-seeds`, `pair-seam-only` | The two-copy assembly in `build/rsmp_pair/`, the command's checks on it, four more draws of the deck, and the seam windows that the draws checked |
+| `make pair`, `pair-checks`, `pair-drc-seeds`, `pair-seam-only` | The two-copy assembly in `build/rsmp_pair/`, the command's checks on it, four more draws of the deck, the seam windows that the draws checked, and the nearest shapes of the two copies across the seam |
 | `make pair-timing`, `pair-test` | Timing bus on the assembled pair at SS and FF, and the two-copy testbench |
 
 Each stage saves its database under `build/rsmp/` and runs again only when
