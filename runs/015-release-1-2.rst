@@ -76,8 +76,8 @@ shapes of the two copies across the seam that do not join::
 
     seam_spacing: M1: no shapes of the two copies within 0.5 um of each other; 0 shapes of copy 0 touch copy 1
     seam_spacing: M3: nearest 0.104 um at (22.761, 95.841); 0 shapes of copy 0 touch copy 1
-    seam_spacing: M4: nearest 0.114 um at (23.697, 95.841); 0 shapes of copy 0 touch copy 1
-    seam_spacing: M5: nearest 0.067 um at (25.524, 95.819); 49 shapes of copy 0 touch copy 1
+    seam_spacing: M4: nearest 0.114 um at (19.803, 95.841); 0 shapes of copy 0 touch copy 1
+    seam_spacing: M5: nearest 0.067 um at (25.524, 95.817); 49 shapes of copy 0 touch copy 1
     seam_spacing: M9: no shapes of the two copies within 0.5 um of each other; 38 shapes of copy 0 touch copy 1
 
 M2 and M6 to M8 read as M1. The three nearest spots lie at the bus crossing,

@@ -43,12 +43,15 @@ def main(path):
         nearest = None
         for near, far in ((south.not_interacting(north), north), (north.not_interacting(south), south)):
             for pair in near.separation_check(far, int(round(REACH / dbu))).each():
-                if nearest is None or pair.distance() < nearest[0]:
-                    nearest = (pair.distance(), pair.bbox().center().to_dtype(dbu))
+                centre = pair.bbox().center()
+                # The smallest distance, and of equal ones the south-western, so that runs agree
+                candidate = (pair.distance(), centre.x, centre.y)
+                if nearest is None or candidate < nearest:
+                    nearest = candidate
         if nearest is None:
             text = f"no shapes of the two copies within {REACH} um of each other"
         else:
-            text = f"nearest {nearest[0] * dbu:.3f} um at ({nearest[1].x:.3f}, {nearest[1].y:.3f})"
+            text = f"nearest {nearest[0] * dbu:.3f} um at ({nearest[1] * dbu:.3f}, {nearest[2] * dbu:.3f})"
         print(f"seam_spacing: {name}: {text}; {joins} shapes of copy 0 touch copy 1")
 
 
