@@ -110,7 +110,8 @@ ignore writes.
 Address     Name                    Access  Reset        Fields
 ==========  ======================  ======  ===========  ===============================================
 ``0x000``   ``ID``                  RO      0x5253_4D50  Block identifier
-``0x004``   ``CAPS``                RO      see fields   [7:0] ``TAPS``, [15:8] channels (32)
+``0x004``   ``CAPS``                RO      see fields   [7:0] ``TAPS``, [15:8] channels (32),
+                                                         [23:16] ``METAL_REV``
 ``0x008``   ``CTRL``                RW      0            [3:0] ``SYNC_DELAY``, [8] ``ARM_TIME_EN``
 ``0x00C``   ``ARM``                 RW1S    0            Bit c: channel c is armed. Writing 1 arms, 0 has no effect
 ``0x010``   ``DISARM``              WO      0            Writing 1 to bit c disarms channel c. Reads zero
@@ -129,6 +130,13 @@ Address     Name                    Access  Reset        Fields
 
 ``SAT_STATUS`` was added in release 1.1. In release 1.0 its address is not
 in the table and gives an ERROR response.
+
+``CAPS.METAL_REV`` is the metal revision of the block. It reads 0 in
+releases 1.0 to 1.2 and 1 in release 1.3, which changes the metal layers
+only. Software and production test read it to tell the two apart, since
+every other register behaves alike in both. With ``TAPS`` = 9, ``CAPS``
+reads 0x0000_2009 in releases 1.0 to 1.2 and 0x0001_2009 in release 1.3.
+Bits 31:24 read as zero.
 
 Read ``SYNC_TIME_LO`` first. The read copies bits 47:32 of the same capture
 into a holding register in the same ``sclk`` cycle, and ``SYNC_TIME_HI``

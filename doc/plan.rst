@@ -191,6 +191,15 @@ write of 1 clears it on any other edge. The flags, the status and the lanes
 are cleared by the sample domain's reset. ``SAT_STATUS`` was added in
 release 1.1 by a functional change of the routed layout of release 1.0.
 
+Metal revision
+~~~~~~~~~~~~~~
+
+``CAPS`` bits 23:16 hold ``METAL_REV``, a constant that names the metal
+revision. It is 0 in releases 1.0 to 1.2 and 1 in release 1.3, which makes
+the change on the spare cells of release 1.1 and the metal layers alone. A
+read of ``CAPS`` returns ``{8'd0, METAL_REV, 8'd32, TAPS}``. The next metal
+change sets the next value.
+
 Slot table and configuration state
 ----------------------------------
 

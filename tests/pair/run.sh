@@ -28,7 +28,7 @@ if [ "$THREADS" -gt 4 ]; then
   THREADS=4
 fi
 simulator=${SIMULATE:-$root/tools/simulate.sh}
-bench=$root/tests/pair/rsmp_pair_tb.sv
+bench=$source/tests/pair/rsmp_pair_tb.sv
 listing=$root/eco/rsmp_eco.json
 log=$work/sim.log
 started=$SECONDS
@@ -42,7 +42,7 @@ finish() {
   exit
 }
 
-# List the sources of release 1.1 on --source, then the model, the SRAM and kit models and the bench
+# List the sources on --source, then the model, the SRAM and kit models and the bench of that copy
 echo "pair: sources from $source, seed $seed, $THREADS threads"
 if ! python3 - "$listing" "$source" "$bench" > "$work/files.f" <<'EOF'
 import json, os, sys
