@@ -238,7 +238,7 @@ layout-timing: final
 
 # Whole sign-off of the routed design of release 1.0 and the project's own checks. The views come
 # first, because the planted faults of the sign-off run time them. make signoff signs off the
-# current release, 1.1, further below.
+# current release, 1.3, further below.
 signoff-base: views
 	signoff run signoff/rsmp.toml
 	@$(MAKE) --no-print-directory clock-report-only CLOCK_STAGE=final
@@ -435,21 +435,19 @@ eco-pair-timing-only:
 eco-handoff: eco-views
 	@$(ECO_MAKE) handoff-only
 
-# Whole sign-off of release 1.1, the checks of the two-copy assembly of release 1.2, and the
-# project's own checks. The pair's checks take the block's report of the run before them.
-signoff: eco-views pair
+# Whole sign-off of release 1.1 and its own checks
+.PHONY: signoff-eco
+signoff-eco: eco-views
 	signoff run signoff/rsmp_eco.toml
-	@$(MAKE) --no-print-directory -j 2 pair-checks-only pair-drc-seeds-only
-	@$(MAKE) --no-print-directory pair-seam-only
-	@$(MAKE) --no-print-directory eco-clock-report-only eco-check-size-only eco-check-views-only \
-	  eco-pair-timing-only eco-xprop-only eco-scan-only pair-test
+	@$(MAKE) --no-print-directory eco-clock-report-only eco-check-size-only eco-check-views-only eco-xprop-only \
+	  eco-scan-only pair-test
 
 # Release 1.2: two copies of the release 1.1 block abutted at the seam, for the qualification of the
 # seam. The pair is built from the block's hand-off and adds no cell of its own.
 PAIR_BUILD := build/rsmp_pair
 PAIR_SYNTH_DIR := $(PAIR_BUILD)/synth
 PAIR_LAYOUT_DIR := $(PAIR_BUILD)/layout
-PAIR_BLOCK := $(ECO_BUILD)/handoff
+PAIR_BLOCK := $(METAL_BUILD)/handoff
 PAIR_RTL := pair/rsmp_pair.sv
 PAIR_SYNTH_LIBS := $(KIT_LIBS)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
   $(KIT_LIBS)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz $(PAIR_BLOCK)/rsmp_SS.lib
@@ -460,7 +458,7 @@ PAIR_KEY = $(call content_key,$(PAIR_RTL) $(PAIR_SYNTH_LIBS) $(PAIR_BLOCK)/rsmp.
 export PAIR_SYNTH_DIR
 
 .PHONY: pair pair-stage
-pair: eco-handoff
+pair: metal-handoff
 	@$(MAKE) --no-print-directory pair-stage
 pair-stage: $(PAIR_BUILD)/key-$(PAIR_KEY)
 $(PAIR_BUILD)/key-%:
@@ -478,7 +476,7 @@ $(PAIR_BUILD)/key-%:
 # Timing bus of the assembled pair, each copy by its view and flat, at SS and FF
 .PHONY: pair-timing
 pair-timing: pair
-	@$(MAKE) --no-print-directory eco-pair-timing-only
+	@$(MAKE) --no-print-directory metal-pair-timing-only
 
 # Sign-off checks of the pair, which is no signed-off level: its verdict is PARTIAL by design, since
 # the block's whole sign-off judges the ports' buffers and budgets and the IR drop
@@ -511,6 +509,147 @@ pair-seam-only:
 .PHONY: pair-test
 pair-test: eco-sources
 	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 tests/pair/run.sh --source $(ECO_SOURCES) --work $(PAIR_BUILD)/tests/pair
+
+# Release 1.3: the metal revision in CAPS and two electrical repairs, as a metal-only change on the
+# spare cells of release 1.1. eco/metal_rev.patch changes the copy of the sources after the patch of
+# release 1.1, and flow/metal.tcl joins spare cells and routes the changed nets on the routed
+# database of 1.1, with no cell added, removed, moved or resized.
+METAL_BUILD := build/rsmp_metal
+METAL_SOURCES := $(METAL_BUILD)/src
+METAL_PATCHES := $(ECO_PATCH) eco/metal_rev.patch
+METAL_DESIGN := eco/rsmp_metal.json
+METAL_SOURCES_KEY = $(call content_key,$(METAL_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f),)
+
+.PHONY: metal-sources metal-sources-stage metal-synth
+metal-sources:
+	@$(MAKE) --no-print-directory metal-sources-stage
+metal-sources-stage: $(METAL_SOURCES)/key-$(METAL_SOURCES_KEY)
+$(METAL_SOURCES)/key-%:
+	rm -rf $(METAL_SOURCES)
+	mkdir -p $(METAL_SOURCES)
+	cp -r $(ECO_COPIED) $(METAL_SOURCES)/
+	for patch in $(METAL_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(METAL_SOURCES) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Synthesis of the sources of 1.3, the reference of the metal change's proofs and of equivalence
+metal-synth: metal-sources
+	@$(MAKE) --no-print-directory synth-stage BUILD=$(METAL_BUILD) DESIGN_JSON=$(METAL_DESIGN)
+
+# Metal change on the routed layout of 1.1: the mapping is proved against the synthesized sources of
+# 1.3, the pins are joined, the changed nets are routed with every other wire held, and their routes
+# are spliced into the patched DEF
+METAL_DIR := $(METAL_BUILD)/metal
+METAL_MAP := eco/metal_rev.map
+METAL_CLOCK_MOVES := eco/clock_moves.map
+METAL_JOINS := $(METAL_MAP) $(METAL_CLOCK_MOVES)
+METAL_BASE_DB := $(ECO_BUILD)/final/final.odb
+METAL_PROOF_COMMAND = python3 scripts/eco_patch.py --base $(ECO_BUILD)/final/rsmp.v --new $(METAL_BUILD)/synth/rsmp.v \
+  --libs $(SLOW_LIBS) $(MACRO_LIBS) --map $(METAL_MAP) --ignore 'port:scan_out* spare_*'
+METAL_KEY = $(call content_key,$(METAL_BASE_DB) $(ECO_BUILD)/final/rsmp.v $(METAL_BUILD)/synth/rsmp.v $(METAL_JOINS) \
+  scripts/eco_patch.py scripts/splice_def.py $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl \
+  flow/metal_edit.tcl flow/metal_route.tcl flow/metal_finish.tcl,$(LAYOUT_VERSION) $(SLOW_LIBS))
+
+.PHONY: metal metal-stage metal-proof-only metal-final
+metal: metal-synth
+	@$(MAKE) --no-print-directory metal-stage
+metal-stage: $(METAL_DIR)/key-$(METAL_KEY)
+$(METAL_DIR)/key-%:
+	rm -rf $(METAL_DIR)
+	mkdir -p $(METAL_DIR)
+	$(METAL_PROOF_COMMAND) 2>&1 | tee $(METAL_DIR)/proof.log
+	STAGE_DIR=$(METAL_DIR) METAL_BASE_DB=$(METAL_BASE_DB) METAL_JOINS="$(METAL_JOINS)" \
+	  $(LAYOUT) flow/metal_edit.tcl 2>&1 | tee $(METAL_DIR)/edit.log
+	$(CHECK_LAYOUT_LOG) $(METAL_DIR)/edit.log
+	STAGE_DIR=$(METAL_DIR) $(LAYOUT) flow/metal_route.tcl 2>&1 | tee $(METAL_DIR)/route.log
+	$(CHECK_LAYOUT_LOG) $(METAL_DIR)/route.log
+	python3 scripts/splice_def.py $(METAL_DIR)/patched.def $(METAL_DIR)/routed.def $(METAL_DIR)/changed_nets.txt \
+	  $(METAL_DIR)/spliced.def 2>&1 | tee $(METAL_DIR)/splice.log
+	STAGE_DIR=$(METAL_DIR) $(LAYOUT) flow/metal_finish.tcl 2>&1 | tee $(METAL_DIR)/finish.log
+	$(CHECK_LAYOUT_LOG) $(METAL_DIR)/finish.log
+	touch $@
+
+# Timed trial of the clock moves: candidate leaves near each flip-flop of 1.1 on the crowded leaf,
+# routed as the metal change routes them and timed at SS and FF; the moves that keep hold at or above
+# 0 are written to eco/clock_moves.map
+TRIAL_DIR := $(METAL_BUILD)/clock_trial
+.PHONY: metal-clock-trial
+metal-clock-trial: metal-synth
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)
+	METAL_BASE_DB=$(METAL_BASE_DB) CANDIDATES=$(TRIAL_DIR)/candidates.map \
+	  $(LAYOUT) flow/clock_candidates.tcl 2>&1 | tee $(TRIAL_DIR)/candidates.log
+	@$(MAKE) --no-print-directory metal-stage METAL_DIR=$(TRIAL_DIR)/metal METAL_CLOCK_MOVES=$(TRIAL_DIR)/candidates.map
+	STAGE_DIR=$(TRIAL_DIR) TRIAL_DB=$(TRIAL_DIR)/metal/metal.odb TRIAL_MOVES=$(TRIAL_DIR)/candidates.map \
+	  TRIAL_KEPT=$(METAL_CLOCK_MOVES) $(LAYOUT) flow/clock_trial.tcl 2>&1 | tee $(TRIAL_DIR)/trial.log
+
+# Proof of the mapping alone, for its planted fault
+metal-proof-only:
+	$(METAL_PROOF_COMMAND)
+
+# Final database, DEF, netlist, GDS and picture of the metal change
+metal-final: metal
+	@$(MAKE) --no-print-directory final-stage BUILD=$(METAL_BUILD) FINAL_INPUT_DB=$(METAL_DIR)/metal.odb \
+	  GDS_MERGE_OPTIONS=--black-box-pins
+
+# Own checks of the metal layout, each on the files in build/ as they stand
+METAL_MAKE := $(MAKE) --no-print-directory BUILD=$(METAL_BUILD) DESIGN_JSON=$(METAL_DESIGN) \
+  SIGNOFF_CONFIG=signoff/rsmp_metal.toml EXTRACT_DIR=build/signoff/extract_metal
+.PHONY: metal-views metal-xprop metal-xprop-only metal-scan-only metal-clock-report-only metal-check-size-only \
+  metal-check-views-only metal-pair-timing-only metal-handoff metal-pair-test metal-function-checks metal-windows-only
+metal-views: metal-final
+	@$(METAL_MAKE) extract-stage
+	@$(METAL_MAKE) views-stage
+metal-xprop: metal-synth
+	@$(MAKE) --no-print-directory metal-xprop-only
+metal-xprop-only:
+	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 $(METAL_SOURCES)/tests/xprop/run.sh --source $(METAL_SOURCES) \
+	  --netlist $(METAL_BUILD)/synth/rsmp.v --work $(METAL_BUILD)/tests/xprop
+metal-scan-only:
+	@$(METAL_MAKE) scan-only SCAN_STAGE=final SCAN_RECORD=$(ECO_DIR)/eco.log SCAN_SPARES='--spares spare_'
+metal-clock-report-only:
+	CLOCK_WATCH='u_regs.sat_status*/CLK u_output.dout_saturated*/CLK' CLOCK_SPARES='spare_*' \
+	  $(METAL_MAKE) clock-report-only CLOCK_STAGE=final
+metal-check-size-only:
+	@$(METAL_MAKE) check-size-only SIZE_DEFS="place:$(PLACE_DIR)/rsmp.def final:$(METAL_BUILD)/final/rsmp.def"
+metal-check-views-only:
+	@$(METAL_MAKE) check-views-only
+metal-pair-timing-only:
+	@$(METAL_MAKE) pair-timing-only PAIR_NETLIST=$(PAIR_LAYOUT_DIR)/rsmp_pair.v PAIR_SPEF=$(PAIR_LAYOUT_DIR)/rsmp_pair.spef
+metal-handoff: metal-views
+	@$(METAL_MAKE) handoff-only
+metal-function-checks: metal-sources
+	signoff run signoff/rsmp_metal.toml --only lock,design,bench,coverage,mutants --out build/signoff/metal-function -j 4
+
+# Two-copy testbench on the sources of release 1.3
+metal-pair-test: metal-sources
+	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 tests/pair/run.sh --source $(METAL_SOURCES) --work $(PAIR_BUILD)/tests/pair
+
+# Windows of the block that hold changed shapes, and the deck runs that checked them
+METAL_SEEDS := 2 3 4 5
+.PHONY: metal-drc-seeds-only
+metal-drc-seeds-only:
+	mkdir -p build/signoff
+	status=0; for seed in $(METAL_SEEDS); do \
+	  signoff run signoff/rsmp_metal.toml --only drc --seed $$seed --out build/signoff/rsmp_metal-drc-$$seed -j 2 \
+	    > build/signoff/rsmp_metal-drc-$$seed.log 2>&1 & \
+	done; for seed in $(METAL_SEEDS); do wait -n || status=1; done; \
+	for seed in $(METAL_SEEDS); do tail -n 3 build/signoff/rsmp_metal-drc-$$seed.log; done; exit $$status
+metal-windows-only:
+	$(PYTHON_EXE) scripts/metal_windows.py --base $(ECO_BUILD)/final/rsmp.gds --new $(METAL_BUILD)/final/rsmp.gds \
+	  build/signoff/rsmp_metal $(foreach seed,$(METAL_SEEDS),build/signoff/rsmp_metal-drc-$(seed)) \
+	  | tee $(METAL_BUILD)/metal_windows.txt
+
+# Whole sign-off of release 1.3, the windows of its new metal, the pair rebuilt on it with its
+# checks, and the project's own checks. The pair's checks take the block's report of the run before.
+signoff: metal-views pair
+	signoff run signoff/rsmp_metal.toml
+	@$(MAKE) --no-print-directory -j 2 pair-checks-only pair-drc-seeds-only
+	@$(MAKE) --no-print-directory metal-drc-seeds-only
+	@$(MAKE) --no-print-directory pair-seam-only metal-windows-only
+	@$(MAKE) --no-print-directory metal-clock-report-only metal-check-size-only metal-check-views-only \
+	  metal-pair-timing-only metal-xprop-only metal-scan-only metal-pair-test
 
 print-%:
 	@echo $($*)

@@ -567,11 +567,17 @@ def main():
     parser.add_argument("--changed", default="", help="file of register patterns that the change touches")
     parser.add_argument("--scan-map", default="", help="pairs of flip-flop and scan flip-flop masters")
     parser.add_argument("--solver", default="z3-dimacs", help="DIMACS SAT solver command")
-    parser.add_argument("--tcl", required=True, help="patch script to write")
+    parser.add_argument("--tcl", help="patch script to write")
+    parser.add_argument("--map", help="spare mapping of a metal-only change, proved against --new")
     parser.add_argument("--ignore", default="", help="endpoint patterns left out, such as port:scan_out*")
     parser.add_argument("--clock", default="sclk", help="clock port of the new flip-flops")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
+    if arguments.map:
+        prove_mapping(arguments)
+        return
+    if not arguments.tcl:
+        parser.error("--tcl or --map is required")
 
     mask = (1 << VECTOR_BITS) - 1
     log(f"reading {arguments.base} and {arguments.new}")
@@ -864,6 +870,159 @@ def main():
         for name in sorted(dead):
             handle.write(f"eco_remove_inst {{{name}}}\n")
     log(f"wrote {arguments.tcl}: {len(created)} new cells, {len(dead)} removed, {len(touched)} nets touched")
+
+
+# Metal-only change: the base with its spare pins joined as a mapping file says, proved against
+# the netlist synthesized from the changed RTL
+
+def read_mapping(path):
+    new_nets, joins = [], []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            if fields[0] == "net" and len(fields) == 2:
+                new_nets.append(fields[1])
+            elif fields[0] == "connect" and len(fields) == 4:
+                joins.append((fields[1], fields[2], fields[3], number))
+            else:
+                raise SystemExit(f"eco_patch: {path} line {number} is not 'net NAME' or 'connect CELL PIN NET'")
+    return new_nets, joins
+
+
+def prove_mapping(arguments):
+    mask = (1 << VECTOR_BITS) - 1
+    log(f"reading {arguments.base}, {arguments.new} and the mapping {arguments.map}")
+    base_netlist = read_netlist(arguments.base)
+    new_netlist = read_netlist(arguments.new)
+    masters = {master for netlist in (base_netlist, new_netlist) for master, _ in netlist["insts"].values()}
+    cells = read_liberty(arguments.libs, masters)
+    missing = masters - set(cells)
+    if missing:
+        raise SystemExit(f"eco_patch: no Liberty view of {sorted(missing)[:5]}")
+    before = Design(base_netlist, cells, "base")
+    cell_count = len(base_netlist["insts"])
+
+    # Join the pins, checking that each spare input leaves its tie and each new net gets one driver
+    new_nets, joins = read_mapping(arguments.map)
+    known_nets = set(before.driver) | set(before.loads) | set(before.inputs) | set(before.outputs)
+    for net in new_nets:
+        if net in known_nets:
+            raise SystemExit(f"eco_patch: new net {net} already exists in the base")
+    changed_nets = set(new_nets)
+    moved = []
+    for inst, pin, net, number in joins:
+        if inst not in base_netlist["insts"]:
+            raise SystemExit(f"eco_patch: {arguments.map} line {number}: no cell {inst} in the base")
+        master, connections = base_netlist["insts"][inst]
+        cell = cells[master]
+        if pin not in cell["inputs"] and pin not in cell["outputs"] and pin not in cell["clocks"]:
+            raise SystemExit(f"eco_patch: {arguments.map} line {number}: {master} has no pin {pin}")
+        if net not in known_nets and net not in new_nets:
+            raise SystemExit(f"eco_patch: {arguments.map} line {number}: no net {net} in the base or the mapping")
+        old_net = connections.get(pin, [None])[0]
+        if inst.startswith("spare_"):
+            if pin in cell["outputs"]:
+                if old_net is not None:
+                    raise SystemExit(f"eco_patch: spare output {inst}/{pin} already drives {old_net}")
+            elif old_net is None or old_net not in before.driver or \
+                    not before.master(before.driver[old_net][0]).startswith("TIE"):
+                raise SystemExit(f"eco_patch: spare input {inst}/{pin} is not on a tie in the base")
+        elif pin in cell["outputs"]:
+            raise SystemExit(f"eco_patch: {arguments.map} line {number}: output {inst}/{pin} of a base cell moves")
+        connections[pin] = [net]
+        changed_nets.update(net for net in (old_net, net) if net is not None)
+        moved.append(f"{inst}/{pin}")
+    after = Design(base_netlist, cells, "mapped base")
+    if len(base_netlist["insts"]) != cell_count:
+        raise SystemExit("eco_patch: the mapping changed the cell count")
+    drivers = defaultdict(list)
+    for name in base_netlist["order"]:
+        cell = cells[base_netlist["insts"][name][0]]
+        for pin, nets in base_netlist["insts"][name][1].items():
+            if pin in cell["outputs"]:
+                for net in nets:
+                    drivers[net].append(name)
+    for net in sorted(changed_nets):
+        if len(drivers.get(net, [])) > 1:
+            raise SystemExit(f"eco_patch: net {net} has {len(drivers[net])} drivers after the mapping")
+        if net in new_nets and not drivers.get(net) :
+            raise SystemExit(f"eco_patch: new net {net} has no driver")
+    log(f"mapping: {len(joins)} pins joined, {len(new_nets)} new nets, {len(changed_nets)} nets changed, "
+        f"{cell_count} cells before and after")
+
+    # Simulate the mapped base and the new netlist on shared values
+    new = Design(new_netlist, cells, "new")
+    seeds = Seeds(arguments.seed, mask)
+    after.simulate(seeds, mask)
+    new.simulate(seeds, mask)
+    after.mark_clock_nets()
+    log(f"simulated {VECTOR_BITS} random vectors on both netlists")
+
+    # Find the endpoints that the joined pins reach through logic
+    reached = set()
+    queue = deque(net for net in changed_nets if net not in after.clock_nets)
+    seen = set(queue)
+    while queue:
+        net = queue.popleft()
+        for name, pin in after.loads.get(net, []):
+            kind = after.kind(name)
+            if kind == "comb":
+                cell = cells[after.master(name)]
+                for output_pin, output_net in after.pins[name].items():
+                    if output_pin in cell["outputs"] and output_net not in seen:
+                        seen.add(output_net)
+                        queue.append(output_net)
+            else:
+                reached.add(f"{name}/{pin}")
+        if net in after.outputs:
+            reached.add(f"port:{net}")
+
+    # Compare every endpoint, and prove those that the change reaches
+    ignore = arguments.ignore.split()
+    base_points = {point: net for point, net in after.endpoints().items()
+                   if not any(fnmatch.fnmatchcase(point, pattern) for pattern in ignore)}
+    new_points = {point: net for point, net in new.endpoints().items()
+                  if not any(fnmatch.fnmatchcase(point, pattern) for pattern in ignore)}
+    only_base = sorted(set(base_points) - set(new_points))
+    only_new = sorted(set(new_points) - set(base_points))
+    if only_base or only_new:
+        first = (only_base + only_new)[0]
+        raise SystemExit(f"eco_patch: FAIL mapping: {len(only_base)} endpoints only in the base and "
+                         f"{len(only_new)} only in the new netlist, first {first}")
+    differing = [point for point in sorted(new_points)
+                 if new.values[new_points[point]] != after.values[base_points[point]]]
+    if differing:
+        raise SystemExit(f"eco_patch: FAIL mapping: {len(differing)} endpoints of the mapped base differ from "
+                         f"the new netlist in simulation, first {differing[0]}")
+    solver = arguments.solver
+    if solver == "z3-dimacs":
+        wrapper = os.path.join(tempfile.mkdtemp(), "z3-dimacs")
+        with open(wrapper, "w") as handle:
+            handle.write("#!/bin/sh\nexec z3 -dimacs \"$1\"\n")
+        os.chmod(wrapper, 0o755)
+        solver = wrapper
+    prover = Prover(new, after, solver)
+    proved = 0
+    all_points = after.endpoints()
+    outside = sorted(point for point in reached if point not in all_points)
+    if outside:
+        log(f"{len(outside)} pins reached are no functional endpoint (scan data and enables), first {outside[0]}")
+    for point in sorted(point for point in reached if point in all_points):
+        if point not in new_points:
+            if any(fnmatch.fnmatchcase(point, pattern) for pattern in ignore):
+                continue
+            raise SystemExit(f"eco_patch: FAIL mapping: {point} has no counterpart in the new netlist")
+        if not prover.equal(new_points[point], base_points[point], False):
+            reason = "cone too large" if prover.skipped else "a counterexample"
+            raise SystemExit(f"eco_patch: FAIL mapping: {point} is not proved equal to the new netlist ({reason})")
+        proved += 1
+        log(f"proved {point}")
+    if proved == 0:
+        raise SystemExit("eco_patch: FAIL mapping: the joined pins reach no endpoint, so nothing was proved")
+    log(f"endpoints: {len(new_points)} equal in simulation, {proved} reached by the change proved equal")
+    log(f"PASS mapping of {arguments.map} equals {arguments.new}")
 
 
 if __name__ == "__main__":

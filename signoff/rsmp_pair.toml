@@ -6,13 +6,13 @@ synth = "build/rsmp_pair/synth/rsmp_pair.v"
 def = "build/rsmp_pair/layout/rsmp_pair.def"
 gds = "build/rsmp_pair/layout/rsmp_pair.gds"
 
-# Release 1.1 of the block, from the hand-off of the ECO layout
+# Release 1.3 of the block, from the hand-off of the metal change
 [[macro]]
 name = "rsmp"
-lef = "build/rsmp_eco/handoff/rsmp.lef"
-gds = "build/rsmp_eco/handoff/rsmp.gds"
-lib = { slow = "build/rsmp_eco/handoff/rsmp_SS.lib", typical = "build/rsmp_eco/handoff/rsmp_TT.lib", fast = "build/rsmp_eco/handoff/rsmp_FF.lib" }
-report = "build/signoff/rsmp_eco/report.json"
+lef = "build/rsmp_metal/handoff/rsmp.lef"
+gds = "build/rsmp_metal/handoff/rsmp.gds"
+lib = { slow = "build/rsmp_metal/handoff/rsmp_SS.lib", typical = "build/rsmp_metal/handoff/rsmp_TT.lib", fast = "build/rsmp_metal/handoff/rsmp_FF.lib" }
+report = "build/signoff/rsmp_metal/report.json"
 
 [[macro]]
 name = "fakeregfile_32x46"
