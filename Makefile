@@ -447,9 +447,9 @@ signoff-eco: eco-views
 PAIR_BUILD := build/rsmp_pair
 PAIR_SYNTH_DIR := $(PAIR_BUILD)/synth
 PAIR_LAYOUT_DIR := $(PAIR_BUILD)/layout
-PAIR_BLOCK := $(METAL_BUILD)/handoff
+PAIR_BLOCK = $(METAL_BUILD)/handoff
 PAIR_RTL := pair/rsmp_pair.sv
-PAIR_SYNTH_LIBS := $(KIT_LIBS)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+PAIR_SYNTH_LIBS = $(KIT_LIBS)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
   $(KIT_LIBS)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz $(PAIR_BLOCK)/rsmp_SS.lib
 PAIR_SEAM_WINDOW := 19.8 95.25 23.4 96.45
 PAIR_KEY = $(call content_key,$(PAIR_RTL) $(PAIR_SYNTH_LIBS) $(PAIR_BLOCK)/rsmp.lef $(PAIR_BLOCK)/rsmp.gds \

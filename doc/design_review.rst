@@ -297,3 +297,100 @@ built. The block itself does not change.
        2% (DR-9), and the chip must deliver the supply along the whole
        length of the straps (``doc/integration.rst``).
      - Run 011 (the block's IR drop), ``doc/integration.rst``
+
+Change request of release 1.3
+-----------------------------
+
+Release 1.3 changes the metal layers of the release 1.1 block and nothing
+below them. The request below is the one reason for which its RTL differs
+from 1.1. It is made as a second patch (``eco/metal_rev.patch``) to the copy
+of the frozen sources, after ``eco/sat_status.patch``, and on the routed
+database of 1.1 by joining spare cells (``eco/metal_rev.map``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Request
+     - Severity
+     - Change
+     - Covered by
+   * - CR-2
+     - Software and production test cannot tell a block with a metal
+       change from one without, since the two behave alike at every
+       register.
+     - Medium
+     - ``CAPS[23:16]`` is ``METAL_REV``. It reads 0 in releases 1.0 to 1.2
+       and 1 in release 1.3, so ``CAPS`` reads 0x0001_2009. Only bit 16 of
+       the read data changes, by a NAND2 and an INVx2 of ``spare_regs``.
+     - The testbench's start-up check, the reset check (CAPS reads back),
+       the two-copy testbench, the mapping proof (``make metal-proof-only``),
+       the equivalence of the metal layout with the resynthesized RTL
+       (run 016)
+
+Review of the metal-only change (release 1.3)
+---------------------------------------------
+
+The plan for release 1.3 was reviewed against the register block, the spare
+cells and the ECO stage of release 1.1 and the sign-off command's rules
+before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-16
+     - The two-copy testbench accepts only ``CAPS[31:16]`` = 0, so on the
+       sources of 1.3 (``CAPS`` 0x0001_2009) it fails, and left on the
+       sources of 1.1 it tests a block that is not the one shipped.
+     - High
+     - The patch of 1.3 changes the two-copy testbench too
+       (``[23:16]`` = 1, ``[31:24]`` = 0), and ``make metal-pair-test``
+       runs it on the sources of 1.3.
+     - ``make metal-pair-test``, in CI and in ``make signoff``
+   * - DR-17
+     - The 27 flip-flops of 1.1 on ``clknet_leaf_76_sclk`` stand together,
+       so a nearest-leaf rule moves the pile-up to one other leaf, and a
+       hold miss cannot be mended without a new cell.
+     - High
+     - Candidate leaves take at most two moved sinks each, and a timed
+       trial at SS and FF with the derates of on-chip variation keeps only
+       the moves that leave hold at or above 0. No move qualified (every
+       candidate took hold below 0), so the repair is dropped and the skew
+       stays at its figure of 1.1.
+     - ``make metal-clock-trial`` (run 016), ``eco/clock_moves.map``
+   * - DR-18
+     - The view error of 4.45 ps stands at both ``dout_tag0[1]`` and
+       ``dout_tag1[1]``, and ``spare_output`` has one BUFx2, so repairing
+       lane 0 alone leaves the figure where it is.
+     - Medium
+     - Lane 0's decode moves behind the BUFx2 and lane 1's behind the two
+       INVx2 as a pair. The figure quoted is the views check on the layout
+       of 1.3, whichever arc sets it.
+     - ``make metal-check-views-only`` (run 016)
+   * - DR-19
+     - The router of the flow moves neighbouring nets and clock trunks
+       whatever their wire type, so an incremental reroute changes layers
+       that the change does not need.
+     - Medium
+     - The changed nets are routed in a scratch session from the DEF with
+       every other net held as special wiring, and their routes are
+       spliced into the patched DEF (``flow/metal_route.tcl``,
+       ``scripts/splice_def.py``). The frozen layers follow from a diff
+       against 1.1.
+     - ``frozen`` in the sign-off run (run 016), ``make metal-windows-only``
+   * - DR-20
+     - The deck checks 44 of the block's 220 windows, and the new metal
+       lies in a few of them, so a draw misses all of it with a probability
+       of about a third.
+     - Medium
+     - ``scripts/metal_windows.py`` lists the windows that hold changed
+       shapes from a GDS diff against 1.1, further draws run with
+       ``--seed``, and any window left unchecked is listed.
+     - ``make metal-drc-seeds-only metal-windows-only`` (run 016)

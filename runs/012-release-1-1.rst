@@ -3,7 +3,7 @@
 
 Release 1.1 is the ECO layout of ``011-eco-sat-status.rst``, unchanged. The
 release run, ``signoff run signoff/rsmp_eco.toml --release`` on commit
-``0dbb4d5`` (tagged ``rsmp-1.1``), took 32 minutes and ended in
+``0dbb4d5``, took 32 minutes and ended in
 ``SIGNOFF PASS`` with nothing pending::
 
     PASS  frozen       7 of 7 items passed, 584 s

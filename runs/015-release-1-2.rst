@@ -1,7 +1,7 @@
 015 Release 1.2
 ===============
 
-Release 1.2 is commit ``e2a945d`` (tagged ``rsmp-1.2``): the block of
+Release 1.2 is commit ``e2a945d``: the block of
 release 1.1 with the SRAM drawn as its LEF pins in the GDS
 (``014-sram-pins-in-gds.rst``), and the two-copy assembly of
 ``013-pair-assembly.rst``. Later commits change records and documents only.

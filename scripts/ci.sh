@@ -32,7 +32,9 @@ run_check "four-state reset check" make --no-print-directory xprop
 run_check "scan shift through every chain" make --no-print-directory scan
 run_check "testbench, coverage and mutants of release 1.1" make --no-print-directory eco-function-checks
 run_check "four-state reset check of release 1.1" make --no-print-directory eco-xprop
-run_check "two-copy testbench" make --no-print-directory pair-test
+run_check "testbench, coverage and mutants of release 1.3" make --no-print-directory metal-function-checks
+run_check "four-state reset check of release 1.3" make --no-print-directory metal-xprop
+run_check "two-copy testbench on the sources of release 1.3" make --no-print-directory metal-pair-test
 
 if [ "${failed}" -gt 0 ]; then
   echo "ci: failed: ${failures[*]}"

@@ -157,7 +157,7 @@ Open points that no check fails:
 
 ## Release 1.2
 
-Release 1.2 is commit `e2a945d`, tagged `rsmp-1.2`. It adds no
+Release 1.2 is commit `e2a945d`. It adds no
 function and keeps the block of release 1.1. What it adds:
 
 - `rsmp_pair`, two copies of the release 1.1 block abutted at the seam
@@ -192,7 +192,7 @@ of the table in its own checks (run 015).
 
 ## Release 1.1
 
-Release 1.1 is commit `0dbb4d5`, tagged `rsmp-1.1`. The release run
+Release 1.1 is commit `0dbb4d5`. The release run
 `signoff run signoff/rsmp_eco.toml --release` on it gave **SIGNOFF PASS**
 with nothing pending (run 012): 31 checks passed, among them the frozen
 check against release 1.0, the ECO's two goals (no cell of 1.0 moved or
@@ -223,7 +223,7 @@ by `make signoff-base` (`signoff/rsmp.toml`); its release commit is
 
 ## Release 1.0
 
-Release 1.0 is commit `b3a5c1b`, tagged `rsmp-1.0`. The release run
+Release 1.0 is commit `b3a5c1b`. The release run
 `signoff run signoff/rsmp.toml --release` on it gave **SIGNOFF PASS** with
 nothing pending (run 010): 30 checks passed, among them all eight planted
 faults of the own checks and the record check against the figures of run
