@@ -572,7 +572,8 @@ $(METAL_DIR)/key-%:
 
 # Timed trial of the clock moves: candidate leaves near each flip-flop of 1.1 on the crowded leaf,
 # routed as the metal change routes them and timed at SS and FF; the moves that keep hold at or above
-# 0 are written to eco/clock_moves.map
+# 0 are written to eco/clock_moves.map. The same flip-flops are then timed on the metal layout without
+# the candidates, for comparison.
 TRIAL_DIR := $(METAL_BUILD)/clock_trial
 .PHONY: metal-clock-trial
 metal-clock-trial: metal-synth
@@ -583,6 +584,10 @@ metal-clock-trial: metal-synth
 	@$(MAKE) --no-print-directory metal-stage METAL_DIR=$(TRIAL_DIR)/metal METAL_CLOCK_MOVES=$(TRIAL_DIR)/candidates.map
 	STAGE_DIR=$(TRIAL_DIR) TRIAL_DB=$(TRIAL_DIR)/metal/metal.odb TRIAL_MOVES=$(TRIAL_DIR)/candidates.map \
 	  TRIAL_KEPT=$(METAL_CLOCK_MOVES) $(LAYOUT) flow/clock_trial.tcl 2>&1 | tee $(TRIAL_DIR)/trial.log
+	@$(MAKE) --no-print-directory metal-stage
+	mkdir -p $(TRIAL_DIR)/baseline
+	STAGE_DIR=$(TRIAL_DIR)/baseline TRIAL_DB=$(METAL_DIR)/metal.odb TRIAL_MOVES=$(TRIAL_DIR)/candidates.map TRIAL_KEPT= \
+	  $(LAYOUT) flow/clock_trial.tcl 2>&1 | tee $(TRIAL_DIR)/baseline.log
 
 # Proof of the mapping alone, for its planted fault
 metal-proof-only:
@@ -628,7 +633,7 @@ metal-pair-test: metal-sources
 
 # Windows of the block that hold changed shapes, and the deck runs that checked them
 METAL_SEEDS := 2 3 4 5
-.PHONY: metal-drc-seeds-only
+.PHONY: metal-drc-seeds-only metal-pictures-only
 metal-drc-seeds-only:
 	mkdir -p build/signoff
 	status=0; for seed in $(METAL_SEEDS); do \
@@ -636,6 +641,9 @@ metal-drc-seeds-only:
 	    > build/signoff/rsmp_metal-drc-$$seed.log 2>&1 & \
 	done; for seed in $(METAL_SEEDS); do wait -n || status=1; done; \
 	for seed in $(METAL_SEEDS); do tail -n 3 build/signoff/rsmp_metal-drc-$$seed.log; done; exit $$status
+metal-pictures-only:
+	$(PYTHON_EXE) scripts/metal_pictures.py --base $(ECO_BUILD)/final/rsmp.gds --new $(METAL_BUILD)/final/rsmp.gds \
+	  --out $(METAL_BUILD)/pictures | tee $(METAL_BUILD)/metal_pictures.log
 metal-windows-only:
 	$(PYTHON_EXE) scripts/metal_windows.py --base $(ECO_BUILD)/final/rsmp.gds --new $(METAL_BUILD)/final/rsmp.gds \
 	  build/signoff/rsmp_metal $(foreach seed,$(METAL_SEEDS),build/signoff/rsmp_metal-drc-$(seed)) \
@@ -647,7 +655,7 @@ signoff: metal-views pair
 	signoff run signoff/rsmp_metal.toml
 	@$(MAKE) --no-print-directory -j 2 pair-checks-only pair-drc-seeds-only
 	@$(MAKE) --no-print-directory metal-drc-seeds-only
-	@$(MAKE) --no-print-directory pair-seam-only metal-windows-only
+	@$(MAKE) --no-print-directory pair-seam-only metal-windows-only metal-pictures-only
 	@$(MAKE) --no-print-directory metal-clock-report-only metal-check-size-only metal-check-views-only \
 	  metal-pair-timing-only metal-xprop-only metal-scan-only metal-pair-test
 

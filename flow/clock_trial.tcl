@@ -48,6 +48,10 @@ while {[gets $channel line] >= 0} {
     lappend figures [format "%s hold %.1f setup %.1f" $scene $hold $setup]
     set worst_hold [expr {min($worst_hold, $hold)}]
   }
+  if {$env(TRIAL_KEPT) eq ""} {
+    puts "clock_trial: $flop on its own leaf, before the move to $leaf: [join $figures {, }]"
+    continue
+  }
   set verdict [expr {$worst_hold >= 0.0 ? "kept" : "dropped"}]
   puts "clock_trial: $flop to $leaf: [join $figures {, }]: $verdict"
   if {$verdict eq "kept"} {
@@ -55,6 +59,9 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
+if {$env(TRIAL_KEPT) eq ""} {
+  exit
+}
 
 set channel [open $env(TRIAL_KEPT) w]
 puts $channel "# Clock pins of release 1.1 flip-flops moved to other ungated sclk leaves, the moves that the timed"

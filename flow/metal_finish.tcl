@@ -33,6 +33,9 @@ foreach net [$block getNets] {
   }
 }
 puts "metal: $open_nets nets with pins and no wire"
+if {$drc_count > 0 || $antenna_count > 0 || $open_nets > 0} {
+  error "metal: the spliced layout is not clean"
+}
 
 write_db $env(STAGE_DIR)/metal.odb
 write_def $env(STAGE_DIR)/rsmp.def

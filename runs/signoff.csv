@@ -33,6 +33,23 @@ rsmp_eco,setup_slack_ns,0.034254
 rsmp_eco,synth_cells,51871
 rsmp_eco,timed_endpoints,48187
 rsmp_eco,wire_length_um,387015
+rsmp_metal,bench_latency_cycles,12
+rsmp_metal,bench_throughput_gsps,2.2119
+rsmp_metal,cell_area_um2,10083.6
+rsmp_metal,core_area_um2,19554
+rsmp_metal,die_area_um2,20211.9
+rsmp_metal,die_aspect_ratio,2.2
+rsmp_metal,excepted_endpoints,310
+rsmp_metal,exceptions,9
+rsmp_metal,hold_slack_ns,0.006973
+rsmp_metal,latency_spread_cycles,0
+rsmp_metal,max_delays_ns,0.90422
+rsmp_metal,period_ns,0.90422
+rsmp_metal,power_mw,106.74
+rsmp_metal,setup_slack_ns,0.034266
+rsmp_metal,synth_cells,51578
+rsmp_metal,timed_endpoints,48187
+rsmp_metal,wire_length_um,387132
 rsmp_pair,cell_area_um2,0
 rsmp_pair,core_area_um2,40423.8
 rsmp_pair,die_area_um2,40423.8

@@ -165,6 +165,35 @@ foreach clock $clocks {
     incr faults
   }
 }
+# Give each leaf net's sinks and load
+set leaves [dict create]
+set watched_leaves [dict create]
+foreach pin $sinks {
+  set name [get_full_name [get_nets -of_objects $pin]]
+  dict incr leaves $name
+  foreach pattern $watch_patterns {
+    if {[string match $pattern [get_full_name $pin]]} {
+      dict set watched_leaves $name 1
+    }
+  }
+}
+foreach name [lsort [dict keys $leaves]] {
+  with_output_to_variable result [list report_net -digits 2 $name]
+  if {![regexp {Pin capacitance: ([0-9.]+)(?:-([0-9.]+))?} $result -> pin_low pin_high] ||
+      ![regexp {Wire capacitance: ([0-9.]+)(?:-([0-9.]+))?} $result -> wire_low wire_high]} {
+    puts "clock_report: FAIL no load could be read on $name"
+    incr faults
+    continue
+  }
+  set pin_cap [expr {$pin_high ne "" ? $pin_high : $pin_low}]
+  set wire_cap [expr {$wire_high ne "" ? $wire_high : $wire_low}]
+  set line [format "leaf %s sinks %d pins %.2f fF wire %.2f fF" $name [dict get $leaves $name] $pin_cap $wire_cap]
+  puts $report $line
+  if {[dict exists $watched_leaves $name]} {
+    puts "clock_report: $line"
+  }
+}
+puts "clock_report: [dict size $leaves] leaf nets, their sinks and loads in $env(CLOCK_REPORT)"
 close $report
 
 # Every register and SRAM clock pin must see a rising edge of one of the clocks
