@@ -632,14 +632,14 @@ metal-pair-test: metal-sources
 	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 tests/pair/run.sh --source $(METAL_SOURCES) --work $(PAIR_BUILD)/tests/pair
 
 # Windows of the block that hold changed shapes, and the deck runs that checked them
-METAL_SEEDS := 2 3 4 5
+METAL_SEEDS := 2 3 4 5 6 7 8 9 10 11 12 13
+METAL_SEED_JOBS := 6
 .PHONY: metal-drc-seeds-only metal-pictures-only
 metal-drc-seeds-only:
 	mkdir -p build/signoff
-	status=0; for seed in $(METAL_SEEDS); do \
-	  signoff run signoff/rsmp_metal.toml --only drc --seed $$seed --out build/signoff/rsmp_metal-drc-$$seed -j 2 \
-	    > build/signoff/rsmp_metal-drc-$$seed.log 2>&1 & \
-	done; for seed in $(METAL_SEEDS); do wait -n || status=1; done; \
+	printf '%s\n' $(METAL_SEEDS) | xargs -P $(METAL_SEED_JOBS) -I SEED sh -c \
+	  'signoff run signoff/rsmp_metal.toml --only drc --seed SEED --out build/signoff/rsmp_metal-drc-SEED -j 2 \
+	    > build/signoff/rsmp_metal-drc-SEED.log 2>&1'; status=$$?; \
 	for seed in $(METAL_SEEDS); do tail -n 3 build/signoff/rsmp_metal-drc-$$seed.log; done; exit $$status
 metal-pictures-only:
 	$(PYTHON_EXE) scripts/metal_pictures.py --base $(ECO_BUILD)/final/rsmp.gds --new $(METAL_BUILD)/final/rsmp.gds \

@@ -368,14 +368,87 @@ tie net and joining its pins on the routing layers. The spare flip-flops
 are no scan flip-flops and stand on no chain, and the clock report leaves
 them out only while their clock pin is tied low.
 
+Metal change (release 1.3)
+--------------------------
+
+Release 1.3 changes the metal layers of the release 1.1 block and nothing
+below them. Every cell stays where it is at the size it has, the base
+layers and the fill are those of 1.1, and no tie is added. ``make metal``
+starts from the routed database of 1.1 (``build/rsmp_eco/final/``):
+
+- ``scripts/eco_patch.py --map`` applies ``eco/metal_rev.map`` to the
+  netlist of 1.1 and proves the result equal to the synthesized sources of
+  1.3 before the layout is touched.
+- ``flow/metal_edit.tcl`` cuts the listed spare inputs from their tie
+  nets, joins the pins as the map says, checks that every cell keeps its
+  master, place and orientation, and takes the wires off the changed nets.
+- ``flow/metal_route.tcl`` reads the patched DEF in a scratch session,
+  holds every other net as special wiring and routes the changed nets
+  alone. ``scripts/splice_def.py`` splices their routes into the patched
+  DEF, and ``flow/metal_finish.tcl`` checks antennas and open nets.
+
+The change joins five spares and reroutes 11 nets:
+
+==========================  ==============  ==========================================================
+Spare                       Cell            Use
+==========================  ==============  ==========================================================
+``spare_regs_2``            ``NAND2x1``     ``net14686`` NAND the ``CAPS`` select (``_032999_``, low)
+``spare_regs_0``            ``INVx2``       Inverts it into ``remap16244/A``, so read data bit 16 is 1
+                                            on a ``CAPS`` read (``METAL_REV`` = 1)
+``spare_output_9``          ``BUFx2``       Drives the status decode of ``dout_tag0[1]``
+                                            (``eco_cell_273``, ``eco_cell_303``, ``eco_cell_320``)
+``spare_output_0``, ``_1``  ``INVx2`` pair  Drive the status decode of ``dout_tag1[1]``
+                                            (``eco_cell_277``, ``eco_cell_302``, ``eco_cell_321``)
+==========================  ==============  ==========================================================
+
+Bit 16 of the read data is the NAND of two terms. The ``CAPS`` select
+gates the term with the most slack (357 ps at SS in 1.1), so the way to the
+spares, about 40 um each direction, stays off the critical input. A first
+mapping that ORed the select after the NAND missed setup by 4.5 ps at the
+flow's extraction (``runs/016-metal-change.rst``).
+
+The rerouted nets are ``_000002_``, ``_000071_``, ``_032999_``,
+``net14686``, the five new nets and the tie nets ``spare_regs_low`` and
+``spare_output_low``. A GDS diff against 1.1 (``make metal-windows-only``)
+finds changed shapes on M1 to M7 and V1 to V6, and none on V7, M8, V8, M9,
+the pin and label layers or any base layer. These are the masks that the
+change cuts again. The changed shapes lie in 10 of the deck's 220 windows
+(c2r5, c3r4, c3r5, c4r5, c5r5, c19r6, c20r5, c20r6, c21r5 and c21r6).
+
+No clock pin moved. The timed trial (``make metal-clock-trial``) took hold
+below 0 for every candidate move (``runs/016-metal-change.rst``), so the 27
+flip-flops of 1.1 stay on ``clknet_leaf_76_sclk``.
+
+Spares left after release 1.3:
+
+================  =================================================================================
+Cluster           Cells left
+================  =================================================================================
+``spare_regs``    ``INVx2``, ``NAND2x1``, two ``NOR2x1``, ``AO22x1``, ``OA22x2``, ``XOR2x1``,
+                  ``BUFx2``, two ``DFFHQNx1``
+``spare_slots``   All 12: two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, ``AO22x1``, ``OA22x2``,
+                  ``XOR2x1``, ``BUFx2``, two ``DFFHQNx1``
+``spare_output``  Two ``NAND2x1``, two ``NOR2x1``, ``AO22x1``, ``OA22x2``, ``XOR2x1``, two
+                  ``DFFHQNx1``. No inverter or buffer is left.
+================  =================================================================================
+
+The next ``METAL_REV`` takes the same pair again. Value 2 moves
+``remap16244/A`` back to ``net14686`` (wiring only) and gates a term of read
+data bit 17 with a ``NAND2x1`` and an ``INVx2`` of ``spare_regs``. Value 3
+keeps bit 16 and adds bit 17. After that, ``spare_slots``, about 2.5 um
+away, holds two more such pairs. Each mapping must be proved again by
+``make metal-proof-only``, and the term chosen must have the slack for the
+detour.
+
 Two-copy assembly (release 1.2)
 -------------------------------
 
-``rsmp_pair`` holds two copies of the release 1.1 block, as they stand in
-the column, so that the seam can be taken through the sign-off command's
-layout and deck checks. It is an assembly for qualification, not a level
-that is signed off. ``make pair`` builds it from the block's hand-off
-(``build/rsmp_eco/handoff/``):
+``rsmp_pair`` holds two copies of the block, as they stand in the column,
+so that the seam can be taken through the sign-off command's layout and
+deck checks. It is an assembly for qualification, not a level that is
+signed off. Release 1.2 built it on the block of release 1.1, and it is now
+built on the block of release 1.3, which the column takes. ``make pair``
+builds it from the block's hand-off (``build/rsmp_metal/handoff/``):
 
 - ``pair/rsmp_pair.sv`` is the pair's one module, synthesized into
   ``build/rsmp_pair/synth/rsmp_pair.v`` with the block as a cell of its

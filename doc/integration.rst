@@ -11,10 +11,55 @@ Figures measured on the layout name the run that made them. Run 009 is the
 routed layout of release 1.0, and its figures come from the routed DEF
 (``build/rsmp/final/rsmp.def``) and the sign-off reports of that layout. Run
 011 is release 1.1, the same layout with the saturation status added by a
-functional ECO (``build/rsmp_eco/final/rsmp.def``). The sections after
-Release 1.1 give the figures of run 009. Those that the ECO can move are
-given again for run 011 in the table of Release 1.1, and the port margins
-and per-corner clock tables were not written out again for it.
+functional ECO (``build/rsmp_eco/final/rsmp.def``). Run 016 is release 1.3,
+the layout of 1.1 with a metal-only change (``build/rsmp_metal/final/rsmp.def``).
+The sections after Release 1.1 give the figures of run 009. Those that the
+ECO and the metal change can move are given again for runs 011 and 016 in
+the tables of Releases 1.3 and 1.1, and the port margins and per-corner
+clock tables were not written out again for them.
+
+Release 1.3
+-----------
+
+Release 1.3 is the block of release 1.1 with a metal-only change. The base
+layers, every cell and its place, the outline, pins, pin order, abutment,
+supply straps and keep-outs are those of 1.1, and the sign-off command's
+frozen check found no cell added, removed, moved or resized (run 016). Only
+the views, the netlist, the parasitics and the GDS of the hand-off are new,
+and the column takes this block.
+
+``CAPS`` bits 23:16 now hold ``METAL_REV``, which reads 1. ``CAPS`` reads
+0x0001_2009 in release 1.3 and 0x0000_2009 in releases 1.0 to 1.2, so
+software and production test can tell the two apart by that field. Every
+other register behaves as in release 1.1 (``doc/interface.rst``).
+
+The change cuts these masks again, and no other:
+
+==============  =============================================================
+Masks           Layers
+==============  =============================================================
+Metal           M1, M2, M3, M4, M5, M6, M7
+Via             V1, V2, V3, V4, V5, V6
+==============  =============================================================
+
+V7, M8, V8, M9, the pin and label layers and every base layer are
+identical to release 1.1 in the GDS. The block's LEF abstract and its
+scan chain view are the same files as those of 1.1, byte for byte.
+
+=====================================  ====================  ====================
+Figure                                 Run 011 (1.1)         Run 016 (1.3)
+=====================================  ====================  ====================
+Setup at SS, hold at FF / SS           +34.3 / +7.0 / +20.2  +34.3 / +7.0 / +20.2
+Mean ``sclk`` / ``hclk`` arrival, SS   294.6 / 296.4 ps      294.6 / 296.4 ps
+Clock skew, port register skew         37.9 / 15.9 ps        38.1 / 15.9 ps
+Power at SS (workload)                 106.7 mW              106.7 mW
+IR drop, VDD / VSS                     1.37% / 1.55%         1.37% / 1.55%
+Liberty views, worst error             4.45 ps               4.47 ps
+Sample chains                          783 to 784            783 to 784
+=====================================  ====================  ====================
+
+The spare cells that remain, and what the next ``METAL_REV`` takes from
+them, are listed in ``doc/floorplan.rst`` (section Metal change).
 
 Release 1.1
 -----------

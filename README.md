@@ -15,99 +15,134 @@ a 250 MHz fabric clock. Release 1.1 adds a sticky saturation status for
 each channel, added to the routed layout of release 1.0 by a functional ECO.
 Release 1.2 assembles two copies of release 1.1 at the seam (`rsmp_pair`)
 and takes the seam through the sign-off command's layout and deck checks.
+Release 1.3 is a metal-only change of release 1.1 on its spare cells: it
+sets `CAPS.METAL_REV` to 1 and moves a status decode behind spares, with
+every cell where it was, and the pair is rebuilt on it.
 
 ![Routed rsmp, 210.9 x 95.9 um](doc/layout.png)
 
-The routed block of release 1.1 (`doc/layout.png`, drawn from the final GDS
-by `scripts/layout_picture.py` in run 011): samples enter on the west edge, the
+The routed block of release 1.3 (`doc/layout.png`, drawn from the final GDS
+by `scripts/layout_picture.py` in run 016): samples enter on the west edge, the
 nine bank SRAMs stand in the east band against the north and south edges,
 and the M9 supply straps run the full height.
 
+![Metal change at spare_regs](doc/metal_spare_regs.png)
+
+![Metal change at spare_output](doc/metal_spare_output.png)
+
+The metal change of release 1.3 at the two spare clusters that it uses
+(`doc/metal_spare_regs.png`, `doc/metal_spare_output.png`, drawn by
+`scripts/metal_pictures.py` from the GDS of releases 1.1 and 1.3 in run
+016): wires that 1.3 adds in red, wires that it removes in blue, over the
+layout of 1.3.
+
 ![Two copies abutted, 210.9 x 191.7 um](doc/pair.png)
 
-The pair of release 1.2 (`doc/pair.png`, drawn by `scripts/pair_pictures.py`
-from the pair's GDS of run 013): copy 0 south, copy 1 north, both in R0 with
-no gap. `doc/seam.png` shows the timing bus crossing the seam.
+The pair (`doc/pair.png`, drawn by `scripts/pair_pictures.py` from the
+pair's GDS of run 017, on the block of release 1.3): copy 0 south, copy 1
+north, both in R0 with no gap. `doc/seam.png` shows the timing bus crossing
+the seam.
 
 ## Targets and results
 
-`signoff run signoff/rsmp_eco.toml --record` gave **SIGNOFF PASS** in run
-014, a whole run of release 1.1 on the ECO layout, on commit `b52bcb2`
-(30 checks passed, the frozen check among them). Run 014 repeats run 011
-(commit `a5c185d`) on the same routed database, with the SRAM drawn as its
-LEF pins in the GDS, and gave every figure of run 011. The figures are
-recorded in `runs/signoff.csv` under `rsmp_eco`. The rows marked "own
-check" come from the project's own scripts on the same layout, which the
-sign-off command does not measure. The rows marked "pair" come from the
-two-copy assembly of release 1.2 (run 013), on which the command runs only
-its layout and deck checks. Release 1.0 (runs 009 and 010) met the same
-targets with the figures of its run records. The release run and a fresh
-clone's `make signoff` on the release commit of 1.2, `e2a945d`, repeated
-every figure of the table (run 015).
+`signoff run signoff/rsmp_metal.toml --record` gave **SIGNOFF PASS** in run
+016, a whole run of release 1.3 on the metal layout, on commit `3bba125`
+(30 checks passed, the frozen check against release 1.1 among them). The
+figures are recorded in `runs/signoff.csv` under `rsmp_metal`. The rows
+marked "own check" come from the project's own scripts on the same layout,
+which the sign-off command does not measure. The rows marked "pair" come
+from the two-copy assembly rebuilt on the block of release 1.3 (run 017),
+on which the command runs only its layout and deck checks. Releases 1.0 and
+1.1 met the same targets with the figures of their run records (runs 009
+and 014). RELEASE_SENTENCE
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, func (sclk 904.22 ps, hclk 4 ns) | >= 0 | +34.3 ps | run 014 |
-| Hold at FF / SS, func | >= 0 | +7.0 ps / +20.2 ps | run 014 |
-| Setup at SS, scan shift (5.0 ns) | >= 0 | +487.1 ps | run 014 |
-| Clock insertion at SS, mean (sclk / hclk) | 250 to 350 ps | 294.6 / 296.4 ps | run 014 |
-| Clock skew / port register skew | 80 ps / 45 ps | 37.9 / 15.9 ps | run 014 |
-| New flip-flops' clock insertion at SS | 250 to 350 ps | 291.3 to 315.7 ps | own check (`make eco-clock-report-only`) |
-| Throughput | >= 2.21 GS/s | 2.2119 GS/s | run 014 (testbench) |
-| Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 014 (testbench) |
-| Cells (estimate 50,000, ceiling 100,000) | TAPS nearest | 51,642 logic cells at TAPS 9 | run 014 |
-| Die area | 20,200 to 20,212 um2 | 20,211.9 um2 (210.870 x 95.850 um) | run 014 |
-| Die ratio, long edges N/S | 2.19 to 2.21 | 2.200 | run 014, own check (`make eco-check-size-only`) |
-| Utilization at placement | 53% | 52.88% (release 1.0's placement, which the ECO keeps) | own check |
+| Setup at SS, func (sclk 904.22 ps, hclk 4 ns) | >= 0 | +34.3 ps | run 016 |
+| Hold at FF / SS, func | >= 0 | +7.0 ps / +20.2 ps | run 016 |
+| Setup at SS, scan shift (5.0 ns) | >= 0 | +487.1 ps | run 016 |
+| Clock insertion at SS, mean (sclk / hclk) | 250 to 350 ps | 294.6 / 296.4 ps | run 016 |
+| Clock skew / port register skew | 80 ps / 45 ps | 38.1 / 15.9 ps | run 016 |
+| Clock slew at TT | <= 60 ps | 57.4 ps (at `u_regs.sat_status[7]`) | run 016 |
+| Flip-flops of release 1.1, clock insertion at SS | 250 to 350 ps | 291.5 to 315.9 ps | own check (`make metal-clock-report-only`) |
+| Throughput | >= 2.21 GS/s | 2.2119 GS/s | run 016 (testbench) |
+| Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 016 (testbench) |
+| Cells (estimate 50,000, ceiling 100,000) | TAPS nearest | 51,402 logic cells at TAPS 9 | run 016 |
+| Die area | 20,200 to 20,212 um2 | 20,211.9 um2 (210.870 x 95.850 um) | run 016 |
+| Die ratio, long edges N/S | 2.19 to 2.21 | 2.200 | run 016, own check (`make metal-check-size-only`) |
+| Utilization at placement | 53% | 52.88% (release 1.0's placement, which 1.1 and 1.3 keep) | own check |
 | SLVT share | <= 28% | 0% | own check |
-| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 1.37% VDD, 1.55% VSS | run 014 |
-| Routing layers | signal M1 to M7, power M8/M9 | signal M2 to M7, pins on M9 | run 014 |
-| DRC (44 of the die's 220 windows), LVS, router violations | none | none | run 014 |
-| Frozen against release 1.0 (ports, pins, pin order, outline, placement, clock tree) | no change outside the listed exceptions | 691 cells added, 230 removed, 0 moved, 0 resized, 1,541 nets rerouted | run 014 |
-| Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 014 |
-| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 014 |
-| Liberty views against the extracted block | within 5 ps | 4.45 ps worst (SS clock to output) | own check (`make eco-check-views-only`) |
-| Two-copy timing bus on the assembled pair, setup at SS (views / flat) | >= 0 | +420.5 / +421.0 ps | own check (`make pair-timing`), run 013 |
-| Two-copy timing bus, hold at SS (views / flat) | >= 0 | +195.0 / +195.0 ps | own check, run 013 |
-| Two-copy timing bus, setup at FF (views / flat) | >= 0 | +642.4 / +642.6 ps | own check, run 013 |
-| Two-copy timing bus, hold at FF (views / flat) | >= 0 | +95.6 / +95.7 ps | own check, run 013 |
-| Pair outline, two copies with no gap | 40,423.0 to 40,424.5 um2, ratio 1.095 to 1.105 | 40,423.8 um2 (210.870 x 191.700 um), 1.100 | pair, run 013 |
-| Pair LVS: each port to its copy's pin, each bus bit to its partner | pass | pass | pair, run 013 |
-| Pair grid: VDD and VSS each one net through both copies | pass | pass | pair, run 013 |
-| Pair routing, placement and macros (the block's LEF, GDS and Liberty) | pass | pass | pair, run 013 |
-| Pair DRC, 88 of 440 windows a run | no marker | none in five draws; 29 of the 44 seam windows and both at the bus crossing checked | pair, run 013 |
-| Two-copy testbench, copies at SYNC_DELAY 1 and 0 | identical outputs, same latency | 37 passed, latency 12 and 12 | own check (`make pair-test`) |
-| Power at SS (workload) | | 106.7 mW | run 014 |
+| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 1.37% VDD, 1.55% VSS | run 016 |
+| Routing layers | signal M1 to M7, power M8/M9 | signal M2 to M7, pins on M9 | run 016 |
+| DRC (44 of the die's 220 windows), LVS, router violations | none | none | run 016 |
+| Frozen against release 1.1 (ports, pins, pin order, outline, placement, base layers, V7 to M9) | no change | 0 cells added, 0 removed, 0 moved, 0 resized, 11 nets rerouted | run 016 |
+| Windows with changed shapes, checked by the deck | every one, or listed | METAL_WINDOWS_ROW | own check (`make metal-windows-only`), run 016 |
+| Mapping of the spares against the synthesized sources of 1.3 | proved | 45 endpoints proved, 13,113 equal in simulation | own check (`make metal-proof-only`) |
+| Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 016 |
+| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 016 |
+| Liberty views against the extracted block | within 5 ps | 4.47 ps worst (SS clock to output, `dout_tag1[1]`) | own check (`make metal-check-views-only`) |
+| `CAPS` after reset, RTL and netlist of 1.3 | 0x0001_2009 | 0x0001_2009 (61 and 61 checks passed) | own check (`make metal-xprop-only`) |
+| Two-copy timing bus on the assembled pair, setup at SS (views / flat) | >= 0 | +420.5 / +421.0 ps | own check (`make pair-timing`), run 017 |
+| Two-copy timing bus, hold at SS (views / flat) | >= 0 | +195.0 / +195.0 ps | own check, run 017 |
+| Two-copy timing bus, setup at FF (views / flat) | >= 0 | +642.4 / +642.6 ps | own check, run 017 |
+| Two-copy timing bus, hold at FF (views / flat) | >= 0 | +95.6 / +95.7 ps | own check, run 017 |
+| Pair outline, two copies with no gap | 40,423.0 to 40,424.5 um2, ratio 1.095 to 1.105 | 40,423.8 um2 (210.870 x 191.700 um), 1.100 | pair, run 017 |
+| Pair LVS: each port to its copy's pin, each bus bit to its partner | pass | pass | pair, run 017 |
+| Pair grid: VDD and VSS each one net through both copies | pass | pass | pair, run 017 |
+| Pair routing, placement and macros (the block's LEF, GDS and Liberty) | pass | pass | pair, run 017 |
+| Pair DRC, 88 of 440 windows a run | no marker | PAIR_DRC_ROW | pair, run 017 |
+| Two-copy testbench on the sources of 1.3, copies at SYNC_DELAY 1 and 0 | identical outputs, same latency | 37 passed, latency 12 and 12 | own check (`make metal-pair-test`) |
+| Power at SS (workload) | | 106.7 mW | run 016 |
 
 Run numbers refer to the records in `runs/`. The own checks ran on the
-layout of run 014, built from the same tree.
+layout of run 016, built from the same tree.
 
 ## Closed and open
 
-Release 1.1 is signed off at every target on the ECO layout of run 014. The
-pending list is empty. The change request (CR-1 in
-`doc/design_review.rst`) is the only reason for the RTL change, which
-stands as `eco/sat_status.patch` on a copy of the frozen sources. The ECO
-stage rebuilds the layout from the routed database of release 1.0, which
-`make route` rebuilds from the sources of 1.0 in this tree. The reset check
-reads every writable register back after each reset, and the scan check
-reads every chain at its `scan_out` port; both have planted faults.
+Release 1.3 is signed off at every target on the metal layout of run 016.
+The pending list is empty. The change request CR-2 (`doc/design_review.rst`)
+is the only reason for the RTL change, which stands as `eco/metal_rev.patch`
+after `eco/sat_status.patch` on a copy of the frozen sources. The metal
+stage rebuilds the layout from the routed database of release 1.1, which
+`make eco-final` rebuilds from the sources of 1.0 in this tree. The mapping
+of the spares is proved against the synthesized sources of 1.3 and fails on
+its planted fault, the reset check reads `CAPS` back after reset, and the
+testbench, the reset check and the two-copy testbench all fail on release
+1.1, whose `CAPS` reads `METAL_REV` 0 (planted fault
+`metal_rev_of_release_1_1` and the runs in `runs/016-metal-change.rst`).
 
-Release 1.2 is the two-copy assembly of the signed-off block. Every check
-that the command ran on the pair passed in run 013, the two-copy
-testbench passes in CI and fails on its planted fault, and the bus meets
-setup and hold on the assembly at SS and FF. The pair's verdict is
-`SIGNOFF PARTIAL` by design (`doc/design_review.rst`, DR-11 and DR-12).
+Release 1.2's pair is rebuilt on the block of release 1.3. Every check that
+the command ran on it passed in run 017, the two-copy testbench passes on
+the sources of 1.3, and the bus meets setup and hold at SS and FF. The
+pair's verdict is `SIGNOFF PARTIAL` by design (`doc/design_review.rst`,
+DR-11 and DR-12).
 
 Open points that no check fails:
 
-- The deck checks 88 of the pair's 440 windows in a run. Five draws checked
-  29 of the 44 windows that touch the seam, among them the one just below
-  the seam at the bus crossing (c2r9) in every draw and the one just above
-  it (c2r10) in one. These 15 seam windows were never checked: c0r10,
-  c1r9, c6r10, c7r10, c9r9, c11r10, c12r9, c15r10, c17r9, c17r10, c18r10,
-  c19r9, c19r10, c20r9 and c21r9 (column and row of 9.585 um windows from
-  the south-west corner, `runs/013-pair-assembly.rst`).
+- The clock repair of DR-17 is dropped. The timed trial took hold below 0
+  for every candidate move (down to -31.5 ps at SS and -26.5 ps at FF on a
+  scan hop), so no clock pin moved and 27 flip-flops of 1.1 stay on
+  `clknet_leaf_76_sclk`. That leaf holds 34 sinks, the most of any leaf,
+  its sinks arrive at up to 315.9 ps and set the `sclk` skew of 38.1 ps
+  (80 ps bound), and `u_regs.sat_status[7]` sets the clock slew at TT,
+  57.4 ps against 60 ps (runs 016).
+- The view repair of DR-18 is made but gives no margin back: the views
+  check reads 4.47 ps at `dout_tag1[1]` (4.45 ps at `dout_tag0[1]` in 1.1)
+  against its 5 ps bar. Every tag bit of both lanes shows about 3.6 ps
+  before and after the repair, so the status decode's load is not the cause,
+  and the cause is not found. The repair used the last inverters and the
+  buffer of `spare_output`.
+- DRC_WINDOWS_OPEN
+- The metal change cuts 13 masks (M1 to M7 and V1 to V6), because each
+  changed net is routed again whole. `net14686` had an M7 segment in 1.1,
+  and the M1 mask changes by one router patch at a pin (0.0002 um2).
+- The reset check runs on the RTL and the synthesized netlist of 1.3, not on
+  the netlist of the metal layout. The sign-off command's equivalence check
+  proves that netlist equal to the synthesized one.
+- `METAL_REV` stands as a literal in the RTL, the model, the testbench, the
+  reset check and the two-copy testbench, and the reset check takes
+  `TAPS` = 9 as a constant, since a netlist carries no parameter.
+- PAIR_SEAM_OPEN
 - The pair stands for the seams of a column, not for the column. It does
   not show the drop along the straps of eight copies fed only at their
   ends, nor the skew that the chip's clock trees leave between copies.
@@ -121,12 +156,12 @@ Open points that no check fails:
   estimate (derated by 10%), and so are its power and the IR drop at the
   SRAMs. The sign-off command counts each SRAM at its Liberty power
   (6.1 mW) plus the specification's 2 mW. The SRAM has no layout, and the
-  GDS of release 1.1 carries its LEF pins in its place (run 014).
+  GDS carries its LEF pins in its place (run 014).
 - The DRC deck of an ordinary sign-off run covers 44 of the block's 220
   windows.
 - The command's check of the RTL against the netlist (`rtl`) rests 1,300
   of its 36,630 compare points (the direct taps of the cross-branch sum) on
-  20,000 random cycles rather than a proof (a note of run 014). Its
+  20,000 random cycles rather than a proof (a note of run 016). Its
   equivalence check (`equiv`) passes in full with `scan_en` at 0.
 - One mutant survives: a clock gate's test enable held at 1, which changes
   power only and no value at the ports.
@@ -137,23 +172,53 @@ Open points that no check fails:
 - The two-copy testbench runs the RTL at the default `TAPS` only, and
   leaves out `ARM_TIME`, `SAT_STATUS`, strobes near a reset's edges and an
   access in flight when a reset asserts (`tests/README.rst`).
-- 27 of the 34 new flip-flops of release 1.1 share one clock leaf
-  (`clknet_leaf_76_sclk`), because the ECO takes the leaf of the nearest
-  flip-flop that `sclk` reaches ungated. That leaf arrives at 315.7 ps and
-  the `sclk` skew rose from 29.2 to 37.9 ps, inside the 250 to 350 ps
-  window and the 80 ps bound. Spreading the new sinks over several leaves
-  would give the skew back.
-- The Liberty views are 4.45 ps from the block at the hold arc of
-  `dout_tag0[1]` (0.57 ps in 1.0), because the tag registers now also drive
-  the status decode. It is under the 5 ps bar, with little margin.
-- The patch script finds a changed register only where random vectors reach
-  the change. The AHB-Lite slave's changed registers differ on about one
-  input in 2^15 and are patched because `eco/changed.txt` names them; the
-  equivalence check of sign-off is the proof.
+- The patch script of release 1.1 finds a changed register only where
+  random vectors reach the change. The AHB-Lite slave's changed registers
+  differ on about one input in 2^15 and were patched because
+  `eco/changed.txt` names them; the equivalence check of sign-off is the
+  proof.
 - The scan check does not see two inverters in a row after a chain's last
   flip-flop, and it never captures (`tests/README.rst`).
 - The three SPEF files of the hand-off are identical, because the kit has
   one set of RC rules for every corner.
+
+## Release 1.3
+
+Release 1.3 is commit `RELEASE_COMMIT`. It is a metal-only change of the
+routed block of release 1.1 on its spare cells. What changed:
+
+- `CAPS[23:16]` is `METAL_REV` and reads 1, so `CAPS` reads 0x0001_2009
+  (`doc/interface.rst`, `doc/plan.rst`, CR-2). Releases 1.0 to 1.2 read 0.
+- `eco/metal_rev.patch` changes the copy of the sources after
+  `eco/sat_status.patch`: RTL, model, testbench, reset check and two-copy
+  testbench. The frozen sources and the patch of 1.1 stay as they were.
+- `make metal` proves `eco/metal_rev.map` against the synthesized sources
+  of 1.3, joins the spares on the routed database of 1.1, routes the 11
+  changed nets with every other net held, and splices their routes into the
+  DEF (`flow/metal_*.tcl`, `scripts/splice_def.py`). Five spares are used: a
+  `NAND2x1` and an `INVx2` of `spare_regs` for `METAL_REV`, the `BUFx2` and
+  both `INVx2` of `spare_output` for the status decode of `dout_tag0[1]`
+  and `dout_tag1[1]` (DR-18).
+- `signoff/rsmp_metal.toml` signs 1.3 off with the same limits, a
+  `[frozen]` table against 1.1 and the goals of no cell added, removed,
+  moved or resized.
+- `make metal-handoff` collects the hand-off set in
+  `build/rsmp_metal/handoff/` with its `MANIFEST`. The LEF and the chain
+  view are those of 1.1, byte for byte.
+
+Masks cut again: M1 to M7 and V1 to V6. V7, M8, V8, M9 and every base layer
+are those of 1.1 (`make metal-windows-only`, run 016). The spares left and
+what the next `METAL_REV` takes from them are in `doc/floorplan.rst`.
+
+Checked on the layout of 1.3: the whole sign-off (run 016), the deck on
+every window with changed shapes (WINDOWS_SHORT), the clock report, views,
+size, scan chains and the reset check with their planted faults, the
+rebuilt pair's seven checks with `--record`, `make pair-timing` and the
+two-copy testbench on the sources of 1.3 (run 017). RELEASE_RUN_SENTENCE
+
+Releases 1.0 and 1.1 stay buildable and signed off by their own targets:
+`make signoff-base` (`signoff/rsmp.toml`) and `make signoff-eco`
+(`signoff/rsmp_eco.toml`). `make signoff` rebuilds both on the way to 1.3.
 
 ## Release 1.2
 
@@ -273,16 +338,22 @@ It runs the testbench with coverage and mutants and the locked limits, the flow 
 global placement, the equivalence of the placed netlist with the RTL, the
 early sign-off of the placed design, the floorplan and scan check, the
 four-state reset check and the scan shift check, then the testbench,
-coverage, mutants and reset check of release 1.1 and the two-copy
-testbench, and ends with a count of passed and failed checks.
+coverage, mutants and reset check of releases 1.1 and 1.3 and the two-copy
+testbench on the sources of 1.3, and ends with a count of passed and failed
+checks.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make equivalence`, `early`, `check-floorplan` | Flow checks of the placed design |
 | `make cts`, `route`, `final` | Clock trees, routing, final database, GDS, layout picture and chain view |
-| `make signoff` | Releases 1.1 and 1.2: the base layout, the ECO, the pair, the block's whole sign-off run, the pair's checks and deck draws, and the own checks (clock report, size, views, two-copy timing, reset, scan, two-copy testbench) |
-| `make signoff-base` | The same for release 1.0 alone (`signoff/rsmp.toml`) |
+| `make signoff` | Release 1.3 and the pair on it: the base layout, the ECO of 1.1, the metal change, the pair, the block's whole sign-off run, the deck draws on the changed windows and the list of them, the pair's checks and deck draws, and the own checks (clock report, size, views, two-copy timing, reset, scan, two-copy testbench) |
+| `make signoff-eco`, `signoff-base` | The whole sign-off and own checks of release 1.1 (`signoff/rsmp_eco.toml`) and of release 1.0 (`signoff/rsmp.toml`) |
+| `make metal-sources`, `metal-synth`, `metal`, `metal-final` | Copy and both patches of the sources, their synthesis, the metal change of the routed database of 1.1, and its final database, GDS and chain view |
+| `make metal-proof-only`, `metal-clock-trial` | Proof of the spare mapping, and the timed trial of the clock moves that writes `eco/clock_moves.map` |
+| `make metal-views`, `metal-handoff` | Views and hand-off set of release 1.3 in `build/rsmp_metal/` |
+| `make metal-function-checks`, `metal-xprop`, `metal-pair-test` | Testbench, coverage and mutants, reset check and two-copy testbench on the sources of 1.3 |
+| `make metal-drc-seeds-only`, `metal-windows-only`, `metal-pictures-only` | More deck draws on the metal layout, the windows with changed shapes and the draws that checked them, and the close-ups of the change |
 | `make eco-sources`, `eco-synth`, `eco`, `eco-final` | Copy and patch of the sources, their synthesis, the ECO of the routed database, and its final database, GDS and chain view |
 | `make eco-views`, `eco-handoff` | Views and hand-off set of release 1.1 in `build/rsmp_eco/` |
 | `make eco-function-checks`, `eco-xprop` | Testbench, coverage and mutants, and the reset check, of release 1.1 |
@@ -291,7 +362,7 @@ testbench, and ends with a count of passed and failed checks.
 | `make xprop`, `scan` | Four-state reset check, scan shift and chain order check (`tests/README.rst`) |
 | `make function-checks` | Testbench, mutants and limits through the sign-off command |
 | `make pair`, `pair-checks`, `pair-drc-seeds`, `pair-seam-only` | The two-copy assembly in `build/rsmp_pair/`, the command's checks on it, four more draws of the deck, the seam windows that the draws checked, and the nearest shapes of the two copies across the seam |
-| `make pair-timing`, `pair-test` | Timing bus on the assembled pair at SS and FF, and the two-copy testbench |
+| `make pair-timing`, `pair-test` | Timing bus on the assembled pair at SS and FF, and the two-copy testbench on the sources of 1.1 |
 
 Each stage saves its database under `build/rsmp/` and runs again only when
 the content of its inputs changes. Each own check `X` also has a target
@@ -301,15 +372,16 @@ faults of `signoff/rsmp.toml` use.
 The project needs the sign-off command `signoff`, which judges every build
 against `signoff/rsmp.limits.toml`, and the synthesis, layout, simulation and
 equivalence tools that `tools/README.rst` lists with their versions. Only a
-`SIGNOFF PASS` of `signoff run signoff/rsmp_eco.toml` (release 1.1 and the
-block of 1.2) or `signoff/rsmp.toml` (release 1.0) is a sign-off. The runs
-on `signoff/rsmp_pair.toml` end in `SIGNOFF PARTIAL` by design.
+`SIGNOFF PASS` of `signoff run signoff/rsmp_metal.toml` (release 1.3),
+`signoff/rsmp_eco.toml` (release 1.1 and the block of 1.2) or
+`signoff/rsmp.toml` (release 1.0) is a sign-off. The runs on
+`signoff/rsmp_pair.toml` end in `SIGNOFF PARTIAL` by design.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `eco/` | Patch of release 1.1 to a copy of the frozen sources, its design description and the registers it changes |
+| `eco/` | Patches of releases 1.1 and 1.3 to a copy of the frozen sources, their design descriptions, the registers that 1.1 changes, the spare mapping and the clock moves of 1.3 |
 | `pair/` | The two-copy assembly's RTL and design description |
 | `doc/` | Specification (`plan.rst`), interface and registers (`interface.rst`), floorplan, coefficients, integration notes, review findings |
 | `rtl/`, `macros/` | RTL, one module per file, and the bank SRAM's simulation model |
