@@ -552,7 +552,7 @@ METAL_KEY = $(call content_key,$(METAL_BASE_DB) $(ECO_BUILD)/final/rsmp.v $(META
   flow/metal_edit.tcl flow/metal_route.tcl flow/metal_finish.tcl,$(LAYOUT_VERSION) $(SLOW_LIBS))
 
 .PHONY: metal metal-stage metal-proof-only metal-final
-metal: metal-synth
+metal: eco-final metal-synth
 	@$(MAKE) --no-print-directory metal-stage
 metal-stage: $(METAL_DIR)/key-$(METAL_KEY)
 $(METAL_DIR)/key-%:
@@ -576,7 +576,7 @@ $(METAL_DIR)/key-%:
 # the candidates, for comparison.
 TRIAL_DIR := $(METAL_BUILD)/clock_trial
 .PHONY: metal-clock-trial
-metal-clock-trial: metal-synth
+metal-clock-trial: eco-final metal-synth
 	rm -rf $(TRIAL_DIR)
 	mkdir -p $(TRIAL_DIR)
 	METAL_BASE_DB=$(METAL_BASE_DB) CANDIDATES=$(TRIAL_DIR)/candidates.map \
