@@ -632,8 +632,10 @@ metal-pair-test: metal-sources
 	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 tests/pair/run.sh --source $(METAL_SOURCES) --work $(PAIR_BUILD)/tests/pair
 
 # Windows of the block that hold changed shapes, and the deck runs that checked them
-METAL_SEEDS := 2 3 4 5 6 7 8 9 10 11 12 13
-METAL_SEED_JOBS := 6
+# With the whole run's own draw, these draws take in each of the 10 windows that the metal change
+# touches. Seeds 2 to 5 left c2r5 and c20r6, and seed 12 is the first of 6 to 23 that draws both.
+METAL_SEEDS := 2 3 4 5 12
+METAL_SEED_JOBS := 5
 .PHONY: metal-drc-seeds-only metal-pictures-only
 metal-drc-seeds-only:
 	mkdir -p build/signoff

@@ -401,11 +401,32 @@ Spare                       Cell            Use
                                             (``eco_cell_277``, ``eco_cell_302``, ``eco_cell_321``)
 ==========================  ==============  ==========================================================
 
+Each pin below leaves the net on the left for the net on the right. The
+spares' outputs had no net, and each drives a new one.
+
+======================================  ====================  ==========================
+Pin                                     Cut from              Joined to
+======================================  ====================  ==========================
+``spare_regs_2/A``                      ``spare_regs_low``    ``net14686``
+``spare_regs_2/B``                      ``spare_regs_low``    ``_032999_``
+``spare_regs_0/A``                      ``spare_regs_low``    ``metal_rev_term_n``
+``remap16244/A``                        ``net14686``          ``metal_rev_term``
+``spare_output_9/A``                    ``spare_output_low``  ``_000071_``
+``eco_cell_273/A``, ``_303/A``,         ``_000071_``          ``metal_tag0_1_decode``
+``_320/A``
+``spare_output_0/A``                    ``spare_output_low``  ``_000002_``
+``spare_output_1/A``                    ``spare_output_low``  ``metal_tag1_1_decode_n``
+``eco_cell_277/A``, ``_302/A``,         ``_000002_``          ``metal_tag1_1_decode``
+``_321/A``
+======================================  ====================  ==========================
+
 Bit 16 of the read data is the NAND of two terms. The ``CAPS`` select
-gates the term with the most slack (357 ps at SS in 1.1), so the way to the
-spares, about 40 um each direction, stays off the critical input. A first
-mapping that ORed the select after the NAND missed setup by 4.5 ps at the
-flow's extraction (``runs/016-metal-change.rst``).
+gates the term with the most slack (357 ps at SS in 1.1). Its driver
+(``rebuffer16173``) stands 2 um from ``spare_regs``, so the detour adds only
+a few um to a net that ran 17 um east to ``remap16244`` anyway. A first
+mapping that ORed the select after the NAND, beside the read-data register
+40 um east of the spares, missed setup by 4.5 ps at the flow's extraction
+(``runs/016-metal-change.rst``).
 
 The rerouted nets are ``_000002_``, ``_000071_``, ``_032999_``,
 ``net14686``, the five new nets and the tie nets ``spare_regs_low`` and

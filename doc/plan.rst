@@ -419,7 +419,8 @@ the column shares. ``u_copy0`` is the south copy at (0, 0) and ``u_copy1``
 the north copy at (0, 95.850) um, both in R0, with no gap. Copy 0's
 ``tbus_n_*`` drives copy 1's ``tbus_s_*`` at the seam, and every other pin
 of each copy is a port of the pair with the prefix ``copy0_`` or
-``copy1_``. ``doc/floorplan.rst`` describes the layout.
+``copy1_``. ``doc/floorplan.rst`` describes the layout. Since release 1.3
+the pair is built on the block of release 1.3, which the column takes.
 
 The pair is not a level that is signed off. It has no cell, register or
 port buffer of its own, so the sign-off command runs on it only the checks

@@ -8,7 +8,7 @@ layers alone. ``make metal`` starts from the routed database of 1.1
 (``build/rsmp_eco/final/``), which the tree rebuilds from the sources of
 1.0 and the ECO of 1.1. The whole
 ``signoff run signoff/rsmp_metal.toml --record`` on the metal layout, on
-commit ``SIGNOFF_COMMIT``, took SIGNOFF_MINUTES minutes and ended in ``SIGNOFF PASS``.
+commit ``3bba125``, took 21 minutes and ended in ``SIGNOFF PASS``.
 
 Mapping and its proof
 ---------------------
@@ -40,7 +40,8 @@ flow's extraction then gave setup -4.5 ps at SS on
 arrived at 1139.9 ps against 1135.3 ps required. The mapping now gates the
 term of bit 16 with the most slack, ``remap16244/A`` (357 ps at SS in 1.1),
 with the ``NAND2x1`` and the ``INVx2``, so the detour stays off the critical
-input. The flow's report of the metal layout then equals that of 1.1:
+input. That term's driver stands 2 um from the spares, so its detour is a
+few um. The flow's report of the metal layout then equals that of 1.1:
 
 ==================================  ============  ============  ============
 Flow figure, metal stage            1.1           First map     Final map
@@ -109,7 +110,25 @@ V6      0.0041       4
 M7      0.0342       6
 ======  ===========  ========
 
-The changed shapes lie in 10 of the block's 220 windows. WINDOWS_CHECKED
+The changed shapes lie in 10 of the block's 220 windows, and the deck of
+the whole run checked three of them (c3r5, c4r5 and c20r5). Further draws
+(``make metal-drc-seeds-only``, ``--only drc --seed N`` with its own
+``--out``) found no marker. Seeds 2 to 5 left c2r5 and c20r6 unchecked.
+The deck writes its window clips within two minutes of the start, so seeds
+6 to 23 were started only until their clips stood and then stopped, and
+seed 12 is the first that draws both. The draws that ``make signoff`` runs
+are seeds 2 to 5 and 12::
+
+    metal_windows: build/signoff/rsmp_metal: 44 windows checked, 3 of them changed: c3r5, c4r5, c20r5
+    metal_windows: build/signoff/rsmp_metal-drc-2: 44 windows checked, 4 of them changed: c3r5, c4r5, c5r5, c19r6
+    metal_windows: build/signoff/rsmp_metal-drc-3: 44 windows checked, 1 of them changed: c21r5
+    metal_windows: build/signoff/rsmp_metal-drc-4: 44 windows checked, 3 of them changed: c3r4, c4r5, c20r5
+    metal_windows: build/signoff/rsmp_metal-drc-5: 44 windows checked, 4 of them changed: c3r4, c3r5, c19r6, c21r6
+    metal_windows: build/signoff/rsmp_metal-drc-12: 44 windows checked, 4 of them changed: c2r5, c3r5, c4r5, c20r6
+    metal_windows: 10 of 10 changed windows checked in 6 runs
+    metal_windows: never checked: none
+
+Every window with changed shapes has been checked by the deck.
 
 Clock moves
 -----------
@@ -168,4 +187,68 @@ The views check passes at every corner, under its 5 ps bar.
 Sign-off
 --------
 
-SIGNOFF_LINES
+The whole run on commit ``3bba125`` (the figures are in
+``runs/signoff.csv`` under ``rsmp_metal``)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 71 s
+    PASS  placement    4 of 4 items passed, 88 s
+    PASS  structure    7 of 7 items passed, 93 s
+    PASS  design       14 of 14 items passed, 125 s
+    PASS  grid         7 of 7 items passed, 127 s
+    PASS  bench        16 of 16 items passed, 140 s
+    PASS  macros       7 of 7 items passed, 146 s
+    PASS  crossings    5 of 5 items passed, 265 s
+    PASS  coverage     3 of 3 items passed, 292 s
+    PASS  electrical   13 of 13 items passed, 332 s
+    PASS  parasitics   3 of 3 items passed, 332 s
+    PASS  equiv        6 of 6 items passed, 333 s
+    PASS  corners      11 of 11 items passed, 339 s
+    PASS  mutants      2 of 2 items passed, 340 s
+    PASS  slack        36 of 36 items passed, 347 s
+    PASS  frozen       10 of 10 items passed, 394 s
+    PASS  lvs          7 of 7 items passed, 515 s
+    PASS  routing      6 of 6 items passed, 599 s
+    PASS  rtl          7 of 7 items passed, 715 s
+    PASS  gatesim      24 of 24 items passed, 720 s
+    PASS  drc          3 of 3 items passed, 796 s
+    PASS  power        4 of 4 items passed, 854 s
+    PASS  exceptions   3 of 3 items passed, 1022 s
+    PASS  clocks       16 of 16 items passed, 1023 s
+    PASS  constrained  19 of 19 items passed, 1023 s
+    PASS  sdc          21 of 21 items passed, 1025 s
+    PASS  ir           2 of 2 items passed, 1200 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 50 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rsmp_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+=======================================  ======================  ======================
+Figure                                   1.1 (run 014)           1.3 (run 016)
+=======================================  ======================  ======================
+Setup at SS, func                        +34.3 ps                +34.3 ps
+Hold at FF / SS, func                    +7.0 / +20.2 ps         +7.0 / +20.2 ps
+Clock skew, port register skew           37.9 / 15.9 ps          38.1 / 15.9 ps
+IR drop VDD / VSS                        1.37% / 1.55%           1.37% / 1.55%
+Power at SS (workload)                   106.7 mW                106.7 mW
+Logic cells of ``files.synth``           51,642                  51,402
+Wire length                              387,015 um              387,132 um
+=======================================  ======================  ======================
+
+The logic cells count the synthesized netlist of each release's sources
+(``files.synth``), which is synthesized afresh from the sources of 1.3, not
+the layout, whose cells are those of 1.1. The planted faults of the own
+checks all failed as they must (11 run, 2 more only at a release), among
+them ``wrong_spare_mapping`` and ``metal_rev_of_release_1_1``, which runs
+the reset check of 1.3 on the synthesized netlist of 1.1::
+
+    xprop: FAIL CAPS reads back at 142.940 ns, response 0, data 00002009, expected 00012009
+
+The testbench of 1.3 also fails on the RTL and model of 1.1 (``CAPS reads
+00002009, error 0, expected 00012009``), which the comparison with the model
+alone would not see, since the model builds ``CAPS`` the same way as the
+RTL. That run was made on a scratch copy of the sources and is not a planted
+fault.

@@ -54,7 +54,7 @@ which the sign-off command does not measure. The rows marked "pair" come
 from the two-copy assembly rebuilt on the block of release 1.3 (run 017),
 on which the command runs only its layout and deck checks. Releases 1.0 and
 1.1 met the same targets with the figures of their run records (runs 009
-and 014). RELEASE_SENTENCE
+and 014).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -76,7 +76,7 @@ and 014). RELEASE_SENTENCE
 | Routing layers | signal M1 to M7, power M8/M9 | signal M2 to M7, pins on M9 | run 016 |
 | DRC (44 of the die's 220 windows), LVS, router violations | none | none | run 016 |
 | Frozen against release 1.1 (ports, pins, pin order, outline, placement, base layers, V7 to M9) | no change | 0 cells added, 0 removed, 0 moved, 0 resized, 11 nets rerouted | run 016 |
-| Windows with changed shapes, checked by the deck | every one, or listed | METAL_WINDOWS_ROW | own check (`make metal-windows-only`), run 016 |
+| Windows with changed shapes, checked by the deck | every one, or listed | all 10 checked, in the whole run and five more draws (seeds 2 to 5 and 12) | own check (`make metal-windows-only`), run 016 |
 | Mapping of the spares against the synthesized sources of 1.3 | proved | 45 endpoints proved, 13,113 equal in simulation | own check (`make metal-proof-only`) |
 | Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 016 |
 | Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 016 |
@@ -90,7 +90,7 @@ and 014). RELEASE_SENTENCE
 | Pair LVS: each port to its copy's pin, each bus bit to its partner | pass | pass | pair, run 017 |
 | Pair grid: VDD and VSS each one net through both copies | pass | pass | pair, run 017 |
 | Pair routing, placement and macros (the block's LEF, GDS and Liberty) | pass | pass | pair, run 017 |
-| Pair DRC, 88 of 440 windows a run | no marker | PAIR_DRC_ROW | pair, run 017 |
+| Pair DRC, 88 of 440 windows a run | no marker | none in five draws; 29 of the 44 seam windows and both at the bus crossing checked | pair, run 017 |
 | Two-copy testbench on the sources of 1.3, copies at SYNC_DELAY 1 and 0 | identical outputs, same latency | 37 passed, latency 12 and 12 | own check (`make metal-pair-test`) |
 | Power at SS (workload) | | 106.7 mW | run 016 |
 
@@ -109,7 +109,7 @@ of the spares is proved against the synthesized sources of 1.3 and fails on
 its planted fault, the reset check reads `CAPS` back after reset, and the
 testbench, the reset check and the two-copy testbench all fail on release
 1.1, whose `CAPS` reads `METAL_REV` 0 (planted fault
-`metal_rev_of_release_1_1` and the runs in `runs/016-metal-change.rst`).
+`metal_rev_of_release_1_1`, runs 016 and 017).
 
 Release 1.2's pair is rebuilt on the block of release 1.3. Every check that
 the command ran on it passed in run 017, the two-copy testbench passes on
@@ -125,14 +125,13 @@ Open points that no check fails:
   `clknet_leaf_76_sclk`. That leaf holds 34 sinks, the most of any leaf,
   its sinks arrive at up to 315.9 ps and set the `sclk` skew of 38.1 ps
   (80 ps bound), and `u_regs.sat_status[7]` sets the clock slew at TT,
-  57.4 ps against 60 ps (runs 016).
+  57.4 ps against 60 ps (57.1 ps in 1.1, run 016).
 - The view repair of DR-18 is made but gives no margin back: the views
   check reads 4.47 ps at `dout_tag1[1]` (4.45 ps at `dout_tag0[1]` in 1.1)
   against its 5 ps bar. Every tag bit of both lanes shows about 3.6 ps
   before and after the repair, so the status decode's load is not the cause,
   and the cause is not found. The repair used the last inverters and the
   buffer of `spare_output`.
-- DRC_WINDOWS_OPEN
 - The metal change cuts 13 masks (M1 to M7 and V1 to V6), because each
   changed net is routed again whole. `net14686` had an M7 segment in 1.1,
   and the M1 mask changes by one router patch at a pin (0.0002 um2).
@@ -142,7 +141,13 @@ Open points that no check fails:
 - `METAL_REV` stands as a literal in the RTL, the model, the testbench, the
   reset check and the two-copy testbench, and the reset check takes
   `TAPS` = 9 as a constant, since a netlist carries no parameter.
-- PAIR_SEAM_OPEN
+- The deck checks 88 of the pair's 440 windows in a run. Five draws on the
+  pair of release 1.3 checked 29 of the 44 windows that touch the seam,
+  among them both windows at the bus crossing (c2r9 and c2r10), as on the
+  pair of 1.1. These 15 seam windows were never checked: c0r10, c1r9,
+  c6r10, c7r10, c9r9, c11r10, c12r9, c15r10, c17r9, c17r10, c18r10, c19r9,
+  c19r10, c20r9 and c21r9 (column and row of 9.585 um windows from the
+  south-west corner, `runs/017-pair-on-1-3.rst`).
 - The pair stands for the seams of a column, not for the column. It does
   not show the drop along the straps of eight copies fed only at their
   ends, nor the skew that the chip's clock trees leave between copies.
@@ -184,8 +189,8 @@ Open points that no check fails:
 
 ## Release 1.3
 
-Release 1.3 is commit `RELEASE_COMMIT`. It is a metal-only change of the
-routed block of release 1.1 on its spare cells. What changed:
+Release 1.3 is a metal-only change of the routed block of release 1.1 on
+its spare cells. What changed:
 
 - `CAPS[23:16]` is `METAL_REV` and reads 1, so `CAPS` reads 0x0001_2009
   (`doc/interface.rst`, `doc/plan.rst`, CR-2). Releases 1.0 to 1.2 read 0.
@@ -211,14 +216,14 @@ are those of 1.1 (`make metal-windows-only`, run 016). The spares left and
 what the next `METAL_REV` takes from them are in `doc/floorplan.rst`.
 
 Checked on the layout of 1.3: the whole sign-off (run 016), the deck on
-every window with changed shapes (WINDOWS_SHORT), the clock report, views,
+each of the 10 windows with changed shapes (in six draws), the clock report, views,
 size, scan chains and the reset check with their planted faults, the
 rebuilt pair's seven checks with `--record`, `make pair-timing` and the
-two-copy testbench on the sources of 1.3 (run 017). RELEASE_RUN_SENTENCE
+two-copy testbench on the sources of 1.3 (run 017).
 
 Releases 1.0 and 1.1 stay buildable and signed off by their own targets:
 `make signoff-base` (`signoff/rsmp.toml`) and `make signoff-eco`
-(`signoff/rsmp_eco.toml`). `make signoff` rebuilds both on the way to 1.3.
+(`signoff/rsmp_eco.toml`). `make signoff` rebuilds the layouts of both on the way to 1.3, and signs off 1.3.
 
 ## Release 1.2
 
