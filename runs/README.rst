@@ -32,10 +32,11 @@ Record                                 TAPS, stage  WNS          TNS      Hold  
 ``013-pair-assembly.rst``              9, pair      +421.0 ps    0 ps     +95.7 ps    not run   0        two copies, no cell of its own
 ``014-sram-pins-in-gds.rst``           9, sign-off  +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
 ``015-release-1-2.rst``                9, release   +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
-``016-metal-change.rst``, first map   9, metal     -4.5 ps      -4.5 ps  +7.1 ps     0         0        stage report, flow extraction
+``016-metal-change.rst``, first map    9, metal     -4.5 ps      -4.5 ps  +7.1 ps     0         0        stage report, flow extraction
 ``016-metal-change.rst``, flow         9, metal     +28.6 ps     0 ps     +7.1 ps     0         0        stage report, flow extraction
 ``016-metal-change.rst``               9, sign-off  +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
 ``017-pair-on-1-3.rst``                9, pair      +421.0 ps    0 ps     +95.7 ps    not run   0        two copies of 1.3
+``018-release-1-3.rst``                9, release   +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
 =====================================  ===========  ===========  =======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.

@@ -54,7 +54,9 @@ which the sign-off command does not measure. The rows marked "pair" come
 from the two-copy assembly rebuilt on the block of release 1.3 (run 017),
 on which the command runs only its layout and deck checks. Releases 1.0 and
 1.1 met the same targets with the figures of their run records (runs 009
-and 014).
+and 014). The release run on the release commit of 1.3, `ee811bf`, gave
+**SIGNOFF PASS** with nothing pending and repeated every recorded figure
+(run 018).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -189,8 +191,8 @@ Open points that no check fails:
 
 ## Release 1.3
 
-Release 1.3 is a metal-only change of the routed block of release 1.1 on
-its spare cells. What changed:
+Release 1.3 is commit `ee811bf`. It is a metal-only change of the routed
+block of release 1.1 on its spare cells. What changed:
 
 - `CAPS[23:16]` is `METAL_REV` and reads 1, so `CAPS` reads 0x0001_2009
   (`doc/interface.rst`, `doc/plan.rst`, CR-2). Releases 1.0 to 1.2 read 0.
@@ -219,7 +221,12 @@ Checked on the layout of 1.3: the whole sign-off (run 016), the deck on
 each of the 10 windows with changed shapes (in six draws), the clock report, views,
 size, scan chains and the reset check with their planted faults, the
 rebuilt pair's seven checks with `--record`, `make pair-timing` and the
-two-copy testbench on the sources of 1.3 (run 017).
+two-copy testbench on the sources of 1.3 (run 017). The release run
+`signoff run signoff/rsmp_metal.toml --release` on `ee811bf` gave
+**SIGNOFF PASS** with nothing pending (run 018): 31 checks passed, among
+them the lock, the frozen check against 1.1, the four goals of no cell
+added, removed, moved or resized, all 13 planted faults and the record
+check against the figures of run 016.
 
 Releases 1.0 and 1.1 stay buildable and signed off by their own targets:
 `make signoff-base` (`signoff/rsmp.toml`) and `make signoff-eco`
