@@ -182,7 +182,10 @@ TT       3.07 ps                         3.20 ps at ``dout_tag0[1]``
 FF       2.52 ps                         2.53 ps at ``dout_tag0[1]``
 =======  ==============================  ==============================
 
-The views check passes at every corner, under its 5 ps bar.
+The views check passes at every corner, under its 5 ps bar. At these ports
+the view's hold slack is the lower one (404.57 against 409.04 ps at
+``dout_tag1[1]``), so the error is pessimistic for a top that times hold on
+the views.
 
 Sign-off
 --------

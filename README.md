@@ -55,7 +55,8 @@ from the two-copy assembly rebuilt on the block of release 1.3 (run 017),
 on which the command runs only its layout and deck checks. Releases 1.0 and
 1.1 met the same targets with the figures of their run records (runs 009
 and 014). The release run on the release commit of 1.3, `ee811bf`, gave
-**SIGNOFF PASS** with nothing pending and repeated every recorded figure
+**SIGNOFF PASS** with nothing pending and repeated every recorded figure,
+and a fresh clone's `make signoff` repeated every figure of the table
 (run 018).
 
 | Target | Limit | Measured | Source |
@@ -132,8 +133,9 @@ Open points that no check fails:
   check reads 4.47 ps at `dout_tag1[1]` (4.45 ps at `dout_tag0[1]` in 1.1)
   against its 5 ps bar. Every tag bit of both lanes shows about 3.6 ps
   before and after the repair, so the status decode's load is not the cause,
-  and the cause is not found. The repair used the last inverters and the
-  buffer of `spare_output`.
+  and the cause is not found. The error lies on the safe side: the view's
+  hold slack at these ports is lower than the block's. The repair used the
+  last inverters and the buffer of `spare_output`.
 - The metal change cuts 13 masks (M1 to M7 and V1 to V6), because each
   changed net is routed again whole. `net14686` had an M7 segment in 1.1,
   and the M1 mask changes by one router patch at a pin (0.0002 um2).
@@ -226,7 +228,11 @@ two-copy testbench on the sources of 1.3 (run 017). The release run
 **SIGNOFF PASS** with nothing pending (run 018): 31 checks passed, among
 them the lock, the frozen check against 1.1, the four goals of no cell
 added, removed, moved or resized, all 13 planted faults and the record
-check against the figures of run 016.
+check against the figures of run 016. `make signoff` from a fresh clone of
+`67ed8da`, which differs from the release commit only in documents and in
+running more deck draws, rebuilt releases 1.0, 1.1 (the same DEF) and 1.3
+(the same DEF) in about two hours, signed 1.3 off whole, and repeated every
+figure of the table in its own checks and the pair's (run 018).
 
 Releases 1.0 and 1.1 stay buildable and signed off by their own targets:
 `make signoff-base` (`signoff/rsmp.toml`) and `make signoff-eco`
