@@ -421,7 +421,8 @@ Pin                                     Cut from              Joined to
 ======================================  ====================  ==========================
 
 Bit 16 of the read data is the NAND of two terms. The ``CAPS`` select
-gates the term with the most slack (357 ps at SS in 1.1). Its driver
+gates the term with the most slack (357 ps at SS on the flow's extraction of
+the 1.1 layout, run 016). Its driver
 (``rebuffer16173``) stands 2 um from ``spare_regs``, so the detour adds only
 a few um to a net that ran 17 um east to ``remap16244`` anyway. A first
 mapping that ORed the select after the NAND, beside the read-data register
@@ -433,8 +434,8 @@ The rerouted nets are ``_000002_``, ``_000071_``, ``_032999_``,
 ``spare_output_low``. A GDS diff against 1.1 (``make metal-windows-only``)
 finds changed shapes on M1 to M7 and V1 to V6, and none on V7, M8, V8, M9,
 the pin and label layers or any base layer. These are the masks that the
-change cuts again. The changed shapes lie in 10 of the deck's 220 windows
-(c2r5, c3r4, c3r5, c4r5, c5r5, c19r6, c20r5, c20r6, c21r5 and c21r6).
+change cuts again. The changed shapes lie in 10 of the deck's 220 windows (run 016:
+c2r5, c3r4, c3r5, c4r5, c5r5, c19r6, c20r5, c20r6, c21r5 and c21r6), and each was checked by a deck draw.
 
 No clock pin moved. The timed trial (``make metal-clock-trial``) took hold
 below 0 for every candidate move (``runs/016-metal-change.rst``), so the 27

@@ -38,7 +38,8 @@ flow's extraction then gave setup -4.5 ps at SS on
 ``u_bridge_sample.access_address[0]`` to
 ``u_bridge_sample.bridge_read_data[16]``: the path through the detour
 arrived at 1139.9 ps against 1135.3 ps required. The mapping now gates the
-term of bit 16 with the most slack, ``remap16244/A`` (357 ps at SS in 1.1),
+term of bit 16 with the most slack, ``remap16244/A`` (357 ps at SS, timed
+in the flow on the routed database of 1.1 with its extraction),
 with the ``NAND2x1`` and the ``INVx2``, so the detour stays off the critical
 input. That term's driver stands 2 um from the spares, so its detour is a
 few um. The flow's report of the metal layout then equals that of 1.1:

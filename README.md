@@ -80,7 +80,7 @@ and a fresh clone's `make signoff` repeated every figure of the table
 | DRC (44 of the die's 220 windows), LVS, router violations | none | none | run 016 |
 | Frozen against release 1.1 (ports, pins, pin order, outline, placement, base layers, V7 to M9) | no change | 0 cells added, 0 removed, 0 moved, 0 resized, 11 nets rerouted | run 016 |
 | Windows with changed shapes, checked by the deck | every one, or listed | all 10 checked, in the whole run and five more draws (seeds 2 to 5 and 12) | own check (`make metal-windows-only`), run 016 |
-| Mapping of the spares against the synthesized sources of 1.3 | proved | 45 endpoints proved, 13,113 equal in simulation | own check (`make metal-proof-only`) |
+| Mapping of the spares against the synthesized sources of 1.3 | proved | 45 endpoints proved, 13,113 equal in simulation | own check (`make metal-proof-only`), run 016 |
 | Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 016 |
 | Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 016 |
 | Liberty views against the extracted block | within 5 ps | 4.47 ps worst (SS clock to output, `dout_tag1[1]`) | own check (`make metal-check-views-only`) |
