@@ -366,7 +366,7 @@ before the change was made.
        stays at its figure of 1.1.
      - ``make metal-clock-trial`` (run 016), ``eco/clock_moves.map``
    * - DR-18
-     - The view error of 4.45 ps stands at both ``dout_tag0[1]`` and
+     - The view error of 4.45 ps (run 014) stands at both ``dout_tag0[1]`` and
        ``dout_tag1[1]``, and ``spare_output`` has one BUFx2, so repairing
        lane 0 alone leaves the figure where it is.
      - Medium
