@@ -589,6 +589,11 @@ metal-clock-trial: eco-final metal-synth
 	STAGE_DIR=$(TRIAL_DIR)/baseline TRIAL_DB=$(METAL_DIR)/metal.odb TRIAL_MOVES=$(TRIAL_DIR)/candidates.map TRIAL_KEPT= \
 	  $(LAYOUT) flow/clock_trial.tcl 2>&1 | tee $(TRIAL_DIR)/baseline.log
 
+# Checks of the spliced layout alone, for the planted fault of a missing router report
+.PHONY: metal-finish-only
+metal-finish-only:
+	STAGE_DIR=$(METAL_DIR) $(LAYOUT) flow/metal_finish.tcl 2>&1 | tee $(METAL_DIR)/finish_check.log
+
 # Proof of the mapping alone, for its planted fault
 metal-proof-only:
 	$(METAL_PROOF_COMMAND)

@@ -13,12 +13,14 @@ set block [ord::get_db_block]
 
 # Check antennas and the router's rules on the changed nets
 set antenna_count [check_antennas -report_file $env(STAGE_DIR)/antenna.rpt]
-set drc_count 0
-if {[file exists $env(STAGE_DIR)/route_drc.rpt]} {
-  set channel [open $env(STAGE_DIR)/route_drc.rpt]
-  set drc_count [llength [regexp -all -inline {violation type} [read $channel]]]
-  close $channel
+# The router writes its report also when it finds nothing, so a missing report is a failed check,
+# never zero violations.
+if {![file exists $env(STAGE_DIR)/route_drc.rpt]} {
+  error "metal: no router report $env(STAGE_DIR)/route_drc.rpt, so the router's rules are unchecked"
 }
+set channel [open $env(STAGE_DIR)/route_drc.rpt]
+set drc_count [llength [regexp -all -inline {violation type} [read $channel]]]
+close $channel
 puts "metal: $drc_count router violations, $antenna_count antenna violations"
 
 # Count the nets left open

@@ -156,6 +156,13 @@ says = "eco_patch: FAIL mapping"
 needs = ["build/rsmp_eco/final/rsmp.v", "build/rsmp_metal/synth/rsmp.v"]
 
 [[fault]]
+name = "missing_router_report"
+build = "rm build/rsmp_metal/metal/route_drc.rpt"
+command = "make metal-finish-only"
+says = "metal: no router report"
+needs = ["build/rsmp_metal/metal/spliced.def", "build/rsmp_metal/metal/route_drc.rpt"]
+
+[[fault]]
 name = "metal_rev_of_release_1_1"
 build = "cp build/rsmp_eco/synth/rsmp.v build/rsmp_metal/synth/rsmp.v"
 command = "make metal-xprop-only"
