@@ -59,11 +59,19 @@ export EQUIVALENCE_BUDGET
 
 SYNTH_KEY = $(call content_key,$(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,\
   $(TAPS) $(SYNTH_EFFORT) $(SYNTH_BY_UNIT) $(SYNTHESIS_VERSION) $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS))
+# Stage scripts, and the files that the 1.2288 GHz grade adds to each stage's inputs (none for the base)
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+PLACE_SCRIPT := flow/place.tcl
+CTS_SCRIPT := flow/cts.tcl
+ROUTE_SCRIPT := flow/route.tcl
+GRADE_INPUTS :=
+FLOORPLAN_PREPARE :=
 FLOORPLAN_KEY = $(call content_key,$(SYNTH_NETLIST) $(CONSTRAINTS) flow/settings.tcl flow/libs.tcl \
-  flow/timing_setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/pdn.tcl flow/scan_swap.tcl,\
+  flow/timing_setup.tcl $(FLOORPLAN_SCRIPT) flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/pdn.tcl flow/scan_swap.tcl \
+  $(GRADE_INPUTS),\
   $(LAYOUT_VERSION) $(SLOW_LIBS) $(CELL_LEFS))
 PLACE_KEY = $(call content_key,$(FLOORPLAN_DB) $(CONSTRAINTS) flow/settings.tcl flow/libs.tcl flow/timing_setup.tcl \
-  flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl,$(LAYOUT_VERSION) $(SLOW_LIBS))
+  $(PLACE_SCRIPT) flow/scan_stitch.tcl flow/report_place.tcl $(GRADE_INPUTS),$(LAYOUT_VERSION) $(SLOW_LIBS))
 EQUIVALENCE_KEY = $(call content_key,$(PLACE_DIR)/rsmp_functional.v $(RTL_FILES) $(EQUIVALENCE),\
   $(TAPS) $(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION) $(SYNTH_LIBS) $(LAYOUT_LIBS) $(MACRO_LIBS) $(EQUIVALENCE_BUDGET))
 
@@ -91,7 +99,8 @@ floorplan-stage: $(FLOORPLAN_DIR)/key-$(FLOORPLAN_KEY)
 $(FLOORPLAN_DIR)/key-%:
 	rm -rf $(FLOORPLAN_DIR)
 	mkdir -p $(FLOORPLAN_DIR)
-	STAGE_DIR=$(FLOORPLAN_DIR) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
+	$(FLOORPLAN_PREPARE)
+	STAGE_DIR=$(FLOORPLAN_DIR) $(LAYOUT) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
 	$(CHECK_LAYOUT_LOG) $(FLOORPLAN_DIR)/floorplan.log
 	touch $@
 
@@ -102,7 +111,7 @@ place-stage: $(PLACE_DIR)/key-$(PLACE_KEY)
 $(PLACE_DIR)/key-%:
 	rm -rf $(PLACE_DIR)
 	mkdir -p $(PLACE_DIR)
-	STAGE_DIR=$(PLACE_DIR) $(LAYOUT) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
+	STAGE_DIR=$(PLACE_DIR) $(LAYOUT) $(PLACE_SCRIPT) 2>&1 | tee $(PLACE_DIR)/place.log
 	$(CHECK_LAYOUT_LOG) $(PLACE_DIR)/place.log
 	@$(MAKE) --no-print-directory scan-chains-only SCAN_STAGE=place
 	touch $@
@@ -178,12 +187,12 @@ export FINAL_INPUT_DB := $(ROUTE_DB)
 CLOCK_STAGE := final
 GDS_MERGE_OPTIONS :=
 
-CTS_KEY = $(call content_key,$(PLACE_DB) $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl flow/cts.tcl \
-  flow/report_stage.tcl,$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS))
-ROUTE_KEY = $(call content_key,$(CTS_DB) $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl flow/route.tcl \
-  flow/report_stage.tcl,$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS))
+CTS_KEY = $(call content_key,$(PLACE_DB) $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl $(CTS_SCRIPT) \
+  flow/report_stage.tcl $(GRADE_INPUTS),$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS))
+ROUTE_KEY = $(call content_key,$(CTS_DB) $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl $(ROUTE_SCRIPT) \
+  flow/report_stage.tcl $(GRADE_INPUTS),$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS))
 FINAL_KEY = $(call content_key,$(FINAL_INPUT_DB) $(CONSTRAINTS) flow/settings.tcl flow/timing_setup.tcl flow/final.tcl \
-  flow/report_stage.tcl scripts/merge_gds.py scripts/layout_picture.py,$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS) \
+  flow/report_stage.tcl scripts/merge_gds.py scripts/layout_picture.py $(GRADE_INPUTS),$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS) \
   $(GDS_MERGE_OPTIONS))
 
 .PHONY: cts route final signoff signoff-base clock-report clock-report-only layout-timing cts-stage route-stage final-stage
@@ -195,7 +204,7 @@ cts-stage: $(CTS_DIR)/key-$(CTS_KEY)
 $(CTS_DIR)/key-%:
 	rm -rf $(CTS_DIR)
 	mkdir -p $(CTS_DIR)
-	STAGE_DIR=$(CTS_DIR) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
+	STAGE_DIR=$(CTS_DIR) $(LAYOUT) $(CTS_SCRIPT) 2>&1 | tee $(CTS_DIR)/cts.log
 	$(CHECK_LAYOUT_LOG) $(CTS_DIR)/cts.log
 	touch $@
 
@@ -206,7 +215,7 @@ route-stage: $(ROUTE_DIR)/key-$(ROUTE_KEY)
 $(ROUTE_DIR)/key-%:
 	rm -rf $(ROUTE_DIR)
 	mkdir -p $(ROUTE_DIR)
-	STAGE_DIR=$(ROUTE_DIR) $(LAYOUT) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
+	STAGE_DIR=$(ROUTE_DIR) $(LAYOUT) $(ROUTE_SCRIPT) 2>&1 | tee $(ROUTE_DIR)/route.log
 	$(CHECK_LAYOUT_LOG) $(ROUTE_DIR)/route.log
 	touch $@
 
@@ -249,8 +258,9 @@ signoff-base: views
 SIGNOFF_VERSION := $(shell signoff --version | head -n 1)
 SIGNOFF_CONFIG := signoff/rsmp.toml
 EXTRACT_DIR := build/signoff/extract
+SIGNOFF_LIMITS := signoff/rsmp.limits.toml
 EXTRACT_KEY = $(call content_key,$(FINAL_DIR)/rsmp.def $(FINAL_DIR)/rsmp.gds $(SYNTH_NETLIST) $(SIGNOFF_CONFIG) \
-  signoff/rsmp.limits.toml $(CONSTRAINTS),$(SIGNOFF_VERSION))
+  $(SIGNOFF_LIMITS) $(CONSTRAINTS),$(SIGNOFF_VERSION))
 
 .PHONY: extract extract-stage
 extract: final
@@ -269,8 +279,11 @@ export VIEWS_DIR
 export VIEW_STAGE := final
 export VIEW_DEF := $(FINAL_DIR)/rsmp.def
 export VIEW_NETLIST := $(FINAL_DIR)/rsmp.v
+export FUNC_SDC := constraints/func.sdc
+export SHIFT_SDC := constraints/shift.sdc
+VIEW_SDCS := constraints/func.sdc constraints/common.sdc
 VIEWS_KEY = $(call content_key,$(VIEW_DEF) $(foreach corner,$(VIEW_CORNERS),$(VIEW_PARASITICS)/$(corner).spef) \
-  constraints/func.sdc constraints/common.sdc flow/views.tcl $(VIEW_TIMER_HOOK),$(LAYOUT_VERSION) $(SLOW_LIBS) $(MACRO_LIBS))
+  $(VIEW_SDCS) flow/views.tcl $(VIEW_TIMER_HOOK),$(LAYOUT_VERSION) $(SLOW_LIBS) $(MACRO_LIBS))
 
 .PHONY: views views-stage check-views check-size check-views-only pair-timing-only check-size-only
 
@@ -481,6 +494,8 @@ pair-timing: pair
 # Sign-off checks of the pair, which is no signed-off level: its verdict is PARTIAL by design, since
 # the block's whole sign-off judges the ports' buffers and budgets and the IR drop
 PAIR_CHECKS := macros,placement,routing,grid,drc,lvs,goals
+PAIR_NAME := rsmp_pair
+PAIR_CONFIG := signoff/$(PAIR_NAME).toml
 PAIR_SEEDS := 2 3 4 5
 PAIR_RECORD :=
 PAIR_JOBS := 7
@@ -488,7 +503,7 @@ PAIR_JOBS := 7
 pair-checks: pair
 	@$(MAKE) --no-print-directory pair-checks-only
 pair-checks-only:
-	signoff run signoff/rsmp_pair.toml --only $(PAIR_CHECKS) --out build/signoff/rsmp_pair -j $(PAIR_JOBS) $(PAIR_RECORD)
+	signoff run $(PAIR_CONFIG) --only $(PAIR_CHECKS) --out build/signoff/$(PAIR_NAME) -j $(PAIR_JOBS) $(PAIR_RECORD)
 
 # Further draws of the deck's windows, side by side, and the seam windows that all draws checked
 pair-drc-seeds: pair
@@ -496,14 +511,14 @@ pair-drc-seeds: pair
 pair-drc-seeds-only:
 	mkdir -p build/signoff
 	status=0; for seed in $(PAIR_SEEDS); do \
-	  signoff run signoff/rsmp_pair.toml --only drc --seed $$seed --out build/signoff/rsmp_pair-drc-$$seed -j 2 \
-	    > build/signoff/rsmp_pair-drc-$$seed.log 2>&1 & \
+	  signoff run $(PAIR_CONFIG) --only drc --seed $$seed --out build/signoff/$(PAIR_NAME)-drc-$$seed -j 2 \
+	    > build/signoff/$(PAIR_NAME)-drc-$$seed.log 2>&1 & \
 	done; for seed in $(PAIR_SEEDS); do wait -n || status=1; done; \
-	for seed in $(PAIR_SEEDS); do tail -n 3 build/signoff/rsmp_pair-drc-$$seed.log; done; exit $$status
+	for seed in $(PAIR_SEEDS); do tail -n 3 build/signoff/$(PAIR_NAME)-drc-$$seed.log; done; exit $$status
 pair-seam-only:
-	$(PYTHON_EXE) scripts/seam_windows.py build/signoff/rsmp_pair $(foreach seed,$(PAIR_SEEDS),build/signoff/rsmp_pair-drc-$(seed)) \
-	  | tee build/rsmp_pair/seam_windows.txt
-	$(PYTHON_EXE) scripts/seam_spacing.py $(PAIR_LAYOUT_DIR)/rsmp_pair.gds | tee build/rsmp_pair/seam_spacing.txt
+	$(PYTHON_EXE) scripts/seam_windows.py build/signoff/$(PAIR_NAME) $(foreach seed,$(PAIR_SEEDS),build/signoff/$(PAIR_NAME)-drc-$(seed)) \
+	  | tee $(PAIR_BUILD)/seam_windows.txt
+	$(PYTHON_EXE) scripts/seam_spacing.py $(PAIR_LAYOUT_DIR)/rsmp_pair.gds | tee $(PAIR_BUILD)/seam_spacing.txt
 
 # Two-copy testbench on the sources of release 1.1, bus joined at the seam
 .PHONY: pair-test
@@ -665,6 +680,102 @@ signoff: metal-views pair
 	@$(MAKE) --no-print-directory pair-seam-only metal-windows-only metal-pictures-only
 	@$(MAKE) --no-print-directory metal-clock-report-only metal-check-size-only metal-check-views-only \
 	  metal-pair-timing-only metal-xprop-only metal-scan-only metal-pair-test
+
+# Release 2.0: the 1.2288 GHz speed grade rsmp_fast, a new mask set with the function, registers,
+# pins, outline and latency of release 1.1, closed at an sclk period of 813.80 ps. It is built from
+# a copy of the frozen sources with the patch of release 1.1 (and the grade's own patches after
+# it), with its own constraints and the layout settings of flow/fast/ beside the base's.
+GRADE_BUILD := build/rsmp_fast
+GRADE_SOURCES := $(GRADE_BUILD)/src
+GRADE_PATCHES := $(ECO_PATCH)
+GRADE_DESIGN := fast/rsmp_fast.json
+GRADE_CONSTRAINTS := constraints/fast/func.sdc constraints/fast/shift.sdc constraints/fast/common.sdc \
+  constraints/fast/flow.sdc
+GRADE_BASE_FLOORPLAN := $(FLOORPLAN_DIR)/floorplan.def
+export GRADE_FLOORPLAN_TABLE := $(GRADE_BUILD)/floorplan/base_floorplan.tcl
+GRADE_FLOORPLAN_QUERY := python3 scripts/floorplan_query.py $(GRADE_BASE_FLOORPLAN) fakeregfile_32x46 $(GRADE_FLOORPLAN_TABLE)
+GRADE_FLOW_INPUTS := flow/fast/settings.tcl flow/fast/floorplan_query.tcl scripts/floorplan_query.py $(GRADE_BASE_FLOORPLAN)
+GRADE_SOURCES_KEY = $(call content_key,$(GRADE_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f),)
+GRADE_MAKE := $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) \
+  CONSTRAINTS="$(GRADE_CONSTRAINTS)" SYNTH_SDC=constraints/fast/func.sdc FLOW_SDC=constraints/fast/flow.sdc \
+  FLOORPLAN_SCRIPT=flow/fast/floorplan.tcl PLACE_SCRIPT=flow/fast/place.tcl CTS_SCRIPT=flow/fast/cts.tcl \
+  ROUTE_SCRIPT=flow/fast/route.tcl GRADE_INPUTS="$(GRADE_FLOW_INPUTS)" FLOORPLAN_PREPARE='$(GRADE_FLOORPLAN_QUERY)' \
+  SIGNOFF_CONFIG=signoff/rsmp_fast.toml SIGNOFF_LIMITS=signoff/rsmp_fast.limits.toml EXTRACT_DIR=build/signoff/extract_fast \
+  FUNC_SDC=constraints/fast/func.sdc SHIFT_SDC=constraints/fast/shift.sdc \
+  VIEW_SDCS="constraints/fast/func.sdc constraints/fast/common.sdc"
+
+.PHONY: fast-sources fast-sources-stage fast-synth
+fast-sources:
+	@$(MAKE) --no-print-directory fast-sources-stage
+fast-sources-stage: $(GRADE_SOURCES)/key-$(GRADE_SOURCES_KEY)
+$(GRADE_SOURCES)/key-%:
+	rm -rf $(GRADE_SOURCES)
+	mkdir -p $(GRADE_SOURCES)
+	cp -r $(ECO_COPIED) $(GRADE_SOURCES)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(GRADE_SOURCES) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Synthesis of the grade at 813.80 ps
+fast-synth: fast-sources
+	@$(GRADE_MAKE) synth-stage
+
+# Floorplan on release 1.0's pins and SRAM positions, and placement with the spare clusters
+.PHONY: fast-floorplan fast-place
+fast-floorplan: fast-synth floorplan
+	@$(GRADE_MAKE) floorplan-stage
+fast-place: fast-floorplan
+	@$(GRADE_MAKE) place-stage
+
+# Clock trees, routing and the final database, GDS and picture of the grade
+.PHONY: fast-cts fast-route fast-final
+fast-cts: fast-place
+	@$(GRADE_MAKE) cts-stage
+fast-route: fast-cts
+	@$(GRADE_MAKE) route-stage
+fast-final: fast-route
+	@$(GRADE_MAKE) final-stage
+
+# Equivalence of the grade's placed netlist with its sources, and its early sign-off
+.PHONY: fast-equivalence fast-early fast-function-checks fast-check-floorplan
+fast-equivalence: fast-place
+	@$(GRADE_MAKE) equivalence-stage
+fast-early: fast-place
+	signoff run signoff/rsmp_fast.toml --early $(GRADE_BUILD)/place/rsmp.def
+
+# Floorplan and scan targets of the grade's placed design
+fast-check-floorplan: fast-place
+	@$(GRADE_MAKE) check-floorplan-only
+
+# Sign-off extraction, views at SS, TT and FF timed at 813.80 ps, and the hand-off set with its manifest
+.PHONY: fast-views fast-handoff fast-layout-timing
+fast-views: fast-final
+	@$(GRADE_MAKE) extract-stage
+	@$(GRADE_MAKE) views-stage
+fast-handoff: fast-views
+	@$(GRADE_MAKE) handoff-only
+
+# Timing checks of the grade's layout between runs
+fast-layout-timing: fast-final
+	signoff run signoff/rsmp_fast.toml --only slack,electrical,clocks --out build/signoff/fast-layout-timing -j 4
+
+# Pair of the grade: two copies abutted, from the grade's hand-off
+FAST_PAIR_MAKE := $(MAKE) --no-print-directory PAIR_BUILD=build/rsmp_fast_pair PAIR_BLOCK=$(GRADE_BUILD)/handoff \
+  PAIR_NAME=rsmp_fast_pair
+.PHONY: fast-pair fast-pair-checks-only fast-pair-drc-seeds-only fast-pair-seam-only
+fast-pair: fast-handoff
+	@$(FAST_PAIR_MAKE) pair-stage
+fast-pair-checks-only:
+	@$(FAST_PAIR_MAKE) pair-checks-only
+fast-pair-drc-seeds-only:
+	@$(FAST_PAIR_MAKE) pair-drc-seeds-only
+fast-pair-seam-only:
+	@$(FAST_PAIR_MAKE) pair-seam-only
+
+# Locked testbench of release 1.1 at the grade's period, coverage and mutants
+fast-function-checks: fast-sources
+	signoff run signoff/rsmp_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff/fast-function -j 4
 
 print-%:
 	@echo $($*)
