@@ -18,7 +18,9 @@ read_spef $env(HANDOFF_SPEF)
 # procedure finds in the built trees. The written file names the register clock pin that stands
 # for the mean, so it needs no procedure of the flow.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+set mode_sdc_variable [string toupper $mode]_SDC
+set mode_sdc [expr {[info exists env($mode_sdc_variable)] ? $env($mode_sdc_variable) : "constraints/$mode.sdc"}]
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $env(HANDOFF_DIR)/rsmp_$mode.sdc
 puts "handoff: wrote $env(HANDOFF_DIR)/rsmp_$mode.sdc"

@@ -29,7 +29,8 @@ proc copy_without_drivers {source target} {
 # The driving cell on sclk would enter every arc of the model, and the top adds its own driver
 # again, so the views are made from constraints without port drivers.
 set view_sdc $views_dir/rsmp_$corner.sdc
-copy_without_drivers constraints/func.sdc $view_sdc
+set func_sdc [expr {[info exists env(FUNC_SDC)] ? $env(FUNC_SDC) : "constraints/func.sdc"}]
+copy_without_drivers $func_sdc $view_sdc
 
 # Read the kit, the SRAM and the layout
 read_lef $env(TECH_LEF)

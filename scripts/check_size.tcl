@@ -6,8 +6,8 @@ set stage $env(SIZE_STAGE)
 # Targets of the specification
 # The die is the outline of the floorplan at TAPS 9. It joins the locked limits at RTL freeze.
 set slvt_limit 28.0
-set spec_utilization 53.0
-set utilization_tolerance 1.0
+set spec_utilization [expr {[info exists env(SIZE_UTILIZATION)] ? $env(SIZE_UTILIZATION) : 53.0}]
+set utilization_tolerance [expr {[info exists env(SIZE_UTILIZATION_TOLERANCE)] ? $env(SIZE_UTILIZATION_TOLERANCE) : 1.0}]
 set spec_ratio 2.2
 set ratio_tolerance 0.01
 set spec_width 210.870
@@ -24,6 +24,11 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 puts "check_size: $stage stage, $def_file"
 set failures {}
+if {![string is double -strict $spec_utilization] || ![string is double -strict $utilization_tolerance] ||
+    $utilization_tolerance < 0} {
+  puts "check_size: FAIL  utilization window '$spec_utilization' within '$utilization_tolerance' points is not a number"
+  exit 1
+}
 
 # Record one check and print its outcome
 proc expect {condition message} {
@@ -60,8 +65,13 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * $instance_area / $core_area}]
 set message [format "utilization %.2f%% of a %.1f um2 core" $utilization $core_area]
 if {$stage eq "place"} {
-  expect {abs($utilization - $spec_utilization) <= $utilization_tolerance} \
-    [format "%s is %.0f%% within %.1f points" $message $spec_utilization $utilization_tolerance]
+  if {[info exists env(SIZE_UTILIZATION)] || [info exists env(SIZE_UTILIZATION_TOLERANCE)]} {
+    set window [format "%s lies in %.1f to %.1f%%" $message \
+      [expr {$spec_utilization - $utilization_tolerance}] [expr {$spec_utilization + $utilization_tolerance}]]
+  } else {
+    set window [format "%s is %.0f%% within %.1f points" $message $spec_utilization $utilization_tolerance]
+  }
+  expect {abs($utilization - $spec_utilization) <= $utilization_tolerance} $window
 } else {
   puts "check_size: note  $message, judged at placement only"
 }

@@ -17,7 +17,8 @@ foreach lib [concat $env(SLOW_LIBS) $env(MACRO_LIBS)] {
 puts "clock_report: reading $env(CLOCK_DEF)"
 read_def $env(CLOCK_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set func_sdc [expr {[info exists env(FUNC_SDC)] ? $env(FUNC_SDC) : "constraints/func.sdc"}]
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
@@ -167,16 +168,38 @@ foreach clock $clocks {
 }
 # Give each leaf net's sinks and load
 set leaves [dict create]
+set register_leaves [dict create]
 set watched_leaves [dict create]
 foreach pin $sinks {
   set name [get_full_name [get_nets -of_objects $pin]]
   dict incr leaves $name
+  if {![string match *fakeregfile* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+    dict set register_leaves $name 1
+  }
   foreach pattern $watch_patterns {
     if {[string match $pattern [get_full_name $pin]]} {
       dict set watched_leaves $name 1
     }
   }
 }
+
+# Hold the leaves that reach registers to the cap where one is given. The sink count holds for the
+# leaves that a buffer of the tree drives, whose clusters it bounds, and the load for every leaf,
+# clock gate outputs included. A leaf of SRAM clock pins alone is left out, because each SRAM has a
+# leaf buffer of its own sized for its two 25 fF pins.
+set leaf_sink_limit [expr {[info exists env(CLOCK_LEAF_SINKS)] ? $env(CLOCK_LEAF_SINKS) : ""}]
+set leaf_load_limit [expr {[info exists env(CLOCK_LEAF_LOAD)] ? $env(CLOCK_LEAF_LOAD) : ""}]
+set capped [expr {$leaf_sink_limit ne "" || $leaf_load_limit ne ""}]
+if {($leaf_sink_limit ne "" && (![string is integer -strict $leaf_sink_limit] || $leaf_sink_limit <= 0)) ||
+    ($leaf_load_limit ne "" && (![string is double -strict $leaf_load_limit] || $leaf_load_limit <= 0))} {
+  puts "clock_report: FAIL leaf cap of '$leaf_sink_limit' sinks and '$leaf_load_limit' fF is not a positive count and load"
+  exit 1
+}
+if {$capped} {
+  puts "clock_report: leaf cap [expr {$leaf_sink_limit ne "" ? "$leaf_sink_limit sinks" : "no sink count"}],\
+ [expr {$leaf_load_limit ne "" ? "$leaf_load_limit fF of pins and wire" : "no load"}]"
+}
+set sram_leaves 0
 foreach name [lsort [dict keys $leaves]] {
   with_output_to_variable result [list report_net -digits 2 $name]
   if {![regexp {Pin capacitance: ([0-9.]+)(?:-([0-9.]+))?} $result -> pin_low pin_high] ||
@@ -187,13 +210,49 @@ foreach name [lsort [dict keys $leaves]] {
   }
   set pin_cap [expr {$pin_high ne "" ? $pin_high : $pin_low}]
   set wire_cap [expr {$wire_high ne "" ? $wire_high : $wire_low}]
-  set line [format "leaf %s sinks %d pins %.2f fF wire %.2f fF" $name [dict get $leaves $name] $pin_cap $wire_cap]
+  set sink_count [dict get $leaves $name]
+  set line [format "leaf %s sinks %d pins %.2f fF wire %.2f fF" $name $sink_count $pin_cap $wire_cap]
   puts $report $line
   if {[dict exists $watched_leaves $name]} {
     puts "clock_report: $line"
   }
+  if {!$capped} continue
+  if {![dict exists $register_leaves $name]} {
+    incr sram_leaves
+    continue
+  }
+  set load [expr {$pin_cap + $wire_cap}]
+  set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+  set tree_leaf [expr {[llength $driver] == 1 &&
+    [regexp {^(BUF|INV|CKINV)} [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]]}]
+  if {$tree_leaf && $leaf_sink_limit ne "" && $sink_count > $leaf_sink_limit} {
+    puts [format "clock_report: FAIL leaf %s has %d sinks, over the cap of %d" $name $sink_count $leaf_sink_limit]
+    incr faults
+  }
+  if {$leaf_load_limit ne "" && $load > $leaf_load_limit} {
+    puts [format "clock_report: FAIL leaf %s carries %.2f fF of pins and wire, over the cap of %.1f fF" \
+      $name $load $leaf_load_limit]
+    incr faults
+  }
+  if {![info exists heaviest] || $load > [lindex $heaviest 1]} {
+    set heaviest [list $name $load $sink_count]
+  }
+  if {$tree_leaf && (![info exists most_sinks] || $sink_count > [lindex $most_sinks 1])} {
+    set most_sinks [list $name $sink_count]
+  }
 }
 puts "clock_report: [dict size $leaves] leaf nets, their sinks and loads in $env(CLOCK_REPORT)"
+if {$capped} {
+  if {![info exists heaviest] || ![info exists most_sinks]} {
+    puts "clock_report: FAIL no register leaf of the trees could be held to the cap"
+    incr faults
+  } else {
+    set line [format "heaviest leaf %s %.2f fF with %d sinks, most sinks on a tree leaf %d on %s, %d SRAM leaves not capped" \
+      {*}$heaviest {*}[lreverse $most_sinks] $sram_leaves]
+    puts "clock_report: $line"
+    puts $report $line
+  }
+}
 close $report
 
 # Every register and SRAM clock pin must see a rising edge of one of the clocks

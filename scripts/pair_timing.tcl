@@ -7,6 +7,18 @@ set propagated [expr {$env(VIEW_STAGE) ne "place"}]
 set bus_width 48
 puts "pair_timing: $corner corner, copies timed by their [expr {$model eq "flat" ? "netlists and parasitics" : "Liberty views"}]"
 
+# Take the grade's sample period and setup uncertainty in ps, by default those of the base grade
+set sample_period [expr {[info exists env(PAIR_PERIOD)] ? $env(PAIR_PERIOD) : 904.22}]
+set setup_uncertainty [expr {[info exists env(PAIR_SETUP_UNCERTAINTY)] ? $env(PAIR_SETUP_UNCERTAINTY) : 27.2}]
+if {![string is double -strict $sample_period] || $sample_period <= 0 ||
+    ![string is double -strict $setup_uncertainty] || $setup_uncertainty < 0} {
+  puts "pair_timing: FAIL period '$sample_period' ps and setup uncertainty '$setup_uncertainty' ps are not numbers of ps"
+  exit 1
+}
+if {[info exists env(PAIR_PERIOD)] || [info exists env(PAIR_SETUP_UNCERTAINTY)]} {
+  puts "pair_timing: sclk period $sample_period ps, setup uncertainty $setup_uncertainty ps"
+}
+
 # Take the assembled pair, or write a top for a block that has none
 # Release 1.0 has no assembly, so its two copies are joined by a top written here with the same
 # instance and port names: copy 0 below, copy 1 above, copy 0's north pins on copy 1's south pins.
@@ -149,8 +161,8 @@ if {$model eq "flat"} {
 # Both copies take sclk at their pins at the same instant, as in the column, where the clock
 # arrives at every copy within the neighbours' window. Each copy's tree latency comes from its
 # netlist and parasitics when flat, and from the arcs of its view otherwise.
-create_clock -name sclk -period 904.22 [get_ports {copy0_sclk copy1_sclk}]
-set_clock_uncertainty -setup 27.2 [get_clocks sclk]
+create_clock -name sclk -period $sample_period [get_ports {copy0_sclk copy1_sclk}]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks sclk]
 set_clock_uncertainty -hold 8.0 [get_clocks sclk]
 set_case_analysis 0 [get_ports {copy0_scan_en copy1_scan_en}]
 if {$propagated} {

@@ -14,7 +14,7 @@ module rsmp_pair_tb;
   // edge per copy on the way up, plus the two edges that the event takes after its tap
   localparam int ALIGNED_EVENT = 3;
 
-  localparam realtime SCLK_PERIOD = 0.90422;
+  real sclk_period = 0.90422;
   localparam realtime HCLK_PERIOD = 4.0;
   localparam realtime WATCHDOG = 60000.0;
   localparam int AHB_TIMEOUT = 64;
@@ -283,8 +283,11 @@ module rsmp_pair_tb;
   realtime hclk_offset = -1.0;
 
   initial begin
+    if ($value$plusargs("period_ns=%f", sclk_period)) begin
+      $display("pair: sclk period %0.5f ns", sclk_period);
+    end
     forever begin
-      #(SCLK_PERIOD / 2.0);
+      #(sclk_period / 2.0);
       sclk = ~sclk;
     end
   end

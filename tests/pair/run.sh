@@ -6,9 +6,10 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 source=$root/build/rsmp_eco/src
 work=$root/build/rsmp_pair/tests/pair
 seed=1
+period=
 
 usage() {
-  echo "usage: $0 [--source DIR] [--work DIR] [--seed N]" >&2
+  echo "usage: $0 [--source DIR] [--work DIR] [--seed N] [--period NS]" >&2
   exit 2
 }
 
@@ -17,9 +18,20 @@ while [ $# -gt 0 ]; do
     --source) source=$(cd "$2" && pwd) || usage; shift 2 ;;
     --work) work=$(realpath -m "$2"); shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --period) period=$2; shift 2 ;;
     *) usage ;;
   esac
 done
+
+# Run sclk at the given period in ns, or at the bench's own 0.90422 ns
+plusargs=("+seed=$seed")
+if [ -n "$period" ]; then
+  if ! [[ $period =~ ^[0-9]*\.?[0-9]+$ ]] || [ "$(awk -v p="$period" 'BEGIN { print (p > 0) }')" -ne 1 ]; then
+    echo "pair: --period $period is not a period in ns"
+    usage
+  fi
+  plusargs+=("+period_ns=$period")
+fi
 
 # Pin the thread count so that a run repeats exactly, and use at most 4
 export THREADS=${THREADS:-2}
@@ -71,7 +83,7 @@ if [ ! -x "$simulator" ]; then
 fi
 
 # Run the bench, with a wall-clock limit in case the simulator hangs
-timeout 120 "$simulator" "$work" "$work/files.f" rsmp_pair_tb "+seed=$seed" > "$log" 2>&1
+timeout 120 "$simulator" "$work" "$work/files.f" rsmp_pair_tb "${plusargs[@]}" > "$log" 2>&1
 status=$?
 grep -E '^pair:' "$log"
 
@@ -83,6 +95,10 @@ if [ -z "$result" ]; then
 fi
 passed=$(echo "$result" | awk '{print $2}')
 failed=$(echo "$result" | awk '{print $4}')
+if [ -n "$period" ] && ! grep -qE '^pair: sclk period ' "$log"; then
+  echo "pair: FAIL the bench ran at its own period, it takes no +period_ns"
+  failed=$((failed + 1))
+fi
 if [ "$status" -ne 0 ] && [ "$failed" -eq 0 ]; then
   echo "pair: the simulation ended with exit $status, see $log"
   failed=1

@@ -4,7 +4,7 @@
 
 module rsmp_xprop_tb;
 
-  localparam realtime SCLK_PERIOD = 0.90422;
+  real sclk_period = 0.90422;
   localparam realtime HCLK_PERIOD = 4.0;
   localparam int HRESET_CYCLES = 8;
   localparam int SRST_CYCLES = 12;
@@ -145,12 +145,15 @@ module rsmp_xprop_tb;
   realtime hclk_offset = -1.0;
 
   initial begin
-    #(SCLK_PERIOD / 2.0);
+    if ($value$plusargs("period_ns=%f", sclk_period)) begin
+      $display("xprop: sclk period %0.5f ns", sclk_period);
+    end
+    #(sclk_period / 2.0);
     forever begin
       sclk = 1'b1;
-      #(SCLK_PERIOD / 2.0);
+      #(sclk_period / 2.0);
       sclk = 1'b0;
-      #(SCLK_PERIOD / 2.0);
+      #(sclk_period / 2.0);
     end
   end
 
@@ -484,7 +487,7 @@ module rsmp_xprop_tb;
     phase = RESET_PENDING;
     $display("xprop: %0.3f ns, srst_n asserted in mid-traffic", $realtime);
     repeat (SRST_CYCLES) @(posedge hclk);
-    #(SCLK_PERIOD / 3.0);
+    #(sclk_period / 3.0);
     srst_n = 1'b1;
     phase = AFTER_RESET;
     second_reset_done = 1'b1;

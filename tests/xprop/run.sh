@@ -9,9 +9,10 @@ seed=1
 netlists=()
 netlist_given=0
 run_netlist=1
+period=
 
 usage() {
-  echo "usage: $0 [--source DIR] [--netlist FILE]... [--no-netlist] [--work DIR] [--seed N]" >&2
+  echo "usage: $0 [--source DIR] [--netlist FILE]... [--no-netlist] [--work DIR] [--seed N] [--period NS]" >&2
   exit 2
 }
 
@@ -22,6 +23,7 @@ while [ $# -gt 0 ]; do
     --no-netlist) run_netlist=0; shift ;;
     --work) work=$(realpath -m "$2"); shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --period) period=$2; shift 2 ;;
     *) usage ;;
   esac
 done
@@ -29,6 +31,16 @@ if [ $netlist_given -eq 0 ] && [ $run_netlist -eq 1 ]; then
   netlists=("$source/build/rsmp/synth/rsmp.v")
 fi
 [ $run_netlist -eq 1 ] || netlists=()
+
+# Run sclk at the given period in ns, or at the bench's own 0.90422 ns
+plusargs=("+seed=$seed")
+if [ -n "$period" ]; then
+  if ! [[ $period =~ ^[0-9]*\.?[0-9]+$ ]] || [ "$(awk -v p="$period" 'BEGIN { print (p > 0) }')" -ne 1 ]; then
+    echo "xprop: --period $period is not a period in ns"
+    usage
+  fi
+  plusargs+=("+period_ns=$period")
+fi
 
 passed=0
 failed=0
@@ -46,7 +58,7 @@ simulate() {
     failed=$((failed + 1))
     return
   fi
-  "$simulator" "$folder" "$folder/files.f" rsmp_xprop_tb "+seed=$seed" 2>&1 | tee "$log" | grep -E '^(xprop|result):'
+  "$simulator" "$folder" "$folder/files.f" rsmp_xprop_tb "${plusargs[@]}" 2>&1 | tee "$log" | grep -E '^(xprop|result):'
   status=${PIPESTATUS[0]}
   local result
   result=$(grep -E '^result: [0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
@@ -59,6 +71,10 @@ simulate() {
   local run_passed run_failed
   run_passed=$(echo "$result" | awk '{print $2}')
   run_failed=$(echo "$result" | awk '{print $4}')
+  if [ -n "$period" ] && ! grep -qE '^xprop: sclk period ' "$log"; then
+    echo "xprop: FAIL $label ran at the bench's own period, it takes no +period_ns"
+    run_failed=$((run_failed + 1))
+  fi
   if [ "$status" -ne 0 ] && [ "$run_failed" -eq 0 ]; then
     echo "xprop: $label ended with exit $status, see $log"
     run_failed=1
