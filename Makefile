@@ -701,7 +701,7 @@ GRADE_MAKE := $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GR
   FLOORPLAN_SCRIPT=flow/fast/floorplan.tcl PLACE_SCRIPT=flow/fast/place.tcl CTS_SCRIPT=flow/fast/cts.tcl \
   ROUTE_SCRIPT=flow/fast/route.tcl GRADE_INPUTS="$(GRADE_FLOW_INPUTS)" FLOORPLAN_PREPARE='$(GRADE_FLOORPLAN_QUERY)' \
   SIGNOFF_CONFIG=signoff/rsmp_fast.toml SIGNOFF_LIMITS=signoff/rsmp_fast.limits.toml EXTRACT_DIR=build/signoff/extract_fast \
-  FUNC_SDC=constraints/fast/func.sdc SHIFT_SDC=constraints/fast/shift.sdc \
+  FUNC_SDC=constraints/fast/func.sdc SHIFT_SDC=constraints/fast/shift.sdc GDS_MERGE_OPTIONS=--black-box-pins \
   VIEW_SDCS="constraints/fast/func.sdc constraints/fast/common.sdc"
 
 .PHONY: fast-sources fast-sources-stage fast-synth
@@ -738,7 +738,7 @@ fast-final: fast-route
 	@$(GRADE_MAKE) final-stage
 
 # Equivalence of the grade's placed netlist with its sources, and its early sign-off
-.PHONY: fast-equivalence fast-early fast-function-checks fast-check-floorplan
+.PHONY: fast-equivalence fast-early fast-function-checks fast-check-floorplan fast-check-floorplan-only
 fast-equivalence: fast-place
 	@$(GRADE_MAKE) equivalence-stage
 fast-early: fast-place
@@ -746,14 +746,19 @@ fast-early: fast-place
 
 # Floorplan and scan targets of the grade's placed design
 fast-check-floorplan: fast-place
+	@$(MAKE) --no-print-directory fast-check-floorplan-only
+fast-check-floorplan-only:
 	@$(GRADE_MAKE) check-floorplan-only
 
 # Sign-off extraction, views at SS, TT and FF timed at 813.80 ps, and the hand-off set with its manifest
-.PHONY: fast-views fast-handoff fast-layout-timing
-fast-views: fast-final
+.PHONY: fast-extract fast-views fast-handoff fast-handoff-only fast-layout-timing
+fast-extract: fast-final
 	@$(GRADE_MAKE) extract-stage
+fast-views: fast-extract
 	@$(GRADE_MAKE) views-stage
 fast-handoff: fast-views
+	@$(MAKE) --no-print-directory fast-handoff-only
+fast-handoff-only:
 	@$(GRADE_MAKE) handoff-only
 
 # Timing checks of the grade's layout between runs
@@ -763,8 +768,10 @@ fast-layout-timing: fast-final
 # Pair of the grade: two copies abutted, from the grade's hand-off
 FAST_PAIR_MAKE := $(MAKE) --no-print-directory PAIR_BUILD=build/rsmp_fast_pair PAIR_BLOCK=$(GRADE_BUILD)/handoff \
   PAIR_NAME=rsmp_fast_pair
-.PHONY: fast-pair fast-pair-checks-only fast-pair-drc-seeds-only fast-pair-seam-only
+.PHONY: fast-pair fast-pair-stage fast-pair-checks-only fast-pair-drc-seeds-only fast-pair-seam-only
 fast-pair: fast-handoff
+	@$(MAKE) --no-print-directory fast-pair-stage
+fast-pair-stage:
 	@$(FAST_PAIR_MAKE) pair-stage
 fast-pair-checks-only:
 	@$(FAST_PAIR_MAKE) pair-checks-only
@@ -772,6 +779,40 @@ fast-pair-drc-seeds-only:
 	@$(FAST_PAIR_MAKE) pair-drc-seeds-only
 fast-pair-seam-only:
 	@$(FAST_PAIR_MAKE) pair-seam-only
+
+# Worst setup path of each class: on the placed design with estimated wires, or on the final layout
+# with the sign-off extraction at SS
+.PHONY: fast-path-classes-only
+fast-path-classes-only:
+	CLASS_DEF=$(GRADE_BUILD)/place/rsmp.def FUNC_SDC=constraints/fast/func.sdc openroad -threads 4 -no_splash -exit \
+	  scripts/path_classes.tcl 2>&1 | tee $(GRADE_BUILD)/place/path_classes.log
+	CLASS_DEF=$(GRADE_BUILD)/final/rsmp.def CLASS_SPEF=build/signoff/extract_fast/parasitics/SS.spef \
+	  FUNC_SDC=constraints/fast/func.sdc openroad -threads 4 -no_splash -exit scripts/path_classes.tcl 2>&1 \
+	  | tee $(GRADE_BUILD)/final/path_classes.log
+
+# Own checks of the grade, each on the files in build/ as they stand. A clock leaf of the grade may
+# carry at most 20 sinks and 20 fF of pins and wire (doc/floorplan.rst, "Release 2.0").
+.PHONY: fast-clock-report-only fast-check-size-only fast-check-views-only fast-pair-timing-only \
+  fast-xprop fast-xprop-only fast-scan-only fast-pair-test
+fast-clock-report-only:
+	CLOCK_LEAF_SINKS=20 CLOCK_LEAF_LOAD=20 CLOCK_SPARES='spare_*' $(GRADE_MAKE) clock-report-only CLOCK_STAGE=final
+fast-check-size-only:
+	SIZE_UTILIZATION=53.0 SIZE_UTILIZATION_TOLERANCE=1.0 $(GRADE_MAKE) check-size-only
+fast-check-views-only:
+	@$(GRADE_MAKE) check-views-only
+fast-pair-timing-only:
+	PAIR_PERIOD=813.80 PAIR_SETUP_UNCERTAINTY=24.5 $(GRADE_MAKE) pair-timing-only \
+	  PAIR_NETLIST=build/rsmp_fast_pair/layout/rsmp_pair.v PAIR_SPEF=build/rsmp_fast_pair/layout/rsmp_pair.spef
+fast-xprop: fast-synth
+	@$(MAKE) --no-print-directory fast-xprop-only
+fast-xprop-only:
+	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 $(GRADE_SOURCES)/tests/xprop/run.sh --source $(GRADE_SOURCES) \
+	  --netlist $(GRADE_BUILD)/synth/rsmp.v --work $(GRADE_BUILD)/tests/xprop --period 0.8138
+fast-scan-only:
+	@$(GRADE_MAKE) scan-only SCAN_STAGE=final SCAN_RECORD=$(GRADE_BUILD)/place/place.log SCAN_SPARES='--spares spare_'
+fast-pair-test: fast-sources
+	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 tests/pair/run.sh --source $(GRADE_SOURCES) \
+	  --work $(GRADE_BUILD)/tests/pair --period 0.8138
 
 # Locked testbench of release 1.1 at the grade's period, coverage and mutants
 fast-function-checks: fast-sources
