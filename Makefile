@@ -7,6 +7,7 @@ SHELL := /bin/bash
 DESIGN := rsmp
 BUILD := build/$(DESIGN)
 THREADS := 8
+SIGNOFF_JOBS := 4
 TAPS :=
 
 include tools/tools.mk
@@ -127,7 +128,7 @@ $(EQUIVALENCE_DIR)/key-%:
 
 # Constraints and taps of the placed design against the specification's limits
 early: place
-	signoff run signoff/rsmp.toml --early $(PLACE_DIR)/rsmp.def
+	signoff run signoff/rsmp.toml --early $(PLACE_DIR)/rsmp.def -j $(SIGNOFF_JOBS)
 
 # Own checks. Each target X builds what the check reads and then runs X-only, which checks the
 # files in build/ as they stand; signoff/rsmp.toml plants its faults in those files.
@@ -165,7 +166,7 @@ scan-only:
 
 # Testbench, coverage, mutants and the locked limits
 function-checks:
-	signoff run signoff/rsmp.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+	signoff run signoff/rsmp.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # Checks of every landing
 ci:
@@ -417,7 +418,7 @@ eco-final: eco
 # Testbench, coverage and mutants of release 1.1, on the changed copy of the sources
 .PHONY: eco-function-checks eco-xprop
 eco-function-checks: eco-sources
-	signoff run signoff/rsmp_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco-function -j 4
+	signoff run signoff/rsmp_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco-function -j $(SIGNOFF_JOBS)
 
 # Four-state reset check of release 1.1 on its RTL and synthesized netlist
 eco-xprop: eco-synth
@@ -645,7 +646,7 @@ metal-pair-timing-only:
 metal-handoff: metal-views
 	@$(METAL_MAKE) handoff-only
 metal-function-checks: metal-sources
-	signoff run signoff/rsmp_metal.toml --only lock,design,bench,coverage,mutants --out build/signoff/metal-function -j 4
+	signoff run signoff/rsmp_metal.toml --only lock,design,bench,coverage,mutants --out build/signoff/metal-function -j $(SIGNOFF_JOBS)
 
 # Two-copy testbench on the sources of release 1.3
 metal-pair-test: metal-sources
@@ -673,7 +674,8 @@ metal-windows-only:
 
 # Whole sign-off of release 1.3, the windows of its new metal, the pair rebuilt on it with its
 # checks, and the project's own checks. The pair's checks take the block's report of the run before.
-signoff: metal-views pair
+.PHONY: signoff-metal
+signoff-metal: metal-views pair
 	signoff run signoff/rsmp_metal.toml
 	@$(MAKE) --no-print-directory -j 2 pair-checks-only pair-drc-seeds-only
 	@$(MAKE) --no-print-directory metal-drc-seeds-only
@@ -742,13 +744,13 @@ fast-final: fast-route
 fast-equivalence: fast-place
 	@$(GRADE_MAKE) equivalence-stage
 fast-early: fast-place
-	signoff run signoff/rsmp_fast.toml --early $(GRADE_BUILD)/place/rsmp.def
+	signoff run signoff/rsmp_fast.toml --early $(GRADE_BUILD)/place/rsmp.def -j $(SIGNOFF_JOBS)
 
 # Floorplan and scan targets of the grade's placed design
 fast-check-floorplan: fast-place
 	@$(MAKE) --no-print-directory fast-check-floorplan-only
 fast-check-floorplan-only:
-	@$(GRADE_MAKE) check-floorplan-only
+	@CHECK_SPARES='spare_*' $(GRADE_MAKE) check-floorplan-only
 
 # Sign-off extraction, views at SS, TT and FF timed at 813.80 ps, and the hand-off set with its manifest
 .PHONY: fast-extract fast-views fast-handoff fast-handoff-only fast-layout-timing
@@ -816,7 +818,26 @@ fast-pair-test: fast-sources
 
 # Locked testbench of release 1.1 at the grade's period, coverage and mutants
 fast-function-checks: fast-sources
-	signoff run signoff/rsmp_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff/fast-function -j 4
+	signoff run signoff/rsmp_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff/fast-function -j $(SIGNOFF_JOBS)
+
+# Whole sign-off of the grade, its pair with its checks, deck draws and seam windows, and the own
+# checks of the grade. The pair's checks take the grade's report of the run before.
+.PHONY: signoff-fast
+signoff-fast: fast-pair
+	signoff run signoff/rsmp_fast.toml
+	@$(MAKE) --no-print-directory -j 2 fast-pair-checks-only fast-pair-drc-seeds-only
+	@$(MAKE) --no-print-directory fast-pair-seam-only
+	@$(MAKE) --no-print-directory fast-clock-report-only fast-check-size-only fast-check-views-only \
+	  fast-pair-timing-only fast-xprop-only fast-scan-only fast-pair-test fast-path-classes-only
+
+# Every level from a clean checkout: releases 1.3, 1.1 and 1.0 of the base grade, the pair on 1.3,
+# and the 1.2288 GHz grade with its pair, one whole sign-off run at a time
+.PHONY: signoff
+signoff:
+	@$(MAKE) --no-print-directory signoff-metal
+	@$(MAKE) --no-print-directory signoff-eco
+	@$(MAKE) --no-print-directory signoff-base
+	@$(MAKE) --no-print-directory signoff-fast
 
 print-%:
 	@echo $($*)

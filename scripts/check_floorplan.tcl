@@ -301,18 +301,45 @@ proc clock_port {inst} {
   return ""
 }
 
-# Scan: every flip-flop a scan flip-flop on one chain of one clock
+# Tell whether a flip-flop's clock pin is driven by a tie-low cell
+proc clock_tied_low {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Scan: every flip-flop a scan flip-flop on one chain of one clock. Spare flip-flops stand on no
+# chain, so those that CHECK_SPARES names are left out while their clock pin is tied low.
+set spare_patterns [expr {[info exists env(CHECK_SPARES)] ? $env(CHECK_SPARES) : {}}]
 set scan_flops {}
 set plain_flops 0
+set spare_flops 0
 foreach inst $cells {
   set master_name [[$inst getMaster] getName]
   if {[string match SDFH* $master_name]} {
     dict set scan_flops [$inst getName] $inst
   } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
-    incr plain_flops
+    set spare 0
+    foreach pattern $spare_patterns {
+      if {[string match $pattern [$inst getName]] && [clock_tied_low $inst]} {
+        set spare 1
+      }
+    }
+    if {$spare} {
+      incr spare_flops
+    } else {
+      incr plain_flops
+    }
   }
 }
-expect {$plain_flops == 0} "every flip-flop is a scan flip-flop ($plain_flops plain)"
+expect {$plain_flops == 0} "every flip-flop is a scan flip-flop ($plain_flops plain, $spare_flops spares tied low)"
 
 set chained {}
 set chain_faults {}

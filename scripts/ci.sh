@@ -3,38 +3,144 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+start_all=$SECONDS
 
-# Run one check and count it
+# Print a block of lines, or add it to a file, without mixing it with another lane's
+print_locked() {
+  {
+    flock 9
+    cat
+  } 9>>"$logs/print.lock"
+}
+add_locked() {
+  print_locked >> "$1"
+}
+
+# Make the targets of one check with the lane's thread count, keep the output in build/ci/LOG.log,
+# and print its tail when the check passes, or all of it when it fails
 run_check() {
-  local name=$1
-  shift
-  echo "ci: running ${name}"
+  local log_name=$1 name=$2
+  shift 2
+  local log=$logs/$log_name.log
   local start=$SECONDS
-  if "$@"; then
+  echo "ci: [$lane] running ${name}" | print_locked
+  local verdict=passed
+  make --no-print-directory THREADS="$lane_threads" SIGNOFF_JOBS="$lane_threads" "$@" > "$log" 2>&1 < /dev/null \
+    || verdict=FAILED
+  local seconds=$((SECONDS - start))
+  printf '%s\t%s\t%s\t%s\n' "$verdict" "$seconds" "$lane" "$name" | add_locked "$logs/results"
+  {
+    if [ "$verdict" = passed ]; then
+      echo "ci: [$lane] last lines of $log"
+      tail -n 25 "$log"
+    else
+      echo "ci: [$lane] all of $log"
+      cat "$log"
+    fi
+    echo "ci: [$lane] ${name} ${verdict} in ${seconds} s"
+  } | print_locked
+}
+
+# Copy and patch the sources of releases 1.1, 1.3 and 2.0 before the lanes start. Checks in two lanes
+# read the copies of 1.3 and 2.0, and two lanes must never build the same copy at once.
+lane=sources
+lane_threads=2
+run_check sources "patches of releases 1.1, 1.3 and 2.0 on copies of the sources" eco-sources metal-sources \
+  fast-sources
+
+# Layout of release 1.0 and of the 1.2288 GHz grade. The grade's floorplan starts from the base's,
+# so both flows run in one lane. Their checks then run side by side, each reading its own stage
+# folders.
+layout_lane() {
+  lane=layout
+  lane_threads=7
+  run_check place "synthesis, floorplan and placement" place
+  run_check fast-place "synthesis, floorplan and placement of the 1.2288 GHz grade" fast-place
+
+  base_layout_lane &
+  local base_pid=$!
+  grade_layout_lane &
+  local grade_pid=$!
+  local status=0
+  wait "$base_pid" || status=1
+  wait "$grade_pid" || status=1
+  return $status
+}
+
+# Checks of the base's placement and synthesized netlist
+base_layout_lane() {
+  lane=base
+  lane_threads=4
+  run_check equivalence "equivalence of the placed netlist" equivalence
+  run_check early "early sign-off of the placed design" early
+  run_check check-floorplan "floorplan and scan targets" check-floorplan
+  run_check scan "scan shift through every chain" scan
+  run_check xprop "four-state reset check" xprop
+}
+
+# Checks of the grade's placement, synthesized netlist and sources
+grade_layout_lane() {
+  lane=grade
+  lane_threads=3
+  run_check fast-equivalence "equivalence of the grade's placed netlist" fast-equivalence
+  run_check fast-early "early sign-off of the grade's placed design" fast-early
+  run_check fast-check-floorplan "floorplan and scan targets of the grade" fast-check-floorplan
+  run_check fast-xprop "four-state reset check of the grade" fast-xprop
+  run_check fast-pair-test "two-copy testbench at 813.80 ps" fast-pair-test
+}
+
+# Testbench, coverage and mutants of releases 1.0 and 1.1, and the reset checks and two-copy
+# testbench of the later releases
+first_bench_lane() {
+  lane=bench1
+  lane_threads=4
+  run_check function-checks "testbench, coverage, mutants and limits" function-checks
+  run_check eco-function-checks "testbench, coverage and mutants of release 1.1" eco-function-checks
+  run_check eco-xprop "four-state reset check of release 1.1" eco-xprop
+  run_check metal-xprop "four-state reset check of release 1.3" metal-xprop
+  run_check metal-pair-test "two-copy testbench on the sources of release 1.3" metal-pair-test
+}
+
+# Testbench, coverage and mutants of the grade and of release 1.3
+second_bench_lane() {
+  lane=bench2
+  lane_threads=4
+  run_check fast-function-checks "testbench at 813.80 ps, coverage, mutants and limits of the grade" \
+    fast-function-checks
+  run_check metal-function-checks "testbench, coverage and mutants of release 1.3" metal-function-checks
+}
+
+# Run the lanes side by side on 15 threads in all
+echo "ci: layout lane on 7 threads, then 4 and 3 for the checks of the two placements, bench lanes on 4 each"
+echo "ci: logs in $logs"
+layout_lane &
+layout_pid=$!
+first_bench_lane &
+first_bench_pid=$!
+second_bench_lane &
+second_bench_pid=$!
+failures=()
+wait "$layout_pid" || failures+=("layout lane")
+wait "$first_bench_pid" || failures+=("first bench lane")
+wait "$second_bench_pid" || failures+=("second bench lane")
+
+# Count the checks in the order they ended, and a lane that stopped early as a failure
+passed=0
+failed=${#failures[@]}
+echo "ci: seconds of each check"
+while IFS=$'\t' read -r verdict seconds lane name; do
+  printf 'ci: %-8s %5s  %-6s  %s\n' "$lane" "$seconds" "$verdict" "$name"
+  if [ "$verdict" = passed ]; then
     passed=$((passed + 1))
-    echo "ci: ${name} passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures+=("${name}")
-    echo "ci: ${name} FAILED after $((SECONDS - start)) s"
   fi
-}
-
-run_check "testbench, coverage, mutants and limits" make --no-print-directory function-checks
-run_check "synthesis, floorplan and placement" make --no-print-directory place
-run_check "equivalence of the placed netlist" make --no-print-directory equivalence
-run_check "early sign-off of the placed design" make --no-print-directory early
-run_check "floorplan and scan targets" make --no-print-directory check-floorplan
-run_check "four-state reset check" make --no-print-directory xprop
-run_check "scan shift through every chain" make --no-print-directory scan
-run_check "testbench, coverage and mutants of release 1.1" make --no-print-directory eco-function-checks
-run_check "four-state reset check of release 1.1" make --no-print-directory eco-xprop
-run_check "testbench, coverage and mutants of release 1.3" make --no-print-directory metal-function-checks
-run_check "four-state reset check of release 1.3" make --no-print-directory metal-xprop
-run_check "two-copy testbench on the sources of release 1.3" make --no-print-directory metal-pair-test
+done < "$logs/results"
+echo "ci: all lanes ended after $((SECONDS - start_all)) s"
 
 if [ "${failed}" -gt 0 ]; then
   echo "ci: failed: ${failures[*]}"
