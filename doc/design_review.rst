@@ -394,3 +394,97 @@ before the change was made.
        shapes from a GDS diff against 1.1, further draws run with
        ``--seed``, and any window left unchecked is listed.
      - ``make metal-drc-seeds-only metal-windows-only`` (run 016)
+
+Review of the faster speed grade (release 2.0)
+----------------------------------------------
+
+Release 2.0 is the speed grade ``rsmp_fast``, a new mask set of the block
+closed at an ``sclk`` period of 813.80 ps (``doc/plan.rst``, section Faster
+speed grade). The plan for the grade was reviewed against the requirements,
+the locked limits and testbench files, the run records of releases 1.0 and
+1.1 and the sign-off command's rules before work on the grade started. Four
+faults and three lesser points were found, and one claimed fault did not
+stand when it was tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-21
+     - The draft took 24.4 ps of setup uncertainty (3% of 813.80 ps) and
+       built its budget on it, while the locked limits hold 24.5 ps as the
+       least. An SDC with 24.4 ps fails the sdc check of the early run in CI
+       and of the whole run.
+     - High
+     - 24.5 ps, rounded up as the base grade's 27.2 ps is. The budget is
+       789.3 ps, the worst path must lose 53.4 ps, and the inner port
+       budgets are 427.3 ps (``din_*``) and 337.3 ps (``dout_*`` and the
+       bus).
+     - ``constraints/fast/func.sdc`` (24.5 ps), the sdc check of
+       ``make fast-early`` in CI and of the whole run of
+       ``signoff/rsmp_fast.toml`` (run 021)
+   * - DR-22
+     - The utilization budget counted the synthesized netlist. The size
+       check reads the placed DEF after port buffering and repair, which
+       grew release 1.0's cells by 4.7%. In the core of 19,554 um2, 54%
+       leaves 219 um2 over release 1.0, release 1.1's content takes about
+       50 um2, and 2% growth at synthesis becomes 187 um2 once placed, which
+       ends above 54% before the faster clock makes repair grow more.
+     - Medium
+     - About 165 um2 is budgeted for synthesis and placement repair
+       together, that repair swaps threshold before it sizes, and every run
+       of the grade records its utilization at placement.
+     - Utilization at placement in every run record of the grade (52.18%,
+       runs 019 and 021), and the size check (``make fast-check-size-only``)
+       on the grade's placed DEF, 52.0 to 54.0%, with its planted fault
+       (run 021)
+   * - DR-23
+     - The draft said the chains stay, but they are stitched by location
+       after the first placement, and the grade is a new placement. Chip
+       test that reused the chain view of release 1.3 would unload every
+       fast die in the wrong order and with the wrong lengths.
+     - Medium
+     - The number of chains and their ports stay. Their order and lengths
+       are the grade's, and its hand-off carries the grade's chain view
+       (``build/rsmp_fast/final/rsmp.scan``).
+     - ``rsmp.scan`` in ``make fast-handoff``, the scan check
+       (``make fast-scan-only``) on the grade's final netlist and chain
+       view, with its planted faults (run 021)
+   * - DR-24
+     - Claimed: with the pending list locked, only rows starting with
+       ``tool:`` may be added beside what a locked row covers, so a setup
+       miss of the grade could not be listed and the verdict would be FAIL
+       rather than OPEN.
+     - None
+     - Not a fault, no change. Tried on two copies of the project, the
+       lock comparison passes with the locked row ``*`` and the row
+       ``rsmp_fast:timing:setup/func/SS`` added to ``signoff/pending``, and
+       fails on the same row with an empty locked list.
+     - The trial of run 021. The grade needed no pending row
+   * - DR-25
+     - Lesser points:
+
+       - No fallback was stated if SLVT and retiming fall short, while the
+         locked model fixes the latency at 12.
+       - The slot table's read, add and write-back is a second one-cycle
+         loop (61.6 ps of slack at placement in run 004, about 26 ps short
+         at 813.80 ps).
+       - A copy draws about 12% more current, and the integration notes
+         gave no figure for the grade.
+     - Low
+     - - A miss that three well-founded attempts leave is listed with its
+         best figure and cause, and a deeper pipeline would be a new plan
+         with a new lock (``doc/plan.rst``, section Timing budget).
+       - The slot table loop takes SLVT first, with the bank accumulate
+         loop.
+       - ``doc/integration.rst`` (section Supply current) gives the
+         current per copy and for a column of eight from the grade's
+         sign-off.
+     - The fallback in ``doc/plan.rst``, the slot table's worst path by
+       class at placement and sign-off (``make fast-path-classes-only``,
+       runs 019 and 021), the current in ``doc/integration.rst`` (run 021)

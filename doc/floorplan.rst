@@ -575,6 +575,97 @@ the block was signed off again on it (``runs/014-sram-pins-in-gds.rst``).
 The routed database and every other shape are as before. The pair's GDS
 merge stops if the block's SRAM cell is empty.
 
+Faster speed grade (release 2.0)
+--------------------------------
+
+``rsmp_fast`` is a second layout of the block, closed at an ``sclk`` period
+of 813.80 ps (*Galop-RSMP specification*, section Faster speed grade). It is
+synthesized, placed and routed again from the sources of release 1.1, with
+the settings of ``flow/fast/`` in place of the base's where they differ. It
+keeps what the column needs from a copy: the die and core of
+``flow/settings.tcl``, every signal pin with its layer, shape and order, the
+grid of ``flow/pdn.tcl`` with its M9 straps, and the SRAM positions. A copy
+of the grade therefore drops into the column and the pair in place of a base
+copy. What an integrator changes for the grade (clock, views, chain view and
+supply current) is in *Galop-RSMP integration notes*, section Release 2.0.
+
+You build the grade from a clean checkout with::
+
+    make fast-floorplan     # synthesis at 813.80 ps, floorplan on release 1.0's pins and SRAMs
+    make fast-place         # placement, scan chains, spare clusters and repair
+    make fast-check-floorplan
+    make fast-final         # clock trees, routing, final database and GDS
+    make fast-handoff       # views and hand-off set in build/rsmp_fast/handoff/
+
+Pins and SRAMs
+~~~~~~~~~~~~~~
+
+``make fast-floorplan`` builds the floorplan of release 1.0 first
+(``build/rsmp/floorplan/floorplan.def``). ``scripts/floorplan_query.py``
+reads that DEF and writes each signal pin's layer and rectangle and each
+SRAM's position and orientation as a Tcl table. The grade's floorplan runs
+the base's macro and pin scripts, and ``flow/fast/floorplan_query.tcl`` then
+puts every SRAM and pin where the table has it and reports how many the
+base scripts had put elsewhere. It stops when the die, the number of SRAMs
+or the number of pins differs from release 1.0, or when a name is missing.
+The grade's sign-off configuration also keeps ports, pins, pin order and
+outline against the routed layout of release 1.0 in its frozen table.
+
+Placement
+~~~~~~~~~
+
+The scan chains are stitched by ``flow/scan_stitch.tcl`` after the grade's
+first rough placement, as in the base: chains 0 to 14 in strips of the
+``sclk`` flip-flops and chain 15 for ``hclk``. The order and lengths come
+from the grade's placement, so they differ from those of release 1.1, and
+the grade writes its chain view to ``build/rsmp_fast/final/rsmp.scan``.
+
+After port buffering and timing-driven placement, the stage adds the three
+spare clusters of release 1.1 for the grade's metal changes. Each holds a
+``TIELOx1`` and the twelve spares of the mix in section Release 1.1 and
+spare cells, placed at the mean position of the cells of ``u_regs``,
+``u_slot_table`` or ``u_output`` and legalized with the rest. Every input
+is tied low, and the gates are marked do-not-touch. The spares are taken
+out of the netlist that the equivalence check reads.
+
+Repair on the placed design swaps threshold before it sizes. It first moves
+cells on failing paths from LVT to SLVT, which has the same footprint and
+costs no area, and only then sizes and buffers. The stage prints the SLVT
+share after each step and stops above 28%. The size check
+(``scripts/check_size.tcl``) judges the utilization on the placed DEF at
+53% within one point (52.0 to 54.0%), the window of the area budget in
+*Galop-RSMP specification*, section Faster speed grade.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built from the base's LVT buffers (``BUFx4f`` to ``BUFx12f``,
+root ``BUFx16f``), with leaf clusters of at most 16 sinks within 16 um
+(the base takes 24 within 20 um). After the trees stand, the stage reports
+the most loaded leaf and stops on a leaf with more than 20 sinks, so that
+no leaf carries the 34 sinks of ``clknet_leaf_76_sclk`` of release 1.3. The
+SRAM clock pins, the insertion target and the hold margins are handled as
+in the base. Setup repair in the clock stage also swaps threshold first.
+
+The clock report of the grade (``make fast-clock-report-only``) caps each
+register leaf at 20 fF of pins and wire, and each leaf of a tree buffer at
+20 sinks. Release 1.3's leaf 76, a ``BUFx4f``, reached 57.4 ps of clock slew
+at TT with 23.1 fF, about 2.5 ps a fF, so 20 fF keeps a leaf near 50 ps,
+with 10 ps left for the difference between the flow's extraction and the
+sign-off's. The nets behind the clock gates are driven by the gates
+themselves and keep every register of their enable, so only their load is
+capped: the two largest hold 30 sinks and 17.26 fF, with 22.9 ps of slew at
+TT (run 021).
+
+Routing
+~~~~~~~
+
+The grade routes as the base does. Its fill step also takes the SLVT
+fillers (``FILLER_ASAP7_75t_SL``, ``FILLERxp5_ASAP7_75t_SL``), because the
+SLVT rows need fill of their own threshold beside them, and it stops when
+the detailed router leaves no report. The GDS draws each SRAM by its LEF
+pins, as release 1.1's does, so that the pair's GDS merge finds them.
+
 Estimates
 ---------
 

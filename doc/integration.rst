@@ -17,6 +17,115 @@ The sections after Release 1.1 give the figures of run 009. Those that the
 ECO and the metal change can move are given again for runs 011 and 016 in
 the tables of Releases 1.3 and 1.1, and the port margins and per-corner
 clock tables were not written out again for them.
+The section Release 2.0 describes the speed grade ``rsmp_fast``, built in
+``build/rsmp_fast/``, with the figures of its sign-off in run 021. The pin
+positions of this page hold for it, and the other measured timing, power,
+IR-drop and chain figures do not.
+
+Release 2.0, speed grade ``rsmp_fast``
+--------------------------------------
+
+Release 2.0 is a second speed grade of the block, ``rsmp_fast``, for columns
+whose ``sclk`` runs at 1.2288 GHz (10 x 122.88 MHz). It is a new mask set
+with the function, registers, pins and outline of release 1.1, closed at an
+``sclk`` period of 813.80 ps. A copy takes 2.4576 GS/s, and the latency
+stays at 12 ``sclk`` cycles (9.77 ns). ``CAPS`` reads 0x0000_2009, with
+``METAL_REV`` 0 on the grade's first metal, so software programs both grades
+alike and the chip's own identification names the grade (*Galop-RSMP
+interface*, section Speed grades). All copies of a column run on one
+``sclk``, so a column takes copies of one grade.
+
+The grade drops in where a base copy stands. These are the same as in
+releases 1.0 to 1.3, and the sections Column, Pins, Power and Reset and
+start-up hold for them:
+
+- the outline of 210.870 x 95.850 um, its placement in the column in R0 with
+  no gap, and the keep-outs,
+- every pin with its layer, position and order, the timing bus pins among
+  them,
+- ``VDD`` and ``VSS`` as 19 M9 straps each over the full height,
+- the SRAM positions,
+- the 16 scan chains and their ports, and the rules for shift.
+
+The grade's sign-off configuration keeps ports, pins, pin order and outline
+against the routed layout of release 1.0 in its frozen table, so the
+sign-off command checks the drop-in in every whole run of the grade.
+
+What you change for the grade:
+
+==================  ===============================================================
+Item                For ``rsmp_fast``
+==================  ===============================================================
+``sclk``            1.2288 GHz, 813.80 ps, setup uncertainty 24.5 ps, hold 8 ps.
+                    ``hclk`` stays at 4.0 ns and scan shift at 5.0 ns
+Crossings           Bounded at 813.80 ps, ``srst_n`` to its synchronizer too
+Port budgets        The same absolute values as the base (``din_*`` 362 ps,
+                    ``dout_*`` 452 ps, timing bus 452 ps each way, AHB-Lite
+                    1.8 ns). The scan ports of chains 0 to 14 take 40% of the
+                    period in the functional mode, 325.5 ps
+Timing views        Liberty at SS, TT and FF timed at 813.80 ps, with the
+                    grade's parasitics and constraints
+Chain view          The grade's ``rsmp.scan``. The chains are stitched again by
+                    location, so their order and lengths differ from release 1.1
+                    and 1.3, whose chain view would unload a fast die wrongly
+Supply current      About 11% more for each copy (below)
+==================  ===============================================================
+
+The clock insertion window (250 to 350 ps at SS, skew within 80 ps) is the
+same as the base's. The margins in the sections Clocks and Port timing are
+those of the base grade in run 009 and do not carry over to the grade.
+
+Supply current
+~~~~~~~~~~~~~~
+
+*Galop-RSMP specification*, section Faster speed grade, estimated the
+grade's power from run 009 at about 118 to 122 mW for a copy at SS: the
+dynamic part scaled with the clock, more leakage from the SLVT cells, and
+2 mW for each of the nine SRAMs. The sign-off of the grade (run 021) gives
+118.1 mW on the sustained workload, 2.7 mW of it leakage. The current is
+that power over 0.63 V, and a column's is eight times a copy's:
+
+==================================  ==================  ==================
+Quantity at SS                      Base, run 016       Grade, run 021
+==================================  ==================  ==================
+Power of one copy                   106.7 mW            118.1 mW
+Current of one copy                 169 mA              187.5 mA
+Current of a column of eight        1.35 A              1.50 A
+Power of a column of eight          0.85 W              0.94 W
+Static IR drop in the block, VDD    1.37%               1.48%
+Static IR drop in the block, VSS    1.55%               1.67%
+==================================  ==================  ==================
+
+The grade keeps the grid of release 1.0, and the chip must deliver the
+supply at the M9 straps along their whole length, as for the base (section
+IR drop). Size the chip's feed to the straps for the grade's current. A
+column fed only at its ends carries about 11% more current along its
+straps than a column of the base grade.
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make fast-handoff`` collects the grade's hand-off set in
+``build/rsmp_fast/handoff/``, with a ``MANIFEST`` of sizes and SHA-256
+checksums:
+
+====================================================  ==============================================================
+File                                                  Contents
+====================================================  ==============================================================
+``rsmp.gds``, ``rsmp.def``                            Routed block of the grade
+``rsmp.lef``                                          Abstract, with the outline and pins of the base
+``rsmp_SS.lib``, ``rsmp_TT.lib``, ``rsmp_FF.lib``     Timing models at 813.80 ps
+``rsmp.v``                                            Routed netlist
+``rsmp_SS.spef``, ``rsmp_TT.spef``, ``rsmp_FF.spef``  Extracted parasitics
+``rsmp_func.sdc``, ``rsmp_shift.sdc``                 Constraints of both modes as timed on the routed block
+``rsmp.scan``                                         Scan chains of the grade in shift order, with clock and length
+====================================================  ==============================================================
+
+The files have the names of the base's set, and the cell is ``rsmp`` in
+both grades, so keep the two sets apart by folder. The views are used as
+the section Timing views describes. Two copies of the grade are assembled as
+``rsmp_fast_pair`` (``make fast-pair``, ``build/rsmp_fast_pair/``) and take
+the checks of ``rsmp_pair``.
 
 Release 1.3
 -----------

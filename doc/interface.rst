@@ -15,7 +15,7 @@ from the mean clock arrival at the block's registers.
 =====  ====================  ====  =====  ======  =============================================
 Edge   Port                  Bits  Dir    Clock   Meaning
 =====  ====================  ====  =====  ======  =============================================
-West   ``sclk``              1     in             Sample clock, 1.10592 GHz
+West   ``sclk``              1     in             Sample clock, 1.10592 or 1.2288 GHz by grade
 West   ``srst_n``            1     in             Sample domain reset, active low, asynchronous
 West   ``din_valid``         1     in     sclk    A slot is present
 West   ``din_tag``           5     in     sclk    Channel of the slot
@@ -73,6 +73,27 @@ trees sit in the same window.
 The north pins ``tbus_n_*`` have the same order, layer and x position as the
 south pins ``tbus_s_*``, so that two copies abut with zero offset and the
 bus passes from copy to copy without wiring.
+
+Speed grades
+------------
+
+The block comes in two speed grades with the same ports, pins, registers,
+function and port budgets:
+
+=============  ===========  ==========  ===============  ===================
+Grade          ``sclk``     Period      Sustained input  Latency
+=============  ===========  ==========  ===============  ===================
+``rsmp``       1.10592 GHz  904.22 ps   2.21184 GS/s     12 edges, 10.85 ns
+``rsmp_fast``  1.2288 GHz   813.80 ps   2.4576 GS/s      12 edges, 9.77 ns
+=============  ===========  ==========  ===============  ===================
+
+``rsmp_fast`` is release 2.0, a new mask set with the function and
+registers of release 1.1. Software programs both grades alike, and no
+register tells them apart. ``ID`` reads 0x5253_4D50 in both, ``CAPS`` gives
+the same ``TAPS`` and channel count, and ``CAPS.METAL_REV`` counts the metal
+changes of each mask set on its own (see Registers). The chip's own
+identification names the grade. All copies of a column run on one
+``sclk``, so a column holds copies of one grade.
 
 Sample input and output
 -----------------------
@@ -137,6 +158,12 @@ only. Software and production test read it to tell the two apart, since
 every other register behaves alike in both. With ``TAPS`` = 9, ``CAPS``
 reads 0x0000_2009 in releases 1.0 to 1.2 and 0x0001_2009 in release 1.3.
 Bits 31:24 read as zero.
+
+``METAL_REV`` counts the metal changes of one mask set. Release 2.0
+(``rsmp_fast``) is a new mask set, so the field reads 0 on the grade's
+first metal and ``CAPS`` reads 0x0000_2009, as in release 1.1. A later
+metal change of the grade sets 1. Read the field together with the grade
+that the chip's identification gives.
 
 Read ``SYNC_TIME_LO`` first. The read copies bits 47:32 of the same capture
 into a holding register in the same ``sclk`` cycle, and ``SYNC_TIME_HI``

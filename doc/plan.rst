@@ -14,6 +14,10 @@ input never stalls, so the sustained input rate is two samples a cycle, or
 2.21184 GS/s. Configuration is an AHB-Lite slave on the fabric clock
 (``hclk``, 250 MHz, asynchronous to ``sclk``).
 
+Release 2.0 is a second speed grade of the block, ``rsmp_fast``, with the
+same function and pins at a 1.2288 GHz sample clock (section Faster speed
+grade).
+
 The resampler is a transposed, decimating Farrow structure. Each input sample
 is multiplied by powers of its fractional offset, filtered by three fixed
 subfilters of ``TAPS`` coefficients, and scattered into ``TAPS`` open output
@@ -436,3 +440,199 @@ every edge. After a reset of one copy, ``CTRL`` is zero in that copy, so
 software programs ``SYNC_DELAY`` again and arms both copies on one strobe
 before their outputs agree again. The two-copy testbench
 (``tests/pair/rsmp_pair_tb.sv``) checks these rules.
+
+Faster speed grade (release 2.0)
+--------------------------------
+
+Receive paths whose converters lock to ten times the radio rate need the
+block at a 1.2288 GHz sample clock (10 x 122.88 MHz). Release 2.0 is that
+second speed grade, ``rsmp_fast``. It is a new mask set of the block with
+the function, registers, pins, outline and latency of release 1.1, closed at
+an ``sclk`` period of 813.80 ps. ``CAPS.METAL_REV`` reads 0, as on the first
+metal of any mask set, so ``CAPS`` reads 0x0000_2009. Software programs both
+grades alike.
+
+===============================  ==========================  ==========================
+Item                             Release 1.1 (``rsmp``)      Release 2.0 (``rsmp_fast``)
+===============================  ==========================  ==========================
+``sclk``                         1.10592 GHz, 904.22 ps      1.2288 GHz, 813.80 ps
+``sclk`` uncertainty, setup      27.2 ps                     24.5 ps
+``sclk`` uncertainty, hold       8 ps                        8 ps
+``hclk``, scan shift             4.0 ns, 5.0 ns              4.0 ns, 5.0 ns
+Crossing bound                   904.22 ps                   813.80 ps
+Sustained input rate             2.21184 GS/s                2.4576 GS/s
+Latency                          12 edges (10.85 ns)         12 edges (9.77 ns)
+``CAPS``                         0x0000_2009                 0x0000_2009
+===============================  ==========================  ==========================
+
+The setup uncertainty is 3% of the period rounded up, as the base grade's
+27.2 ps is.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps every port with its pin's layer, position and order, the
+outline of 210.870 x 95.850 um, the M9 supply straps, the SRAM positions,
+``TAPS`` = 9, the latency of 12 edges, the modes, the 16 scan chains and
+their ports, the clock gates, and the three spare clusters of release 1.1
+(``spare_regs``, ``spare_slots`` and ``spare_output``). The grade's
+placement puts the spares beside the units that they serve, for later
+metal changes of the grade. A copy of the grade therefore drops into the
+same column and the same pair. Its sign-off configuration keeps ports, pins, pin order
+and outline against the layout of release 1.0 in its frozen table, and the
+sign-off command checks that in every whole run.
+
+The grade differs in its clock and timing views, in its scan chains and in
+its supply current. The chains are stitched again by location in the
+grade's placement, so their order and lengths are not those of release
+1.1, and the hand-off of the grade carries its chain view. A copy draws
+about 12% more current (see Power below).
+
+The grade is built from the sources of release 1.1, which are the frozen
+sources with ``eco/sat_status.patch`` applied to a copy, as the ECO stage
+does. An RTL change that the grade needs is one more patch on that copy and
+touches RTL files only. The grade has separate constraints
+(``constraints/fast/``), layout settings (``flow/fast/``), design file
+(``fast/rsmp_fast.json``) and sign-off configuration
+(``signoff/rsmp_fast.toml``, built in ``build/rsmp_fast/``). ``rtl/``, the
+patches of releases 1.1 and 1.3 and the settings of releases 1.0 to 1.3 stay
+as released.
+
+The testbench of release 1.1 judges the grade. Its files (``tb/rsmp_tb.sv``,
+``model/rsmp_model.sv`` and ``eco/sat_status.patch``) are locked with the
+grade's limits, and its twelve runs are run at ``period_ns`` 0.8138.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets keep their absolute values, because the neighbours' delays
+at the pins do not shrink with this block's clock. Less of the period is
+left inside the block:
+
+=================  ===============  =========================================================
+Ports              Budget           Left at 813.80 ps, less 24.5 ps of uncertainty
+=================  ===============  =========================================================
+``din_*``          362 ps input     427.3 ps from the pin to the first register
+``tbus_s_*``       452 ps input     337.3 ps from the pin to the bus register
+``tbus_n_*``       452 ps output    337.3 ps from the bus register to the pin
+``dout_*``         452 ps output    337.3 ps from the ``dout`` register to the pin
+``ahb_*``          1.8 ns           Unchanged, because ``hclk`` stays at 4.0 ns
+=================  ===============  =========================================================
+
+The port registers stand against their edges to meet these budgets. The
+two bus budgets add up to 904 ps, more than a period. Between
+two abutted copies there is no wire and no neighbour's logic, so timing each
+copy against both budgets is pessimistic. The flat timing of two copies
+shows the real margin of the bus.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The worst setup path at SS of release 1.3 (run 016, the path named in run
+011) runs from ``u_output.select_rate[10]`` to ``product_high[29]`` of lane
+1. It has 34.3 ps of slack.
+
+===============================  ===============  ===============
+Quantity                         Release 1.3      Release 2.0
+===============================  ===============  ===============
+Period                           904.22 ps        813.80 ps
+Setup uncertainty                27.2 ps          24.5 ps
+Left for the path                877.0 ps         789.3 ps
+Used by the worst path           842.7 ps         789.3 ps at most
+===============================  ===============  ===============
+
+That path, and every path within 53.4 ps of it, must therefore lose up to
+53.4 ps, which is 6.3% of its delay. The means are used in this order:
+
+1. SLVT cells. They have the LVT footprint, so they cost no area, and at
+   most 28% of the cells may be SLVT. They go on the paths that placed
+   timing shows, not on whole units.
+2. Retiming inside the pipeline. Logic may move across the internal stage
+   boundaries, but no stage is added and the port registers stay, because
+   the locked testbench checks the latency of 12 edges.
+3. Upsizing, last, within the area budget below.
+
+Two loops are one cycle by function, and retiming cannot split them: the
+bank accumulate loop (forward select, 23-bit add and new-bin clear back to
+the accumulator register) and the slot table's read, add and write-back of
+a channel's phase and pointer. The slot table had 61.6 ps of slack at
+placement in run 004, which is about 26 ps short at 813.80 ps before any
+change. Both loops take SLVT first wherever placed timing puts them within
+53.4 ps of the period.
+
+If three well-founded attempts leave setup short, the miss is listed in
+``signoff/pending`` with its best figure and cause, and the rest of the
+release goes on from the best routed database. A deeper pipeline would
+change the latency that the locked model and testbench check, so it would
+be a new plan with a new lock, not a change of the locked files.
+
+Area budget
+~~~~~~~~~~~
+
+The outline stays, and the utilization at placement must stay at 53% within
+one point, as for release 1.0. It is measured on the placed DEF after port
+buffering and the placement stage's repair.
+
+=========================================================  =============  ============================
+Quantity                                                   Value          Source
+=========================================================  =============  ============================
+Core                                                       19,554 um2     208.710 x 93.690 um
+Release 1.0 at placement                                   52.88%         Run 009
+Growth of release 1.0's scanned cells in placement         4.7%           Run 009 against the unit
+                                                                          areas of run 004
+Room from 52.88% up to 54%                                 219 um2        1.12% of the core
+Content of release 1.1 (status registers, spares)          about 50 um2
+Left for growth at synthesis and at placement repair       about 165 um2  What remains, rounded down
+=========================================================  =============  ============================
+
+The placement stage's repair therefore swaps threshold before it sizes, and
+every run of the grade records its utilization at placement.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees stay on LVT buffers, because an SLVT tree of this size would pull
+insertion towards the 250 ps floor. The mean insertion at the registers
+stays between 250 and 350 ps at SS with a skew within 80 ps. Each leaf's
+load is capped, so that no leaf repeats ``clknet_leaf_76_sclk`` of release
+1.3, which carries 34 sinks and sets the clock slew at TT at 57.4 ps against
+60 ps (run 016). *Galop-RSMP floorplan and clocking*, section Faster
+speed grade, gives the cap.
+
+Hold at FF was +7.0 ps in release 1.1 (run 011), and SLVT on a data path
+shortens its minimum delay too. Hold at FF and at the SRAM inputs, which
+need 50 ps of hold, must therefore be watched at every stage of the flow.
+
+Power
+~~~~~
+
+Dynamic power scales with the clock, by 1.2288 / 1.10592 = 1.111, and SLVT
+adds leakage. The figures of the grade below are estimates from run 009.
+
+==================================  =====================  =====================
+Part                                Run 009, 1.10592 GHz   Grade, 1.2288 GHz
+==================================  =====================  =====================
+Dynamic                             86.7 mW                about 96 mW
+Leakage                             1.9 mW                 higher, with SLVT
+SRAMs, 2 mW each (nine)             18 mW                  18 mW
+Total at SS                         106.6 mW               about 118 to 122 mW
+Static IR drop, VSS                 1.55%                  about 1.75%
+==================================  =====================  =====================
+
+The drop is expected to stay inside 2% with the grid of release 1.0. The
+M9 straps are the block's supply pins, so if the drop misses, the fix lies
+in the grid below M9. A copy draws about 12% more current than the base
+grade, and the integration notes give the grade's current for one copy and
+for a column of eight.
+
+Views and pair
+~~~~~~~~~~~~~~
+
+The grade's hand-off set holds GDS, LEF, Liberty at SS, TT and FF timed
+at 813.80 ps, netlist, SPEF, SDC and chain view, and its views must
+agree with the extracted block within 5 ps, as the base's do. The timing bus
+of two copies is timed at SS and FF through the views and flat, and the
+two-copy testbench runs at the grade's period. The pair is assembled again
+on the grade as ``rsmp_fast_pair`` (``signoff/rsmp_fast_pair.toml``, built in
+``build/rsmp_fast_pair/``) and takes the checks of ``rsmp_pair``, because
+the grade's edges carry new wiring.

@@ -7,37 +7,43 @@ uncertainty. Until the clock tree is built they are timed with ideal clocks
 on estimated wires, and hold is only indicative. Overflow and DRC count
 appear once global and detailed routing run.
 
-=====================================  ===========  ===========  =======  ==========  ========  =======  =========================
-Record                                 TAPS, stage  WNS          TNS      Hold        Overflow  DRC      Area
-=====================================  ===========  ===========  =======  ==========  ========  =======  =========================
-``001-first-synthesis.rst``, before    8, synth     -748 ps [1]                       not run   not run  7,534 um2 cells
-``001-first-synthesis.rst``, after     8, synth     +9 ps [1]                         not run   not run  7,509 um2 cells
-``002-first-floorplan.rst``            8, place     +56.4 ps     0 ps     +12.6 ps    not run   not run  8,826 um2 cells, 54.17%
-``003-first-placement.rst``            8, place     +58.4 ps     0 ps     +13.3 ps    not run   not run  8,829 um2 cells, 52.90%
-``003-first-placement.rst``            9, place     +44.1 ps     0 ps     +12.5 ps    not run   not run  9,389 um2 cells, 52.72%
-``004-nine-taps.rst``                  9, place     +38.6 ps     0 ps     +13.1 ps    not run   not run  9,407 um2 cells, 52.81%
-``005-clock-tree-and-routing.rst``     9, cts       +26.6 ps     0 ps     +5.9 ps     not run   not run  9,959 um2 cells
-``005-clock-tree-and-routing.rst``     9, route     +30.4 ps     0 ps     +3.6 ps     0         0        9,959 um2 cells, 55.63%
-``006-first-signoff.rst``              9, sign-off  +34.7 ps     0 ps     +3.9 ps     0         0        9,959 um2 cells, 55.63%
-``007-reset-register-signoff.rst``     9, sign-off  +40.8 ps     0 ps     +2.5 ps     0         0        9,842 um2 cells, 55.03%
-``008-sram-power-grid.rst``, route     9, route     +28.6 ps     0 ps     +4.4 ps     0         0        9,880 um2 cells
-``008-sram-power-grid.rst``            9, sign-off  +34.4 ps     0 ps     +3.4 ps     0         0        9,797 um2 cells, 55.23%
-``009-fixed-outline.rst``, flush       9, route     +19.0 ps     0 ps     +0.2 ps     4         not run  stopped at global route
-``009-fixed-outline.rst``, 2 ps hold   9, sign-off  +33.5 ps     0 ps     +4.1 ps     0         0        9,960 um2 cells
-``009-fixed-outline.rst``              9, sign-off  +34.5 ps     0 ps     +6.7 ps     0         0        10,029 um2 cells, 56.43%
-``010-release.rst``                    9, release   +34.5 ps     0 ps     +6.7 ps     0         0        10,029 um2 cells, 56.43%
-``011-eco-sat-status.rst``, flow       9, ECO       +28.6 ps     0 ps     +7.1 ps     0         0        stage report after routing
-``011-eco-sat-status.rst``             9, sign-off  +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
-``012-release-1-1.rst``                9, release   +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
-``013-pair-assembly.rst``              9, pair      +421.0 ps    0 ps     +95.7 ps    not run   0        two copies, no cell of its own
-``014-sram-pins-in-gds.rst``           9, sign-off  +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
-``015-release-1-2.rst``                9, release   +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
-``016-metal-change.rst``, first map    9, metal     -4.5 ps      -4.5 ps  +7.1 ps     0         0        stage report, flow extraction
-``016-metal-change.rst``, flow         9, metal     +28.6 ps     0 ps     +7.1 ps     0         0        stage report, flow extraction
-``016-metal-change.rst``               9, sign-off  +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
-``017-pair-on-1-3.rst``                9, pair      +421.0 ps    0 ps     +95.7 ps    not run   0        two copies of 1.3
-``018-release-1-3.rst``                9, release   +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
-=====================================  ===========  ===========  =======  ==========  ========  =======  =========================
+=========================================  ===========  ===========  =======  ==========  ========  =======  =========================
+Record                                     TAPS, stage  WNS          TNS      Hold        Overflow  DRC      Area
+=========================================  ===========  ===========  =======  ==========  ========  =======  =========================
+``001-first-synthesis.rst``, before        8, synth     -748 ps [1]                       not run   not run  7,534 um2 cells
+``001-first-synthesis.rst``, after         8, synth     +9 ps [1]                         not run   not run  7,509 um2 cells
+``002-first-floorplan.rst``                8, place     +56.4 ps     0 ps     +12.6 ps    not run   not run  8,826 um2 cells, 54.17%
+``003-first-placement.rst``                8, place     +58.4 ps     0 ps     +13.3 ps    not run   not run  8,829 um2 cells, 52.90%
+``003-first-placement.rst``                9, place     +44.1 ps     0 ps     +12.5 ps    not run   not run  9,389 um2 cells, 52.72%
+``004-nine-taps.rst``                      9, place     +38.6 ps     0 ps     +13.1 ps    not run   not run  9,407 um2 cells, 52.81%
+``005-clock-tree-and-routing.rst``         9, cts       +26.6 ps     0 ps     +5.9 ps     not run   not run  9,959 um2 cells
+``005-clock-tree-and-routing.rst``         9, route     +30.4 ps     0 ps     +3.6 ps     0         0        9,959 um2 cells, 55.63%
+``006-first-signoff.rst``                  9, sign-off  +34.7 ps     0 ps     +3.9 ps     0         0        9,959 um2 cells, 55.63%
+``007-reset-register-signoff.rst``         9, sign-off  +40.8 ps     0 ps     +2.5 ps     0         0        9,842 um2 cells, 55.03%
+``008-sram-power-grid.rst``, route         9, route     +28.6 ps     0 ps     +4.4 ps     0         0        9,880 um2 cells
+``008-sram-power-grid.rst``                9, sign-off  +34.4 ps     0 ps     +3.4 ps     0         0        9,797 um2 cells, 55.23%
+``009-fixed-outline.rst``, flush           9, route     +19.0 ps     0 ps     +0.2 ps     4         not run  stopped at global route
+``009-fixed-outline.rst``, 2 ps hold       9, sign-off  +33.5 ps     0 ps     +4.1 ps     0         0        9,960 um2 cells
+``009-fixed-outline.rst``                  9, sign-off  +34.5 ps     0 ps     +6.7 ps     0         0        10,029 um2 cells, 56.43%
+``010-release.rst``                        9, release   +34.5 ps     0 ps     +6.7 ps     0         0        10,029 um2 cells, 56.43%
+``011-eco-sat-status.rst``, flow           9, ECO       +28.6 ps     0 ps     +7.1 ps     0         0        stage report after routing
+``011-eco-sat-status.rst``                 9, sign-off  +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
+``012-release-1-1.rst``                    9, release   +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
+``013-pair-assembly.rst``                  9, pair      +421.0 ps    0 ps     +95.7 ps    not run   0        two copies, no cell of its own
+``014-sram-pins-in-gds.rst``               9, sign-off  +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
+``015-release-1-2.rst``                    9, release   +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
+``016-metal-change.rst``, first map        9, metal     -4.5 ps      -4.5 ps  +7.1 ps     0         0        stage report, flow extraction
+``016-metal-change.rst``, flow             9, metal     +28.6 ps     0 ps     +7.1 ps     0         0        stage report, flow extraction
+``016-metal-change.rst``                   9, sign-off  +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
+``017-pair-on-1-3.rst``                    9, pair      +421.0 ps    0 ps     +95.7 ps    not run   0        two copies of 1.3
+``018-release-1-3.rst``                    9, release   +34.3 ps     0 ps     +7.0 ps     0         0        10,084 um2 cells, 56.70%
+``019-fast-first-placement.rst``           9, synth     -160 ps [1]                       not run   not run  8,882 um2 cells, 813.80 ps
+``019-fast-first-placement.rst``           9, place     +47.5 ps     0 ps     +12.1 ps    not run   not run  9,283 um2 cells, 52.18%
+``019-fast-first-placement.rst``, high     9, place     +44.9 ps     0 ps     +11.9 ps    not run   not run  9,173 um2 cells, 51.61%
+``020-fast-clock-tree-and-routing.rst``    9, cts       +26.6 ps     0 ps     +6.0 ps     not run   not run  9,974 um2 cells, 23.1% SLVT
+``020-fast-clock-tree-and-routing.rst``    9, route     +20.6 ps     0 ps     +5.9 ps     0         0        10,002 um2 cells, 20.0% SLVT
+``021-fast-signoff.rst``                   9, sign-off  +25.1 ps     0 ps     +6.1 ps     0         0        9,917 um2 cells, 813.80 ps
+=========================================  ===========  ===========  =======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.
 

@@ -33,6 +33,28 @@ rsmp_eco,setup_slack_ns,0.034254
 rsmp_eco,synth_cells,51871
 rsmp_eco,timed_endpoints,48187
 rsmp_eco,wire_length_um,387015
+rsmp_fast,bench_latency_cycles,12
+rsmp_fast,bench_throughput_gsps,2.4576
+rsmp_fast,cell_area_um2,9916.72
+rsmp_fast,core_area_um2,19554
+rsmp_fast,die_area_um2,20211.9
+rsmp_fast,die_aspect_ratio,2.2
+rsmp_fast,excepted_endpoints,310
+rsmp_fast,exceptions,9
+rsmp_fast,hold_slack_ns,0.006115
+rsmp_fast,latency_spread_cycles,0
+rsmp_fast,max_delays_ns,0.8138
+rsmp_fast,period_ns,0.8138
+rsmp_fast,power_mw,118.121
+rsmp_fast,setup_slack_ns,0.025133
+rsmp_fast,synth_cells,51948
+rsmp_fast,timed_endpoints,48187
+rsmp_fast,wire_length_um,392327
+rsmp_fast_pair,cell_area_um2,0
+rsmp_fast_pair,core_area_um2,40423.8
+rsmp_fast_pair,die_area_um2,40423.8
+rsmp_fast_pair,die_aspect_ratio,1.1
+rsmp_fast_pair,wire_length_um,7.056
 rsmp_metal,bench_latency_cycles,12
 rsmp_metal,bench_throughput_gsps,2.2119
 rsmp_metal,cell_area_um2,10083.6
