@@ -498,6 +498,7 @@ PAIR_CHECKS := macros,placement,routing,grid,drc,lvs,goals
 PAIR_NAME := rsmp_pair
 PAIR_CONFIG := signoff/$(PAIR_NAME).toml
 PAIR_SEEDS := 2 3 4 5
+PAIR_SEED_JOBS := 4
 PAIR_RECORD :=
 PAIR_JOBS := 7
 .PHONY: pair-checks pair-checks-only pair-drc-seeds pair-drc-seeds-only pair-seam-only
@@ -511,10 +512,9 @@ pair-drc-seeds: pair
 	@$(MAKE) --no-print-directory pair-drc-seeds-only
 pair-drc-seeds-only:
 	mkdir -p build/signoff
-	status=0; for seed in $(PAIR_SEEDS); do \
-	  signoff run $(PAIR_CONFIG) --only drc --seed $$seed --out build/signoff/$(PAIR_NAME)-drc-$$seed -j 2 \
-	    > build/signoff/$(PAIR_NAME)-drc-$$seed.log 2>&1 & \
-	done; for seed in $(PAIR_SEEDS); do wait -n || status=1; done; \
+	printf '%s\n' $(PAIR_SEEDS) | xargs -P $(PAIR_SEED_JOBS) -I SEED sh -c \
+	  'signoff run $(PAIR_CONFIG) --only drc --seed SEED --out build/signoff/$(PAIR_NAME)-drc-SEED -j 2 \
+	    > build/signoff/$(PAIR_NAME)-drc-SEED.log 2>&1'; status=$$?; \
 	for seed in $(PAIR_SEEDS); do tail -n 3 build/signoff/$(PAIR_NAME)-drc-$$seed.log; done; exit $$status
 pair-seam-only:
 	$(PYTHON_EXE) scripts/seam_windows.py build/signoff/$(PAIR_NAME) $(foreach seed,$(PAIR_SEEDS),build/signoff/$(PAIR_NAME)-drc-$(seed)) \
@@ -768,8 +768,12 @@ fast-layout-timing: fast-final
 	signoff run signoff/rsmp_fast.toml --only slack,electrical,clocks --out build/signoff/fast-layout-timing -j 4
 
 # Pair of the grade: two copies abutted, from the grade's hand-off
+# With the whole run's own draw and seeds 2 to 5, the draws of seeds 8, 9, 10, 11 and 17 take in each
+# of the 44 windows that touch the seam. They were found by starting seeds 6 to 17 until their
+# window clips stood.
+FAST_PAIR_SEEDS := 2 3 4 5 8 9 10 11 17
 FAST_PAIR_MAKE := $(MAKE) --no-print-directory PAIR_BUILD=build/rsmp_fast_pair PAIR_BLOCK=$(GRADE_BUILD)/handoff \
-  PAIR_NAME=rsmp_fast_pair
+  PAIR_NAME=rsmp_fast_pair PAIR_SEEDS="$(FAST_PAIR_SEEDS)" PAIR_SEED_JOBS=5
 .PHONY: fast-pair fast-pair-stage fast-pair-checks-only fast-pair-drc-seeds-only fast-pair-seam-only
 fast-pair: fast-handoff
 	@$(MAKE) --no-print-directory fast-pair-stage
