@@ -825,9 +825,10 @@ fast-function-checks: fast-sources
 	signoff run signoff/rsmp_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff/fast-function -j $(SIGNOFF_JOBS)
 
 # Whole sign-off of the grade, its pair with its checks, deck draws and seam windows, and the own
-# checks of the grade. The pair's checks take the grade's report of the run before.
+# checks of the grade. The pair's checks take the grade's report of the run before, and the frozen
+# check takes release 1.0's routed layout.
 .PHONY: signoff-fast
-signoff-fast: fast-pair
+signoff-fast: fast-pair final
 	signoff run signoff/rsmp_fast.toml
 	@$(MAKE) --no-print-directory -j 2 fast-pair-checks-only fast-pair-drc-seeds-only
 	@$(MAKE) --no-print-directory fast-pair-seam-only
