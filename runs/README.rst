@@ -43,12 +43,13 @@ Record                                     TAPS, stage  WNS          TNS      Ho
 ``020-fast-clock-tree-and-routing.rst``    9, cts       +26.6 ps     0 ps     +6.0 ps     not run   not run  9,974 um2 cells, 23.1% SLVT
 ``020-fast-clock-tree-and-routing.rst``    9, route     +20.6 ps     0 ps     +5.9 ps     0         0        10,002 um2 cells, 20.0% SLVT
 ``021-fast-signoff.rst``                   9, sign-off  +25.1 ps     0 ps     +6.1 ps     0         0        9,917 um2 cells, 813.80 ps
+``022-fast-pair.rst``                      9, pair      +344.0 ps    0 ps     +91.3 ps    not run   0        two copies of the grade
 =========================================  ===========  ===========  =======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.
 
-The row of ``013-pair-assembly.rst`` gives the timing bus between the two
-copies, flat, setup at SS and hold at FF.
+The rows of the pair records (``013``, ``017`` and ``022``) give the timing
+bus between the two copies, flat, setup at SS and hold at FF.
 
 From ``005-clock-tree-and-routing.rst`` on, the clocks are propagated
 through the built trees, and the hold column gives the worse of SS and FF.

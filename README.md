@@ -17,7 +17,10 @@ Release 1.2 assembles two copies of release 1.1 at the seam (`rsmp_pair`)
 and takes the seam through the sign-off command's layout and deck checks.
 Release 1.3 is a metal-only change of release 1.1 on its spare cells: it
 sets `CAPS.METAL_REV` to 1 and moves a status decode behind spares, with
-every cell where it was, and the pair is rebuilt on it.
+every cell where it was, and the pair is rebuilt on it. Release 2.0 is a
+second speed grade, `rsmp_fast`, at 1.2288 GHz: a new mask set with the
+function, registers, pins, outline and latency of release 1.1, which drops
+into the same column and pair (`doc/plan.rst`, section Faster speed grade).
 
 ![Routed rsmp, 210.9 x 95.9 um](doc/layout.png)
 
@@ -25,6 +28,12 @@ The routed block of release 1.3 (`doc/layout.png`, drawn from the final GDS
 by `scripts/layout_picture.py` in run 016): samples enter on the west edge, the
 nine bank SRAMs stand in the east band against the north and south edges,
 and the M9 supply straps run the full height.
+
+![Routed rsmp_fast, 210.9 x 95.9 um](doc/layout_fast.png)
+
+The routed block of the 1.2288 GHz grade (`doc/layout_fast.png`, drawn from
+its final GDS by `scripts/layout_picture.py` in run 021) on the same
+outline, pins, SRAM positions and supply straps as release 1.0.
 
 ![Metal change at spare_regs](doc/metal_spare_regs.png)
 
@@ -100,7 +109,79 @@ and a fresh clone's `make signoff` repeated every figure of the table
 Run numbers refer to the records in `runs/`. The own checks ran on the
 layout of run 016, built from the same tree.
 
+## Targets and results of the 1.2288 GHz grade
+
+`signoff run signoff/rsmp_fast.toml --record` gave **SIGNOFF PASS** in run
+021, a whole run of the grade at an `sclk` period of 813.80 ps on commit
+`2ca612e`, with the frozen check against release 1.0's layout among its
+checks. The figures are recorded in `runs/signoff.csv` under `rsmp_fast`.
+Rows marked "own check" come from the project's scripts on the same layout,
+and rows marked "pair" from the grade's pair `rsmp_fast_pair` (run 022).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup at SS, func (sclk 813.80 ps, hclk 4 ns) | >= 0 | +25.1 ps | run 021 |
+| Hold at FF / SS, func | >= 0 | +6.1 ps / +15.4 ps | run 021 |
+| Setup at SS, scan shift (5.0 ns) | >= 0 | +495.6 ps | run 021 |
+| Clock insertion at SS, mean (sclk / hclk) | 250 to 350 ps | 308.8 / 296.6 ps | run 021 |
+| Clock skew / port register skew | 80 ps / 40.7 ps | 27.5 / 13.2 ps | run 021 |
+| Clock slew at TT | <= 60 ps | 26.5 ps | run 021 |
+| Clock leaves, sinks and load of pins and wire | 20 sinks, 20 fF | 16 sinks on a tree leaf; 17.26 fF at most (a clock gate's net of 30 sinks, 22.9 ps at TT) | own check (`make fast-clock-report-only`) |
+| Throughput | >= 2.45 GS/s | 2.4576 GS/s | run 021 (locked testbench of release 1.1) |
+| Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 021 |
+| Cells (estimate 50,000, ceiling 100,000) | TAPS nearest | 51,676 logic cells at TAPS 9 | run 021 |
+| Die area / ratio | 20,200 to 20,212 um2 / 2.19 to 2.21 | 20,211.9 um2 / 2.200 | run 021 |
+| Frozen against release 1.0 (ports, pins, pin order, outline) | no change | 4 of 4 unchanged | run 021 |
+| Utilization at placement | 53% within one point | 52.18% | own check (`make fast-check-size-only`) |
+| SLVT share | <= 28% | 7.96% at placement, 20.92% routed | own check |
+| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 1.48% VDD, 1.67% VSS | run 021 |
+| Power at SS (workload) | | 118.1 mW (leakage 2.7 mW) | run 021 |
+| Supply current at SS (0.63 V), one copy / column of eight | | 187.5 mA / 1.50 A | from run 021 |
+| DRC (44 of the die's 220 windows), LVS, router violations | none | none | run 021 |
+| Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 021 |
+| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 021 |
+| Liberty views against the extracted block (SS / TT / FF) | within 5 ps | 0.66 / 0.73 / 0.57 ps | own check (`make fast-check-views-only`) |
+| Reset check at 0.8138 ns, RTL and netlist | pass | 60 and 60 passed | own check (`make fast-xprop-only`) |
+| Scan shift and order through the grade's own chain view | pass | 69 passed, 16 chains | own check (`make fast-scan-only`) |
+| Two-copy timing bus on the grade's pair, setup at SS (views / flat) | >= 0 | +343.4 / +344.0 ps | own check (`make fast-pair-timing-only`), run 022 |
+| Two-copy timing bus, hold at SS (views / flat) | >= 0 | +174.4 / +174.6 ps | own check, run 022 |
+| Two-copy timing bus, setup at FF (views / flat) | >= 0 | +553.1 / +553.5 ps | own check, run 022 |
+| Two-copy timing bus, hold at FF (views / flat) | >= 0 | +91.2 / +91.3 ps | own check, run 022 |
+| Two-copy testbench at 0.8138 ns | identical outputs, same latency | 37 passed | own check (`make fast-pair-test`) |
+| Pair outline, two copies of the grade with no gap | 40,423.0 to 40,424.5 um2, ratio 1.095 to 1.105 | 40,423.8 um2 (210.870 x 191.700 um), 1.100 | pair, run 022 |
+| Pair LVS, grid, routing, placement and macros (the grade's LEF, GDS and Liberty) | pass | pass | pair, run 022 |
+| Pair DRC, 88 of 440 windows a run | no marker | none in ten draws; all 44 windows that touch the seam checked, both at the bus crossing among them | pair, run 022 |
+
+Worst setup paths by class at SS (`make fast-path-classes-only`): at
+placement on estimated wires with ideal clocks (run 019), and on the routed
+layout with the sign-off extraction and the built trees (run 021).
+
+| Class | Placement | Sign-off |
+|---|---|---|
+| Output scaling (`select_rate` to `product_high`) | +50.1 ps | +41.3 ps |
+| Bank accumulate loop | +185.6 ps | +163.8 ps |
+| Slot table's read, add and write-back | +197.9 ps | +163.2 ps |
+| Multipliers (offset powers, products, subfilters) | +47.8 ps | +30.4 ps |
+| SRAM reads | +49.6 ps | +27.2 ps |
+| SRAM writes | +549.6 ps | +430.2 ps |
+| Input ports | +251.3 ps | +82.7 ps |
+| Output ports | +79.5 ps | +87.9 ps |
+| All paths | +47.8 ps | +25.1 ps (`u_slot_table.st_mu[21]` to `u_offset_powers.op_mu2[64]`) |
+
 ## Closed and open
+
+Release 2.0, the 1.2288 GHz grade `rsmp_fast`, is signed off at every
+target of its limits on the layout of run 021, with an empty pending list.
+It closed at 813.80 ps with threshold swaps in the flow's repairs (20.9% of
+the routed cells in SLVT) and no RTL patch, retiming or upsizing beyond
+that repair, and it passes the locked testbench of release 1.1 unchanged at
+its period. Its pair `rsmp_fast_pair` passed the seven checks of the base's
+pair (run 022). The cause of the views error of releases 1.1 and 1.3 is
+found (run 021): the views give the tag ports a capacitance range, because
+their nets also drive the status decode, and the early arc is read at the
+range's low end while its table starts at the nominal value. The grade's
+tag port nets drive only their output buffers, and its views agree within
+0.73 ps.
 
 Release 1.3 is signed off at every target on the metal layout of run 016.
 The pending list is empty. The change request CR-2 (`doc/design_review.rst`)
@@ -120,7 +201,18 @@ the sources of 1.3, and the bus meets setup and hold at SS and FF. The
 pair's verdict is `SIGNOFF PARTIAL` by design (`doc/design_review.rst`,
 DR-11 and DR-12).
 
-Open points that no check fails:
+Open points that no check fails, for both grades unless a point names one:
+
+- The grade places at 52.18%, 0.18 points above the floor of its
+  utilization window (53% within one point). Synthesis at high effort placed
+  at 51.61% and was not taken (run 019).
+- The grade's clock report caps every register leaf at 20 fF of pins and
+  wire, but counts sinks only on the leaves of tree buffers. Two nets behind
+  clock gates in `u_tv_mult` carry 30 sinks each (17.26 fF, 22.9 ps of clock
+  slew at TT), because a gate's net keeps every register of its enable.
+- CI builds both placements on 7 threads and `make signoff` on 8, so CI's
+  placement is not bit for bit the one that the release is built from. CI
+  judges pass or fail only.
 
 - The clock repair of DR-17 is dropped. The timed trial took hold below 0
   for every candidate move (down to -31.5 ps at SS and -26.5 ps at FF on a
@@ -130,12 +222,15 @@ Open points that no check fails:
   (80 ps bound), and `u_regs.sat_status[7]` sets the clock slew at TT,
   57.4 ps against 60 ps (57.1 ps in 1.1, run 016).
 - The view repair of DR-18 is made but gives no margin back: the views
-  check reads 4.47 ps at `dout_tag1[1]` (4.45 ps at `dout_tag0[1]` in 1.1)
-  against its 5 ps bar. Every tag bit of both lanes shows about 3.6 ps
-  before and after the repair, so the status decode's load is not the cause,
-  and the cause is not found. The error lies on the safe side: the view's
-  hold slack at these ports is lower than the block's. The repair used the
-  last inverters and the buffer of `spare_output`.
+  check of release 1.3 reads 4.47 ps at `dout_tag1[1]` (4.45 ps at
+  `dout_tag0[1]` in 1.1) against its 5 ps bar. The cause, found on the
+  grade (run 021), is the decode's load on the tag port nets, which gives
+  those pins a capacitance range in the views; the repair of 1.3 took the
+  decode off the flip-flops' output nets, not off the port nets. The error
+  lies on the safe side, since the view's hold slack at these ports is lower
+  than the block's. A later metal change of 1.3 could join the decode's
+  inputs to each output buffer's input net. The repair used the last
+  inverters and the buffer of `spare_output`.
 - The metal change cuts 13 masks (M1 to M7 and V1 to V6), because each
   changed net is routed again whole. `net14686` had an M7 segment in 1.1,
   and the M1 mask changes by one router patch at a pin (0.0002 um2).
@@ -146,12 +241,14 @@ Open points that no check fails:
   reset check and the two-copy testbench, and the reset check takes
   `TAPS` = 9 as a constant, since a netlist carries no parameter.
 - The deck checks 88 of the pair's 440 windows in a run. Five draws on the
-  pair of release 1.3 checked 29 of the 44 windows that touch the seam,
+  base's pair of release 1.3 checked 29 of the 44 windows that touch the seam,
   among them both windows at the bus crossing (c2r9 and c2r10), as on the
   pair of 1.1. These 15 seam windows were never checked: c0r10, c1r9,
   c6r10, c7r10, c9r9, c11r10, c12r9, c15r10, c17r9, c17r10, c18r10, c19r9,
   c19r10, c20r9 and c21r9 (column and row of 9.585 um windows from the
-  south-west corner, `runs/017-pair-on-1-3.rst`).
+  south-west corner, `runs/017-pair-on-1-3.rst`). The grade's pair draws
+  five more seeds, which take in these 15 (run 022); the base's pair was not
+  drawn again with them.
 - The pair stands for the seams of a column, not for the column. It does
   not show the drop along the straps of eight copies fed only at their
   ends, nor the skew that the chip's clock trees leave between copies.
@@ -190,6 +287,49 @@ Open points that no check fails:
   flip-flop, and it never captures (`tests/README.rst`).
 - The three SPEF files of the hand-off are identical, because the kit has
   one set of RC rules for every corner.
+
+## Release 2.0
+
+Release 2.0 is the 1.2288 GHz speed grade `rsmp_fast`: a new mask set of the block with the function, registers,
+pins, outline and latency of release 1.1, closed at an `sclk` period of
+813.80 ps (`doc/plan.rst`, section Faster speed grade; review rows DR-21 to
+DR-25 in `doc/design_review.rst`). What it adds:
+
+- `constraints/fast/`: the modes at 813.80 ps, with 24.5 ps of setup
+  uncertainty, a crossing bound of 813.80 ps and the port budgets at their
+  absolute values.
+- `fast/rsmp_fast.json` and `make fast-sources`: the sources of release 1.1
+  (the frozen sources with `eco/sat_status.patch` on a copy), judged by the
+  locked testbench of release 1.1 at 0.8138 ns. No RTL patch was needed.
+- `flow/fast/`: the grade's settings and stage scripts beside the base's.
+  The floorplan takes release 1.0's pins and SRAM positions by query
+  (`scripts/floorplan_query.py`), placement adds the three spare clusters
+  of release 1.1 beside the units that they serve, every repair swaps
+  threshold before it sizes, and the clock trees cap their leaves.
+- `signoff/rsmp_fast.toml` with a `[frozen]` table that keeps ports, pins,
+  pin order and outline against release 1.0's routed layout, and
+  `signoff/rsmp_fast_pair.toml` for the grade's pair.
+- `make fast-handoff`: the grade's hand-off set in
+  `build/rsmp_fast/handoff/` (GDS, LEF, Liberty at SS, TT and FF timed at
+  813.80 ps, netlist, DEF, SPEF, SDC of both modes, the grade's own chain
+  view, and `MANIFEST`). `doc/integration.rst` tells an integrator what
+  changes: the clock, the views, the chain view and the supply current.
+- Own checks of the grade with their planted faults (`make fast-*-only`),
+  among them a cap on each clock leaf's sinks and load, the utilization
+  window at placement, and the worst setup path of each class.
+
+Checked on the grade: the whole sign-off with `--record` (run 021), the own
+checks on the same layout with their planted faults, and the pair with its
+seven checks, ten deck draws that take in every window at the seam, and the
+two-copy timing and testbench at 813.80 ps (run 022).
+
+Releases 1.0, 1.1 and 1.3 keep their flows and settings. The grade adds its
+own stage scripts and reaches the shared ones only through variables whose
+defaults are the base's, so the stage keys of the base are unchanged.
+`flow/metal_finish.tcl` now stops on a missing router report instead of
+counting it as zero violations (planted fault `missing_router_report` of
+`signoff/rsmp_metal.toml`); the metal stage of 1.3 rebuilt to the same DEF
+and database with it.
 
 ## Release 1.3
 
@@ -352,21 +492,47 @@ The test command, which `.ci/run` calls on every landing, is:
 
     make ci
 
-It runs the testbench with coverage and mutants and the locked limits, the flow through
-global placement, the equivalence of the placed netlist with the RTL, the
-early sign-off of the placed design, the floorplan and scan check, the
-four-state reset check and the scan shift check, then the testbench,
-coverage, mutants and reset check of releases 1.1 and 1.3 and the two-copy
-testbench on the sources of 1.3, and ends with a count of passed and failed
-checks.
+It runs these checks and ends with a count of passed and failed checks:
+
+- Release 1.0: the testbench with coverage, mutants and the locked limits,
+  the flow through global placement, the equivalence of the placed netlist
+  with the RTL, the early sign-off of the placed design, the floorplan and
+  scan check, the four-state reset check and the scan shift check.
+- Releases 1.1 and 1.3: the testbench with coverage and mutants, and the
+  four-state reset check, with the two-copy testbench on the sources of 1.3.
+- The 1.2288 GHz grade: the locked testbench of release 1.1 at 813.80 ps
+  with coverage, mutants and the grade's locked limits, the flow through
+  global placement on the floorplan of release 1.0, the equivalence and
+  early sign-off of that placement, the floorplan and scan check, the
+  four-state reset check and the two-copy testbench at 813.80 ps.
+
+The checks run side by side in lanes with fixed thread counts, 15 threads
+in all. Both flows share one lane on 7 threads, because the grade's
+floorplan starts from the base's, and the checks of the two placements then
+run in lanes of 4 and 3 threads, the testbenches in two lanes of 4. Every
+check's output is kept in `build/ci/`, and a failing check's output is
+printed whole. A clean clone took 511 s for 20 checks.
+
+CI stops at global placement. `make signoff` does the rest: the clock
+trees, routing, final databases and GDS of every level, their whole
+sign-off runs, extraction, views and hand-off sets, both pairs with their
+checks and deck draws, and the own checks on the routed layouts (clock
+report, size, views, two-copy timing, scan shift through the final chains,
+the reset check and the path classes).
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make equivalence`, `early`, `check-floorplan` | Flow checks of the placed design |
 | `make cts`, `route`, `final` | Clock trees, routing, final database, GDS, layout picture and chain view |
-| `make signoff` | Release 1.3 and the pair on it: the base layout, the ECO of 1.1, the metal change, the pair, the block's whole sign-off run, the deck draws on the changed windows and the list of them, the pair's checks and deck draws, and the own checks (clock report, size, views, two-copy timing, reset, scan, two-copy testbench) |
+| `make signoff` | Every level in turn, one whole sign-off run at a time: `signoff-metal`, `signoff-eco`, `signoff-base` and `signoff-fast` |
+| `make signoff-metal` | Release 1.3 and the pair on it: the base layout, the ECO of 1.1, the metal change, the pair, the block's whole sign-off run, the deck draws on the changed windows and the list of them, the pair's checks and deck draws, and the own checks (clock report, size, views, two-copy timing, reset, scan, two-copy testbench) |
 | `make signoff-eco`, `signoff-base` | The whole sign-off and own checks of release 1.1 (`signoff/rsmp_eco.toml`) and of release 1.0 (`signoff/rsmp.toml`) |
+| `make signoff-fast` | The 1.2288 GHz grade and its pair: the grade's layout, views, hand-off set and pair, its whole sign-off run, the pair's checks, deck draws and seam windows, and the grade's own checks |
+| `make fast-sources`, `fast-synth`, `fast-floorplan`, `fast-place`, `fast-cts`, `fast-route`, `fast-final` | The grade's copy of the sources of 1.1, synthesis at 813.80 ps, floorplan on release 1.0's pins and SRAMs, placement with the spare clusters, clock trees, routing and the final database, GDS, picture and chain view in `build/rsmp_fast/` |
+| `make fast-equivalence`, `fast-early`, `fast-check-floorplan`, `fast-function-checks` | Flow checks of the grade's placed design, and its testbench, coverage and mutants at 813.80 ps |
+| `make fast-extract`, `fast-views`, `fast-handoff`, `fast-path-classes-only` | The grade's extraction, views and hand-off set, and its worst setup path by class at placement and sign-off |
+| `make fast-pair`, `fast-pair-checks-only`, `fast-pair-drc-seeds-only`, `fast-pair-seam-only` | The grade's pair in `build/rsmp_fast_pair/`, the command's checks on it, four more deck draws and its seam windows |
 | `make metal-sources`, `metal-synth`, `metal`, `metal-final` | Copy and both patches of the sources, their synthesis, the metal change of the routed database of 1.1, and its final database, GDS and chain view |
 | `make metal-proof-only`, `metal-clock-trial` | Proof of the spare mapping, and the timed trial of the clock moves that writes `eco/clock_moves.map` |
 | `make metal-views`, `metal-handoff` | Views and hand-off set of release 1.3 in `build/rsmp_metal/` |
@@ -390,10 +556,12 @@ faults of `signoff/rsmp.toml` use.
 The project needs the sign-off command `signoff`, which judges every build
 against `signoff/rsmp.limits.toml`, and the synthesis, layout, simulation and
 equivalence tools that `tools/README.rst` lists with their versions. Only a
-`SIGNOFF PASS` of `signoff run signoff/rsmp_metal.toml` (release 1.3),
+`SIGNOFF PASS` of `signoff run signoff/rsmp_fast.toml` (release 2.0, the
+1.2288 GHz grade), `signoff/rsmp_metal.toml` (release 1.3),
 `signoff/rsmp_eco.toml` (release 1.1 and the block of 1.2) or
 `signoff/rsmp.toml` (release 1.0) is a sign-off. The runs on
-`signoff/rsmp_pair.toml` end in `SIGNOFF PARTIAL` by design.
+`signoff/rsmp_pair.toml` and `signoff/rsmp_fast_pair.toml` end in
+`SIGNOFF PARTIAL` by design.
 
 ## Repository
 
@@ -401,12 +569,13 @@ equivalence tools that `tools/README.rst` lists with their versions. Only a
 |---|---|
 | `eco/` | Patches of releases 1.1 and 1.3 to a copy of the frozen sources, their design descriptions, the registers that 1.1 changes, the spare mapping and the clock moves of 1.3 |
 | `pair/` | The two-copy assembly's RTL and design description |
+| `fast/` | Design descriptions of the 1.2288 GHz grade and its pair |
 | `doc/` | Specification (`plan.rst`), interface and registers (`interface.rst`), floorplan, coefficients, integration notes, review findings |
 | `rtl/`, `macros/` | RTL, one module per file, and the bank SRAM's simulation model |
 | `model/`, `tb/` | Bit-exact reference model and the self-checking testbench |
 | `tests/`, `sim/` | Own checks (four-state reset, scan shift, two-copy testbench) and the kit cell models they use |
-| `constraints/` | Constraints by mode |
-| `flow/`, `scripts/` | Layout scripts and settings, own checks of the layout |
+| `constraints/` | Constraints by mode, and those of the 1.2288 GHz grade in `constraints/fast/` |
+| `flow/`, `scripts/` | Layout scripts and settings (the grade's in `flow/fast/`), own checks of the layout |
 | `tools/` | Everything that names a particular tool |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
