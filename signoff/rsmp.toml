@@ -90,7 +90,7 @@ release = true
 name = "unregistered_sync_strobe"
 build = "python3 tests/faults/bypass_timing_bus.py build/rsmp/final/rsmp.v"
 command = "make pair-timing-only THREADS=4"
-says = "FAIL copy0/tbus_n_sync has no setup path"
+says = "FAIL u_copy0/tbus_n_sync has no setup path"
 needs = ["build/rsmp/final/rsmp.v", "build/rsmp/views/rsmp_SS.lib", "build/rsmp/views/rsmp_FF.lib", "build/rsmp/views/rsmp_SS.spef", "build/rsmp/views/rsmp_FF.spef"]
 
 [[fault]]
