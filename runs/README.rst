@@ -44,6 +44,7 @@ Record                                     TAPS, stage  WNS          TNS      Ho
 ``020-fast-clock-tree-and-routing.rst``    9, route     +20.6 ps     0 ps     +5.9 ps     0         0        10,002 um2 cells, 20.0% SLVT
 ``021-fast-signoff.rst``                   9, sign-off  +25.1 ps     0 ps     +6.1 ps     0         0        9,917 um2 cells, 813.80 ps
 ``022-fast-pair.rst``                      9, pair      +344.0 ps    0 ps     +91.3 ps    not run   0        two copies of the grade
+``023-release-2-0.rst``                    9, release   +25.1 ps     0 ps     +6.1 ps     0         0        9,917 um2 cells, 813.80 ps
 =========================================  ===========  ===========  =======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.

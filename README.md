@@ -115,6 +115,9 @@ layout of run 016, built from the same tree.
 021, a whole run of the grade at an `sclk` period of 813.80 ps on commit
 `2ca612e`, with the frozen check against release 1.0's layout among its
 checks. The figures are recorded in `runs/signoff.csv` under `rsmp_fast`.
+The release run on the release commit `d4714c4` gave **SIGNOFF PASS** with
+nothing pending and repeated every recorded figure, and a fresh clone's
+`make signoff-fast` repeated every figure of the table (run 023).
 Rows marked "own check" come from the project's scripts on the same layout,
 and rows marked "pair" from the grade's pair `rsmp_fast_pair` (run 022).
 
@@ -290,7 +293,7 @@ Open points that no check fails, for both grades unless a point names one:
 
 ## Release 2.0
 
-Release 2.0 is the 1.2288 GHz speed grade `rsmp_fast`: a new mask set of the block with the function, registers,
+Release 2.0 is commit `d4714c4`, the 1.2288 GHz speed grade `rsmp_fast`: a new mask set of the block with the function, registers,
 pins, outline and latency of release 1.1, closed at an `sclk` period of
 813.80 ps (`doc/plan.rst`, section Faster speed grade; review rows DR-21 to
 DR-25 in `doc/design_review.rst`). What it adds:
@@ -321,7 +324,19 @@ DR-25 in `doc/design_review.rst`). What it adds:
 Checked on the grade: the whole sign-off with `--record` (run 021), the own
 checks on the same layout with their planted faults, and the pair with its
 seven checks, ten deck draws that take in every window at the seam, and the
-two-copy timing and testbench at 813.80 ps (run 022).
+two-copy timing and testbench at 813.80 ps (run 022). The release run
+`signoff run signoff/rsmp_fast.toml --release` on `d4714c4` gave **SIGNOFF
+PASS** with nothing pending (run 023): 31 checks passed, among them the lock
+with the locked testbench of release 1.1, the frozen check against release
+1.0, all 13 planted faults and the record check against run 021. Two fresh
+clones with an empty `build/` rebuilt releases 1.0, 1.1 and 1.3 to the same
+DEFs byte for byte and the grade to the same DEF and hand-off files, signed
+off 1.3, 1.1, 1.0 and the grade whole again, and repeated every figure of the
+grade's table and its pair's (run 023). CI passed on `d4714c4` (20 checks in
+10 minutes). Release 1.0's whole run first failed its faults check there:
+the two-copy timing has printed the pair's instance names since release 1.2,
+and `signoff/rsmp.toml` still expected the old text, so `7e6da21` corrects
+the expected line and release 1.0 signed off again on it.
 
 Releases 1.0, 1.1 and 1.3 keep their flows and settings. The grade adds its
 own stage scripts and reaches the shared ones only through variables whose
@@ -511,7 +526,8 @@ in all. Both flows share one lane on 7 threads, because the grade's
 floorplan starts from the base's, and the checks of the two placements then
 run in lanes of 4 and 3 threads, the testbenches in two lanes of 4. Every
 check's output is kept in `build/ci/`, and a failing check's output is
-printed whole. A clean clone took 511 s for 20 checks.
+printed whole. On a clean clone of the release commit the 20 checks took
+10 minutes, beside the fresh clones of run 023.
 
 CI stops at global placement. `make signoff` does the rest: the clock
 trees, routing, final databases and GDS of every level, their whole
