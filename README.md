@@ -213,6 +213,10 @@ Open points that no check fails, for both grades unless a point names one:
   wire, but counts sinks only on the leaves of tree buffers. Two nets behind
   clock gates in `u_tv_mult` carry 30 sinks each (17.26 fF, 22.9 ps of clock
   slew at TT), because a gate's net keeps every register of its enable.
+- The grade takes its outline, pins and SRAM positions from release 1.0's
+  floorplan by query and checks them against it, but builds its power grid
+  with release 1.0's script and settings rather than by query. The grid, IR
+  drop and frozen checks of run 021 pass on it.
 - CI builds both placements on 7 threads and `make signoff` on 8, so CI's
   placement is not bit for bit the one that the release is built from. CI
   judges pass or fail only.
