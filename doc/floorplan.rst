@@ -650,7 +650,7 @@ in the base. Setup repair in the clock stage also swaps threshold first.
 The clock report of the grade (``make fast-clock-report-only``) caps each
 register leaf at 20 fF of pins and wire, and each leaf of a tree buffer at
 20 sinks. Release 1.3's leaf 76, a ``BUFx4f``, reached 57.4 ps of clock slew
-at TT with 23.1 fF, about 2.5 ps a fF, so 20 fF keeps a leaf near 50 ps,
+at TT with 23.1 fF (run 016), about 2.5 ps a fF, so 20 fF keeps a leaf near 50 ps,
 with 10 ps left for the difference between the flow's extraction and the
 sign-off's. The nets behind the clock gates are driven by the gates
 themselves and keep every register of their enable, so only their load is
