@@ -835,6 +835,128 @@ signoff-fast: fast-pair final
 	@$(MAKE) --no-print-directory fast-clock-report-only fast-check-size-only fast-check-views-only \
 	  fast-pair-timing-only fast-xprop-only fast-scan-only fast-pair-test fast-path-classes-only
 
+# Release 3.0: the eight-tap derivative rsmp8, a new mask set at TAPS 8 with eight bank SRAMs on an
+# outline of its own, at the base grade's clocks and constraints. It is built from a copy of the
+# frozen sources with the patch of release 1.1 and its own patch after it, and with the layout
+# settings of flow/rsmp8/ beside the base's.
+RSMP8_BUILD := build/rsmp8
+RSMP8_SOURCES := $(RSMP8_BUILD)/src
+RSMP8_PATCHES := $(ECO_PATCH) rsmp8/taps8.patch
+RSMP8_DESIGN := rsmp8/rsmp8.json
+RSMP8_FLOW_INPUTS := flow/rsmp8/settings.tcl
+RSMP8_SOURCES_KEY = $(call content_key,$(RSMP8_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f),)
+RSMP8_MAKE := $(MAKE) --no-print-directory BUILD=$(RSMP8_BUILD) DESIGN_JSON=$(RSMP8_DESIGN) \
+  FLOORPLAN_SCRIPT=flow/rsmp8/floorplan.tcl PLACE_SCRIPT=flow/rsmp8/place.tcl CTS_SCRIPT=flow/rsmp8/cts.tcl \
+  ROUTE_SCRIPT=flow/rsmp8/route.tcl GRADE_INPUTS="$(RSMP8_FLOW_INPUTS)" \
+  SIGNOFF_CONFIG=signoff/rsmp8.toml SIGNOFF_LIMITS=signoff/rsmp8.limits.toml EXTRACT_DIR=build/signoff/extract_rsmp8 \
+  GDS_MERGE_OPTIONS=--black-box-pins
+
+.PHONY: rsmp8-sources rsmp8-sources-stage rsmp8-synth
+rsmp8-sources:
+	@$(MAKE) --no-print-directory rsmp8-sources-stage
+rsmp8-sources-stage: $(RSMP8_SOURCES)/key-$(RSMP8_SOURCES_KEY)
+$(RSMP8_SOURCES)/key-%:
+	rm -rf $(RSMP8_SOURCES)
+	mkdir -p $(RSMP8_SOURCES)
+	cp -r $(ECO_COPIED) $(RSMP8_SOURCES)/
+	for patch in $(RSMP8_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(RSMP8_SOURCES) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Synthesis of the derivative
+rsmp8-synth: rsmp8-sources
+	@$(RSMP8_MAKE) synth-stage
+
+# Floorplan on the derivative's outline, and placement with the spare clusters of release 1.1
+.PHONY: rsmp8-floorplan rsmp8-place rsmp8-equivalence rsmp8-early
+rsmp8-floorplan: rsmp8-synth
+	@$(RSMP8_MAKE) floorplan-stage
+rsmp8-place: rsmp8-floorplan
+	@$(RSMP8_MAKE) place-stage
+
+# Equivalence of the derivative's placed netlist with its sources, and its early sign-off
+rsmp8-equivalence: rsmp8-place
+	@$(RSMP8_MAKE) equivalence-stage
+rsmp8-early: rsmp8-place
+	signoff run signoff/rsmp8.toml --early $(RSMP8_BUILD)/place/rsmp.def -j $(SIGNOFF_JOBS)
+
+# Clock trees, routing and the final database, GDS and picture of the derivative
+.PHONY: rsmp8-cts rsmp8-route rsmp8-final
+rsmp8-cts: rsmp8-place
+	@$(RSMP8_MAKE) cts-stage
+rsmp8-route: rsmp8-cts
+	@$(RSMP8_MAKE) route-stage
+rsmp8-final: rsmp8-route
+	@$(RSMP8_MAKE) final-stage
+
+# Worst setup path of each class: on the placed design with estimated wires, or on the final layout
+# with the sign-off extraction at SS
+.PHONY: rsmp8-path-classes-only
+rsmp8-path-classes-only:
+	CLASS_DEF=$(RSMP8_BUILD)/place/rsmp.def openroad -threads 4 -no_splash -exit scripts/path_classes.tcl 2>&1 \
+	  | tee $(RSMP8_BUILD)/place/path_classes.log
+	CLASS_DEF=$(RSMP8_BUILD)/final/rsmp.def CLASS_SPEF=build/signoff/extract_rsmp8/parasitics/SS.spef \
+	  openroad -threads 4 -no_splash -exit scripts/path_classes.tcl 2>&1 | tee $(RSMP8_BUILD)/final/path_classes.log
+
+# Floorplan and scan targets of the derivative's placed design, on its outline fixed at RTL freeze
+RSMP8_DIE_WIDTH := 202.554
+RSMP8_DIE_HEIGHT := 92.070
+.PHONY: rsmp8-check-floorplan rsmp8-check-floorplan-only
+rsmp8-check-floorplan: rsmp8-place
+	@$(MAKE) --no-print-directory rsmp8-check-floorplan-only
+rsmp8-check-floorplan-only:
+	@CHECK_SETTINGS=flow/rsmp8/settings.tcl CHECK_DIE_WIDTH=$(RSMP8_DIE_WIDTH) CHECK_DIE_HEIGHT=$(RSMP8_DIE_HEIGHT) \
+	  CHECK_BANKS=8 CHECK_SPARES='spare_*' $(RSMP8_MAKE) check-floorplan-only
+
+# Sign-off extraction and the views at SS, TT and FF
+.PHONY: rsmp8-extract rsmp8-views rsmp8-layout-timing
+rsmp8-extract: rsmp8-final
+	@$(RSMP8_MAKE) extract-stage
+rsmp8-views: rsmp8-extract
+	@$(RSMP8_MAKE) views-stage
+
+# Timing checks of the derivative's layout between runs
+rsmp8-layout-timing: rsmp8-final
+	signoff run signoff/rsmp8.toml --only slack,electrical,clocks --out build/signoff/rsmp8-layout-timing -j 4
+
+# Own checks of the derivative, each on the files in build/ as they stand. A clock leaf may carry at
+# most 20 sinks and 20 fF of pins and wire, as in release 2.0.
+.PHONY: rsmp8-clock-report-only rsmp8-check-size-only rsmp8-check-views-only rsmp8-pair-timing-only \
+  rsmp8-xprop rsmp8-xprop-only rsmp8-scan-only rsmp8-pair-test
+rsmp8-clock-report-only:
+	CLOCK_LEAF_SINKS=20 CLOCK_LEAF_LOAD=20 CLOCK_SPARES='spare_*' $(RSMP8_MAKE) clock-report-only CLOCK_STAGE=final
+rsmp8-check-size-only:
+	SIZE_DIE_WIDTH=$(RSMP8_DIE_WIDTH) SIZE_DIE_HEIGHT=$(RSMP8_DIE_HEIGHT) SIZE_UTILIZATION=53.0 \
+	  SIZE_UTILIZATION_TOLERANCE=1.0 $(RSMP8_MAKE) check-size-only
+rsmp8-check-views-only:
+	@$(RSMP8_MAKE) check-views-only
+rsmp8-pair-timing-only:
+	@$(RSMP8_MAKE) pair-timing-only
+rsmp8-xprop: rsmp8-synth
+	@$(MAKE) --no-print-directory rsmp8-xprop-only
+rsmp8-xprop-only:
+	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 $(RSMP8_SOURCES)/tests/xprop/run.sh --source $(RSMP8_SOURCES) \
+	  --netlist $(RSMP8_BUILD)/synth/rsmp.v --work $(RSMP8_BUILD)/tests/xprop
+rsmp8-scan-only:
+	@$(RSMP8_MAKE) scan-only SCAN_STAGE=final SCAN_RECORD=$(RSMP8_BUILD)/place/place.log SCAN_SPARES='--spares spare_'
+rsmp8-pair-test: rsmp8-sources
+	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 tests/pair/run.sh --source $(RSMP8_SOURCES) \
+	  --work $(RSMP8_BUILD)/tests/pair
+
+# Locked testbench of release 1.1 at TAPS 8, coverage and mutants
+.PHONY: rsmp8-function-checks
+rsmp8-function-checks: rsmp8-sources
+	signoff run signoff/rsmp8.toml --only lock,design,bench,coverage,mutants --out build/signoff/rsmp8-function -j $(SIGNOFF_JOBS)
+
+# Whole sign-off of the derivative with its record, and its own checks. The frozen check takes
+# release 1.0's routed layout.
+.PHONY: signoff-rsmp8
+signoff-rsmp8: rsmp8-views final
+	signoff run signoff/rsmp8.toml
+	@$(MAKE) --no-print-directory rsmp8-clock-report-only rsmp8-check-size-only rsmp8-check-views-only \
+	  rsmp8-pair-timing-only rsmp8-xprop-only rsmp8-scan-only rsmp8-pair-test rsmp8-path-classes-only
+
 # Every level from a clean checkout: releases 1.3, 1.1 and 1.0 of the base grade, the pair on 1.3,
 # and the 1.2288 GHz grade with its pair, one whole sign-off run at a time
 .PHONY: signoff

@@ -1,12 +1,13 @@
 # Floorplan and scan check
 
-source flow/settings.tcl
+source [expr {[info exists env(CHECK_SETTINGS)] ? $env(CHECK_SETTINGS) : "flow/settings.tcl"}]
 set def_file $env(CHECK_DEF)
 
 # Targets of the specification: the outline fixed at RTL freeze, 2.2:1 with the long edges north
-# and south
-set spec_die_width 210.870
-set spec_die_height 95.850
+# and south. The eight-tap derivative names its own outline and SRAM count.
+set spec_die_width [expr {[info exists env(CHECK_DIE_WIDTH)] ? $env(CHECK_DIE_WIDTH) : "210.870"}]
+set spec_die_height [expr {[info exists env(CHECK_DIE_HEIGHT)] ? $env(CHECK_DIE_HEIGHT) : "95.850"}]
+set spec_banks [expr {[info exists env(CHECK_BANKS)] ? $env(CHECK_BANKS) : ""}]
 set spec_ratio 2.2
 set ratio_bounds {2.19 2.21}
 set spec_utilization 53.0
@@ -122,6 +123,14 @@ foreach inst $macros {
   expect {[$box xMax] <= [$core xMax] && [$box xMin] >= [$core xMax] - [$core dx] / 2} "$name lies in the east half of the core"
 }
 expect {$bank_count > 0 && [llength $macros] == $bank_count} "$bank_count SRAMs and no other macro"
+if {$spec_banks ne ""} {
+  set columns [dict create]
+  foreach inst $macros {
+    dict set columns [[$inst getBBox] xMin] 1
+  }
+  expect {$bank_count == $spec_banks && [dict size $columns] == ($spec_banks + 1) / 2} \
+    "$spec_banks SRAMs in [expr {($spec_banks + 1) / 2}] columns ($bank_count in [dict size $columns])"
+}
 
 # Keep-outs: no row and no cell inside the halo of an SRAM
 set halo_x [expr {round($macro_halo_x * $dbu)}]

@@ -4,14 +4,15 @@ set def_file $env(SIZE_DEF)
 set stage $env(SIZE_STAGE)
 
 # Targets of the specification
-# The die is the outline of the floorplan at TAPS 9. It joins the locked limits at RTL freeze.
+# The die is the outline of the floorplan at TAPS 9, or the derivative's own at TAPS 8. It joins the
+# locked limits at RTL freeze.
 set slvt_limit 28.0
 set spec_utilization [expr {[info exists env(SIZE_UTILIZATION)] ? $env(SIZE_UTILIZATION) : 53.0}]
 set utilization_tolerance [expr {[info exists env(SIZE_UTILIZATION_TOLERANCE)] ? $env(SIZE_UTILIZATION_TOLERANCE) : 1.0}]
 set spec_ratio 2.2
 set ratio_tolerance 0.01
-set spec_width 210.870
-set spec_height 95.850
+set spec_width [expr {[info exists env(SIZE_DIE_WIDTH)] ? $env(SIZE_DIE_WIDTH) : "210.870"}]
+set spec_height [expr {[info exists env(SIZE_DIE_HEIGHT)] ? $env(SIZE_DIE_HEIGHT) : "95.850"}]
 set tap_cells {^TAPCELL}
 set fill_cells {^(FILLER|DECAP)}
 

@@ -1,0 +1,240 @@
+# Clock trees of the eight-tap derivative
+
+source flow/rsmp8/settings.tcl
+
+# Read the slow and fast views
+define_corners slow fast
+foreach lib [concat $env(SLOW_LIBS) $env(MACRO_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $env(FAST_LIBS) $env(MACRO_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_db $env(PLACE_DB)
+source flow/timing_setup.tcl
+set block [ord::get_db_block]
+
+# Route the trunks on M5 and M6 and estimate clock wires on M5
+set tree_layers M5-M6
+set_routing_layers -signal $signal_layers -clock $tree_layers
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off sclk. The tree builder would put them on a tree of their own,
+# clocked well before the registers, so they join the register tree once it stands.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    lappend sram_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins set aside"
+
+# Build both trees from LVT clock buffers
+set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set root_buffer BUFx16f_ASAP7_75t_L
+set tree_skew 40.0
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -max_skew $tree_skew \
+  -sink_clustering_size $leaf_cluster_size -sink_clustering_max_diameter $leaf_cluster_diameter \
+  -apply_ndr none -no_timing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts -out_file $env(STAGE_DIR)/cts.rpt
+
+# Return the mean insertion of a clock at the slow corner, midway between early and late
+proc mean_insertion {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Delay each tree at its root until its mean insertion reaches the middle of the window.
+# The buffers stand in a row beside the clock pin. The aim lies 5 ps above the middle, because
+# the routed tree came out 10 ps faster than this estimate.
+set insertion_target 305.0
+set delay_buffer BUFx4f_ASAP7_75t_L
+set delay_step 2.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach clock {sclk hclk} {
+  set bterm [$block findBTerm $clock]
+  set box [$bterm getBBox]
+  set pin_x [expr {double([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {double([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set inward [expr {$pin_x < 1.0 ? 1.0 : -1.0}]
+  set insertion [mean_insertion $clock]
+  set added 0
+  while {$insertion < $insertion_target - 8.0 && $added < 16} {
+    incr added
+    set x [expr {$pin_x + $inward * ($core_margin + $added * $delay_step)}]
+    insert_buffer -net [$bterm getNet] -buffer_cell $delay_buffer -location [list $x $pin_y] \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay
+    estimate_parasitics -placement
+    set insertion [mean_insertion $clock]
+  }
+  puts [format "cts: %s mean insertion %.1f ps after %d delay buffers" $clock $insertion $added]
+}
+
+# Return the nets of a clock tree ahead of every clock gate, from the clock pin through buffers
+proc free_tree_nets {block clock} {
+  set pending [list [[$block findBTerm $clock] getNet]]
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Return the insertion at a clock pin at the slow corner, midway between early and late
+proc pin_insertion {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {[regexp {\^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return 0.0
+}
+
+# Give each SRAM a leaf buffer of its own beside its clock pins, because the 25 fF of each clock
+# pin would slow a shared leaf. It is fed from the net of the sclk tree ahead of the clock gates,
+# within reach of the SRAM, whose arrival plus one loaded buffer comes nearest the aim, and the
+# buffer takes the size that brings the SRAM nearest the aim. The SRAM is aimed 20 ps ahead of the
+# register mean: its inputs need 50 ps of hold and its address has most of a cycle to spare.
+set feed_reach 40.0
+set sram_lead 20.0
+set loaded_buffer_delay 40.0
+set feeds {}
+foreach net [free_tree_nets $block sclk] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] x y
+  lappend feeds [list $net $x $y [pin_insertion [get_pins [[$driver getInst] getName]/Y]]]
+}
+set sram_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_aim [expr {[mean_insertion sclk] - $sram_lead}]
+for {set index 0} {$index < [llength $sram_pins]} {incr index 2} {
+  set read_clock [lindex $sram_pins $index]
+  set write_clock [lindex $sram_pins [expr {$index + 1}]]
+  set inst [$read_clock getInst]
+  set box [$read_clock getBBox]
+  set best {}
+  foreach feed $feeds {
+    lassign $feed net x y arrival
+    set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $dbu}]
+    if {$distance > $feed_reach} continue
+    set score [expr {abs($arrival + $loaded_buffer_delay - $sram_aim) + 0.5 * $distance}]
+    if {![llength $best] || $score < [lindex $best 1]} {
+      set best [list $net $score]
+    }
+  }
+  set feed [lindex $best 0]
+  $read_clock connect $feed
+  $write_clock connect $feed
+  set core [$block getCoreArea]
+  set side [expr {[$box yMin] < ([$core yMin] + [$core yMax]) / 2 ? 1.0 : -1.0}]
+  set location [list [expr {double([$box xMin]) / $dbu - 2.0}] [expr {double([$box yMin]) / $dbu + $side * 1.0}]]
+  set name [string map {\\ "" [ "" ] "" . _} [$inst getName]]
+  set clock_pins [get_pins [list [$inst getName]/rclk [$inst getName]/wclk]]
+  set buffer [insert_buffer -buffer_cell [lindex $sram_buffers 0] -load_pins $clock_pins \
+    -location $location -buffer_name ${name}_clock -net_name ${name}_clock]
+  set fit {}
+  foreach size $sram_buffers {
+    [sta::sta_to_db_inst $buffer] swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set gap [expr {abs([pin_insertion [lindex $clock_pins 0]] - $sram_aim)}]
+    if {![llength $fit] || $gap < [lindex $fit 1]} {
+      set fit [list $size $gap]
+    }
+  }
+  [sta::sta_to_db_inst $buffer] swapMaster [[ord::get_db] findMaster [lindex $fit 0]]
+  puts [format "cts: %s clocked by a %s from %s, %.1f ps from the aim" \
+    [$inst getName] [lindex $fit 0] [$feed getName] [lindex $fit 1]]
+}
+
+# Legalize the new buffers
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach clock {sclk hclk} {
+  puts [format "cts: %s mean insertion %.1f ps with the SRAMs" $clock [mean_insertion $clock]]
+}
+
+# Time the ports against the tree. The SDC takes its port budgets from the mean arrival at the
+# registers once the tree stands, so it is read again.
+set ::clock_tree_built 1
+read_sdc $env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+puts [format "cts: worst slack before repair: setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps" \
+  [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+
+# Repair setup on LVT, and free SLVT only if LVT leaves a miss
+set setup_margin 5.0
+repair_timing -setup -setup_margin $setup_margin
+if {[worst_slack -max] < 0.0} {
+  puts "cts: LVT leaves setup at [format %.1f [worst_slack -max]] ps, SLVT is freed"
+  unset_dont_use *_ASAP7_75t_SL
+  repair_timing -setup -setup_margin $setup_margin
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Repair hold at both corners with 6 ps of margin, because hold inside a block can read a few
+# ps worse when the column is timed flat. The SRAM inputs get 15 ps more than the registers,
+# because the SRAM's view is typical only.
+set hold_margin 6.0
+set sram_hold_margin 15.0
+set_clock_uncertainty -hold [expr {8.0 + $sram_hold_margin}] [get_pins -hierarchical */rclk]
+set_clock_uncertainty -hold [expr {8.0 + $sram_hold_margin}] [get_pins -hierarchical */wclk]
+
+# Free the kit's delay cells for hold alone. One gives about 30 ps at the fast corner, three
+# times a small buffer, so fewer cells crowd the SRAM pins.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Save the stage
+write_db $env(STAGE_DIR)/cts.odb
+write_def $env(STAGE_DIR)/rsmp.def
+source flow/report_stage.tcl
+report_stage cts $env(STAGE_DIR)/reports
+
+# Sinks on each leaf of the trees: the most loaded leaf against the cap
+set leaf_worst {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {![$iterm isOutputSignal]} {
+        incr sinks
+      }
+    }
+  }
+  if {![llength $leaf_worst] || $sinks > [lindex $leaf_worst 1]} {
+    set leaf_worst [list [$net getName] $sinks]
+  }
+}
+puts "cts: most loaded leaf [lindex $leaf_worst 0] with [lindex $leaf_worst 1] sinks (cap $leaf_sink_limit)"
+if {[lindex $leaf_worst 1] > $leaf_sink_limit} {
+  error "cts: leaf [lindex $leaf_worst 0] has [lindex $leaf_worst 1] sinks, over the cap of $leaf_sink_limit"
+}
