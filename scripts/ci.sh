@@ -44,21 +44,22 @@ run_check() {
   } | print_locked
 }
 
-# Copy and patch the sources of releases 1.1, 1.3 and 2.0 before the lanes start. Checks in two lanes
-# read the copies of 1.3 and 2.0, and two lanes must never build the same copy at once.
+# Copy and patch the sources of releases 1.1, 1.3, 2.0 and 3.0 before the lanes start. Checks in two
+# lanes read the copies of the later releases, and two lanes must never build the same copy at once.
 lane=sources
 lane_threads=2
-run_check sources "patches of releases 1.1, 1.3 and 2.0 on copies of the sources" eco-sources metal-sources \
-  fast-sources
+run_check sources "patches of releases 1.1, 1.3, 2.0 and 3.0 on copies of the sources" eco-sources metal-sources \
+  fast-sources rsmp8-sources
 
-# Layout of release 1.0 and of the 1.2288 GHz grade. The grade's floorplan starts from the base's,
-# so both flows run in one lane. Their checks then run side by side, each reading its own stage
-# folders.
+# Layout of release 1.0, of the 1.2288 GHz grade and of the eight-tap derivative. The grade's
+# floorplan starts from the base's, so the flows run in one lane. Their checks then run side by side,
+# each reading its own stage folders.
 layout_lane() {
   lane=layout
   lane_threads=7
   run_check place "synthesis, floorplan and placement" place
   run_check fast-place "synthesis, floorplan and placement of the 1.2288 GHz grade" fast-place
+  run_check rsmp8-place "synthesis, floorplan and placement of the eight-tap derivative" rsmp8-place
 
   base_layout_lane &
   local base_pid=$!
@@ -81,7 +82,7 @@ base_layout_lane() {
   run_check xprop "four-state reset check" xprop
 }
 
-# Checks of the grade's placement, synthesized netlist and sources
+# Checks of the grade's and the derivative's placements, synthesized netlists and sources
 grade_layout_lane() {
   lane=grade
   lane_threads=3
@@ -90,6 +91,11 @@ grade_layout_lane() {
   run_check fast-check-floorplan "floorplan and scan targets of the grade" fast-check-floorplan
   run_check fast-xprop "four-state reset check of the grade" fast-xprop
   run_check fast-pair-test "two-copy testbench at 813.80 ps" fast-pair-test
+  run_check rsmp8-equivalence "equivalence of the derivative's placed netlist" rsmp8-equivalence
+  run_check rsmp8-early "early sign-off of the derivative's placed design" rsmp8-early
+  run_check rsmp8-check-floorplan "floorplan and scan targets of the derivative" rsmp8-check-floorplan
+  run_check rsmp8-xprop "four-state reset check of the derivative" rsmp8-xprop
+  run_check rsmp8-pair-test "two-copy testbench at TAPS 8" rsmp8-pair-test
 }
 
 # Testbench, coverage and mutants of releases 1.0 and 1.1, and the reset checks and two-copy
@@ -104,13 +110,15 @@ first_bench_lane() {
   run_check metal-pair-test "two-copy testbench on the sources of release 1.3" metal-pair-test
 }
 
-# Testbench, coverage and mutants of the grade and of release 1.3
+# Testbench, coverage and mutants of the grade, of release 1.3 and of the derivative
 second_bench_lane() {
   lane=bench2
   lane_threads=4
   run_check fast-function-checks "testbench at 813.80 ps, coverage, mutants and limits of the grade" \
     fast-function-checks
   run_check metal-function-checks "testbench, coverage and mutants of release 1.3" metal-function-checks
+  run_check rsmp8-function-checks "testbench at TAPS 8, coverage, mutants and limits of the derivative" \
+    rsmp8-function-checks
 }
 
 # Run the lanes side by side on 15 threads in all

@@ -51,3 +51,115 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched into chains after the first placement"
+
+# Faults that the project's own checks must catch on the derivative
+
+[[fault]]
+name = "moved_outline"
+build = "python3 tests/faults/move_outline.py build/rsmp8/place/rsmp.def"
+command = "make rsmp8-check-floorplan-only"
+says = "FAIL  die is the fixed outline"
+needs = ["build/rsmp8/place/rsmp.def"]
+
+[[fault]]
+name = "sram_off_m4_tracks"
+build = "python3 tests/faults/move_sram_off_track.py build/rsmp8/place/rsmp.def"
+command = "make rsmp8-check-floorplan-only"
+says = "signal pin on an M4 track (152 off"
+needs = ["build/rsmp8/place/rsmp.def"]
+
+[[fault]]
+name = "crowded_clock_leaf"
+build = "python3 tests/faults/crowd_clock_leaf.py build/rsmp8/final/rsmp.def"
+command = "make rsmp8-clock-report-only"
+says = "sinks, over the cap of 20"
+needs = ["build/rsmp8/final/rsmp.def"]
+
+[[fault]]
+name = "rvt_clock_tree"
+build = "python3 tests/faults/clock_buffers_to_rvt.py build/rsmp8/final/rsmp.def"
+command = "make rsmp8-clock-report-only"
+says = "FAIL sclk insertion"
+needs = ["build/rsmp8/final/rsmp.def"]
+release = true
+
+[[fault]]
+name = "utilization_over_window"
+build = "python3 tests/faults/copy_cells.py build/rsmp8/place/rsmp.def"
+command = "make rsmp8-check-size-only"
+says = "FAIL  utilization"
+needs = ["build/rsmp8/place/rsmp.def", "build/rsmp8/final/rsmp.def"]
+
+[[fault]]
+name = "slvt_over_share"
+build = "python3 tests/faults/swap_to_slvt.py build/rsmp8/final/rsmp.def"
+command = "make rsmp8-check-size-only"
+says = "FAIL  SLVT share"
+needs = ["build/rsmp8/place/rsmp.def", "build/rsmp8/final/rsmp.def"]
+
+[[fault]]
+name = "optimistic_view_arc"
+build = "python3 tests/faults/shift_liberty_arc.py build/rsmp8/views/rsmp_SS.lib"
+command = "make rsmp8-check-views-only"
+says = "FAIL, SS view is off the block"
+needs = ["build/rsmp8/final/rsmp.v", "build/rsmp8/views/rsmp_SS.lib", "build/rsmp8/views/rsmp_TT.lib", "build/rsmp8/views/rsmp_FF.lib", "build/rsmp8/views/rsmp_SS.spef", "build/rsmp8/views/rsmp_TT.spef", "build/rsmp8/views/rsmp_FF.spef"]
+release = true
+
+[[fault]]
+name = "unregistered_sync_strobe"
+build = "python3 tests/faults/bypass_timing_bus.py build/rsmp8/final/rsmp.v"
+command = "make rsmp8-pair-timing-only THREADS=4"
+says = "FAIL u_copy0/tbus_n_sync has no setup path"
+needs = ["build/rsmp8/final/rsmp.v", "build/rsmp8/views/rsmp_SS.lib", "build/rsmp8/views/rsmp_FF.lib", "build/rsmp8/views/rsmp_SS.spef", "build/rsmp8/views/rsmp_FF.spef"]
+
+[[fault]]
+name = "request_without_reset"
+patch = "tests/faults/drop_request_reset.patch"
+build = "make rsmp8-sources"
+command = "make rsmp8-xprop-only"
+says = "xprop: FAIL ID reads back"
+needs = ["build/rsmp8/synth/rsmp.v"]
+
+[[fault]]
+name = "sync_delay_without_reset"
+patch = "tests/faults/drop_sync_delay_reset.patch"
+build = "make rsmp8-sources"
+command = "make rsmp8-xprop-only"
+says = "xprop: FAIL CTRL reads its reset value after srst_n in mid-traffic"
+needs = ["build/rsmp8/synth/rsmp.v"]
+
+[[fault]]
+name = "swapped_scan_flops"
+build = "python3 tests/faults/swap_scan_flops.py build/rsmp8/final/rsmp.scan"
+command = "make rsmp8-scan-only"
+says = "flip-flops out of listed order"
+needs = ["build/rsmp8/final/rsmp.v", "build/rsmp8/final/rsmp.scan", "build/rsmp8/place/place.log"]
+
+[[fault]]
+name = "inverted_scan_out"
+build = "python3 tests/faults/invert_scan_out.py build/rsmp8/final/rsmp.v"
+command = "make rsmp8-scan-only"
+says = "through an inverter after its last flip-flop"
+needs = ["build/rsmp8/final/rsmp.v", "build/rsmp8/final/rsmp.scan", "build/rsmp8/place/place.log"]
+
+[[fault]]
+name = "pair_same_sync_delay"
+patch = "tests/faults/pair_same_sync_delay.patch"
+build = "make rsmp8-sources"
+command = "make rsmp8-pair-test"
+says = "pair: FAIL sync event on the same edge in both copies"
+
+[[fault]]
+name = "sram_out_of_column"
+build = "python3 rsmp8/faults/move_sram_column.py build/rsmp8/place/rsmp.def"
+command = "make rsmp8-check-floorplan-only"
+says = "8 SRAMs in 4 columns (8 in 5)"
+needs = ["build/rsmp8/place/rsmp.def"]
+
+[[fault]]
+name = "caps_reads_other_taps"
+patch = "rsmp8/faults/caps_taps_off.patch"
+build = "make rsmp8-sources"
+command = "make rsmp8-xprop-only"
+says = "xprop: FAIL CAPS reads back"
+needs = ["build/rsmp8/synth/rsmp.v"]

@@ -39,7 +39,7 @@ proc marker_count {report} {
 }
 
 # Route globally
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 $route_layer_adjustment
 global_route -congestion_report_file $env(STAGE_DIR)/congestion.rpt -verbose
 puts "route: [marker_count $env(STAGE_DIR)/congestion.rpt] congested edges in the first global route"
 estimate_parasitics -global_routing

@@ -25,3 +25,8 @@ set slvt_share_limit 0.28
 set leaf_cluster_size 16
 set leaf_cluster_diameter 16.0
 set leaf_sink_limit 20
+
+# Routing: the first global route overflowed two gcell edges by one to two tracks over the west end
+# of the SRAM columns, where every physical track was still free, so the global router keeps a
+# fifth of each layer for detailed routing in place of a quarter
+set route_layer_adjustment 0.20
