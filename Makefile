@@ -958,13 +958,14 @@ signoff-rsmp8: rsmp8-views final
 	  rsmp8-pair-timing-only rsmp8-xprop-only rsmp8-scan-only rsmp8-pair-test rsmp8-path-classes-only
 
 # Every level from a clean checkout: releases 1.3, 1.1 and 1.0 of the base grade, the pair on 1.3,
-# and the 1.2288 GHz grade with its pair, one whole sign-off run at a time
+# the 1.2288 GHz grade with its pair, and the eight-tap derivative, one whole sign-off run at a time
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory signoff-metal
 	@$(MAKE) --no-print-directory signoff-eco
 	@$(MAKE) --no-print-directory signoff-base
 	@$(MAKE) --no-print-directory signoff-fast
+	@$(MAKE) --no-print-directory signoff-rsmp8
 
 print-%:
 	@echo $($*)

@@ -488,3 +488,78 @@ stand when it was tried.
      - The fallback in ``doc/plan.rst``, the slot table's worst path by
        class at placement and sign-off (``make fast-path-classes-only``,
        runs 019 and 021), the current in ``doc/integration.rst`` (run 021)
+
+Review of the eight-tap derivative (release 3.0)
+------------------------------------------------
+
+Release 3.0 is the derivative ``rsmp8``, a new mask set of the block at
+``TAPS = 8`` with eight bank SRAMs on an outline of its own
+(``doc/plan.rst``, section Eight-tap derivative). The plan for the
+derivative was reviewed against the requirements, the locked limits, the
+Makefile, the patches of releases 1.1 and 1.3, the testbenches and the run
+records at ``TAPS = 8`` (runs 003 and 004) before work on it started. Two
+faults and three lesser points were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-26
+     - The draft made the testbench, the reset check and the two-copy
+       testbench take ``TAPS`` from a define and check ``CAPS.TAPS`` in
+       ``tb/`` and ``tests/`` themselves. The sources of release 1.3 are
+       made by patching copies of those files, and ``eco/metal_rev.patch``
+       rewrites the same lines (the two-copy testbench's ``CAPS`` check,
+       the reset check's ``TAPS`` and ``CAPS`` declarations), so its hunks
+       fail or the reset check declares ``TAPS`` twice. The planted fault
+       ``pair_same_sync_delay.patch`` rests on the same lines.
+     - High
+     - ``tb/``, ``tests/``, ``model/`` and the released patches stay as
+       they are. ``rsmp8/taps8.patch``, applied after the patch of release
+       1.1 to a copy, sets ``TAPS`` to 8 in the RTL, the testbench, the
+       reset check (which reads ``CAPS`` as 0x0000_2008) and the two-copy
+       testbench (which expects 0x0000_2008 in both copies).
+     - ``make rsmp8-sources`` and ``make metal-sources`` in the sources
+       lane of CI; ``make rsmp8-xprop-only`` (``CAPS`` read back, with the
+       planted fault ``caps_reads_other_taps``), ``make rsmp8-pair-test``;
+       the lock check of every run (run 026)
+   * - DR-27
+     - Since run 009 the base flow takes its die from fixed settings
+       (210.870 x 95.850 um) and its floorplan check fails on any other die.
+       The content at ``TAPS = 8`` over the base core comes to about 49.6%,
+       outside 53% within one point, and a change of the base settings
+       would change the flows of releases 1.0 to 2.0.
+     - Medium
+     - ``flow/rsmp8/`` is the derivative's own settings overlay. It sized
+       the die for the first trial and now holds the outline fixed from the
+       trial's area (202.554 x 92.070 um). The floorplan and size checks
+       take the derivative's outline and SRAM count from the Makefile.
+     - Runs 024 and 025, ``make rsmp8-check-floorplan`` in CI,
+       ``make rsmp8-check-size-only`` (53.09% at placement), the base
+       stage keys unchanged
+   * - DR-28
+     - Lesser points:
+
+       - The frozen keep of ports and pin order proves each pin's edge and
+         order, not its layer.
+       - The draft let the latency be whatever the derivative gives, while
+         the model fixes it at 12 cycles.
+       - The draft counted the DC gain check as independent of the model,
+         but it measures a model instance that reads the same coefficient
+         package as the RTL.
+     - Low
+     - - The project's floorplan check holds each pin's layer
+         (``every pin on its side and layer``).
+       - The derivative keeps the latency of 12, since no pipeline stage
+         depends on ``TAPS``.
+       - Only the tone test's gain window (0.97 to 1.03) judges the
+         ``TAPS = 8`` coefficients apart from the model, and the
+         coefficient design gives the derivative's stopband figure
+         (``doc/coefficients.rst``).
+     - ``make rsmp8-check-floorplan`` in CI; the bench's latency figure
+       (12 in every run that prints it); the tone run of the bench (run 026)

@@ -666,6 +666,100 @@ SLVT rows need fill of their own threshold beside them, and it stops when
 the detailed router leaves no report. The GDS draws each SRAM by its LEF
 pins, as release 1.1's does, so that the pair's GDS merge finds them.
 
+Eight-tap derivative (release 3.0)
+----------------------------------
+
+``rsmp8`` is the block at ``TAPS = 8``, with eight bank SRAMs in place of
+nine, on an outline of its own at the base grade's clocks. It is built from
+the sources of release 1.1 with ``rsmp8/taps8.patch`` after the patch of
+release 1.1, and it takes the settings of ``flow/rsmp8/`` in place of the
+base's where they differ. The bands, pin groups and grid are release 1.0's.
+A column holds copies of one kind only, because the derivative is narrower
+than the base.
+
+You build the derivative from a clean checkout with::
+
+    make rsmp8-floorplan    # synthesis at TAPS 8, die, SRAMs, pins, grid, scan flip-flops
+    make rsmp8-place        # placement, scan chains, spare clusters and repair
+    make rsmp8-check-floorplan
+    make rsmp8-final        # clock trees, routing, final database and GDS
+
+Outline
+~~~~~~~
+
+``flow/rsmp8/floorplan.tcl`` sizes the die from the netlist when
+``flow/rsmp8/settings.tcl`` sets no outline. It takes the synthesized cell
+area grown by the placement share of ``flow/settings.tcl``, the scan swap and
+the SRAMs, divides by 53% and rounds up to whole rows at 2.2:1 on the site
+grid. That trial placed at 51.82%, as placement repair added less than the
+base's share. The fixed outline was then derived from the area measured on
+the trial's placed DEF (``runs/025-rsmp8-outline.rst``):
+
+=====================================  =====================  ==========================================
+Quantity                               Value                  Source
+=====================================  =====================  ==========================================
+Trial die                              204.930 x 93.150 um    Sized by the floorplan, 337 rows of 3755 sites
+Trial core                             18,450.0 um2           Four rows of margin on every side
+Cells at placement (trial)             8,743.5 um2            ``build/rsmp8/place/place.log``
+SRAMs                                  817.2 um2              8 x 6.08 x 16.8 um
+Utilization at placement (trial)       51.82%                 Cells and SRAMs over the core, taps included
+Core for 53%                           18,039.1 um2           9,560.7 um2 / 0.53
+Fixed core                             200.394 x 89.910 um    333 rows of 3711 sites, 18,017.4 um2
+Fixed die                              202.554 x 92.070 um    Ratio 2.2000, 18,649.1 um2
+Utilization at placement (fixed)       53.09%                 ``runs/025-rsmp8-outline.rst``
+=====================================  =====================  ==========================================
+
+Of the core sizes at exactly 2.2:1, 333 rows of 3711 sites come nearest the
+53% target. With the trial's area, a core a row taller comes to 52.8% and
+one a row shorter to 53.4%. The fixed outline stands in ``flow/rsmp8/settings.tcl`` and marks the
+derivative's RTL freeze. The floorplan check of the derivative
+(``make rsmp8-check-floorplan``) holds that outline, the eight SRAMs in
+four columns and every target of the base's check.
+
+SRAMs and pins
+~~~~~~~~~~~~~~
+
+``flow/macros.tcl`` places the eight SRAMs from their bank index as in the
+base, in four columns of two at a pitch of 19.602 um (an east band of
+78.408 um against 98.010 um at ``TAPS = 9``). The south SRAMs stand on row
+4 at 2.160 um (R0) and the north ones on row 264 at 72.360 um (MX), the rows
+nearest the edges at which every SRAM signal pin lies on an M4 track (run
+009). The columns start at x = 136.566, 156.168, 175.770 and 195.372 um.
+The channel between the SRAM rows is 53.4 um high (57.7 um in the base).
+
+``flow/pins.tcl`` places the pins as in the base, so every port keeps its
+edge, layer and order. The sample input sits round the middle of the west
+edge and the scan ports at its ends, the AHB-Lite port, ``hclk`` and the
+output between the east SRAM rows, and the timing bus at the same x as in
+release 1.0, because its start follows the west band's width. The north
+timing-bus pins take the x and layer of the south ones. The sign-off
+configuration keeps ports and pin order against release 1.0's routed DEF.
+The grid of ``flow/pdn.tcl`` keeps its M9 straps of 1.6 um at a pitch of
+10.8 um over the full height, so stacked copies of ``rsmp8`` join.
+
+Placement, clock trees and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement is the base's with the three spare clusters of release 1.1, as in
+the faster grade, at the mean position of the cells of ``u_regs``,
+``u_slot_table`` and ``u_output`` (38.8, 45.0 um, 27.7, 49.6 um and 167.9,
+55.0 um on the fixed outline). Repair runs on LVT alone, and the clock and
+route stages free SLVT only if LVT leaves a setup miss. No stage of the
+first full pass needed it.
+
+The clock trees use the base's LVT buffers with the leaf clusters of
+release 2.0 (at most 16 sinks within 16 um), and the stage stops on a tree
+leaf with more than 20 sinks. The clock report caps each leaf at 20 sinks
+and 20 fF, as for the grade.
+
+The router keeps a fifth of each layer's tracks for detailed routing
+(``route_layer_adjustment``) where the base keeps a quarter. At a quarter
+the first global route overflowed two gcell edges above the west end of the
+SRAM columns by one to two tracks, with physical tracks free, and the
+stage stopped before detailed routing (``runs/026-rsmp8-first-pass.rst``).
+The fill step takes the SLVT fillers and the stage stops when the detailed
+router leaves no report, as for the grade.
+
 Estimates
 ---------
 

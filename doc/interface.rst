@@ -1,7 +1,8 @@
 Galop-RSMP interface
 ====================
 
-This page gives what you see at the ports and registers of ``rsmp``. The
+This page gives what you see at the ports and registers of ``rsmp``, of its
+speed grade ``rsmp_fast`` and of its eight-tap derivative ``rsmp8``. The
 arithmetic, the closing rule and the pipeline are in the specification
 (``plan.rst``).
 
@@ -95,6 +96,33 @@ changes of each mask set on its own (see Registers). The chip's own
 identification names the grade. All copies of a column run on one
 ``sclk``, so a column holds copies of one grade.
 
+Eight-tap derivative
+--------------------
+
+``rsmp8`` is release 3.0, a new mask set of the block at ``TAPS`` = 8 with
+eight bank SRAMs, at the base grade's ``sclk``. It has the ports, registers,
+function, clocks and port budgets of release 1.1, and every port keeps its
+edge, layer and order:
+
+=============  ========  ===========  ===============  ===================  ===========
+Block          ``TAPS``  ``sclk``     Sustained input  Latency              ``CAPS``
+=============  ========  ===========  ===============  ===================  ===========
+``rsmp``       9         1.10592 GHz  2.21184 GS/s     12 edges, 10.85 ns   0x0000_2009
+``rsmp8``      8         1.10592 GHz  2.21184 GS/s     12 edges, 10.85 ns   0x0000_2008
+=============  ========  ===========  ===============  ===================  ===========
+
+You program the derivative as release 1.1, and ``ID`` reads 0x5253_4D50 in
+both. ``CAPS.TAPS`` tells them apart. The filter differs, so the two give
+different outputs for the same input, and its stopband figures are in the
+specification (``plan.rst``, section Eight-tap derivative).
+
+The outline differs, so the pin positions along the edges differ too
+(*Galop-RSMP floorplan and clocking*, section Eight-tap derivative
+(release 3.0)). A column holds eight copies of one kind. ``rsmp8`` stacks
+with ``rsmp8`` and never with ``rsmp``, whose width differs. Use the
+derivative's own GDS, LEF and Liberty views, since the base's views do not
+describe it.
+
 Sample input and output
 -----------------------
 
@@ -157,7 +185,8 @@ releases 1.0 to 1.2 and 1 in release 1.3, which changes the metal layers
 only. Software and production test read it to tell the two apart, since
 every other register behaves alike in both. With ``TAPS`` = 9, ``CAPS``
 reads 0x0000_2009 in releases 1.0 to 1.2 and 0x0001_2009 in release 1.3.
-Bits 31:24 read as zero.
+Release 3.0 (``rsmp8``) is built at ``TAPS`` = 8 on a new mask set, so
+``CAPS`` reads 0x0000_2008 on its first metal. Bits 31:24 read as zero.
 
 ``METAL_REV`` counts the metal changes of one mask set. Release 2.0
 (``rsmp_fast``) is a new mask set, so the field reads 0 on the grade's

@@ -16,14 +16,17 @@ input never stalls, so the sustained input rate is two samples a cycle, or
 
 Release 2.0 is a second speed grade of the block, ``rsmp_fast``, with the
 same function and pins at a 1.2288 GHz sample clock (section Faster speed
-grade).
+grade). Release 3.0 is a derivative at eight taps, ``rsmp8``, with the
+function, registers, ports and clocks of release 1.1 on a smaller outline
+(section Eight-tap derivative).
 
 The resampler is a transposed, decimating Farrow structure. Each input sample
 is multiplied by powers of its fractional offset, filtered by three fixed
 subfilters of ``TAPS`` coefficients, and scattered into ``TAPS`` open output
 bins. The bins live in ``TAPS`` two-port SRAM banks of 32 words, one word for
-each channel. ``TAPS`` is a parameter of the top level; 8 is the built value
-and 6 to 10 are supported.
+each channel. ``TAPS`` is a parameter of the top level, and 6 to 10 are
+supported. ``rsmp`` and ``rsmp_fast`` are built at ``TAPS`` = 9 and ``rsmp8``
+at ``TAPS`` = 8.
 
 Normal operation
 ----------------
@@ -636,3 +639,139 @@ two-copy testbench runs at the grade's period. The pair is assembled again
 on the grade as ``rsmp_fast_pair`` (``signoff/rsmp_fast_pair.toml``, built in
 ``build/rsmp_fast_pair/``) and takes the checks of ``rsmp_pair``, because
 the grade's edges carry new wiring.
+
+Eight-tap derivative (release 3.0)
+----------------------------------
+
+Receive paths whose channel plans accept eight taps per subfilter can take a
+smaller copy. Release 3.0 is that derivative, ``rsmp8``. It is a new mask set
+of the block at ``TAPS`` = 8, with eight bank SRAMs in place of nine, on an
+outline of its own, at the base grade's 1.10592 GHz. ``CAPS`` reads
+0x0000_2008 (``TAPS`` 8, 32 channels, ``METAL_REV`` 0), and software programs
+it as it programs release 1.1.
+
+================================  ==========================  ==========================
+Item                              Release 1.1 (``rsmp``)      Release 3.0 (``rsmp8``)
+================================  ==========================  ==========================
+``TAPS`` and bank SRAMs           9                           8
+Alias bands, passband edge 0.2    48.3 dB                     49.2 dB
+Stopband, 0.8 to 64.2             48.3 dB                     44.9 dB
+Passband ripple, 0 to 0.2         0.0818 dB                   0.0223 dB
+``sclk``                          1.10592 GHz, 904.22 ps      1.10592 GHz, 904.22 ps
+Sustained input rate              2.21184 GS/s                2.21184 GS/s
+Latency                           12 edges (10.85 ns)         12 edges (10.85 ns)
+``CAPS``                          0x0000_2009                 0x0000_2008
+================================  ==========================  ==========================
+
+Filter
+~~~~~~
+
+The coefficient package already holds the sets for ``TAPS`` 6 to 10, and the
+derivative takes the set for 8. Each attenuation above is the smallest over
+its band, with the alias bands counted up to ``m`` = 64, for the quantized
+set as the coefficient script computes it (*Subfilter coefficients*, section
+Results). The derivative therefore meets the passband of release 1.1 with
+less aliasing into it. Its weakest point lies between the alias bands, where
+it attenuates 3.4 dB less than release 1.1.
+
+``TAPS`` = 8 is even, so every branch has four distinct constant products and
+branch 1 has no zero middle coefficient. Each input still contributes to
+``TAPS`` bins, one in each bank, so each of the eight banks takes one read and
+one write a cycle, and the throughput stays at two samples a cycle. No
+pipeline stage depends on ``TAPS``, so the latency stays at 12 edges.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the function and registers of release 1.1
+(``SAT_STATUS`` included), every port with its edge, layer and order, the
+clocks and modes, the port budgets and crossing bounds, the insertion window
+of 250 to 350 ps with a skew within 80 ps, the 16 scan chains and their
+ports, the clock gates and the three spare clusters. Its constraints are
+those of release 1.1.
+
+The outline is 2.2:1 with the long edges north and south at 53% utilization,
+as for release 1.0. It is smaller, because the east band holds the SRAMs in
+four columns of two. *Galop-RSMP floorplan and clocking*, section Eight-tap
+derivative, derives it. Pin positions follow the shorter edges, and the north
+timing-bus pins mirror the south ones in order and position with zero
+offset. The M9 supply straps keep the width and 10.8 um pitch of release 1.0
+over the full height, so stacked copies of ``rsmp8`` join.
+
+A column holds eight copies of one kind. ``rsmp8`` stacks with ``rsmp8`` and
+never with ``rsmp``, whose width differs. The derivative has its own GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and chain view, built in
+``build/rsmp8/``, and no view of the base stands in for them. The cell keeps
+the name ``rsmp``, so keep the two sets apart by folder.
+
+Sources and testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+``make rsmp8-sources`` builds the derivative's sources in
+``build/rsmp8/src``. They are the sources of release 1.1 (the frozen sources
+with ``eco/sat_status.patch`` applied to a copy) with ``rsmp8/taps8.patch``
+applied after it. That patch sets the default of ``TAPS`` to 8 in the RTL,
+because the sign-off bench instantiates the top without overriding
+parameters, and in the copies of the testbench, the reset check and the
+two-copy testbench, which check ``CAPS`` as 0x0000_2008. ``rtl/``, ``tb/``,
+``tests/``, ``model/`` and the released patches stay as released, and the
+testbench of release 1.1 stays locked. The derivative is configured in
+``signoff/rsmp8.toml``, with its limits in ``signoff/rsmp8.limits.toml``.
+
+The sign-off bench runs the twelve runs of release 1.1 at ``TAPS`` = 8, on
+seed 1 at ``period_ns`` 0.90422, and all twelve pass:
+
+==============  ======  ======================================================
+Run             Result  Figures
+==============  ======  ======================================================
+``tone``        Pass    Tone gain 1.0001 at R = 0.5, 0.75 and 0.99, within
+                        the window of 0.97 to 1.03
+``workload``    Pass    2.2119 GS/s, latency 12 cycles
+``status``      Pass    With 1,200 planner tries (see below)
+Nine others     Pass    Latency 12 cycles in the eight that measure it
+==============  ======  ======================================================
+
+At ``TAPS`` = 9 the tone gain is 1.0002, 1.0001 and 1.0001 at the same rates.
+The model and its DC gain check read the same coefficient package as the
+RTL, so only the tone test's window judges the filter apart from the model.
+The model's DC gain at ``TAPS`` = 8 has a mean of 1.0002, 1.0000 and 1.0000 at
+the three rates (1.0003, 1.0001 and 1.0000 at ``TAPS`` = 9), within the
+check's window.
+
+With 400 tries the status run fails in its planner, not in the RTL. The RTL
+and the model agree on every output that the run checks. The planner looks, with the
+model, for a burst on channel 31 (rate 0xFFFF_FFFF) in which both lanes of
+one slot clip and no other output does. Each of its 400 tries draws weights
+of 1 or 2 halves of either sign for five slots, finds the smallest amplitude
+at which an output clips, and then steps the amplitude up by 2 to at most 598
+above that. At this rate the offset of channel 31 stays at ``mu`` = 2^17 - 1,
+where the response at ``TAPS`` = 8 has one main tap (0.725 of a unit DC
+gain), so the two lanes of a slot have their main taps on different samples.
+At ``TAPS`` = 9 the response has two nearly equal main taps there (0.532 and
+0.544), and the two lanes share one of them. The planner therefore finds the
+burst in about 0.8% of its tries at ``TAPS`` = 8, against 2.1% at ``TAPS`` = 9:
+
+================================================  ==========  ==========
+Planner, kind 2, channel 31                       TAPS 8      TAPS 9
+================================================  ==========  ==========
+Tries that find the burst, seeds 1 to 100         0.81%       2.08%
+Chance that 400 tries all miss                    3.9%        0.02%
+Seeds of 1 to 500 that miss the burst             22          0
+================================================  ==========  ==========
+
+On seed 1, 340 of the 400 tries clip, each with one output first. The other
+lane of that output's slot clips below full scale in 10 of them, nearest at
+694 and 702 above the first clip, just outside the window. The case is
+reachable at ``TAPS`` = 8, and the sign-off's seed misses it by chance. With
+the 400 tries of the locked testbench, the derivative's status run failed
+and coverage and mutants stopped with an error, because both need every run
+to pass (``runs/026-rsmp8-first-pass.rst``). ``rsmp8/taps8.patch`` therefore
+gives the planner 1,200 tries in the derivative's copy of the testbench.
+That brings the chance that all tries miss to about 0.006%, under the 0.02%
+of ``TAPS`` = 9, and leaves every check of the run as it was. The locked
+testbench, and the benches of releases 1.1 to 2.0, keep 400 tries. On other
+seeds the same run can also miss a burst of kind 0 on channel 19 (16 of
+seeds 1 to 500 at ``TAPS`` = 8 and 23 at ``TAPS`` = 9, with 400 tries),
+which seed 1 does not meet. That miss is a limit of the locked testbench in
+every release.
+

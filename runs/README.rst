@@ -45,6 +45,12 @@ Record                                     TAPS, stage  WNS          TNS      Ho
 ``021-fast-signoff.rst``                   9, sign-off  +25.1 ps     0 ps     +6.1 ps     0         0        9,917 um2 cells, 813.80 ps
 ``022-fast-pair.rst``                      9, pair      +344.0 ps    0 ps     +91.3 ps    not run   0        two copies of the grade
 ``023-release-2-0.rst``                    9, release   +25.1 ps     0 ps     +6.1 ps     0         0        9,917 um2 cells, 813.80 ps
+``024-rsmp8-first-placement.rst``          8, synth     +1 ps [1]                         not run   not run  8,177 um2 cells, ``rsmp8``
+``024-rsmp8-first-placement.rst``          8, place     +44.1 ps     0 ps     +12.4 ps    not run   not run  8,744 um2 cells, 51.82%
+``025-rsmp8-outline.rst``                  8, place     +44.4 ps     0 ps     +12.0 ps    not run   not run  8,749 um2 cells, 53.09%
+``026-rsmp8-first-pass.rst``, 0.25         8, route     +27.9 ps     0 ps     +7.4 ps     2         not run  stopped at global route
+``026-rsmp8-first-pass.rst``               8, sign-off  +35.5 ps     0 ps     +6.3 ps     0         0        9,325 um2 cells, 53.09%
+``027-rsmp8-second-run.rst``               8, sign-off  +35.5 ps     0 ps     +6.3 ps     0         0        9,325 um2 cells, 53.09%
 =========================================  ===========  ===========  =======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.

@@ -21,6 +21,11 @@ every cell where it was, and the pair is rebuilt on it. Release 2.0 is a
 second speed grade, `rsmp_fast`, at 1.2288 GHz: a new mask set with the
 function, registers, pins, outline and latency of release 1.1, which drops
 into the same column and pair (`doc/plan.rst`, section Faster speed grade).
+Release 3.0 is the eight-tap derivative `rsmp8`: a new mask set at
+`TAPS` = 8 with eight bank SRAMs on a smaller outline of its own, at
+1.10592 GHz with the function, registers, ports and clocks of release 1.1
+(`doc/plan.rst`, section Eight-tap derivative). It has been through its first
+full pass on its fixed outline and is not signed off yet.
 
 ![Routed rsmp, 210.9 x 95.9 um](doc/layout.png)
 
@@ -34,6 +39,13 @@ and the M9 supply straps run the full height.
 The routed block of the 1.2288 GHz grade (`doc/layout_fast.png`, drawn from
 its final GDS by `scripts/layout_picture.py` in run 021) on the same
 outline, pins, SRAM positions and supply straps as release 1.0.
+
+![Routed rsmp8, 202.6 x 92.1 um](doc/layout_rsmp8.png)
+
+The routed eight-tap derivative (`doc/layout_rsmp8.png`, drawn from its
+final GDS by `scripts/layout_picture.py` in run 026): the eight SRAMs stand
+in four columns in the east band, and the bands, pin groups and supply
+straps follow release 1.0.
 
 ![Metal change at spare_regs](doc/metal_spare_regs.png)
 
@@ -171,7 +183,90 @@ layout with the sign-off extraction and the built trees (run 021).
 | Output ports | +79.5 ps | +87.9 ps |
 | All paths | +47.8 ps | +25.1 ps (`u_slot_table.st_mu[21]` to `u_offset_powers.op_mu2[64]`) |
 
+## Targets and results of the eight-tap derivative
+
+`rsmp8` is not signed off. Its first full pass (run 026, commit `9ef3809`)
+ended in `SIGNOFF FAIL`: the locked testbench's status run missed a
+stimulus at `TAPS` = 8, which also stopped coverage, mutants and gate-level
+simulation, and one planted fault was not planted. After the fixes of
+`127f1d0` the whole `signoff run signoff/rsmp8.toml --record` of run 027
+gave **SIGNOFF PASS** with 30 checks passed, all 13 planted faults among
+them, against the derivative's limits as they stand. Those do not yet hold
+its die-area goal, which joins them at the next step, so the derivative is
+not signed off. The layout is that of run 026 in both runs. Its figures are
+recorded in `runs/signoff.csv` under `rsmp8`.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup at SS, func (sclk 904.22 ps, hclk 4 ns) | >= 0 | +35.5 ps | run 027 |
+| Hold at FF / SS, func | >= 0 | +6.3 ps / +19.6 ps | run 027 |
+| Setup at SS, scan shift (5.0 ns) | >= 0 | +601.0 ps | run 027 |
+| Clock insertion at SS, mean (sclk / hclk) | 250 to 350 ps | 302.8 / 298.0 ps | run 027 |
+| Clock skew / port register skew | 80 ps / 45.2 ps | 24.0 / 14.8 ps | run 027 |
+| Clock slew at TT | <= 60 ps | 27.4 ps | run 027 |
+| Clock leaves, sinks and load of pins and wire | 20 sinks, 20 fF | 16 sinks on a tree leaf; 17.87 fF at most (a clock gate's net of 30 sinks) | own check (`make rsmp8-clock-report-only`) |
+| Throughput | >= 2.21 GS/s | 2.2119 GS/s | run 027 (testbench of release 1.1 at `TAPS` = 8) |
+| Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 027 |
+| Cells (ceiling 100,000) | | 47,607 logic cells at `TAPS` = 8 | run 027 |
+| Die area / ratio | fixed at RTL freeze / 2.19 to 2.21 | 18,649.1 um2 (202.554 x 92.070 um) / 2.200 | run 027, own check (`make rsmp8-check-size-only`) |
+| Frozen against release 1.0 (ports, pin order) | no change | 2 of 2 unchanged | run 027 |
+| Utilization at placement | 53% within one point | 53.09% | own check |
+| SLVT share | <= 28% | 0% | own check |
+| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 1.45% VDD, 1.55% VSS | run 027 |
+| Power at SS (workload) | | 96.3 mW (leakage 1.7 mW) | run 027 |
+| DRC (42 of the die's 210 windows), LVS, router violations | none | none | run 027 |
+| Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 027 |
+| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 027 |
+| Liberty views against the extracted block (SS / TT / FF) | within 5 ps | 0.75 / 0.69 / 0.48 ps | own check (`make rsmp8-check-views-only`) |
+| Reset check, RTL and netlist, `CAPS` 0x0000_2008 | pass | 61 and 61 passed | own check (`make rsmp8-xprop-only`) |
+| Scan shift and order through the derivative's own chain view | pass | 69 passed, 16 chains | own check (`make rsmp8-scan-only`) |
+| Two-copy timing bus, setup / hold at SS (views / flat) | >= 0 | +443.4 / +443.9 ps, +175.1 / +175.1 ps | own check (`make rsmp8-pair-timing-only`), top written by the script |
+| Two-copy timing bus, setup / hold at FF (views / flat) | >= 0 | +655.1 / +655.2 ps, +85.7 / +85.6 ps | own check, top written by the script |
+| Two-copy testbench at `TAPS` = 8 | identical outputs, same latency | 37 passed | own check (`make rsmp8-pair-test`) |
+
+Worst setup paths by class at SS (`make rsmp8-path-classes-only`), at
+placement on estimated wires with ideal clocks (run 025) and on the routed
+layout with the sign-off extraction and the built trees (run 026):
+
+| Class | Placement | Sign-off |
+|---|---|---|
+| Output scaling | +62.8 ps | +43.3 ps |
+| Bank accumulate loop | +211.5 ps | +190.7 ps |
+| Slot table's read, add and write-back | +230.5 ps | +239.1 ps |
+| Multipliers | +51.8 ps | +40.2 ps |
+| SRAM reads | +60.7 ps | +35.5 ps |
+| SRAM writes | +639.9 ps | +507.6 ps |
+| Input ports | +346.2 ps | +155.8 ps |
+| Output ports | +94.6 ps | +159.2 ps |
+| All paths | +44.5 ps | +35.5 ps (read data of bank 4 to `accumulator[22]`) |
+
 ## Closed and open
+
+Release 3.0, the eight-tap derivative `rsmp8`, has been through its first
+full pass and is not signed off, although its whole run passes against its
+limits as they stand (run 027). Its outline is fixed at 202.554 x 92.070 um
+(18,649.1 um2, 53.09% at placement), which marks its RTL freeze, and joins
+its locked limits as the die-area goal at the next step. Closure, its pair
+`rsmp8_pair`, its hand-off set and the release follow. Open on the
+derivative:
+
+- The locked testbench of release 1.1 fails its status run at `TAPS` = 8:
+  its planner gives up after 400 tries on a stimulus that it finds in 0.81%
+  of tries at `TAPS` = 8 (2.08% at 9). The derivative's copy of the
+  testbench takes 1,200 tries (`rsmp8/taps8.patch`), and the derivative's
+  bench, coverage and mutants pass with it. The same run can miss a
+  kind-0 burst on channel 19 on 3 to 5% of seeds at either `TAPS` with 400
+  tries, which the sign-off seed does not meet (`doc/plan.rst`, section
+  Eight-tap derivative).
+- The derivative's router keeps a fifth of each layer for detailed
+  routing, where the base keeps a quarter, after two gcell edges overflowed
+  by one to two tracks (run 026).
+- The two-copy timing ran on a top written by the script; the assembled
+  pair and its checks come with the next step. No hand-off set is built yet.
+- Its clock report counts sinks only on the leaves of tree buffers, as the
+  grade's does; two clock-gate nets carry 30 sinks (17.87 fF).
+- The surviving mutant of the other levels (the clock gate's test enable
+  stuck at 1) survives here too.
 
 Release 2.0, the 1.2288 GHz grade `rsmp_fast`, is signed off at every
 target of its limits on the layout of run 021, with an empty pending list.
@@ -294,6 +389,30 @@ Open points that no check fails, for both grades unless a point names one:
   flip-flop, and it never captures (`tests/README.rst`).
 - The three SPEF files of the hand-off are identical, because the kit has
   one set of RC rules for every corner.
+
+## Release 3.0, first step
+
+Release 3.0 is the eight-tap derivative `rsmp8` (`doc/plan.rst`, section
+Eight-tap derivative; review rows DR-26 to DR-28 in `doc/design_review.rst`).
+Its first step adds:
+
+- `rsmp8/taps8.patch` and `make rsmp8-sources`: the sources of release 1.1
+  with `TAPS` set to 8 in the RTL and in the copies of the testbench, the
+  reset check and the two-copy testbench, each of which checks `CAPS` as
+  0x0000_2008. `rtl/`, `tb/`, `tests/`, `model/` and the released patches
+  are unchanged.
+- `flow/rsmp8/`: the derivative's settings and stage scripts beside the
+  base's. The floorplan sized the die for the first trial (run 024) and now
+  holds the outline fixed from it (run 025). Placement adds the spare
+  clusters of release 1.1 and repairs on LVT, and the clock trees cap their
+  leaves as the grade's do.
+- `signoff/rsmp8.toml` with a `[frozen]` table that keeps ports and pin
+  order against release 1.0's routed layout, and 15 planted faults, among
+  them an SRAM out of its column and a `CAPS` that reads another `TAPS`.
+- Own checks of the derivative (`make rsmp8-*-only`), the floorplan and size
+  checks taking its outline and SRAM count, and the derivative's lanes in CI.
+
+Releases 1.0 to 2.0 keep their flows, settings and stage keys.
 
 ## Release 2.0
 
@@ -524,6 +643,11 @@ It runs these checks and ends with a count of passed and failed checks:
   global placement on the floorplan of release 1.0, the equivalence and
   early sign-off of that placement, the floorplan and scan check, the
   four-state reset check and the two-copy testbench at 813.80 ps.
+- The eight-tap derivative: the testbench of release 1.1 at `TAPS` = 8 with
+  coverage, mutants and the derivative's locked limits, the flow through
+  global placement on its fixed outline, the equivalence and early sign-off
+  of that placement, the floorplan and scan check, the four-state reset
+  check and the two-copy testbench at `TAPS` = 8.
 
 The checks run side by side in lanes with fixed thread counts, 15 threads
 in all. Both flows share one lane on 7 threads, because the grade's
@@ -545,7 +669,7 @@ the reset check and the path classes).
 | `make synth`, `floorplan`, `place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make equivalence`, `early`, `check-floorplan` | Flow checks of the placed design |
 | `make cts`, `route`, `final` | Clock trees, routing, final database, GDS, layout picture and chain view |
-| `make signoff` | Every level in turn, one whole sign-off run at a time: `signoff-metal`, `signoff-eco`, `signoff-base` and `signoff-fast` |
+| `make signoff` | Every level in turn, one whole sign-off run at a time: `signoff-metal`, `signoff-eco`, `signoff-base`, `signoff-fast` and `signoff-rsmp8` |
 | `make signoff-metal` | Release 1.3 and the pair on it: the base layout, the ECO of 1.1, the metal change, the pair, the block's whole sign-off run, the deck draws on the changed windows and the list of them, the pair's checks and deck draws, and the own checks (clock report, size, views, two-copy timing, reset, scan, two-copy testbench) |
 | `make signoff-eco`, `signoff-base` | The whole sign-off and own checks of release 1.1 (`signoff/rsmp_eco.toml`) and of release 1.0 (`signoff/rsmp.toml`) |
 | `make signoff-fast` | The 1.2288 GHz grade and its pair: the grade's layout, views, hand-off set and pair, its whole sign-off run, the pair's checks, deck draws and seam windows, and the grade's own checks |
@@ -553,6 +677,10 @@ the reset check and the path classes).
 | `make fast-equivalence`, `fast-early`, `fast-check-floorplan`, `fast-function-checks` | Flow checks of the grade's placed design, and its testbench, coverage and mutants at 813.80 ps |
 | `make fast-extract`, `fast-views`, `fast-handoff`, `fast-path-classes-only` | The grade's extraction, views and hand-off set, and its worst setup path by class at placement and sign-off |
 | `make fast-pair`, `fast-pair-checks-only`, `fast-pair-drc-seeds-only`, `fast-pair-seam-only` | The grade's pair in `build/rsmp_fast_pair/`, the command's checks on it, four more deck draws and its seam windows |
+| `make signoff-rsmp8` | The derivative's layout and views, its whole sign-off run and its own checks |
+| `make rsmp8-sources`, `rsmp8-synth`, `rsmp8-floorplan`, `rsmp8-place`, `rsmp8-cts`, `rsmp8-route`, `rsmp8-final` | The derivative's copy of the sources, synthesis at `TAPS` = 8, floorplan on its fixed outline, placement with the spare clusters, clock trees, routing and the final database, GDS, picture and chain view in `build/rsmp8/` |
+| `make rsmp8-equivalence`, `rsmp8-early`, `rsmp8-check-floorplan`, `rsmp8-function-checks` | Flow checks of the derivative's placed design, and its testbench, coverage and mutants |
+| `make rsmp8-extract`, `rsmp8-views`, `rsmp8-path-classes-only` | The derivative's extraction and views, and its worst setup path by class at placement and sign-off |
 | `make metal-sources`, `metal-synth`, `metal`, `metal-final` | Copy and both patches of the sources, their synthesis, the metal change of the routed database of 1.1, and its final database, GDS and chain view |
 | `make metal-proof-only`, `metal-clock-trial` | Proof of the spare mapping, and the timed trial of the clock moves that writes `eco/clock_moves.map` |
 | `make metal-views`, `metal-handoff` | Views and hand-off set of release 1.3 in `build/rsmp_metal/` |
@@ -579,7 +707,9 @@ equivalence tools that `tools/README.rst` lists with their versions. Only a
 `SIGNOFF PASS` of `signoff run signoff/rsmp_fast.toml` (release 2.0, the
 1.2288 GHz grade), `signoff/rsmp_metal.toml` (release 1.3),
 `signoff/rsmp_eco.toml` (release 1.1 and the block of 1.2) or
-`signoff/rsmp.toml` (release 1.0) is a sign-off. The runs on
+`signoff/rsmp.toml` (release 1.0) is a sign-off, and for the eight-tap
+derivative `signoff/rsmp8.toml` will be, once its die area has joined its
+locked limits. The runs on
 `signoff/rsmp_pair.toml` and `signoff/rsmp_fast_pair.toml` end in
 `SIGNOFF PARTIAL` by design.
 
@@ -590,6 +720,7 @@ equivalence tools that `tools/README.rst` lists with their versions. Only a
 | `eco/` | Patches of releases 1.1 and 1.3 to a copy of the frozen sources, their design descriptions, the registers that 1.1 changes, the spare mapping and the clock moves of 1.3 |
 | `pair/` | The two-copy assembly's RTL and design description |
 | `fast/` | Design descriptions of the 1.2288 GHz grade and its pair |
+| `rsmp8/` | The eight-tap derivative's patch, design description and planted faults |
 | `doc/` | Specification (`plan.rst`), interface and registers (`interface.rst`), floorplan, coefficients, integration notes, review findings |
 | `rtl/`, `macros/` | RTL, one module per file, and the bank SRAM's simulation model |
 | `model/`, `tb/` | Bit-exact reference model and the self-checking testbench |
