@@ -921,11 +921,13 @@ rsmp8-layout-timing: rsmp8-final
 	signoff run signoff/rsmp8.toml --only slack,electrical,clocks --out build/signoff/rsmp8-layout-timing -j 4
 
 # Own checks of the derivative, each on the files in build/ as they stand. A clock leaf may carry at
-# most 20 sinks and 20 fF of pins and wire, as in release 2.0.
+# most 20 sinks and 20 fF of pins and wire, as in release 2.0, and a clock gate's own net counts as
+# a leaf.
 .PHONY: rsmp8-clock-report-only rsmp8-check-size-only rsmp8-check-views-only rsmp8-pair-timing-only \
   rsmp8-xprop rsmp8-xprop-only rsmp8-scan-only rsmp8-pair-test
 rsmp8-clock-report-only:
-	CLOCK_LEAF_SINKS=20 CLOCK_LEAF_LOAD=20 CLOCK_SPARES='spare_*' $(RSMP8_MAKE) clock-report-only CLOCK_STAGE=final
+	CLOCK_LEAF_SINKS=20 CLOCK_LEAF_LOAD=20 CLOCK_GATE_LEAVES=1 CLOCK_SPARES='spare_*' \
+	  $(RSMP8_MAKE) clock-report-only CLOCK_STAGE=final
 rsmp8-check-size-only:
 	SIZE_DIE_WIDTH=$(RSMP8_DIE_WIDTH) SIZE_DIE_HEIGHT=$(RSMP8_DIE_HEIGHT) SIZE_UTILIZATION=53.0 \
 	  SIZE_UTILIZATION_TOLERANCE=1.0 $(RSMP8_MAKE) check-size-only

@@ -190,6 +190,7 @@ foreach pin $sinks {
 set leaf_sink_limit [expr {[info exists env(CLOCK_LEAF_SINKS)] ? $env(CLOCK_LEAF_SINKS) : ""}]
 set leaf_load_limit [expr {[info exists env(CLOCK_LEAF_LOAD)] ? $env(CLOCK_LEAF_LOAD) : ""}]
 set capped [expr {$leaf_sink_limit ne "" || $leaf_load_limit ne ""}]
+set gate_leaves [expr {[info exists env(CLOCK_GATE_LEAVES)] && $env(CLOCK_GATE_LEAVES) eq "1"}]
 if {($leaf_sink_limit ne "" && (![string is integer -strict $leaf_sink_limit] || $leaf_sink_limit <= 0)) ||
     ($leaf_load_limit ne "" && (![string is double -strict $leaf_load_limit] || $leaf_load_limit <= 0))} {
   puts "clock_report: FAIL leaf cap of '$leaf_sink_limit' sinks and '$leaf_load_limit' fF is not a positive count and load"
@@ -225,6 +226,10 @@ foreach name [lsort [dict keys $leaves]] {
   set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
   set tree_leaf [expr {[llength $driver] == 1 &&
     [regexp {^(BUF|INV|CKINV)} [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]]}]
+  if {$gate_leaves && [llength $driver] == 1 &&
+      [string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]]} {
+    set tree_leaf 1
+  }
   if {$tree_leaf && $leaf_sink_limit ne "" && $sink_count > $leaf_sink_limit} {
     puts [format "clock_report: FAIL leaf %s has %d sinks, over the cap of %d" $name $sink_count $leaf_sink_limit]
     incr faults
@@ -247,8 +252,9 @@ if {$capped} {
     puts "clock_report: FAIL no register leaf of the trees could be held to the cap"
     incr faults
   } else {
-    set line [format "heaviest leaf %s %.2f fF with %d sinks, most sinks on a tree leaf %d on %s, %d SRAM leaves not capped" \
-      {*}$heaviest {*}[lreverse $most_sinks] $sram_leaves]
+    set leaf_kind [expr {$gate_leaves ? "tree or gate leaf" : "tree leaf"}]
+    set line [format "heaviest leaf %s %.2f fF with %d sinks, most sinks on a %s %d on %s, %d SRAM leaves not capped" \
+      {*}$heaviest $leaf_kind {*}[lreverse $most_sinks] $sram_leaves]
     puts "clock_report: $line"
     puts $report $line
   }

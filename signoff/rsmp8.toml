@@ -76,6 +76,13 @@ says = "sinks, over the cap of 20"
 needs = ["build/rsmp8/final/rsmp.def"]
 
 [[fault]]
+name = "crowded_gate_leaf"
+build = "python3 rsmp8/faults/join_gate_leaves.py build/rsmp8/final/rsmp.def"
+command = "make rsmp8-clock-report-only"
+says = "sinks, over the cap of 20"
+needs = ["build/rsmp8/final/rsmp.def"]
+
+[[fault]]
 name = "rvt_clock_tree"
 build = "python3 tests/faults/clock_buffers_to_rvt.py build/rsmp8/final/rsmp.def"
 command = "make rsmp8-clock-report-only"

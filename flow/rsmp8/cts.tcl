@@ -43,6 +43,46 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $env(STAGE_DIR)/cts.rpt
 
+# Split each net that a clock gate drives straight to its registers, once it holds more sinks than
+# a leaf may. The tree builder leaves such nets whole (three gates of u_tv_mult drove 30 flip-flops
+# each), so each gets LVT buffers at the centres of groups of at most leaf_cluster_size sinks.
+set gate_buffer BUFx4f_ASAP7_75t_L
+set gates_split 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gate_net [[$inst findITerm GCLK] getNet]
+  if {$gate_net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $sinks] <= $leaf_sink_limit} continue
+  set groups [expr {int(ceil(double([llength $sinks]) / $leaf_cluster_size))}]
+  set group_size [expr {int(ceil(double([llength $sinks]) / $groups))}]
+  set sinks [lsort -integer -index 0 $sinks]
+  set gate_name [string map {\\ "" [ "" ] "" . _} [$inst getName]]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 0]}]
+      set sum_y [expr {$sum_y + [lindex $member 1]}]
+    }
+    set count [llength $members]
+    set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+    insert_buffer -buffer_cell $gate_buffer -load_pins [get_pins [lmap member $members {lindex $member 2}]] \
+      -location $location -buffer_name ${gate_name}_leaf -net_name clknet_leaf_${gate_name}
+  }
+  incr gates_split
+  puts "cts: [$inst getName] drove [llength $sinks] sinks, now $groups leaves"
+}
+puts "cts: $gates_split clock gate nets split into leaves of at most $leaf_cluster_size sinks"
+
 # Return the mean insertion of a clock at the slow corner, midway between early and late
 proc mean_insertion {clock} {
   set sum 0.0
@@ -63,7 +103,6 @@ proc mean_insertion {clock} {
 set insertion_target 305.0
 set delay_buffer BUFx4f_ASAP7_75t_L
 set delay_step 2.0
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach clock {sclk hclk} {
   set bterm [$block findBTerm $clock]
   set box [$bterm getBBox]
@@ -218,10 +257,12 @@ write_def $env(STAGE_DIR)/rsmp.def
 source flow/report_stage.tcl
 report_stage cts $env(STAGE_DIR)/reports
 
-# Sinks on each leaf of the trees: the most loaded leaf against the cap
+# Sinks on each leaf of the trees and on each clock gate's net: the most loaded against the cap
 set leaf_worst {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  set gated [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+  if {!$gated && ([$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]])} continue
   set sinks 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
