@@ -748,9 +748,16 @@ route stages free SLVT only if LVT leaves a setup miss. No stage of the
 first full pass needed it.
 
 The clock trees use the base's LVT buffers with the leaf clusters of
-release 2.0 (at most 16 sinks within 16 um), and the stage stops on a tree
-leaf with more than 20 sinks. The clock report caps each leaf at 20 sinks
-and 20 fF, as for the grade.
+release 2.0 (at most 16 sinks within 16 um). The tree builder leaves a net
+that a clock gate drives straight to its registers whole, and three gates
+(``u_subfilter.u_side_gate`` and the two side gates of ``u_tv_mult``) drove
+30 flip-flops each in run 026. The stage therefore splits every gate net
+over the cap into groups of at most 16 sinks by x, each behind a
+``BUFx4f`` at the centre of its sinks, before the trees are delayed to their
+insertion target. It stops on a tree leaf or a gate net with more than 20
+sinks. The derivative's clock report caps each leaf at 20 sinks and 20 fF,
+and counts a gate's own net as a leaf (``CLOCK_GATE_LEAVES``), which the
+grade's report does not.
 
 The router keeps a fifth of each layer's tracks for detailed routing
 (``route_layer_adjustment``) where the base keeps a quarter. At a quarter

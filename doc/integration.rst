@@ -127,6 +127,63 @@ the section Timing views describes. Two copies of the grade are assembled as
 ``rsmp_fast_pair`` (``make fast-pair``, ``build/rsmp_fast_pair/``) and take
 the checks of ``rsmp_pair``.
 
+Release 3.0, eight-tap derivative ``rsmp8``
+-------------------------------------------
+
+Release 3.0 is the block at ``TAPS`` = 8, ``rsmp8``, for receive paths whose
+channel plans accept eight taps per subfilter. It is a new mask set with the
+function, registers, ports, clocks, modes, port budgets, latency (12
+``sclk`` cycles) and scan chains of release 1.1, on an outline of its own.
+``CAPS`` reads 0x0000_2008 (*Galop-RSMP interface*, section Eight-tap
+derivative). This section gives the derivative's state after its first
+full pass. Its pair and hand-off set follow with its closure.
+
+What stays as in releases 1.0 to 1.3: the sections Clocks, Port timing and
+Reset and start-up, every pin's edge, layer and order, the timing bus pins
+with the north pins on the x and layer of the south ones, the M9 straps of
+1.6 um at a pitch of 10.8 um over the full height, and the rules for scan
+shift.
+
+What you change for the derivative:
+
+==================  ===============================================================
+Item                For ``rsmp8``
+==================  ===============================================================
+Outline             202.554 x 92.070 um (18,649.1 um2) at 2.2:1, placed in the
+                    column in R0 with no gap. A column holds eight copies of
+                    ``rsmp8`` and no copy of ``rsmp``, whose width differs
+Pins                The same edges, layers and order. The east and west pins
+                    stand at other heights, since the die is 3.78 um lower, and
+                    the timing bus keeps the x of release 1.0
+Supply straps       18 ``VDD`` and 19 ``VSS`` straps on M9 (19 of each in the
+                    base), at the base's pitch and offset from the west edge
+Timing views        The derivative's own LEF and Liberty at SS, TT and FF
+Chain view          The derivative's ``rsmp.scan``, stitched by location on its
+                    own placement
+Supply current      About 10% less for each copy (below)
+==================  ===============================================================
+
+Supply current
+~~~~~~~~~~~~~~
+
+The plan estimated about 96 mW for a copy at SS, one SRAM and about 8% of
+the logic fewer than release 1.1. The whole sign-off run of the derivative
+(run 028) gives 96.3 mW on the sustained workload:
+
+==================================  ==================  ==================
+Quantity at SS                      Base, run 016       ``rsmp8``, run 028
+==================================  ==================  ==================
+Power of one copy                   106.7 mW            96.3 mW
+Current of one copy                 169 mA              152.8 mA
+Current of a column of eight        1.35 A              1.22 A
+Power of a column of eight          0.85 W              0.77 W
+Static IR drop in the block, VDD    1.37%               1.45%
+Static IR drop in the block, VSS    1.55%               1.51%
+==================================  ==================  ==================
+
+The derivative's worst drop lies at an SRAM, as in the base. Feed the
+straps along their whole length as for the base (section IR drop).
+
 Release 1.3
 -----------
 

@@ -51,6 +51,7 @@ Record                                     TAPS, stage  WNS          TNS      Ho
 ``026-rsmp8-first-pass.rst``, 0.25         8, route     +27.9 ps     0 ps     +7.4 ps     2         not run  stopped at global route
 ``026-rsmp8-first-pass.rst``               8, sign-off  +35.5 ps     0 ps     +6.3 ps     0         0        9,325 um2 cells, 53.09%
 ``027-rsmp8-second-run.rst``               8, sign-off  +35.5 ps     0 ps     +6.3 ps     0         0        9,325 um2 cells, 53.09%
+``028-rsmp8-gate-leaves.rst``              8, sign-off  +35.6 ps     0 ps     +6.0 ps     0         0        9,358 um2 cells, 53.09%
 =========================================  ===========  ===========  =======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.

@@ -18,21 +18,21 @@ rsmp,timed_endpoints,48051
 rsmp,wire_length_um,370809
 rsmp8,bench_latency_cycles,12
 rsmp8,bench_throughput_gsps,2.2119
-rsmp8,cell_area_um2,9325.37
+rsmp8,cell_area_um2,9357.91
 rsmp8,core_area_um2,18017.4
 rsmp8,die_area_um2,18649.1
 rsmp8,die_aspect_ratio,2.2
 rsmp8,excepted_endpoints,310
 rsmp8,exceptions,9
-rsmp8,hold_slack_ns,0.006342
+rsmp8,hold_slack_ns,0.006017
 rsmp8,latency_spread_cycles,0
 rsmp8,max_delays_ns,0.90422
 rsmp8,period_ns,0.90422
-rsmp8,power_mw,96.2753
-rsmp8,setup_slack_ns,0.035468
+rsmp8,power_mw,96.2984
+rsmp8,setup_slack_ns,0.035577
 rsmp8,synth_cells,47749
 rsmp8,timed_endpoints,45221
-rsmp8,wire_length_um,348477
+rsmp8,wire_length_um,347915
 rsmp_eco,bench_latency_cycles,12
 rsmp_eco,bench_throughput_gsps,2.2119
 rsmp_eco,cell_area_um2,10083.6

@@ -43,7 +43,7 @@ outline, pins, SRAM positions and supply straps as release 1.0.
 ![Routed rsmp8, 202.6 x 92.1 um](doc/layout_rsmp8.png)
 
 The routed eight-tap derivative (`doc/layout_rsmp8.png`, drawn from its
-final GDS by `scripts/layout_picture.py` in run 026): the eight SRAMs stand
+final GDS by `scripts/layout_picture.py` in run 028): the eight SRAMs stand
 in four columns in the east band, and the bands, pin groups and supply
 straps follow release 1.0.
 
@@ -189,62 +189,65 @@ layout with the sign-off extraction and the built trees (run 021).
 ended in `SIGNOFF FAIL`: the locked testbench's status run missed a
 stimulus at `TAPS` = 8, which also stopped coverage, mutants and gate-level
 simulation, and one planted fault was not planted. After the fixes of
-`127f1d0` the whole `signoff run signoff/rsmp8.toml --record` of run 027
-gave **SIGNOFF PASS** with 30 checks passed, all 13 planted faults among
-them, against the derivative's limits as they stand. Those do not yet hold
-its die-area goal, which joins them at the next step, so the derivative is
-not signed off. The layout is that of run 026 in both runs. Its figures are
-recorded in `runs/signoff.csv` under `rsmp8`.
+`127f1d0` the whole run passed on the same layout (run 027). Three clock
+gates still drove 30 flip-flops each, over the leaf cap of 20, so the clock
+stage of `0b0e6e0` splits such nets, and the layout was built again from
+the clock trees on. The whole `signoff run signoff/rsmp8.toml --record` on
+that layout (run 028) gave **SIGNOFF PASS** with 30 checks passed, all 14
+planted faults among them, against the derivative's limits as they stand.
+Those do not yet hold its die-area goal, which joins them at the next
+step, so the derivative is not signed off. The table's figures are those of
+run 028 and its own checks, recorded in `runs/signoff.csv` under `rsmp8`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, func (sclk 904.22 ps, hclk 4 ns) | >= 0 | +35.5 ps | run 027 |
-| Hold at FF / SS, func | >= 0 | +6.3 ps / +19.6 ps | run 027 |
-| Setup at SS, scan shift (5.0 ns) | >= 0 | +601.0 ps | run 027 |
-| Clock insertion at SS, mean (sclk / hclk) | 250 to 350 ps | 302.8 / 298.0 ps | run 027 |
-| Clock skew / port register skew | 80 ps / 45.2 ps | 24.0 / 14.8 ps | run 027 |
-| Clock slew at TT | <= 60 ps | 27.4 ps | run 027 |
-| Clock leaves, sinks and load of pins and wire | 20 sinks, 20 fF | 16 sinks on a tree leaf; 17.87 fF at most (a clock gate's net of 30 sinks) | own check (`make rsmp8-clock-report-only`) |
-| Throughput | >= 2.21 GS/s | 2.2119 GS/s | run 027 (testbench of release 1.1 at `TAPS` = 8) |
-| Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 027 |
-| Cells (ceiling 100,000) | | 47,607 logic cells at `TAPS` = 8 | run 027 |
-| Die area / ratio | fixed at RTL freeze / 2.19 to 2.21 | 18,649.1 um2 (202.554 x 92.070 um) / 2.200 | run 027, own check (`make rsmp8-check-size-only`) |
-| Frozen against release 1.0 (ports, pin order) | no change | 2 of 2 unchanged | run 027 |
+| Setup at SS, func (sclk 904.22 ps, hclk 4 ns) | >= 0 | +35.6 ps | run 028 |
+| Hold at FF / SS, func | >= 0 | +6.0 ps / +20.5 ps | run 028 |
+| Setup at SS, scan shift (5.0 ns) | >= 0 | +616.8 ps | run 028 |
+| Clock insertion at SS, mean (sclk / hclk) | 250 to 350 ps | 302.1 / 298.7 ps (sclk 288.3 to 317.9 ps) | run 028 |
+| Clock skew / port register skew | 80 ps / 45.2 ps | 29.6 / 13.8 ps | run 028 |
+| Clock slew at TT | <= 60 ps | 25.5 ps | run 028 |
+| Clock leaves and clock gate nets, sinks and load of pins and wire | 20 sinks, 20 fF | 16 sinks and 12.48 fF at most | own check (`make rsmp8-clock-report-only`) |
+| Throughput | >= 2.21 GS/s | 2.2119 GS/s | run 028 (testbench of release 1.1 at `TAPS` = 8) |
+| Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 028 |
+| Cells (ceiling 100,000) | | 47,607 logic cells at `TAPS` = 8, cell area 9,357.9 um2 | run 028 |
+| Die area / ratio | fixed at RTL freeze / 2.19 to 2.21 | 18,649.1 um2 (202.554 x 92.070 um) / 2.200 | run 028, own check (`make rsmp8-check-size-only`) |
+| Frozen against release 1.0 (ports, pin order) | no change | 2 of 2 unchanged | run 028 |
 | Utilization at placement | 53% within one point | 53.09% | own check |
 | SLVT share | <= 28% | 0% | own check |
-| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 1.45% VDD, 1.55% VSS | run 027 |
-| Power at SS (workload) | | 96.3 mW (leakage 1.7 mW) | run 027 |
-| DRC (42 of the die's 210 windows), LVS, router violations | none | none | run 027 |
-| Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 027 |
-| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 027 |
-| Liberty views against the extracted block (SS / TT / FF) | within 5 ps | 0.75 / 0.69 / 0.48 ps | own check (`make rsmp8-check-views-only`) |
+| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 1.45% VDD, 1.51% VSS | run 028 |
+| Power at SS (workload) | | 96.3 mW (leakage 1.7 mW) | run 028 |
+| DRC (42 of the die's 210 windows), LVS, router violations | none | none | run 028 |
+| Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 028 |
+| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 028 |
+| Liberty views against the extracted block (SS / TT / FF) | within 5 ps | 0.72 / 0.65 / 0.47 ps | own check (`make rsmp8-check-views-only`) |
 | Reset check, RTL and netlist, `CAPS` 0x0000_2008 | pass | 61 and 61 passed | own check (`make rsmp8-xprop-only`) |
 | Scan shift and order through the derivative's own chain view | pass | 69 passed, 16 chains | own check (`make rsmp8-scan-only`) |
-| Two-copy timing bus, setup / hold at SS (views / flat) | >= 0 | +443.4 / +443.9 ps, +175.1 / +175.1 ps | own check (`make rsmp8-pair-timing-only`), top written by the script |
-| Two-copy timing bus, setup / hold at FF (views / flat) | >= 0 | +655.1 / +655.2 ps, +85.7 / +85.6 ps | own check, top written by the script |
+| Two-copy timing bus, setup / hold at SS (views / flat) | >= 0 | +437.7 / +438.2 ps, +177.2 / +177.2 ps | own check (`make rsmp8-pair-timing-only`), top written by the script |
+| Two-copy timing bus, setup / hold at FF (views / flat) | >= 0 | +651.0 / +651.2 ps, +86.5 / +86.5 ps | own check, top written by the script |
 | Two-copy testbench at `TAPS` = 8 | identical outputs, same latency | 37 passed | own check (`make rsmp8-pair-test`) |
 
 Worst setup paths by class at SS (`make rsmp8-path-classes-only`), at
 placement on estimated wires with ideal clocks (run 025) and on the routed
-layout with the sign-off extraction and the built trees (run 026):
+layout with the sign-off extraction and the built trees (run 028):
 
 | Class | Placement | Sign-off |
 |---|---|---|
-| Output scaling | +62.8 ps | +43.3 ps |
-| Bank accumulate loop | +211.5 ps | +190.7 ps |
-| Slot table's read, add and write-back | +230.5 ps | +239.1 ps |
-| Multipliers | +51.8 ps | +40.2 ps |
-| SRAM reads | +60.7 ps | +35.5 ps |
-| SRAM writes | +639.9 ps | +507.6 ps |
-| Input ports | +346.2 ps | +155.8 ps |
-| Output ports | +94.6 ps | +159.2 ps |
-| All paths | +44.5 ps | +35.5 ps (read data of bank 4 to `accumulator[22]`) |
+| Output scaling | +62.8 ps | +46.7 ps |
+| Bank accumulate loop | +211.5 ps | +193.0 ps |
+| Slot table's read, add and write-back | +230.5 ps | +241.9 ps |
+| Multipliers | +51.8 ps | +37.6 ps |
+| SRAM reads | +60.7 ps | +38.9 ps |
+| SRAM writes | +639.9 ps | +508.7 ps |
+| Input ports | +346.2 ps | +156.2 ps |
+| Output ports | +94.6 ps | +142.4 ps |
+| All paths | +44.5 ps | +35.6 ps (`u_output.select_rate[1]` to `product_low[28]` of lane 1) |
 
 ## Closed and open
 
 Release 3.0, the eight-tap derivative `rsmp8`, has been through its first
 full pass and is not signed off, although its whole run passes against its
-limits as they stand (run 027). Its outline is fixed at 202.554 x 92.070 um
+limits as they stand (run 028). Its outline is fixed at 202.554 x 92.070 um
 (18,649.1 um2, 53.09% at placement), which marks its RTL freeze, and joins
 its locked limits as the die-area goal at the next step. Closure, its pair
 `rsmp8_pair`, its hand-off set and the release follow. Open on the
@@ -263,8 +266,9 @@ derivative:
   by one to two tracks (run 026).
 - The two-copy timing ran on a top written by the script; the assembled
   pair and its checks come with the next step. No hand-off set is built yet.
-- Its clock report counts sinks only on the leaves of tree buffers, as the
-  grade's does; two clock-gate nets carry 30 sinks (17.87 fF).
+- The clock stage splits clock gate nets over the cap after the tree is
+  built, since the tree builder leaves them whole (run 028). The grade's
+  clock report still counts sinks only on tree-buffer leaves.
 - The surviving mutant of the other levels (the clock gate's test enable
   stuck at 1) survives here too.
 
@@ -405,10 +409,11 @@ Its first step adds:
   base's. The floorplan sized the die for the first trial (run 024) and now
   holds the outline fixed from it (run 025). Placement adds the spare
   clusters of release 1.1 and repairs on LVT, and the clock trees cap their
-  leaves as the grade's do.
+  leaves as the grade's do and split clock gate nets over the cap.
 - `signoff/rsmp8.toml` with a `[frozen]` table that keeps ports and pin
-  order against release 1.0's routed layout, and 15 planted faults, among
-  them an SRAM out of its column and a `CAPS` that reads another `TAPS`.
+  order against release 1.0's routed layout, and 16 planted faults (14
+  outside a release run), among them an SRAM out of its column, a `CAPS`
+  that reads another `TAPS` and a clock gate net over the leaf cap.
 - Own checks of the derivative (`make rsmp8-*-only`), the floorplan and size
   checks taking its outline and SRAM count, and the derivative's lanes in CI.
 
