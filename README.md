@@ -655,12 +655,13 @@ It runs these checks and ends with a count of passed and failed checks:
   check and the two-copy testbench at `TAPS` = 8.
 
 The checks run side by side in lanes with fixed thread counts, 15 threads
-in all. Both flows share one lane on 7 threads, because the grade's
-floorplan starts from the base's, and the checks of the two placements then
-run in lanes of 4 and 3 threads, the testbenches in two lanes of 4. Every
-check's output is kept in `build/ci/`, and a failing check's output is
-printed whole. On a clean clone of the release commit the 20 checks took
-10 minutes, beside the fresh clones of run 023.
+in all. The three flows share one lane on 7 threads, because the grade's
+floorplan starts from the base's, and the checks of the placements then run
+in lanes of 4 threads (the base's) and 3 (the grade's, then the
+derivative's), the testbenches in two lanes of 4. Every check's output is
+kept in `build/ci/`, and a failing check's output is printed whole. On a
+clean clone of `9e931ab` with an empty `HOME` the 27 checks passed in 9.3
+minutes.
 
 CI stops at global placement. `make signoff` does the rest: the clock
 trees, routing, final databases and GDS of every level, their whole
