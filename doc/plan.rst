@@ -700,9 +700,10 @@ over the full height, so stacked copies of ``rsmp8`` join.
 
 A column holds eight copies of one kind. ``rsmp8`` stacks with ``rsmp8`` and
 never with ``rsmp``, whose width differs. The derivative has its own GDS,
-LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and chain view, built in
-``build/rsmp8/``, and no view of the base stands in for them. The cell keeps
-the name ``rsmp``, so keep the two sets apart by folder.
+netlist and chain view (``make rsmp8-final``) and its own LEF and Liberty at
+SS, TT and FF (``make rsmp8-views``), all in ``build/rsmp8/``, and no view
+of the base stands in for them. Its hand-off set follows with its closure.
+The cell keeps the name ``rsmp``, so keep the two sets apart by folder.
 
 Sources and testbench
 ~~~~~~~~~~~~~~~~~~~~~
