@@ -78,3 +78,7 @@ built trees): output scaling +46.7 ps, bank accumulate loop +193.0 ps, slot
 table loop +241.9 ps, multipliers +37.6 ps, SRAM reads +38.9 ps, SRAM
 writes +508.7 ps, input ports +156.2 ps, output ports +142.4 ps, all paths
 +35.6 ps. The placement is that of run 025, and so are its classes.
+
+A fresh clone of ``c653870`` with an empty ``build/`` rebuilt the derivative
+(``make rsmp8-final``, 8 threads) to the same final DEF byte for byte. Its
+sign-off and own checks were not run again in that clone.

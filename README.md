@@ -198,6 +198,9 @@ planted faults among them, against the derivative's limits as they stand.
 Those do not yet hold its die-area goal, which joins them at the next
 step, so the derivative is not signed off. The table's figures are those of
 run 028 and its own checks, recorded in `runs/signoff.csv` under `rsmp8`.
+A fresh clone of `c653870` rebuilt the derivative to the same final DEF byte
+for byte, and one of `9ef3809` rebuilt releases 1.0, 1.1, 1.3 and 2.0 to
+their DEFs byte for byte (runs 027 and 028).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
