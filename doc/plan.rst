@@ -720,7 +720,8 @@ testbench of release 1.1 stays locked. The derivative is configured in
 ``signoff/rsmp8.toml``, with its limits in ``signoff/rsmp8.limits.toml``.
 
 The sign-off bench runs the twelve runs of release 1.1 at ``TAPS`` = 8, on
-seed 1 at ``period_ns`` 0.90422, and all twelve pass:
+seed 1 at ``period_ns`` 0.90422, and all twelve pass in the whole runs 027
+and 028 (commits ``127f1d0`` and ``0b0e6e0``):
 
 ==============  ======  ======================================================
 Run             Result  Figures
@@ -759,6 +760,13 @@ Tries that find the burst, seeds 1 to 100         0.81%       2.08%
 Chance that 400 tries all miss                    3.9%        0.02%
 Seeds of 1 to 500 that miss the burst             22          0
 ================================================  ==========  ==========
+
+These counts come from simulations of the status run alone, with 400 tries,
+on the sources of the derivative and of release 1.1, outside the sign-off
+command and on commit ``848724e``. The tries were counted by a logging copy
+of the testbench that draws the same random numbers, on seeds 1 to 100. The
+scripts of that probe are not part of the project, and the probe was not
+repeated with 1,200 tries beyond seed 1.
 
 On seed 1, 340 of the 400 tries clip, each with one output first. The other
 lane of that output's slot clips below full scale in 10 of them, nearest at
