@@ -101,6 +101,12 @@ figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
 
+# Outline fixed at the derivative's RTL freeze: 202.554 x 92.070 um, 53% utilization at placement
+[[goal]]
+figure = "die_area_um2"
+min = 18648.5
+max = 18650.0
+
 # Long edges north and south at 2.2:1
 [[goal]]
 figure = "die_aspect_ratio"
