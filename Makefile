@@ -916,6 +916,37 @@ rsmp8-extract: rsmp8-final
 rsmp8-views: rsmp8-extract
 	@$(RSMP8_MAKE) views-stage
 
+# Hand-off set of the derivative, as that of release 2.0
+.PHONY: rsmp8-handoff rsmp8-handoff-only
+rsmp8-handoff: rsmp8-views
+	@$(MAKE) --no-print-directory rsmp8-handoff-only
+rsmp8-handoff-only:
+	@$(RSMP8_MAKE) handoff-only
+
+# Pair of the derivative: two copies abutted, from its hand-off. The seam lies at y = 92.070 um, and
+# the bus pins stand at the base's x positions.
+RSMP8_PAIR_BUILD := build/rsmp8_pair
+RSMP8_PAIR_SEEDS := 2 3 4 5
+RSMP8_PAIR_MAKE := $(MAKE) --no-print-directory PAIR_BUILD=$(RSMP8_PAIR_BUILD) PAIR_BLOCK=$(RSMP8_BUILD)/handoff \
+  PAIR_NAME=rsmp8_pair PAIR_SEEDS="$(RSMP8_PAIR_SEEDS)" PAIR_SEED_JOBS=5 PAIR_SEAM_WINDOW="19.8 91.47 23.4 92.67"
+.PHONY: rsmp8-pair rsmp8-pair-stage rsmp8-pair-checks-only rsmp8-pair-drc-seeds-only rsmp8-pair-seam-only
+rsmp8-pair: rsmp8-handoff
+	@$(MAKE) --no-print-directory rsmp8-pair-stage
+rsmp8-pair-stage:
+	@$(RSMP8_PAIR_MAKE) pair-stage
+rsmp8-pair-checks-only:
+	@$(RSMP8_PAIR_MAKE) pair-checks-only
+rsmp8-pair-drc-seeds-only:
+	@$(RSMP8_PAIR_MAKE) pair-drc-seeds-only
+
+# Seam windows of the pair's grid (21 columns of 9.645 um, 19 rows of 9.692 um), where row 9 holds
+# the seam, and the spacing across it
+rsmp8-pair-seam-only:
+	$(PYTHON_EXE) scripts/drc_windows.py --top rsmp_pair --width 202.554 --height 184.140 --columns 21 --rows 19 \
+	  --of-interest 9 --label seam build/signoff/rsmp8_pair \
+	  $(foreach seed,$(RSMP8_PAIR_SEEDS),build/signoff/rsmp8_pair-drc-$(seed)) | tee $(RSMP8_PAIR_BUILD)/seam_windows.txt
+	$(PYTHON_EXE) scripts/seam_spacing.py $(RSMP8_PAIR_BUILD)/layout/rsmp_pair.gds | tee $(RSMP8_PAIR_BUILD)/seam_spacing.txt
+
 # Timing checks of the derivative's layout between runs
 rsmp8-layout-timing: rsmp8-final
 	signoff run signoff/rsmp8.toml --only slack,electrical,clocks --out build/signoff/rsmp8-layout-timing -j 4
@@ -934,7 +965,8 @@ rsmp8-check-size-only:
 rsmp8-check-views-only:
 	@$(RSMP8_MAKE) check-views-only
 rsmp8-pair-timing-only:
-	@$(RSMP8_MAKE) pair-timing-only
+	@$(RSMP8_MAKE) pair-timing-only PAIR_NETLIST=$(RSMP8_PAIR_BUILD)/layout/rsmp_pair.v \
+	  PAIR_SPEF=$(RSMP8_PAIR_BUILD)/layout/rsmp_pair.spef
 rsmp8-xprop: rsmp8-synth
 	@$(MAKE) --no-print-directory rsmp8-xprop-only
 rsmp8-xprop-only:
@@ -951,13 +983,55 @@ rsmp8-pair-test: rsmp8-sources
 rsmp8-function-checks: rsmp8-sources
 	signoff run signoff/rsmp8.toml --only lock,design,bench,coverage,mutants --out build/signoff/rsmp8-function -j $(SIGNOFF_JOBS)
 
-# Whole sign-off of the derivative with its record, and its own checks. The frozen check takes
-# release 1.0's routed layout.
+# Deck draws of a layout beyond its whole run's own, side by side: DRAW_CONFIG with each seed of
+# DRAW_SEEDS, into build/signoff/DRAW_NAME-drc-SEED. A draw depends on the seed and the die's window
+# grid alone, so that layouts of one outline take the same windows for a seed.
+DRAW_JOBS := 6
+.PHONY: drc-draws-only
+drc-draws-only:
+	mkdir -p build/signoff
+	printf '%s\n' $(DRAW_SEEDS) | xargs -P $(DRAW_JOBS) -I SEED sh -c \
+	  'signoff run $(DRAW_CONFIG) --only drc --seed SEED --out build/signoff/$(DRAW_NAME)-drc-SEED -j 2 \
+	    > build/signoff/$(DRAW_NAME)-drc-SEED.log 2>&1'; status=$$?; \
+	for seed in $(DRAW_SEEDS); do tail -n 3 build/signoff/$(DRAW_NAME)-drc-$$seed.log; done; exit $$status
+
+# Whole-die deck coverage of the derivative (21 x 10 windows of 9.645 x 9.207 um): with the whole
+# run's own draw, these seeds take in every window of the die
+RSMP8_DIE_SEEDS :=
+RSMP8_GRID := --top rsmp --width $(RSMP8_DIE_WIDTH) --height $(RSMP8_DIE_HEIGHT) --columns 21 --rows 10
+.PHONY: rsmp8-die-drc-only rsmp8-die-windows-only
+rsmp8-die-drc-only:
+	@$(MAKE) --no-print-directory drc-draws-only DRAW_CONFIG=signoff/rsmp8.toml DRAW_NAME=rsmp8 DRAW_SEEDS="$(RSMP8_DIE_SEEDS)"
+rsmp8-die-windows-only:
+	$(PYTHON_EXE) scripts/drc_windows.py $(RSMP8_GRID) build/signoff/rsmp8 \
+	  $(foreach seed,$(RSMP8_DIE_SEEDS),build/signoff/rsmp8-drc-$(seed)) | tee $(RSMP8_BUILD)/die_windows.txt
+
+# Whole sign-off of the derivative, its pair with its checks, deck draws and seam windows, and the
+# own checks of the derivative. The pair's checks take the derivative's report of the run before,
+# and the frozen check takes release 1.0's routed layout.
 .PHONY: signoff-rsmp8
-signoff-rsmp8: rsmp8-views final
+signoff-rsmp8: rsmp8-pair final
 	signoff run signoff/rsmp8.toml
+	@$(MAKE) --no-print-directory -j 2 rsmp8-pair-checks-only rsmp8-pair-drc-seeds-only
+	@$(MAKE) --no-print-directory rsmp8-pair-seam-only
 	@$(MAKE) --no-print-directory rsmp8-clock-report-only rsmp8-check-size-only rsmp8-check-views-only \
 	  rsmp8-pair-timing-only rsmp8-xprop-only rsmp8-scan-only rsmp8-pair-test rsmp8-path-classes-only
+
+# Clock gate nets of the released layouts counted as clock-tree leaves, at TT (level, layout,
+# extraction, SDC). The nets over 20 sinks are listed and not judged, because these layouts stay
+# as released.
+GATE_RELEASES := 1.0,rsmp,extract,func 1.1,rsmp_eco,extract_eco,func 1.3,rsmp_metal,extract_metal,func \
+  2.0,rsmp_fast,extract_fast,fast/func
+.PHONY: released-gate-leaves released-gate-leaves-only
+released-gate-leaves: extract eco-views metal-views fast-extract
+	@$(MAKE) --no-print-directory released-gate-leaves-only
+released-gate-leaves-only:
+	mkdir -p build/gate_leaves
+	status=0; for release in $(GATE_RELEASES); do IFS=, read level layout extract sdc <<< "$$release"; \
+	  GATE_LEVEL=$$level GATE_DEF=build/$$layout/final/rsmp.def GATE_SPEF=build/signoff/$$extract/parasitics/TT.spef \
+	    GATE_REPORT=build/gate_leaves/$$level.rpt FUNC_SDC=constraints/$$sdc.sdc \
+	    openroad -threads 4 -no_splash -exit scripts/gate_leaves.tcl 2>&1 | tee build/gate_leaves/$$level.log || status=1; \
+	done; exit $$status
 
 # Every level from a clean checkout: releases 1.3, 1.1 and 1.0 of the base grade, the pair on 1.3,
 # the 1.2288 GHz grade with its pair, and the eight-tap derivative, one whole sign-off run at a time

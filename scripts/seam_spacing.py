@@ -11,7 +11,6 @@ import sys
 
 import klayout.db as db
 
-SEAM_Y = 95.85
 BAND = 1.0
 REACH = 0.5
 METALS = [("M1", 19), ("M2", 20), ("M3", 30), ("M4", 40), ("M5", 50), ("M6", 60), ("M7", 70), ("M8", 80),
@@ -28,7 +27,11 @@ def main(path):
         sys.exit(f"seam_spacing: {path} holds {top.name} with {len(copies)} instances, not the pair of two copies")
     for inst in copies:
         print(f"seam_spacing: copy {inst.cell.name} at {inst.dcplx_trans}")
-    band = db.Region(db.Box(db.DBox(top.dbbox().left, SEAM_Y - BAND, top.dbbox().right, SEAM_Y + BAND).to_itype(dbu)))
+
+    # Take the seam at the upper copy's origin
+    seam_y = copies[1].dcplx_trans.disp.y
+    print(f"seam_spacing: seam at y = {seam_y:.3f} um")
+    band = db.Region(db.Box(db.DBox(top.dbbox().left, seam_y - BAND, top.dbbox().right, seam_y + BAND).to_itype(dbu)))
     for name, number in METALS:
         index = layout.find_layer(number, 0)
         if index is None:

@@ -117,7 +117,7 @@ name = "unregistered_sync_strobe"
 build = "python3 tests/faults/bypass_timing_bus.py build/rsmp8/final/rsmp.v"
 command = "make rsmp8-pair-timing-only THREADS=4"
 says = "FAIL u_copy0/tbus_n_sync has no setup path"
-needs = ["build/rsmp8/final/rsmp.v", "build/rsmp8/views/rsmp_SS.lib", "build/rsmp8/views/rsmp_FF.lib", "build/rsmp8/views/rsmp_SS.spef", "build/rsmp8/views/rsmp_FF.spef"]
+needs = ["build/rsmp8/final/rsmp.v", "build/rsmp8/views/rsmp_SS.lib", "build/rsmp8/views/rsmp_FF.lib", "build/rsmp8/views/rsmp_SS.spef", "build/rsmp8/views/rsmp_FF.spef", "build/rsmp8_pair/layout/rsmp_pair.v", "build/rsmp8_pair/layout/rsmp_pair.spef"]
 
 [[fault]]
 name = "request_without_reset"

@@ -1,0 +1,21 @@
+include = "signoff/rsmp8_pair.limits.toml"
+design = "rsmp8/rsmp8_pair.json"
+
+[files]
+synth = "build/rsmp8_pair/synth/rsmp_pair.v"
+def = "build/rsmp8_pair/layout/rsmp_pair.def"
+gds = "build/rsmp8_pair/layout/rsmp_pair.gds"
+
+# The eight-tap derivative, from its hand-off
+[[macro]]
+name = "rsmp"
+lef = "build/rsmp8/handoff/rsmp.lef"
+gds = "build/rsmp8/handoff/rsmp.gds"
+lib = { slow = "build/rsmp8/handoff/rsmp_SS.lib", typical = "build/rsmp8/handoff/rsmp_TT.lib", fast = "build/rsmp8/handoff/rsmp_FF.lib" }
+report = "build/signoff/rsmp8/report.json"
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["macros/fakeregfile_32x46.sv"]
