@@ -53,10 +53,11 @@ run_check sources "patches of releases 1.1, 1.3, 2.0 and 3.0 on copies of the so
 
 # Layout of release 1.0, of the 1.2288 GHz grade and of the eight-tap derivative. The grade's
 # floorplan starts from the base's, so the flows run in one lane. Their checks then run side by side,
-# each reading its own stage folders.
+# each reading its own stage folders. The flows run on the 8 threads of the release build, since
+# placement differs with the thread count.
 layout_lane() {
   lane=layout
-  lane_threads=7
+  lane_threads=8
   run_check place "synthesis, floorplan and placement" place
   run_check fast-place "synthesis, floorplan and placement of the 1.2288 GHz grade" fast-place
   run_check rsmp8-place "synthesis, floorplan and placement of the eight-tap derivative" rsmp8-place
@@ -113,7 +114,7 @@ first_bench_lane() {
 # Testbench, coverage and mutants of the grade, of release 1.3 and of the derivative
 second_bench_lane() {
   lane=bench2
-  lane_threads=4
+  lane_threads=3
   run_check fast-function-checks "testbench at 813.80 ps, coverage, mutants and limits of the grade" \
     fast-function-checks
   run_check metal-function-checks "testbench, coverage and mutants of release 1.3" metal-function-checks
@@ -122,7 +123,7 @@ second_bench_lane() {
 }
 
 # Run the lanes side by side on 15 threads in all
-echo "ci: layout lane on 7 threads, then 4 and 3 for the checks of the two placements, bench lanes on 4 each"
+echo "ci: layout lane on 8 threads, then 4 and 3 for the checks of the placements, bench lanes on 4 and 3"
 echo "ci: logs in $logs"
 layout_lane &
 layout_pid=$!
