@@ -899,6 +899,14 @@ rsmp8-path-classes-only:
 	CLASS_DEF=$(RSMP8_BUILD)/final/rsmp.def CLASS_SPEF=build/signoff/extract_rsmp8/parasitics/SS.spef \
 	  openroad -threads 4 -no_splash -exit scripts/path_classes.tcl 2>&1 | tee $(RSMP8_BUILD)/final/path_classes.log
 
+# Worst hold path of each class on the final layout at FF, the SRAM inputs and the scan hops among
+# them, with the sign-off extraction
+.PHONY: rsmp8-hold-classes-only
+rsmp8-hold-classes-only:
+	CLASS_DEF=$(RSMP8_BUILD)/final/rsmp.def CLASS_SPEF=build/signoff/extract_rsmp8/parasitics/FF.spef CLASS_DELAY=min \
+	  CLASS_CORNER=FF openroad -threads 4 -no_splash -exit scripts/path_classes.tcl 2>&1 \
+	  | tee $(RSMP8_BUILD)/final/hold_classes.log
+
 # Floorplan and scan targets of the derivative's placed design, on its outline fixed at RTL freeze
 RSMP8_DIE_WIDTH := 202.554
 RSMP8_DIE_HEIGHT := 92.070
@@ -1015,7 +1023,8 @@ signoff-rsmp8: rsmp8-pair final
 	@$(MAKE) --no-print-directory -j 2 rsmp8-pair-checks-only rsmp8-pair-drc-seeds-only
 	@$(MAKE) --no-print-directory rsmp8-pair-seam-only
 	@$(MAKE) --no-print-directory rsmp8-clock-report-only rsmp8-check-size-only rsmp8-check-views-only \
-	  rsmp8-pair-timing-only rsmp8-xprop-only rsmp8-scan-only rsmp8-pair-test rsmp8-path-classes-only
+	  rsmp8-pair-timing-only rsmp8-xprop-only rsmp8-scan-only rsmp8-pair-test rsmp8-path-classes-only \
+	  rsmp8-hold-classes-only
 
 # Clock gate nets of the released layouts counted as clock-tree leaves, at TT (level, layout,
 # extraction, SDC). The nets over 20 sinks are listed and not judged, because these layouts stay

@@ -3,11 +3,19 @@
 set def_file $env(CLASS_DEF)
 set spef_file [expr {[info exists env(CLASS_SPEF)] ? $env(CLASS_SPEF) : ""}]
 
+# Take setup at SS, or hold at the corner that CLASS_CORNER names when CLASS_DELAY is min
+set delay [expr {[info exists env(CLASS_DELAY)] ? $env(CLASS_DELAY) : "max"}]
+set corner [expr {[info exists env(CLASS_CORNER)] ? $env(CLASS_CORNER) : "SS"}]
+if {$delay ni {max min} || $corner ni {SS TT FF}} {
+  error "classes: delay '$delay' at corner '$corner' is not max or min at SS, TT or FF"
+}
+set check [expr {$delay eq "max" ? "setup" : "hold"}]
+
 read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $env(SLOW_LIBS) $env(MACRO_LIBS)] {
+foreach lib [concat [string map [list _SS_ _${corner}_] $env(SLOW_LIBS)] $env(MACRO_LIBS)] {
   read_liberty $lib
 }
 read_def $def_file
@@ -18,7 +26,7 @@ if {$spef_file ne ""} {
   read_sdc $env(FUNC_SDC)
   set_propagated_clock [all_clocks]
   read_spef $spef_file
-  puts "classes: $def_file with $spef_file, propagated clocks"
+  puts "classes: $def_file with $spef_file, propagated clocks, $check at $corner"
 } else {
   read_sdc $env(FUNC_SDC)
   source $env(PLATFORM_DIR)/setRC.tcl
@@ -67,6 +75,9 @@ set classes [list \
   "output ports" [list -to [all_outputs]] \
   "all paths" {} \
 ]
+if {$delay eq "min"} {
+  set classes [linsert $classes end-2 "scan hops" [list -to [data_pins {/SI$}]]]
+}
 foreach {class selection} $classes {
   foreach item $selection {
     if {![string match -* $item] && ![llength $item]} {
@@ -78,7 +89,7 @@ foreach {class selection} $classes {
 # Report the worst path of each class
 set missing 0
 foreach {class selection} $classes {
-  set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$selection]
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$selection]
   if {![llength $ends]} {
     puts [format "classes: FAIL %-22s no path" $class]
     incr missing
