@@ -497,8 +497,11 @@ pair-timing: pair
 PAIR_CHECKS := macros,placement,routing,grid,drc,lvs,goals
 PAIR_NAME := rsmp_pair
 PAIR_CONFIG := signoff/$(PAIR_NAME).toml
-PAIR_SEEDS := 2 3 4 5
-PAIR_SEED_JOBS := 4
+# With the whole run's own draw, seeds 2 to 5 take in 29 of the 44 windows at the seam, and 8, 9, 10,
+# 11 and 17 the other 15. A draw depends on the seed and the window grid alone, and these are the
+# grade's pair's seeds on the same grid.
+PAIR_SEEDS := 2 3 4 5 8 9 10 11 17
+PAIR_SEED_JOBS := 5
 PAIR_RECORD :=
 PAIR_JOBS := 7
 .PHONY: pair-checks pair-checks-only pair-drc-seeds pair-drc-seeds-only pair-seam-only
@@ -677,9 +680,8 @@ metal-windows-only:
 .PHONY: signoff-metal
 signoff-metal: metal-views pair
 	signoff run signoff/rsmp_metal.toml
-	@$(MAKE) --no-print-directory -j 2 pair-checks-only pair-drc-seeds-only
-	@$(MAKE) --no-print-directory metal-drc-seeds-only
-	@$(MAKE) --no-print-directory pair-seam-only metal-windows-only metal-pictures-only
+	@$(MAKE) --no-print-directory pair-checks-only
+	@$(MAKE) --no-print-directory metal-pictures-only
 	@$(MAKE) --no-print-directory metal-clock-report-only metal-check-size-only metal-check-views-only \
 	  metal-pair-timing-only metal-xprop-only metal-scan-only metal-pair-test
 
@@ -830,8 +832,7 @@ fast-function-checks: fast-sources
 .PHONY: signoff-fast
 signoff-fast: fast-pair final
 	signoff run signoff/rsmp_fast.toml
-	@$(MAKE) --no-print-directory -j 2 fast-pair-checks-only fast-pair-drc-seeds-only
-	@$(MAKE) --no-print-directory fast-pair-seam-only
+	@$(MAKE) --no-print-directory fast-pair-checks-only
 	@$(MAKE) --no-print-directory fast-clock-report-only fast-check-size-only fast-check-views-only \
 	  fast-pair-timing-only fast-xprop-only fast-scan-only fast-pair-test fast-path-classes-only
 
@@ -1020,8 +1021,7 @@ rsmp8-die-windows-only:
 .PHONY: signoff-rsmp8
 signoff-rsmp8: rsmp8-pair final
 	signoff run signoff/rsmp8.toml
-	@$(MAKE) --no-print-directory -j 2 rsmp8-pair-checks-only rsmp8-pair-drc-seeds-only
-	@$(MAKE) --no-print-directory rsmp8-pair-seam-only
+	@$(MAKE) --no-print-directory rsmp8-pair-checks-only
 	@$(MAKE) --no-print-directory rsmp8-clock-report-only rsmp8-check-size-only rsmp8-check-views-only \
 	  rsmp8-pair-timing-only rsmp8-xprop-only rsmp8-scan-only rsmp8-pair-test rsmp8-path-classes-only \
 	  rsmp8-hold-classes-only
@@ -1042,15 +1042,40 @@ released-gate-leaves-only:
 	    openroad -threads 4 -no_splash -exit scripts/gate_leaves.tcl 2>&1 | tee build/gate_leaves/$$level.log || status=1; \
 	done; exit $$status
 
-# Every level from a clean checkout: releases 1.3, 1.1 and 1.0 of the base grade, the pair on 1.3,
-# the 1.2288 GHz grade with its pair, and the eight-tap derivative, one whole sign-off run at a time
-.PHONY: signoff
+# Every level from a clean checkout: releases 1.3, 1.1 and 1.0 of the base grade with the pair on
+# 1.3, the 1.2288 GHz grade with its pair, and the eight-tap derivative with its pair. Release 1.0's
+# layout comes first, since every level reads it, and the three lines of levels then run side by
+# side, each with its log in build/logs/. The gate nets of the released layouts are listed last.
+SIGNOFF_LINES := signoff-releases signoff-fast signoff-rsmp8
+.PHONY: signoff signoff-releases
 signoff:
+	@$(MAKE) --no-print-directory final
+	mkdir -p build/logs
+	status=0; pids=; for line in $(SIGNOFF_LINES); do \
+	  $(MAKE) --no-print-directory $$line > build/logs/$$line.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	for line in $(SIGNOFF_LINES); do \
+	  echo "signoff: $$line, log build/logs/$$line.log"; grep -E '^SIGNOFF |FAIL' build/logs/$$line.log || true; \
+	done; exit $$status
+	@$(MAKE) --no-print-directory released-gate-leaves
+signoff-releases:
 	@$(MAKE) --no-print-directory signoff-metal
 	@$(MAKE) --no-print-directory signoff-eco
 	@$(MAKE) --no-print-directory signoff-base
-	@$(MAKE) --no-print-directory signoff-fast
-	@$(MAKE) --no-print-directory signoff-rsmp8
+
+# Deck draws beyond each whole run's own, on the layouts that make signoff built and with its whole
+# runs' reports in place: the windows of the pairs' seams, the windows that the metal change of 1.3
+# touched, and every window of the derivative's die. The derivative's listings fail while a window of
+# interest stays unchecked or a draw leaves a judged marker.
+.PHONY: drc-coverage
+drc-coverage:
+	@$(MAKE) --no-print-directory pair-drc-seeds-only
+	@$(MAKE) --no-print-directory metal-drc-seeds-only
+	@$(MAKE) --no-print-directory fast-pair-drc-seeds-only
+	@$(MAKE) --no-print-directory rsmp8-pair-drc-seeds-only
+	@$(MAKE) --no-print-directory rsmp8-die-drc-only
+	@$(MAKE) --no-print-directory pair-seam-only metal-windows-only fast-pair-seam-only rsmp8-pair-seam-only \
+	  rsmp8-die-windows-only
 
 print-%:
 	@echo $($*)
