@@ -250,7 +250,7 @@ layout-timing: final
 # first, because the planted faults of the sign-off run time them. make signoff signs off the
 # current release, 1.3, further below.
 signoff-base: views
-	signoff run signoff/rsmp.toml
+	signoff run signoff/rsmp.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory clock-report-only CLOCK_STAGE=final
 	@$(MAKE) --no-print-directory check-size check-views pair-timing-only xprop
 	@$(MAKE) --no-print-directory scan SCAN_STAGE=final
@@ -452,7 +452,7 @@ eco-handoff: eco-views
 # Whole sign-off of release 1.1 and its own checks
 .PHONY: signoff-eco
 signoff-eco: eco-views
-	signoff run signoff/rsmp_eco.toml
+	signoff run signoff/rsmp_eco.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory eco-clock-report-only eco-check-size-only eco-check-views-only eco-xprop-only \
 	  eco-scan-only pair-test
 
@@ -679,7 +679,7 @@ metal-windows-only:
 # checks, and the project's own checks. The pair's checks take the block's report of the run before.
 .PHONY: signoff-metal
 signoff-metal: metal-views pair
-	signoff run signoff/rsmp_metal.toml
+	signoff run signoff/rsmp_metal.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory pair-checks-only
 	@$(MAKE) --no-print-directory metal-pictures-only
 	@$(MAKE) --no-print-directory metal-clock-report-only metal-check-size-only metal-check-views-only \
@@ -831,7 +831,7 @@ fast-function-checks: fast-sources
 # check takes release 1.0's routed layout.
 .PHONY: signoff-fast
 signoff-fast: fast-pair final
-	signoff run signoff/rsmp_fast.toml
+	signoff run signoff/rsmp_fast.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory fast-pair-checks-only
 	@$(MAKE) --no-print-directory fast-clock-report-only fast-check-size-only fast-check-views-only \
 	  fast-pair-timing-only fast-xprop-only fast-scan-only fast-pair-test fast-path-classes-only
@@ -933,9 +933,11 @@ rsmp8-handoff-only:
 	@$(RSMP8_MAKE) handoff-only
 
 # Pair of the derivative: two copies abutted, from its hand-off. The seam lies at y = 92.070 um, and
-# the bus pins stand at the base's x positions.
+# the bus pins stand at the base's x positions. With the whole run's own draw, the draws of these seeds
+# take in each of the 21 windows at the seam. They were chosen from the window clips of seeds 2 to
+# 21, each draw stopped once its clips stood.
 RSMP8_PAIR_BUILD := build/rsmp8_pair
-RSMP8_PAIR_SEEDS := 2 3 4 5
+RSMP8_PAIR_SEEDS := 3 6 9 10 11 17
 RSMP8_PAIR_MAKE := $(MAKE) --no-print-directory PAIR_BUILD=$(RSMP8_PAIR_BUILD) PAIR_BLOCK=$(RSMP8_BUILD)/handoff \
   PAIR_NAME=rsmp8_pair PAIR_SEEDS="$(RSMP8_PAIR_SEEDS)" PAIR_SEED_JOBS=5 PAIR_SEAM_WINDOW="19.8 91.47 23.4 92.67"
 .PHONY: rsmp8-pair rsmp8-pair-stage rsmp8-pair-checks-only rsmp8-pair-drc-seeds-only rsmp8-pair-seam-only
@@ -1020,7 +1022,7 @@ rsmp8-die-windows-only:
 # and the frozen check takes release 1.0's routed layout.
 .PHONY: signoff-rsmp8
 signoff-rsmp8: rsmp8-pair final
-	signoff run signoff/rsmp8.toml
+	signoff run signoff/rsmp8.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory rsmp8-pair-checks-only
 	@$(MAKE) --no-print-directory rsmp8-clock-report-only rsmp8-check-size-only rsmp8-check-views-only \
 	  rsmp8-pair-timing-only rsmp8-xprop-only rsmp8-scan-only rsmp8-pair-test rsmp8-path-classes-only \
@@ -1045,14 +1047,16 @@ released-gate-leaves-only:
 # Every level from a clean checkout: releases 1.3, 1.1 and 1.0 of the base grade with the pair on
 # 1.3, the 1.2288 GHz grade with its pair, and the eight-tap derivative with its pair. Release 1.0's
 # layout comes first, since every level reads it, and the three lines of levels then run side by
-# side, each with its log in build/logs/. The gate nets of the released layouts are listed last.
+# side, each with its log in build/logs/ and its sign-off runs on 5 threads. The gate nets of the
+# released layouts are listed last.
 SIGNOFF_LINES := signoff-releases signoff-fast signoff-rsmp8
+WHOLE_JOBS :=
 .PHONY: signoff signoff-releases
 signoff:
 	@$(MAKE) --no-print-directory final
 	mkdir -p build/logs
 	status=0; pids=; for line in $(SIGNOFF_LINES); do \
-	  $(MAKE) --no-print-directory $$line > build/logs/$$line.log 2>&1 & pids="$$pids $$!"; \
+	  $(MAKE) --no-print-directory $$line WHOLE_JOBS='-j 5' PAIR_JOBS=5 > build/logs/$$line.log 2>&1 & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; \
 	for line in $(SIGNOFF_LINES); do \
 	  echo "signoff: $$line, log build/logs/$$line.log"; grep -E '^SIGNOFF |FAIL' build/logs/$$line.log || true; \
