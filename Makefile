@@ -1019,6 +1019,22 @@ rsmp8-die-windows-only:
 	$(PYTHON_EXE) scripts/drc_windows.py $(RSMP8_GRID) build/signoff/rsmp8 \
 	  $(foreach seed,$(RSMP8_DIE_SEEDS),build/signoff/rsmp8-drc-$(seed)) | tee $(RSMP8_BUILD)/die_windows.txt
 
+# Whole-die deck coverage of releases 1.3 and 2.0 (22 x 10 windows of 9.585 um) from their whole
+# runs' draws and further seeds. Both share one outline, so a seed takes the same windows on both.
+# The listings fail while a window of the die stays unchecked.
+BASE_GRID := --top rsmp --width 210.870 --height 95.850 --columns 22 --rows 10
+FAST_DIE_SEEDS :=
+.PHONY: metal-die-windows-only fast-die-drc-only fast-die-windows-only
+metal-die-windows-only:
+	$(PYTHON_EXE) scripts/drc_windows.py $(BASE_GRID) build/signoff/rsmp_metal \
+	  $(foreach seed,$(METAL_SEEDS),build/signoff/rsmp_metal-drc-$(seed)) | tee $(METAL_BUILD)/die_windows.txt
+fast-die-drc-only:
+	@$(MAKE) --no-print-directory drc-draws-only DRAW_CONFIG=signoff/rsmp_fast.toml DRAW_NAME=rsmp_fast \
+	  DRAW_SEEDS="$(FAST_DIE_SEEDS)"
+fast-die-windows-only:
+	$(PYTHON_EXE) scripts/drc_windows.py $(BASE_GRID) build/signoff/rsmp_fast \
+	  $(foreach seed,$(FAST_DIE_SEEDS),build/signoff/rsmp_fast-drc-$(seed)) | tee $(GRADE_BUILD)/die_windows.txt
+
 # Whole sign-off of the derivative, its pair with its checks, deck draws and seam windows, and the
 # own checks of the derivative. The pair's checks take the derivative's report of the run before,
 # and the frozen check takes release 1.0's routed layout.
