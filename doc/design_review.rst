@@ -563,3 +563,67 @@ faults and three lesser points were found.
          (``doc/coefficients.rst``).
      - ``make rsmp8-check-floorplan`` in CI; the bench's latency figure
        (12 in every run that prints it); the tone run of the bench (run 026)
+
+Findings at the closure of the derivative (release 3.0)
+-------------------------------------------------------
+
+The rows below were found while the derivative was closed under its full
+limits, its pair was assembled and the released layouts were read again
+for the clock gate nets (runs 029 to 032).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-29
+     - The deck's draw of windows is not uniform. Windows that hold few
+       cells (the SRAM band's corners, the core margin at the west edge,
+       the top rows above the sample path) came up in fewer than one draw
+       in a hundred, so a fixed number of seeds leaves some windows of a
+       die unchecked however many are run.
+     - Medium
+     - Seeds are chosen from the window clips of started draws, each
+       stopped once its clips stand, and named in the Makefile with the
+       windows they take in. ``scripts/drc_windows.py`` lists the windows
+       of every draw and fails while a window of interest stays unchecked
+       or a draw leaves a judged marker.
+     - ``make rsmp8-die-windows-only`` (run 029), ``make
+       rsmp8-pair-seam-only`` (run 030), ``make pair-seam-only`` (run 031)
+   * - DR-30
+     - ``make signoff`` ran the five levels one after another and repeated
+       18 further deck draws of the pairs and the metal change, which the
+       derivative's pair and die would raise to about 50. From the runs'
+       times a clean clone would take over four hours. Three whole runs
+       side by side at the command's default thread count oversubscribed
+       the cores threefold.
+     - Medium
+     - Release 1.0's layout is built first and the three lines of levels
+       then run side by side with 5 threads each. The further draws run in
+       ``make drc-coverage`` on the built layouts, and the fresh clone
+       compares every final DEF byte for byte, since a draw depends on the
+       GDS and the seed alone.
+     - Run 032 (fresh clone)
+   * - DR-31
+     - The released layouts count clock sinks on tree-buffer leaves only.
+       Three clock gates of releases 1.0, 1.1 and 1.3 and two of 2.0
+       drive 30 flip-flops each straight from their outputs, over the
+       derivative's leaf cap of 20.
+     - Low
+     - The released layouts stay as released. Each such net stays under
+       the 20 fF load cap and the 60 ps clock slew at TT (18.74 fF and
+       24.4 ps at most), and ``make released-gate-leaves`` lists them. The
+       derivative's clock stage splits such nets (run 028).
+     - ``make released-gate-leaves`` (run 031)
+   * - DR-32
+     - CI placed on 7 threads and the release on 8, and placement differs
+       with the thread count, so CI never built the placement that a
+       release ships.
+     - Low
+     - CI's layout lane runs on 8 threads, and its second testbench lane
+       on 3 to stay at 15.
+     - CI on a clean clone (run 032)

@@ -133,45 +133,77 @@ Release 3.0, eight-tap derivative ``rsmp8``
 Release 3.0 is the block at ``TAPS`` = 8, ``rsmp8``, for receive paths whose
 channel plans accept eight taps per subfilter. It is a new mask set with the
 function, registers, ports, clocks, modes, port budgets, latency (12
-``sclk`` cycles) and scan chains of release 1.1, on an outline of its own.
-``CAPS`` reads 0x0000_2008 (*Galop-RSMP interface*, section Eight-tap
-derivative). This section gives the derivative's state after its first
-full pass. Its pair and hand-off set follow with its closure.
+``sclk`` cycles, 10.85 ns) and scan chains of release 1.1, eight bank SRAMs
+in place of nine, and an outline of its own. ``CAPS`` reads 0x0000_2008
+(``TAPS`` 8, 32 channels, ``METAL_REV`` 0), so software programs it as it
+programs release 1.1 and reads ``CAPS.TAPS`` to tell the two apart
+(*Galop-RSMP interface*, section Eight-tap derivative). The figures of this
+section come from run 029, the whole sign-off of the derivative under its
+full limits, and from run 030 for its pair.
 
-What stays as in releases 1.0 to 1.3: the sections Clocks, Port timing and
-Reset and start-up, every pin's edge, layer and order, the timing bus pins
-with the north pins on the x and layer of the south ones, the M9 straps of
-1.6 um at a pitch of 10.8 um over the full height, and the rules for scan
-shift.
+Filter
+~~~~~~
 
-What you change for the derivative:
+The derivative takes the coefficient set for ``TAPS`` 8, so it gives other
+outputs than release 1.1 for the same input. Its quantized set attenuates
+the alias bands (passband edge 0.2, up to ``m`` = 64) by at least 49.2 dB,
+the whole stopband from 0.8 to 64.2 by at least 44.9 dB, and its passband
+ripple from 0 to 0.2 is 0.0223 dB (*Subfilter coefficients*, section
+Results). Release 1.1 gives 48.3, 48.3 and 0.0818 dB. Check that the
+channel plan of each receive path that takes ``rsmp8`` accepts 44.9 dB
+between the alias bands.
+
+Column
+~~~~~~
+
+The outline of ``rsmp8`` is 202.554 x 92.070 um (18,649.1 um2, 2.2:1), long
+edges north and south. Place every copy in R0 on top of the one below with
+no gap, as for the base. Copy ``k`` has its origin at (0, 92.070 ``k``) um,
+so the column pitch is 92.070 um and a column of eight copies is 202.554 x
+736.560 um (766.800 um for the base). The timing bus crosses each seam on
+M5 at the x positions of release 1.0, and the M9 straps run through every
+copy, as in the base column, so the section Column above holds with the
+derivative's pitch. Program ``CTRL.SYNC_DELAY`` as there.
+
+A column holds copies of one kind. ``rsmp8`` stacks only with ``rsmp8``.
+Its width and its number of ``VDD`` straps differ from those of ``rsmp``
+and ``rsmp_fast``, so in a mixed column a strap would end at a seam and the
+east edges, with their pins, would not line up.
+
+What you change coming from release 1.1:
 
 ==================  ===============================================================
 Item                For ``rsmp8``
 ==================  ===============================================================
-Outline             202.554 x 92.070 um (18,649.1 um2) at 2.2:1, placed in the
-                    column in R0 with no gap. A column holds eight copies of
-                    ``rsmp8`` and no copy of ``rsmp``, whose width differs
+Outline             202.554 x 92.070 um, column pitch 92.070 um, column of eight
+                    202.554 x 736.560 um
 Pins                The same edges, layers and order. The east and west pins
                     stand at other heights, since the die is 3.78 um lower, and
                     the timing bus keeps the x of release 1.0
 Supply straps       18 ``VDD`` and 19 ``VSS`` straps on M9 (19 of each in the
                     base), at the base's pitch and offset from the west edge
+Software            ``CAPS`` reads 0x0000_2008. Registers, fields and the
+                    programming sequence are those of release 1.1
+Filter              ``TAPS`` 8, stopband 44.9 dB (above)
 Timing views        The derivative's own LEF and Liberty at SS, TT and FF
 Chain view          The derivative's ``rsmp.scan``, stitched by location on its
-                    own placement
+                    own placement, with the 16 chains and ports of release 1.1
 Supply current      About 10% less for each copy (below)
 ==================  ===============================================================
+
+The clocks, the port budgets, the reset and start-up sequence and the rules
+for scan shift are those of release 1.1, and the constraints of the hand-off
+set are written from them.
 
 Supply current
 ~~~~~~~~~~~~~~
 
 The plan estimated about 96 mW for a copy at SS, one SRAM and about 8% of
 the logic fewer than release 1.1. The whole sign-off run of the derivative
-(run 028) gives 96.3 mW on the sustained workload:
+(run 029) gives 96.3 mW on the sustained workload, 1.7 mW of it leakage:
 
 ==================================  ==================  ==================
-Quantity at SS                      Base, run 016       ``rsmp8``, run 028
+Quantity at SS                      Base, run 016       ``rsmp8``, run 029
 ==================================  ==================  ==================
 Power of one copy                   106.7 mW            96.3 mW
 Current of one copy                 169 mA              152.8 mA
@@ -183,6 +215,46 @@ Static IR drop in the block, VSS    1.55%               1.51%
 
 The derivative's worst drop lies at an SRAM, as in the base. Feed the
 straps along their whole length as for the base (section IR drop).
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make rsmp8-handoff`` collects the derivative's hand-off set in
+``build/rsmp8/handoff/``, with a ``MANIFEST`` of sizes and SHA-256
+checksums:
+
+====================================================  ==============================================================
+File                                                  Contents
+====================================================  ==============================================================
+``rsmp.gds``, ``rsmp.def``                            Routed block of the derivative
+``rsmp.lef``                                          Abstract, 202.554 x 92.070 um, M1 to M9 blocked
+``rsmp_SS.lib``, ``rsmp_TT.lib``, ``rsmp_FF.lib``     Timing models at 904.22 ps, each written in a session of its
+                                                      own corner
+``rsmp.v``                                            Routed netlist
+``rsmp_SS.spef``, ``rsmp_TT.spef``, ``rsmp_FF.spef``  Extracted parasitics (one set of rules, so the three are equal)
+``rsmp_func.sdc``, ``rsmp_shift.sdc``                 Constraints of both modes as timed on the routed block
+``rsmp.scan``                                         Scan chains of the derivative in shift order, with clock and
+                                                      length
+====================================================  ==============================================================
+
+The files have the names of the base's set and the cell is ``rsmp``, so
+keep the sets apart by folder. The views were timed against the extracted
+block at each corner (``make rsmp8-check-views-only``) and agree within
+0.72, 0.65 and 0.47 ps at SS, TT and FF, inside the 5 ps bar.
+
+Pair ``rsmp8_pair``
+~~~~~~~~~~~~~~~~~~~
+
+Two copies of the derivative are assembled from the hand-off set as
+``rsmp8_pair`` (``make rsmp8-pair``, ``build/rsmp8_pair/``), by the pair
+flow of the base and the grade: both in R0, stacked with no gap, 202.554 x
+184.140 um, the 49 bits of the timing bus joined at y = 92.070 um and the
+M9 straps continuous through both copies. The seven checks of the other
+pairs pass on it, and the deck's draws took in every window at the seam
+with no marker (run 030). The bus between the two copies, timed on the
+assembly with each copy by its views and flat, meets setup with +437.7 ps
+at SS and +651.0 ps at FF and hold with +177.2 ps at SS and +86.5 ps at FF.
+The two-copy testbench at ``TAPS`` = 8 passes its 37 checks.
 
 Release 1.3
 -----------
