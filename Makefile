@@ -498,8 +498,8 @@ PAIR_CHECKS := macros,placement,routing,grid,drc,lvs,goals
 PAIR_NAME := rsmp_pair
 PAIR_CONFIG := signoff/$(PAIR_NAME).toml
 # With the whole run's own draw, seeds 2 to 5 take in 29 of the 44 windows at the seam, and 8, 9, 10,
-# 11 and 17 the other 15. A draw depends on the seed and the window grid alone, and these are the
-# grade's pair's seeds on the same grid.
+# 11 and 17 the other 15. These are the grade's pair's seeds, which take the same windows on both
+# pairs, since the two hold the same cells on one grid.
 PAIR_SEEDS := 2 3 4 5 8 9 10 11 17
 PAIR_SEED_JOBS := 5
 PAIR_RECORD :=
@@ -995,8 +995,8 @@ rsmp8-function-checks: rsmp8-sources
 	signoff run signoff/rsmp8.toml --only lock,design,bench,coverage,mutants --out build/signoff/rsmp8-function -j $(SIGNOFF_JOBS)
 
 # Deck draws of a layout beyond its whole run's own, side by side: DRAW_CONFIG with each seed of
-# DRAW_SEEDS, into build/signoff/DRAW_NAME-drc-SEED. A draw depends on the seed and the die's window
-# grid alone, so that layouts of one outline take the same windows for a seed.
+# DRAW_SEEDS, into build/signoff/DRAW_NAME-drc-SEED. A draw depends on the seed, the window grid and
+# the layout's content, so seeds are chosen on the layout that they check.
 DRAW_JOBS := 6
 .PHONY: drc-draws-only
 drc-draws-only:
@@ -1020,10 +1020,10 @@ rsmp8-die-windows-only:
 	  $(foreach seed,$(RSMP8_DIE_SEEDS),build/signoff/rsmp8-drc-$(seed)) | tee $(RSMP8_BUILD)/die_windows.txt
 
 # Whole-die deck coverage of releases 1.3 and 2.0 (22 x 10 windows of 9.585 um) from their whole
-# runs' draws and further seeds. Both share one outline, so a seed takes the same windows on both.
+# runs' draws and further seeds. A seed takes other windows on each, though both share one outline.
 # The listings fail while a window of the die stays unchecked.
 BASE_GRID := --top rsmp --width 210.870 --height 95.850 --columns 22 --rows 10
-FAST_DIE_SEEDS :=
+FAST_DIE_SEEDS := 2 3 4 5 12
 .PHONY: metal-die-windows-only fast-die-drc-only fast-die-windows-only
 metal-die-windows-only:
 	$(PYTHON_EXE) scripts/drc_windows.py $(BASE_GRID) build/signoff/rsmp_metal \
