@@ -702,7 +702,10 @@ A column holds eight copies of one kind. ``rsmp8`` stacks with ``rsmp8`` and
 never with ``rsmp``, whose width differs. The derivative has its own GDS,
 netlist and chain view (``make rsmp8-final``) and its own LEF and Liberty at
 SS, TT and FF (``make rsmp8-views``), all in ``build/rsmp8/``, and no view
-of the base stands in for them. Its hand-off set follows with its closure.
+of the base stands in for them. ``make rsmp8-handoff`` collects them with
+the SPEF, the constraints of both modes and a manifest in
+``build/rsmp8/handoff/``, and ``make rsmp8-pair`` assembles two copies from
+that set (*Galop-RSMP integration notes*, section Release 3.0).
 The cell keeps the name ``rsmp``, so keep the two sets apart by folder.
 
 Sources and testbench

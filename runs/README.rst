@@ -52,12 +52,16 @@ Record                                     TAPS, stage  WNS          TNS      Ho
 ``026-rsmp8-first-pass.rst``               8, sign-off  +35.5 ps     0 ps     +6.3 ps     0         0        9,325 um2 cells, 53.09%
 ``027-rsmp8-second-run.rst``               8, sign-off  +35.5 ps     0 ps     +6.3 ps     0         0        9,325 um2 cells, 53.09%
 ``028-rsmp8-gate-leaves.rst``              8, sign-off  +35.6 ps     0 ps     +6.0 ps     0         0        9,358 um2 cells, 53.09%
+``029-rsmp8-closure.rst``                  8, sign-off  +35.6 ps     0 ps     +6.0 ps     0         0        9,358 um2 cells, 18,649.1 um2 die
+``030-rsmp8-pair.rst``                     8, pair      +438.2 ps    0 ps     +86.5 ps    not run   0        two copies of ``rsmp8``
+``031-released-layouts.rst``               9, final     not run                                              released layouts read again
+``032-release-3-0.rst``                    8, release   +35.6 ps     0 ps     +6.0 ps     0         0        9,358 um2 cells, 18,649.1 um2 die
 =========================================  ===========  ===========  =======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.
 
-The rows of the pair records (``013``, ``017`` and ``022``) give the timing
-bus between the two copies, flat, setup at SS and hold at FF.
+The rows of the pair records (``013``, ``017``, ``022`` and ``030``) give the
+timing bus between the two copies, flat, setup at SS and hold at FF.
 
 From ``005-clock-tree-and-routing.rst`` on, the clocks are propagated
 through the built trees, and the hold column gives the worse of SS and FF.

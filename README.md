@@ -24,8 +24,9 @@ into the same column and pair (`doc/plan.rst`, section Faster speed grade).
 Release 3.0 is the eight-tap derivative `rsmp8`: a new mask set at
 `TAPS` = 8 with eight bank SRAMs on a smaller outline of its own, at
 1.10592 GHz with the function, registers, ports and clocks of release 1.1
-(`doc/plan.rst`, section Eight-tap derivative). It has been through its first
-full pass on its fixed outline and is not signed off yet.
+(`doc/plan.rst`, section Eight-tap derivative). It is signed off on its
+fixed outline of 202.554 x 92.070 um and released with its hand-off set and
+its pair `rsmp8_pair`.
 
 ![Routed rsmp, 210.9 x 95.9 um](doc/layout.png)
 
@@ -43,9 +44,16 @@ outline, pins, SRAM positions and supply straps as release 1.0.
 ![Routed rsmp8, 202.6 x 92.1 um](doc/layout_rsmp8.png)
 
 The routed eight-tap derivative (`doc/layout_rsmp8.png`, drawn from its
-final GDS by `scripts/layout_picture.py` in run 028): the eight SRAMs stand
-in four columns in the east band, and the bands, pin groups and supply
-straps follow release 1.0.
+final GDS by `scripts/layout_picture.py` in run 028, the layout that ships):
+the eight SRAMs stand in four columns in the east band, and the bands, pin
+groups and supply straps follow release 1.0.
+
+![Two copies of rsmp8 abutted, 202.6 x 184.1 um](doc/pair_rsmp8.png)
+
+The derivative's pair (`doc/pair_rsmp8.png`, drawn by
+`scripts/pair_pictures.py` from the pair's GDS of run 030): two copies in
+R0 with no gap. `doc/seam_rsmp8.png` shows the timing bus crossing the seam
+at y = 92.070 um.
 
 ![Metal change at spare_regs](doc/metal_spare_regs.png)
 
@@ -185,77 +193,89 @@ layout with the sign-off extraction and the built trees (run 021).
 
 ## Targets and results of the eight-tap derivative
 
-`rsmp8` is not signed off. Its first full pass (run 026, commit `9ef3809`)
-ended in `SIGNOFF FAIL`: the locked testbench's status run missed a
-stimulus at `TAPS` = 8, which also stopped coverage, mutants and gate-level
-simulation, and one planted fault was not planted. After the fixes of
-`127f1d0` the whole run passed on the same layout (run 027). Three clock
-gates still drove 30 flip-flops each, over the leaf cap of 20, so the clock
-stage of `0b0e6e0` splits such nets, and the layout was built again from
-the clock trees on. The whole `signoff run signoff/rsmp8.toml --record` on
-that layout (run 028) gave **SIGNOFF PASS** with 30 checks passed, all 14
-planted faults among them, against the derivative's limits as they stand.
-Those do not yet hold its die-area goal, which joins them at the next
-step, so the derivative is not signed off. The table's figures are those of
-run 028 and its own checks, recorded in `runs/signoff.csv` under `rsmp8`.
-A fresh clone of `c653870` rebuilt the derivative to the same final DEF byte
-for byte, and one of `9ef3809` rebuilt releases 1.0, 1.1, 1.3 and 2.0 to
-their DEFs byte for byte (runs 027 and 028).
+`rsmp8` is signed off. The whole `signoff run signoff/rsmp8.toml --record`
+under its full limits, the die-area goal of its fixed outline among them,
+gave **SIGNOFF PASS** with 30 checks passed and all 14 planted faults
+caught (run 029, commit `96a6d39`, on the layout of run 028). The release
+run on the release commit `714b42c` gave **SIGNOFF PASS** with 31 checks passed, the lock and all 16 planted faults among them, and nothing pending (run 032). The table's
+figures are those of run 029 and its own checks, recorded in
+`runs/signoff.csv` under `rsmp8`, and the rows marked "pair" come from the
+assembled pair `rsmp8_pair` (run 030). `make signoff` on a fresh clone of
+`714b42c` with an empty `build/` rebuilt every level, the pairs included, to
+final DEFs equal byte for byte to the working build's, passed every whole
+run, and repeated the figures of this README (run 032). Its line of the
+grade was stopped by the kernel for memory and passed when run again in
+the same clone.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, func (sclk 904.22 ps, hclk 4 ns) | >= 0 | +35.6 ps | run 028 |
-| Hold at FF / SS, func | >= 0 | +6.0 ps / +20.5 ps | run 028 |
-| Setup at SS, scan shift (5.0 ns) | >= 0 | +616.8 ps | run 028 |
-| Clock insertion at SS, mean (sclk / hclk) | 250 to 350 ps | 302.1 / 298.7 ps (sclk 288.3 to 317.9 ps) | run 028 |
-| Clock skew / port register skew | 80 ps / 45.2 ps | 29.6 / 13.8 ps | run 028 |
-| Clock slew at TT | <= 60 ps | 25.5 ps | run 028 |
+| Setup at SS, func (sclk 904.22 ps, hclk 4 ns) | >= 0 | +35.6 ps | run 029 |
+| Hold at FF / SS, func | >= 0 | +6.0 ps / +20.5 ps (worst at FF on a scan hop into `u_regs.sync_time_high_hold[10]/SI`) | run 029 |
+| Hold at FF at the SRAM inputs | >= 0 | +28.8 ps (SRAM typical view) | own check (`make rsmp8-hold-classes-only`) |
+| Setup at SS, scan shift (5.0 ns) | >= 0 | +616.8 ps | run 029 |
+| Clock insertion at SS, mean (sclk / hclk) | 250 to 350 ps | 302.1 / 298.7 ps (sclk 288.3 to 317.9 ps) | run 029 |
+| Clock skew / port register skew | 80 ps / 45.2 ps | 29.6 / 13.8 ps | run 029 |
+| Clock slew at TT | <= 60 ps | 25.5 ps | run 029 |
 | Clock leaves and clock gate nets, sinks and load of pins and wire | 20 sinks, 20 fF | 16 sinks and 12.48 fF at most | own check (`make rsmp8-clock-report-only`) |
-| Throughput | >= 2.21 GS/s | 2.2119 GS/s | run 028 (testbench of release 1.1 at `TAPS` = 8) |
-| Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 028 |
-| Cells (ceiling 100,000) | | 47,607 logic cells at `TAPS` = 8, cell area 9,357.9 um2 | run 028 |
-| Die area / ratio | fixed at RTL freeze / 2.19 to 2.21 | 18,649.1 um2 (202.554 x 92.070 um) / 2.200 | run 028, own check (`make rsmp8-check-size-only`) |
-| Frozen against release 1.0 (ports, pin order) | no change | 2 of 2 unchanged | run 028 |
+| Throughput | >= 2.21 GS/s | 2.2119 GS/s | run 029 (testbench of release 1.1 at `TAPS` = 8) |
+| Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 029 |
+| Cells (ceiling 100,000) | | 47,607 logic cells at `TAPS` = 8, cell area 9,357.9 um2 | run 029 |
+| Die area | 18,648.5 to 18,650.0 um2 | 18,649.1 um2 (202.554 x 92.070 um) | run 029 |
+| Die ratio, long edges N/S | 2.19 to 2.21 | 2.200 | run 029, own check (`make rsmp8-check-size-only`) |
+| Frozen against release 1.0 (ports, pin order) | no change | 2 of 2 unchanged | run 029 |
 | Utilization at placement | 53% within one point | 53.09% | own check |
 | SLVT share | <= 28% | 0% | own check |
-| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 1.45% VDD, 1.51% VSS | run 028 |
-| Power at SS (workload) | | 96.3 mW (leakage 1.7 mW) | run 028 |
-| DRC (42 of the die's 210 windows), LVS, router violations | none | none | run 028 |
-| Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 028 |
-| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 028 |
+| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 1.45% VDD, 1.51% VSS | run 029 |
+| Power at SS (workload) | | 96.3 mW (leakage 1.7 mW), 152.8 mA a copy, 1.22 A a column of eight | run 029 |
+| Routing layers | signal M1 to M7, power M8/M9 | signal M2 to M7, pins on M9 | run 029 |
+| DRC over the whole die, LVS, router violations | no marker | none in 25 draws; 209 of the die's 210 windows checked, c20r2 never drawn (below) | run 029 (`make rsmp8-die-windows-only`) |
+| Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 029 |
+| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 029 |
 | Liberty views against the extracted block (SS / TT / FF) | within 5 ps | 0.72 / 0.65 / 0.47 ps | own check (`make rsmp8-check-views-only`) |
+| Hand-off set | built, with checksums | GDS, LEF, Liberty at SS, TT and FF, netlist, DEF, SPEF, SDC of both modes, chain view, `MANIFEST` | `make rsmp8-handoff` |
 | Reset check, RTL and netlist, `CAPS` 0x0000_2008 | pass | 61 and 61 passed | own check (`make rsmp8-xprop-only`) |
 | Scan shift and order through the derivative's own chain view | pass | 69 passed, 16 chains | own check (`make rsmp8-scan-only`) |
-| Two-copy timing bus, setup / hold at SS (views / flat) | >= 0 | +437.7 / +438.2 ps, +177.2 / +177.2 ps | own check (`make rsmp8-pair-timing-only`), top written by the script |
-| Two-copy timing bus, setup / hold at FF (views / flat) | >= 0 | +651.0 / +651.2 ps, +86.5 / +86.5 ps | own check, top written by the script |
+| Two-copy timing bus on the assembled pair, setup / hold at SS (views / flat) | >= 0 | +437.7 / +438.2 ps, +177.2 / +177.2 ps | own check (`make rsmp8-pair-timing-only`), run 030 |
+| Two-copy timing bus on the assembled pair, setup / hold at FF (views / flat) | >= 0 | +651.0 / +651.2 ps, +86.5 / +86.5 ps | own check, run 030 |
+| Pair outline, two copies with no gap | 37,297.5 to 37,299.0 um2, ratio 1.095 to 1.105 | 37,298.3 um2 (202.554 x 184.140 um), 1.100 | pair, run 030 |
+| Pair LVS, grid, routing, placement, macros | pass | pass | pair, run 030 |
+| Pair DRC, 80 of 399 windows a run | no marker | none in seven draws, every one of the 21 windows at the seam checked (seeds 3, 6, 9, 10, 11 and 17 and the checks' own draw) | pair, run 030 (`make rsmp8-pair-seam-only`) |
 | Two-copy testbench at `TAPS` = 8 | identical outputs, same latency | 37 passed | own check (`make rsmp8-pair-test`) |
 
 Worst setup paths by class at SS (`make rsmp8-path-classes-only`), at
 placement on estimated wires with ideal clocks (run 025) and on the routed
-layout with the sign-off extraction and the built trees (run 028):
+layout with the sign-off extraction and the built trees (runs 028 and 029,
+one layout), and the worst hold paths at FF on the routed layout
+(`make rsmp8-hold-classes-only`, run 029):
 
-| Class | Placement | Sign-off |
-|---|---|---|
-| Output scaling | +62.8 ps | +46.7 ps |
-| Bank accumulate loop | +211.5 ps | +193.0 ps |
-| Slot table's read, add and write-back | +230.5 ps | +241.9 ps |
-| Multipliers | +51.8 ps | +37.6 ps |
-| SRAM reads | +60.7 ps | +38.9 ps |
-| SRAM writes | +639.9 ps | +508.7 ps |
-| Input ports | +346.2 ps | +156.2 ps |
-| Output ports | +94.6 ps | +142.4 ps |
-| All paths | +44.5 ps | +35.6 ps (`u_output.select_rate[1]` to `product_low[28]` of lane 1) |
+| Class | Setup, placement | Setup, sign-off | Hold at FF |
+|---|---|---|---|
+| Output scaling | +62.8 ps | +46.7 ps | +48.5 ps |
+| Bank accumulate loop | +211.5 ps | +193.0 ps | +59.8 ps |
+| Slot table's read, add and write-back | +230.5 ps | +241.9 ps | +72.9 ps |
+| Multipliers | +51.8 ps | +37.6 ps | +10.0 ps |
+| SRAM reads | +60.7 ps | +38.9 ps | +198.1 ps |
+| SRAM writes (SRAM inputs) | +639.9 ps | +508.7 ps | +28.8 ps |
+| Input ports | +346.2 ps | +156.2 ps | +9.6 ps |
+| Output ports | +94.6 ps | +142.4 ps | +43.4 ps |
+| Scan hops | | | +6.0 ps |
+| All paths | +44.5 ps | +35.6 ps (`u_output.select_rate[1]` to `product_low[28]` of lane 1) | +6.0 ps |
 
 ## Closed and open
 
-Release 3.0, the eight-tap derivative `rsmp8`, has been through its first
-full pass and is not signed off, although its whole run passes against its
-limits as they stand (run 028). Its outline is fixed at 202.554 x 92.070 um
-(18,649.1 um2, 53.09% at placement), which marks its RTL freeze, and joins
-its locked limits as the die-area goal at the next step. Closure, its pair
-`rsmp8_pair`, its hand-off set and the release follow. Open on the
-derivative:
+Release 3.0, the eight-tap derivative `rsmp8`, is signed off at every
+target of its locked limits, the die-area goal of its fixed outline among
+them (run 029), and released at `714b42c` with a release run that passed
+with nothing pending (run 032). Its pair `rsmp8_pair` passed the seven
+checks of the other pairs (run 030), and its hand-off set is built. The
+figures of this README come from runs 029 to 032 and the commits that they
+name. Open on the derivative:
 
+- One window of the derivative's die, c20r2 (192.9 to 202.6 um by 18.4 to
+  27.6 um, at the east end of the SRAM band), has never been checked by the
+  deck. The deck's draw favours windows with many cells, and this window
+  came up in none of 483 started draws. The other 209 windows were
+  checked in 25 draws with no marker (run 029).
 - The locked testbench of release 1.1 fails its status run at `TAPS` = 8:
   its planner gives up after 400 tries on a stimulus that it finds in 0.81%
   of tries at `TAPS` = 8 (2.08% at 9). The derivative's copy of the
@@ -267,13 +287,40 @@ derivative:
 - The derivative's router keeps a fifth of each layer for detailed
   routing, where the base keeps a quarter, after two gcell edges overflowed
   by one to two tracks (run 026).
-- The two-copy timing ran on a top written by the script; the assembled
-  pair and its checks come with the next step. No hand-off set is built yet.
+- The worst hold path at FF, +6.0 ps, is a scan hop, and the SRAM inputs
+  hold with +28.8 ps on the SRAM's typical view (run 029).
 - The clock stage splits clock gate nets over the cap after the tree is
-  built, since the tree builder leaves them whole (run 028). The grade's
-  clock report still counts sinks only on tree-buffer leaves.
+  built, since the tree builder leaves them whole (run 028).
 - The surviving mutant of the other levels (the clock gate's test enable
   stuck at 1) survives here too.
+
+The released layouts stay as released. Counted as leaves of the tree, as
+the derivative's clock report counts them, their clock gate nets over 20
+sinks are these (`make released-gate-leaves`, TT Liberty on each layout's
+sign-off extraction, run 031). Each stays under the 20 fF leaf load and the
+60 ps clock slew:
+
+| Release | Net | Clock gate | Sinks | Load | Slew at TT |
+|---|---|---|---|---|---|
+| 1.0 | `_012226_` | `u_subfilter.u_side_gate.u_icg` | 30 | 18.68 fF | 24.2 ps |
+| 1.0 | `_012227_` | `u_tv_mult.u_final_side_gate.u_icg` | 30 | 18.11 fF | 21.6 ps |
+| 1.0 | `_012228_` | `u_tv_mult.u_partial_side_gate.u_icg` | 30 | 17.56 fF | 24.2 ps |
+| 1.1 and 1.3 | `_012226_` | `u_subfilter.u_side_gate.u_icg` | 30 | 18.74 fF | 24.3 ps |
+| 1.1 and 1.3 | `_012227_` | `u_tv_mult.u_final_side_gate.u_icg` | 30 | 18.14 fF | 21.6 ps |
+| 1.1 and 1.3 | `_012228_` | `u_tv_mult.u_partial_side_gate.u_icg` | 30 | 17.63 fF | 24.4 ps |
+| 2.0 | `_012261_` | `u_tv_mult.u_final_side_gate.u_icg` | 30 | 18.14 fF | 21.9 ps |
+| 2.0 | `_012262_` | `u_tv_mult.u_partial_side_gate.u_icg` | 30 | 17.62 fF | 22.0 ps |
+
+Each released layout has 179 clock gate nets, and no other gate net
+carries more than 20 sinks.
+
+The deck covers a fifth of a die in a run. On the whole dies of the released
+layouts, release 1.3 has 146 of its 220 windows checked (its whole run and
+seeds 2 to 5 and 12) and release 2.0 has 150 (its whole run and the same
+five seeds, drawn on it in run 031). The other windows of
+both stay open, and run 031 lists them (`make metal-die-windows-only`,
+`make fast-die-windows-only`). The base pair's seam is covered in full
+(below).
 
 Release 2.0, the 1.2288 GHz grade `rsmp_fast`, is signed off at every
 target of its limits on the layout of run 021, with an empty pending list.
@@ -313,15 +360,16 @@ Open points that no check fails, for both grades unless a point names one:
   at 51.61% and was not taken (run 019).
 - The grade's clock report caps every register leaf at 20 fF of pins and
   wire, but counts sinks only on the leaves of tree buffers. Two nets behind
-  clock gates in `u_tv_mult` carry 30 sinks each (17.26 fF, 22.9 ps of clock
-  slew at TT), because a gate's net keeps every register of its enable.
+  clock gates in `u_tv_mult` carry 30 sinks each (18.14 and 17.62 fF, 21.9
+  and 22.0 ps of clock slew at TT, run 031), because a gate's net keeps
+  every register of its enable.
 - The grade takes its outline, pins and SRAM positions from release 1.0's
   floorplan by query and checks them against it, but builds its power grid
   with release 1.0's script and settings rather than by query. The grid, IR
   drop and frozen checks of run 021 pass on it.
-- CI builds both placements on 7 threads and `make signoff` on 8, so CI's
-  placement is not bit for bit the one that the release is built from. CI
-  judges pass or fail only.
+- CI builds the three placements on 8 threads, as `make signoff` does, and
+  on a clean clone of `34ed22b` they equal the working build's placements
+  of releases 1.0, 2.0 and 3.0 byte for byte (run 032).
 
 - The clock repair of DR-17 is dropped. The timed trial took hold below 0
   for every candidate move (down to -31.5 ps at SS and -26.5 ps at FF on a
@@ -349,15 +397,10 @@ Open points that no check fails, for both grades unless a point names one:
 - `METAL_REV` stands as a literal in the RTL, the model, the testbench, the
   reset check and the two-copy testbench, and the reset check takes
   `TAPS` = 9 as a constant, since a netlist carries no parameter.
-- The deck checks 88 of the pair's 440 windows in a run. Five draws on the
-  base's pair of release 1.3 checked 29 of the 44 windows that touch the seam,
-  among them both windows at the bus crossing (c2r9 and c2r10), as on the
-  pair of 1.1. These 15 seam windows were never checked: c0r10, c1r9,
-  c6r10, c7r10, c9r9, c11r10, c12r9, c15r10, c17r9, c17r10, c18r10, c19r9,
-  c19r10, c20r9 and c21r9 (column and row of 9.585 um windows from the
-  south-west corner, `runs/017-pair-on-1-3.rst`). The grade's pair draws
-  five more seeds, which take in these 15 (run 022); the base's pair was not
-  drawn again with them.
+- The deck checks 88 of the pair's 440 windows in a run. Ten draws on the
+  base's pair of release 1.3 (the checks' own and seeds 2 to 5, 8 to 11 and
+  17) checked all 44 windows that touch the seam, among them both windows at
+  the bus crossing (c2r9 and c2r10), with no marker (runs 017 and 031).
 - The pair stands for the seams of a column, not for the column. It does
   not show the drop along the straps of eight copies fed only at their
   ends, nor the skew that the chip's clock trees leave between copies.
@@ -373,7 +416,8 @@ Open points that no check fails, for both grades unless a point names one:
   (6.1 mW) plus the specification's 2 mW. The SRAM has no layout, and the
   GDS carries its LEF pins in its place (run 014).
 - The DRC deck of an ordinary sign-off run covers 44 of the block's 220
-  windows.
+  windows, and further draws have not covered the whole dies of releases
+  1.3 and 2.0 (above).
 - The command's check of the RTL against the netlist (`rtl`) rests 1,300
   of its 36,630 compare points (the direct taps of the cross-branch sum) on
   20,000 random cycles rather than a proof (a note of run 016). Its
@@ -397,11 +441,12 @@ Open points that no check fails, for both grades unless a point names one:
 - The three SPEF files of the hand-off are identical, because the kit has
   one set of RC rules for every corner.
 
-## Release 3.0, first step
+## Release 3.0
 
 Release 3.0 is the eight-tap derivative `rsmp8` (`doc/plan.rst`, section
-Eight-tap derivative; review rows DR-26 to DR-28 in `doc/design_review.rst`).
-Its first step adds:
+Eight-tap derivative; review rows DR-26 to DR-32 in `doc/design_review.rst`),
+released at commit `714b42c`. The integrator's guide is
+`doc/integration.rst`, section Release 3.0. It adds:
 
 - `rsmp8/taps8.patch` and `make rsmp8-sources`: the sources of release 1.1
   with `TAPS` set to 8 in the RTL and in the copies of the testbench, the
@@ -417,10 +462,20 @@ Its first step adds:
   order against release 1.0's routed layout, and 16 planted faults (14
   outside a release run), among them an SRAM out of its column, a `CAPS`
   that reads another `TAPS` and a clock gate net over the leaf cap.
-- Own checks of the derivative (`make rsmp8-*-only`), the floorplan and size
-  checks taking its outline and SRAM count, and the derivative's lanes in CI.
+- `make rsmp8-handoff`: the hand-off set in `build/rsmp8/handoff/` as for
+  release 2.0, with a `MANIFEST` of sizes and checksums.
+- `make rsmp8-pair` and `signoff/rsmp8_pair.toml`: two copies assembled
+  from the hand-off set by the pair flow, with the seven checks of the other
+  pairs, the two-copy timing on the assembly and the seam's deck draws.
+- Own checks of the derivative (`make rsmp8-*-only`), the worst hold path
+  by class at FF among them, and the derivative's lanes in CI.
+- `scripts/drc_windows.py` and `make drc-coverage`: the windows that each
+  deck draw takes in, and the further draws of every layout, run apart
+  from `make signoff`.
 
-Releases 1.0 to 2.0 keep their flows, settings and stage keys.
+Releases 1.0 to 2.0 keep their flows, settings, stage keys and layouts. Their
+clock gate nets are listed above, the base pair's seam takes five more
+draws, and `make signoff` runs the levels in three lines side by side.
 
 ## Release 2.0
 
@@ -658,38 +713,48 @@ It runs these checks and ends with a count of passed and failed checks:
   check and the two-copy testbench at `TAPS` = 8.
 
 The checks run side by side in lanes with fixed thread counts, 15 threads
-in all. The three flows share one lane on 7 threads, because the grade's
-floorplan starts from the base's, and the checks of the placements then run
-in lanes of 4 threads (the base's) and 3 (the grade's, then the
-derivative's), the testbenches in two lanes of 4. Every check's output is
-kept in `build/ci/`, and a failing check's output is printed whole. On a
-clean clone of `9e931ab` with an empty `HOME` the 27 checks passed in 9.3
-minutes.
+in all. The three flows share one lane on 8 threads, the thread count of
+the release build, so that CI builds the placements that the releases are
+built from. The checks of the placements then run in lanes of 4 threads
+(the base's) and 3 (the grade's, then the derivative's), and the
+testbenches in lanes of 4 and 3. Every check's output is kept in
+`build/ci/`, and a failing check's output is printed whole. On a clean clone
+of `9e931ab` with an empty `HOME` the 27 checks passed in 9.3 minutes on an
+otherwise idle machine. On a clean clone of `34ed22b` they passed in 18.0
+minutes beside deck draws and a release run that kept about 35 threads
+busy on the 15 cores, and on one of `f23d316` in 11.5 minutes beside a
+lighter load (run 032).
 
 CI stops at global placement. `make signoff` does the rest: the clock
 trees, routing, final databases and GDS of every level, their whole
-sign-off runs, extraction, views and hand-off sets, both pairs with their
-checks and deck draws, and the own checks on the routed layouts (clock
-report, size, views, two-copy timing, scan shift through the final chains,
-the reset check and the path classes).
+sign-off runs, extraction, views and hand-off sets, the three pairs with
+their checks, and the own checks on the routed layouts (clock report, size,
+views, two-copy timing, scan shift through the final chains, the reset
+check and the path classes). `make drc-coverage` then runs the further deck
+draws on the layouts that it built.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make equivalence`, `early`, `check-floorplan` | Flow checks of the placed design |
 | `make cts`, `route`, `final` | Clock trees, routing, final database, GDS, layout picture and chain view |
-| `make signoff` | Every level in turn, one whole sign-off run at a time: `signoff-metal`, `signoff-eco`, `signoff-base`, `signoff-fast` and `signoff-rsmp8` |
-| `make signoff-metal` | Release 1.3 and the pair on it: the base layout, the ECO of 1.1, the metal change, the pair, the block's whole sign-off run, the deck draws on the changed windows and the list of them, the pair's checks and deck draws, and the own checks (clock report, size, views, two-copy timing, reset, scan, two-copy testbench) |
+| `make signoff` | Release 1.0's layout, then three lines side by side with logs in `build/logs/`: `signoff-releases` (`signoff-metal`, `signoff-eco`, `signoff-base`), `signoff-fast` and `signoff-rsmp8`, and last `released-gate-leaves` |
+| `make drc-coverage` | The further deck draws of every layout after `make signoff`: the seams of the three pairs, the windows of the metal change of 1.3 and the derivative's whole die, with the listings of the windows that each draw took in |
+| `make released-gate-leaves` | The clock gate nets of releases 1.0, 1.1, 1.3 and 2.0 counted as tree leaves at TT, listed in `build/gate_leaves/` |
+| `make signoff-metal` | Release 1.3 and the pair on it: the base layout, the ECO of 1.1, the metal change, the pair, the block's whole sign-off run, the pair's checks, the close-ups of the change and the own checks (clock report, size, views, two-copy timing, reset, scan, two-copy testbench) |
 | `make signoff-eco`, `signoff-base` | The whole sign-off and own checks of release 1.1 (`signoff/rsmp_eco.toml`) and of release 1.0 (`signoff/rsmp.toml`) |
-| `make signoff-fast` | The 1.2288 GHz grade and its pair: the grade's layout, views, hand-off set and pair, its whole sign-off run, the pair's checks, deck draws and seam windows, and the grade's own checks |
+| `make signoff-fast` | The 1.2288 GHz grade and its pair: the grade's layout, views, hand-off set and pair, its whole sign-off run, the pair's checks and the grade's own checks |
 | `make fast-sources`, `fast-synth`, `fast-floorplan`, `fast-place`, `fast-cts`, `fast-route`, `fast-final` | The grade's copy of the sources of 1.1, synthesis at 813.80 ps, floorplan on release 1.0's pins and SRAMs, placement with the spare clusters, clock trees, routing and the final database, GDS, picture and chain view in `build/rsmp_fast/` |
 | `make fast-equivalence`, `fast-early`, `fast-check-floorplan`, `fast-function-checks` | Flow checks of the grade's placed design, and its testbench, coverage and mutants at 813.80 ps |
 | `make fast-extract`, `fast-views`, `fast-handoff`, `fast-path-classes-only` | The grade's extraction, views and hand-off set, and its worst setup path by class at placement and sign-off |
-| `make fast-pair`, `fast-pair-checks-only`, `fast-pair-drc-seeds-only`, `fast-pair-seam-only` | The grade's pair in `build/rsmp_fast_pair/`, the command's checks on it, four more deck draws and its seam windows |
-| `make signoff-rsmp8` | The derivative's layout and views, its whole sign-off run and its own checks |
+| `make fast-pair`, `fast-pair-checks-only`, `fast-pair-drc-seeds-only`, `fast-pair-seam-only` | The grade's pair in `build/rsmp_fast_pair/`, the command's checks on it, nine more deck draws and its seam windows |
+| `make signoff-rsmp8` | The derivative and its pair: the derivative's layout, views, hand-off set and pair, its whole sign-off run, the pair's checks and the derivative's own checks |
 | `make rsmp8-sources`, `rsmp8-synth`, `rsmp8-floorplan`, `rsmp8-place`, `rsmp8-cts`, `rsmp8-route`, `rsmp8-final` | The derivative's copy of the sources, synthesis at `TAPS` = 8, floorplan on its fixed outline, placement with the spare clusters, clock trees, routing and the final database, GDS, picture and chain view in `build/rsmp8/` |
 | `make rsmp8-equivalence`, `rsmp8-early`, `rsmp8-check-floorplan`, `rsmp8-function-checks` | Flow checks of the derivative's placed design, and its testbench, coverage and mutants |
-| `make rsmp8-extract`, `rsmp8-views`, `rsmp8-path-classes-only` | The derivative's extraction and views, and its worst setup path by class at placement and sign-off |
+| `make rsmp8-extract`, `rsmp8-views`, `rsmp8-handoff` | The derivative's extraction, views and hand-off set in `build/rsmp8/handoff/` |
+| `make rsmp8-path-classes-only`, `rsmp8-hold-classes-only` | The derivative's worst setup path by class at placement and sign-off, and its worst hold path by class at FF |
+| `make rsmp8-pair`, `rsmp8-pair-checks-only`, `rsmp8-pair-drc-seeds-only`, `rsmp8-pair-seam-only` | The derivative's pair in `build/rsmp8_pair/`, the command's checks on it, six more deck draws and its seam windows and spacing |
+| `make rsmp8-die-drc-only`, `rsmp8-die-windows-only` | The derivative's further deck draws over its die, and the windows that each draw took in |
 | `make metal-sources`, `metal-synth`, `metal`, `metal-final` | Copy and both patches of the sources, their synthesis, the metal change of the routed database of 1.1, and its final database, GDS and chain view |
 | `make metal-proof-only`, `metal-clock-trial` | Proof of the spare mapping, and the timed trial of the clock moves that writes `eco/clock_moves.map` |
 | `make metal-views`, `metal-handoff` | Views and hand-off set of release 1.3 in `build/rsmp_metal/` |
@@ -702,7 +767,7 @@ the reset check and the path classes).
 | `make handoff` | The hand-off set in `build/rsmp/handoff/`: GDS, LEF, Liberty, routed netlist and DEF, SPEF, SDC of both modes, chain view, and `MANIFEST` with sizes and checksums |
 | `make xprop`, `scan` | Four-state reset check, scan shift and chain order check (`tests/README.rst`) |
 | `make function-checks` | Testbench, mutants and limits through the sign-off command |
-| `make pair`, `pair-checks`, `pair-drc-seeds`, `pair-seam-only` | The two-copy assembly in `build/rsmp_pair/`, the command's checks on it, four more draws of the deck, the seam windows that the draws checked, and the nearest shapes of the two copies across the seam |
+| `make pair`, `pair-checks`, `pair-drc-seeds`, `pair-seam-only` | The two-copy assembly in `build/rsmp_pair/`, the command's checks on it, nine more draws of the deck, the seam windows that the draws checked, and the nearest shapes of the two copies across the seam |
 | `make pair-timing`, `pair-test` | Timing bus on the assembled pair at SS and FF, and the two-copy testbench on the sources of 1.1 |
 
 Each stage saves its database under `build/rsmp/` and runs again only when
@@ -717,10 +782,9 @@ equivalence tools that `tools/README.rst` lists with their versions. Only a
 1.2288 GHz grade), `signoff/rsmp_metal.toml` (release 1.3),
 `signoff/rsmp_eco.toml` (release 1.1 and the block of 1.2) or
 `signoff/rsmp.toml` (release 1.0) is a sign-off, and for the eight-tap
-derivative `signoff/rsmp8.toml` will be, once its die area has joined its
-locked limits. The runs on
-`signoff/rsmp_pair.toml` and `signoff/rsmp_fast_pair.toml` end in
-`SIGNOFF PARTIAL` by design.
+derivative (release 3.0) that of `signoff/rsmp8.toml`. The runs on
+`signoff/rsmp_pair.toml`, `signoff/rsmp_fast_pair.toml` and
+`signoff/rsmp8_pair.toml` end in `SIGNOFF PARTIAL` by design.
 
 ## Repository
 
@@ -729,7 +793,7 @@ locked limits. The runs on
 | `eco/` | Patches of releases 1.1 and 1.3 to a copy of the frozen sources, their design descriptions, the registers that 1.1 changes, the spare mapping and the clock moves of 1.3 |
 | `pair/` | The two-copy assembly's RTL and design description |
 | `fast/` | Design descriptions of the 1.2288 GHz grade and its pair |
-| `rsmp8/` | The eight-tap derivative's patch, design description and planted faults |
+| `rsmp8/` | The eight-tap derivative's patch, design descriptions of the derivative and its pair, and planted faults |
 | `doc/` | Specification (`plan.rst`), interface and registers (`interface.rst`), floorplan, coefficients, integration notes, review findings |
 | `rtl/`, `macros/` | RTL, one module per file, and the bank SRAM's simulation model |
 | `model/`, `tb/` | Bit-exact reference model and the self-checking testbench |
