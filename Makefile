@@ -1008,9 +1008,9 @@ drc-draws-only:
 
 # Whole-die deck coverage of the derivative (21 x 10 windows of 9.645 x 9.207 um). The draw favours
 # windows with many cells, so the seeds were chosen from the window clips of started draws, each
-# stopped once its clips stood, and with the whole run's own draw they take in every window that
-# those draws reached.
-RSMP8_DIE_SEEDS := 6 10 11 15 32 41 47 50 51 65 69 73 74 76 77 84 85 88 89 108 115 130 227 413
+# stopped once its clips stood, and with the whole run's own draw they take in every window of the
+# die.
+RSMP8_DIE_SEEDS := 6 10 11 15 32 41 47 50 51 65 69 73 74 76 77 84 85 88 89 108 115 130 227 413 5024
 RSMP8_GRID := --top rsmp --width $(RSMP8_DIE_WIDTH) --height $(RSMP8_DIE_HEIGHT) --columns 21 --rows 10
 .PHONY: rsmp8-die-drc-only rsmp8-die-windows-only
 rsmp8-die-drc-only:
