@@ -59,14 +59,14 @@ The seeds were therefore chosen from the clips of started draws. Each draw
 was started, stopped once its window clips stood, and its windows were
 listed with ``scripts/drc_windows.py --clips-only``, on up to four seeds
 side by side (seeds 1 to 90, 97 to 233, 401 to 436, 601 to 658, 1201 to
-1206, 2401 to 2416 and 3401 to 3540), 483 seeds in all. The search was
-paused whenever memory ran short and stopped for the release.
-Nineteen seeds were first taken greedily from seeds 1 to 90, and five more
-(108, 115, 130, 227 and 413) each for a window that those left. The
-Makefile names the 24 (``RSMP8_DIE_SEEDS``), and ``make
+1206, 2401 to 2416, 3401 to 3540 and, on ten at once, 5001 to 5050), 533
+seeds in all. The search was paused whenever memory ran short.
+Nineteen seeds were first taken greedily from seeds 1 to 90, and six more
+(108, 115, 130, 227, 413 and 5024) each for a window that those left. The
+Makefile names the 25 (``RSMP8_DIE_SEEDS``), and ``make
 rsmp8-die-drc-only`` ran them as whole draws, up to five side by side on 2
 threads each. ``make rsmp8-die-windows-only`` lists the windows that the
-release run's own draw (the same draw as this run's) and the 24 took in::
+release run's own draw (the same draw as this run's) and the 25 took in::
 
     rsmp8 (drc pass, 0 judged markers): c9r0, c12r0, c15r0, c2r1, c5r1, c9r1, c13r1, c19r1, c1r2, c11r2, c19r2, c3r3, c6r3, c7r3, c12r3, c13r3, c19r3, c20r3, c0r4, c4r4, c9r4, c11r4, c1r5, c3r5, c4r5, c9r5, c12r5, c20r5, c1r6, c4r6, c5r6, c6r6, c7r6, c8r7, c11r7, c13r7, c17r7, c0r8, c4r8, c17r8, c18r8, c15r9
     rsmp8-drc-6 (drc pass, 0 judged markers): c6r0, c8r0, c10r0, c14r0, c3r1, c7r1, c12r1, c13r1, c15r1, c17r1, c20r1, c5r2, c8r2, c12r2, c5r3, c8r3, c18r3, c3r4, c4r4, c7r4, c11r4, c1r5, c3r5, c7r5, c8r5, c11r5, c13r5, c17r5, c0r6, c1r6, c2r6, c12r6, c19r6, c2r7, c9r7, c12r7, c13r7, c17r7, c3r8, c4r8, c8r8, c0r9
@@ -93,15 +93,19 @@ release run's own draw (the same draw as this run's) and the 24 took in::
     rsmp8-drc-130 (drc pass, 0 judged markers): c5r0, c9r0, c11r0, c12r0, c20r0, c2r1, c7r1, c8r1, c9r1, c0r2, c12r2, c1r3, c2r3, c13r3, c15r3, c4r4, c5r4, c10r4, c13r4, c16r4, c18r4, c0r5, c1r5, c5r5, c18r5, c3r6, c20r6, c0r7, c1r7, c2r7, c3r7, c4r7, c6r7, c8r7, c14r7, c20r7, c3r8, c4r8, c7r8, c11r8, c7r9, c15r9
     rsmp8-drc-227 (drc pass, 0 judged markers): c6r0, c9r0, c15r0, c0r1, c1r1, c10r1, c17r1, c19r1, c0r2, c3r2, c4r2, c6r2, c10r2, c13r2, c16r2, c1r3, c2r3, c4r3, c8r3, c12r3, c17r3, c2r4, c4r4, c6r4, c10r4, c13r4, c0r5, c2r5, c4r5, c9r5, c17r5, c17r6, c18r6, c19r6, c2r7, c4r7, c9r7, c11r7, c15r7, c8r8, c8r9, c11r9
     rsmp8-drc-413 (drc pass, 0 judged markers): c5r0, c10r0, c5r1, c7r1, c17r1, c1r2, c5r2, c7r2, c14r2, c3r3, c4r3, c5r3, c6r3, c9r3, c12r3, c14r3, c10r4, c15r4, c17r4, c18r4, c4r5, c8r5, c11r5, c13r5, c15r5, c18r5, c19r5, c16r6, c20r6, c3r7, c11r7, c19r7, c20r7, c1r8, c2r8, c3r8, c7r8, c8r8, c12r8, c5r9, c15r9, c16r9
-    drc_windows: 209 of 210 windows of interest checked in 25 runs
-    drc_windows: never checked: c20r2
+    rsmp8-drc-5024 (drc pass, 0 judged markers): c5r0, c9r0, c11r0, c13r0, c6r1, c9r1, c19r1, c7r2, c11r2, c12r2, c19r2, c20r2, c4r3, c5r3, c8r3, c12r3, c1r4, c8r4, c9r4, c10r4, c16r4, c19r4, c1r5, c7r5, c9r5, c13r5, c15r5, c16r5, c18r5, c19r5, c5r6, c15r6, c18r6, c0r7, c8r7, c6r8, c7r8, c11r8, c13r8, c9r9, c13r9, c17r9
+    drc_windows: 210 of 210 windows of interest checked in 26 runs
+    drc_windows: never checked: none
+    drc_windows: every window of interest checked, with no judged marker
 
-No draw left a judged marker. Window c20r2 (192.9 to 202.6 um by 18.4 to
-27.6 um) came up in none of the started draws. It lies at the east end of
-the SRAM band, where the fourth SRAM column ends at x = 195.372 um, and
-holds one logic cell among its fill, so the draw gives it very little
-weight. It stays open. The listing fails on it, as it must, and it was
-seen to fail on a run with a missing report (the release run had emptied
+No draw left a judged marker, and every window of the die was checked.
+Window c20r2 (192.9 to 202.6 um by 18.4 to 27.6 um) came last: it came up
+in none of the first 483 started draws, and then at seeds 5024 and 5038. It
+lies at the east end of the SRAM band, where the fourth SRAM column ends at
+x = 195.372 um, and holds one logic cell among its fill, so the draw gives
+it very little weight. Seed 5038 ran beside 5024 as a spare draw, with no
+marker, and is not named. With 24 seeds, before 5024, the listing failed
+on it as it must. It was also seen to fail on a run with a missing report (the release run had emptied
 ``build/signoff/rsmp8``) and on a copy of a draw's report with three
 judged markers (``drc_windows: FAIL ... drc fail, 3 judged markers``).
 
