@@ -200,7 +200,9 @@ caught (run 029, commit `96a6d39`, on the layout of run 028). The release
 run on the release commit `714b42c` gave **SIGNOFF PASS** with 31 checks passed, the lock and all 16 planted faults among them, and nothing pending (run 032). The table's
 figures are those of run 029 and its own checks, recorded in
 `runs/signoff.csv` under `rsmp8`, and the rows marked "pair" come from the
-assembled pair `rsmp8_pair` (run 030). `make signoff` on a fresh clone of
+assembled pair `rsmp8_pair` (run 030). The rows marked "own check" ran on
+the layout of runs 028 and 029 (commit `c1e0784` for the hold classes) and
+again in the fresh clone of run 032, with the same figures. `make signoff` on a fresh clone of
 `714b42c` with an empty `build/` rebuilt every level, the pairs included, to
 final DEFs equal byte for byte to the working build's, passed every whole
 run, and repeated the figures of this README (run 032). Its line of the
@@ -232,7 +234,7 @@ the same clone.
 | Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 029 |
 | Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 029 |
 | Liberty views against the extracted block (SS / TT / FF) | within 5 ps | 0.72 / 0.65 / 0.47 ps | own check (`make rsmp8-check-views-only`) |
-| Hand-off set | built, with checksums | GDS, LEF, Liberty at SS, TT and FF, netlist, DEF, SPEF, SDC of both modes, chain view, `MANIFEST` | `make rsmp8-handoff` |
+| Hand-off set | built, with checksums | GDS, LEF, Liberty at SS, TT and FF, netlist, DEF, SPEF, SDC of both modes, chain view, `MANIFEST` | `make rsmp8-handoff` (commit `7cea825`, run 030; rebuilt in the fresh clone of run 032) |
 | Reset check, RTL and netlist, `CAPS` 0x0000_2008 | pass | 61 and 61 passed | own check (`make rsmp8-xprop-only`) |
 | Scan shift and order through the derivative's own chain view | pass | 69 passed, 16 chains | own check (`make rsmp8-scan-only`) |
 | Two-copy timing bus on the assembled pair, setup / hold at SS (views / flat) | >= 0 | +437.7 / +438.2 ps, +177.2 / +177.2 ps | own check (`make rsmp8-pair-timing-only`), run 030 |
