@@ -8,6 +8,9 @@ DESIGN := rsmp
 BUILD := build/$(DESIGN)
 THREADS := 8
 SIGNOFF_JOBS := 4
+# Whole sign-off runs and the pairs' checks take most of the machine's memory, so they run one at a
+# time under this lock wherever make runs them side by side
+HEAVY = mkdir -p build && flock build/.heavy.lock
 TAPS :=
 
 include tools/tools.mk
@@ -250,7 +253,7 @@ layout-timing: final
 # first, because the planted faults of the sign-off run time them. make signoff signs off the
 # current release, 1.3, further below.
 signoff-base: views
-	signoff run signoff/rsmp.toml $(WHOLE_JOBS)
+	$(HEAVY) signoff run signoff/rsmp.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory clock-report-only CLOCK_STAGE=final
 	@$(MAKE) --no-print-directory check-size check-views pair-timing-only xprop
 	@$(MAKE) --no-print-directory scan SCAN_STAGE=final
@@ -452,7 +455,7 @@ eco-handoff: eco-views
 # Whole sign-off of release 1.1 and its own checks
 .PHONY: signoff-eco
 signoff-eco: eco-views
-	signoff run signoff/rsmp_eco.toml $(WHOLE_JOBS)
+	$(HEAVY) signoff run signoff/rsmp_eco.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory eco-clock-report-only eco-check-size-only eco-check-views-only eco-xprop-only \
 	  eco-scan-only pair-test
 
@@ -508,7 +511,7 @@ PAIR_JOBS := 7
 pair-checks: pair
 	@$(MAKE) --no-print-directory pair-checks-only
 pair-checks-only:
-	signoff run $(PAIR_CONFIG) --only $(PAIR_CHECKS) --out build/signoff/$(PAIR_NAME) -j $(PAIR_JOBS) $(PAIR_RECORD)
+	$(HEAVY) signoff run $(PAIR_CONFIG) --only $(PAIR_CHECKS) --out build/signoff/$(PAIR_NAME) -j $(PAIR_JOBS) $(PAIR_RECORD)
 
 # Further draws of the deck's windows, side by side, and the seam windows that all draws checked
 pair-drc-seeds: pair
@@ -679,7 +682,7 @@ metal-windows-only:
 # checks, and the project's own checks. The pair's checks take the block's report of the run before.
 .PHONY: signoff-metal
 signoff-metal: metal-views pair
-	signoff run signoff/rsmp_metal.toml $(WHOLE_JOBS)
+	$(HEAVY) signoff run signoff/rsmp_metal.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory pair-checks-only
 	@$(MAKE) --no-print-directory metal-pictures-only
 	@$(MAKE) --no-print-directory metal-clock-report-only metal-check-size-only metal-check-views-only \
@@ -831,7 +834,7 @@ fast-function-checks: fast-sources
 # check takes release 1.0's routed layout.
 .PHONY: signoff-fast
 signoff-fast: fast-pair final
-	signoff run signoff/rsmp_fast.toml $(WHOLE_JOBS)
+	$(HEAVY) signoff run signoff/rsmp_fast.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory fast-pair-checks-only
 	@$(MAKE) --no-print-directory fast-clock-report-only fast-check-size-only fast-check-views-only \
 	  fast-pair-timing-only fast-xprop-only fast-scan-only fast-pair-test fast-path-classes-only
@@ -994,6 +997,173 @@ rsmp8-pair-test: rsmp8-sources
 rsmp8-function-checks: rsmp8-sources
 	signoff run signoff/rsmp8.toml --only lock,design,bench,coverage,mutants --out build/signoff/rsmp8-function -j $(SIGNOFF_JOBS)
 
+# Release 4.0: the low-power mask set rsmp_lp of the base grade, whose SRAM clock pins are gated by
+# need. It is built from a copy of the frozen sources with the patch of release 1.1 and its own RTL
+# patch after it, on release 1.0's pins, SRAM positions and straps by query, with the base's
+# constraints and the layout settings of flow/lp/ beside the base's.
+LP_BUILD := build/rsmp_lp
+LP_SOURCES := $(LP_BUILD)/src
+LP_PATCHES := $(ECO_PATCH) lp/sram_clock_gates.patch
+LP_DESIGN := lp/rsmp_lp.json
+LP_FLOORPLAN_TABLE := $(LP_BUILD)/floorplan/base_floorplan.tcl
+LP_FLOW_INPUTS := flow/lp/settings.tcl flow/fast/floorplan_query.tcl scripts/floorplan_query.py $(GRADE_BASE_FLOORPLAN) \
+  lp/sram_clock_aims.tcl
+LP_SOURCES_KEY = $(call content_key,$(LP_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f),)
+LP_MAKE := $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN) \
+  FLOORPLAN_SCRIPT=flow/lp/floorplan.tcl PLACE_SCRIPT=flow/lp/place.tcl CTS_SCRIPT=flow/lp/cts.tcl \
+  ROUTE_SCRIPT=flow/lp/route.tcl GRADE_INPUTS="$(LP_FLOW_INPUTS)" GRADE_FLOORPLAN_TABLE=$(LP_FLOORPLAN_TABLE) \
+  FLOORPLAN_PREPARE='python3 scripts/floorplan_query.py $(GRADE_BASE_FLOORPLAN) fakeregfile_32x46 $(LP_FLOORPLAN_TABLE)' \
+  SIGNOFF_CONFIG=signoff/rsmp_lp.toml SIGNOFF_LIMITS=signoff/rsmp_lp.limits.toml EXTRACT_DIR=build/signoff/extract_lp \
+  GDS_MERGE_OPTIONS=--black-box-pins
+
+.PHONY: lp-sources lp-sources-stage lp-synth
+lp-sources:
+	@$(MAKE) --no-print-directory lp-sources-stage
+lp-sources-stage: $(LP_SOURCES)/key-$(LP_SOURCES_KEY)
+$(LP_SOURCES)/key-%:
+	rm -rf $(LP_SOURCES)
+	mkdir -p $(LP_SOURCES)
+	cp -r $(ECO_COPIED) $(LP_SOURCES)/
+	for patch in $(LP_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(LP_SOURCES) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Synthesis of the mask set
+lp-synth: lp-sources
+	@$(LP_MAKE) synth-stage
+
+# Floorplan on release 1.0's pins, SRAM positions and straps, and placement with the spare clusters
+# and the SRAM clock gates beside their pins
+.PHONY: lp-floorplan lp-place lp-equivalence lp-early
+lp-floorplan: lp-synth floorplan
+	@$(LP_MAKE) floorplan-stage
+lp-place: lp-floorplan
+	@$(LP_MAKE) place-stage
+
+# Equivalence of the mask set's placed netlist with its sources, and its early sign-off
+lp-equivalence: lp-place
+	@$(LP_MAKE) equivalence-stage
+lp-early: lp-place
+	signoff run signoff/rsmp_lp.toml --early $(LP_BUILD)/place/rsmp.def -j $(SIGNOFF_JOBS)
+
+# Clock trees, routing and the final database, GDS and picture of the mask set
+.PHONY: lp-cts lp-route lp-final
+lp-cts: lp-place
+	@$(LP_MAKE) cts-stage
+lp-route: lp-cts
+	@$(LP_MAKE) route-stage
+lp-final: lp-route
+	@$(LP_MAKE) final-stage
+
+# Arrivals of release 1.1 at its SRAM clock pins at SS, with its sign-off extraction: the aims of the
+# mask set's SRAM clock gates. lp/sram_clock_aims.tcl is generated by this target and committed.
+.PHONY: lp-sram-aims lp-sram-clocks-only
+lp-sram-aims: eco-views
+	SRAM_DEF=$(ECO_BUILD)/final/rsmp.def SRAM_SPEF=build/signoff/extract_eco/parasitics/SS.spef SRAM_CORNER=SS \
+	  SRAM_WRITE_AIMS=lp/sram_clock_aims.tcl openroad -no_splash -exit scripts/sram_clocks.tcl 2>&1 \
+	  | tee $(ECO_BUILD)/final/sram_clocks.log
+
+# Each SRAM clock pin of the mask set against release 1.1's arrival at SS (within 10 ps), and its
+# clock slew at TT (under 60 ps), with the sign-off extraction
+lp-sram-clocks-only:
+	SRAM_DEF=$(LP_BUILD)/final/rsmp.def SRAM_SPEF=build/signoff/extract_lp/parasitics/SS.spef SRAM_CORNER=SS \
+	  SRAM_AIMS=lp/sram_clock_aims.tcl SRAM_TOLERANCE=10 openroad -no_splash -exit scripts/sram_clocks.tcl 2>&1 \
+	  | tee $(LP_BUILD)/final/sram_clocks_SS.log
+	SRAM_DEF=$(LP_BUILD)/final/rsmp.def SRAM_SPEF=build/signoff/extract_lp/parasitics/TT.spef SRAM_CORNER=TT \
+	  SRAM_SLEW_LIMIT=60 openroad -no_splash -exit scripts/sram_clocks.tcl 2>&1 | tee $(LP_BUILD)/final/sram_clocks_TT.log
+
+# Worst setup path of each class at SS and worst hold path of each class at FF, the SRAM read into the
+# accumulator and the SRAM input hold among them: at placement (estimated wires, ideal clocks), after
+# the clock trees (estimated wires, built trees) and at sign-off (sign-off extraction)
+.PHONY: lp-path-classes-only
+lp-path-classes-only:
+	for stage in place cts; do \
+	  CLASS_DEF=$(LP_BUILD)/$$stage/rsmp.def CLASS_CLOCKS=$$stage openroad -threads 4 -no_splash -exit \
+	    scripts/path_classes.tcl 2>&1 | tee $(LP_BUILD)/$$stage/path_classes.log || exit 1; \
+	  CLASS_DEF=$(LP_BUILD)/$$stage/rsmp.def CLASS_CLOCKS=$$stage CLASS_DELAY=min CLASS_CORNER=FF openroad -threads 4 \
+	    -no_splash -exit scripts/path_classes.tcl 2>&1 | tee $(LP_BUILD)/$$stage/hold_classes.log || exit 1; \
+	done
+	CLASS_DEF=$(LP_BUILD)/final/rsmp.def CLASS_SPEF=build/signoff/extract_lp/parasitics/SS.spef \
+	  openroad -threads 4 -no_splash -exit scripts/path_classes.tcl 2>&1 | tee $(LP_BUILD)/final/path_classes.log
+	CLASS_DEF=$(LP_BUILD)/final/rsmp.def CLASS_SPEF=build/signoff/extract_lp/parasitics/FF.spef CLASS_DELAY=min \
+	  CLASS_CORNER=FF openroad -threads 4 -no_splash -exit scripts/path_classes.tcl 2>&1 \
+	  | tee $(LP_BUILD)/final/hold_classes.log
+
+# Floorplan and scan targets of the mask set's placed design
+.PHONY: lp-check-floorplan lp-check-floorplan-only
+lp-check-floorplan: lp-place
+	@$(MAKE) --no-print-directory lp-check-floorplan-only
+lp-check-floorplan-only:
+	@CHECK_SPARES='spare_*' $(LP_MAKE) check-floorplan-only
+
+# Sign-off extraction, views at SS, TT and FF, and the hand-off set with its manifest
+.PHONY: lp-extract lp-views lp-handoff lp-handoff-only lp-layout-timing
+lp-extract: lp-final
+	@$(LP_MAKE) extract-stage
+lp-views: lp-extract
+	@$(LP_MAKE) views-stage
+lp-handoff: lp-views
+	@$(MAKE) --no-print-directory lp-handoff-only
+lp-handoff-only:
+	@$(LP_MAKE) handoff-only
+
+# Timing checks of the mask set's layout between runs
+lp-layout-timing: lp-final
+	signoff run signoff/rsmp_lp.toml --only slack,electrical,clocks --out build/signoff/lp-layout-timing -j 4
+
+# Pair of the mask set: two copies abutted, from its hand-off, on the grade's seam grid
+LP_PAIR_BUILD := build/rsmp_lp_pair
+LP_PAIR_SEEDS := 2 3 4 5 8 9 10 11 17
+LP_PAIR_MAKE := $(MAKE) --no-print-directory PAIR_BUILD=$(LP_PAIR_BUILD) PAIR_BLOCK=$(LP_BUILD)/handoff \
+  PAIR_NAME=rsmp_lp_pair PAIR_SEEDS="$(LP_PAIR_SEEDS)" PAIR_SEED_JOBS=5
+.PHONY: lp-pair lp-pair-stage lp-pair-checks-only lp-pair-drc-seeds-only lp-pair-seam-only
+lp-pair: lp-handoff
+	@$(MAKE) --no-print-directory lp-pair-stage
+lp-pair-stage:
+	@$(LP_PAIR_MAKE) pair-stage
+lp-pair-checks-only:
+	@$(LP_PAIR_MAKE) pair-checks-only
+lp-pair-drc-seeds-only:
+	@$(LP_PAIR_MAKE) pair-drc-seeds-only
+lp-pair-seam-only:
+	@$(LP_PAIR_MAKE) pair-seam-only
+
+# Own checks of the mask set, each on the files in build/ as they stand. A clock leaf or a clock
+# gate's net may carry at most 20 sinks and 20 fF of pins and wire, as in releases 2.0 and 3.0; the
+# net of an SRAM clock gate holds one 25 fF SRAM pin alone and is left out of that cap.
+.PHONY: lp-clock-report-only lp-check-size-only lp-check-views-only lp-pair-timing-only \
+  lp-xprop lp-xprop-only lp-scan-only lp-pair-test lp-function-checks lp-bench-only
+lp-clock-report-only:
+	CLOCK_LEAF_SINKS=20 CLOCK_LEAF_LOAD=20 CLOCK_GATE_LEAVES=1 CLOCK_SPARES='spare_*' \
+	  $(LP_MAKE) clock-report-only CLOCK_STAGE=final
+lp-check-size-only:
+	SIZE_UTILIZATION=53.0 SIZE_UTILIZATION_TOLERANCE=1.0 $(LP_MAKE) check-size-only
+lp-check-views-only:
+	@$(LP_MAKE) check-views-only
+lp-pair-timing-only:
+	@$(LP_MAKE) pair-timing-only PAIR_NETLIST=$(LP_PAIR_BUILD)/layout/rsmp_pair.v PAIR_SPEF=$(LP_PAIR_BUILD)/layout/rsmp_pair.spef
+lp-xprop: lp-synth
+	@$(MAKE) --no-print-directory lp-xprop-only
+lp-xprop-only:
+	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 $(LP_SOURCES)/tests/xprop/run.sh --source $(LP_SOURCES) \
+	  --netlist $(LP_BUILD)/synth/rsmp.v --work $(LP_BUILD)/tests/xprop
+lp-scan-only:
+	@$(LP_MAKE) scan-only SCAN_STAGE=final SCAN_RECORD=$(LP_BUILD)/place/place.log SCAN_SPARES='--spares spare_'
+lp-pair-test: lp-sources
+	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 tests/pair/run.sh --source $(LP_SOURCES) --work $(LP_BUILD)/tests/pair
+
+# Locked testbench of release 1.1 on the mask set, coverage and mutants
+lp-function-checks: lp-sources
+	signoff run signoff/rsmp_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/lp-function -j $(SIGNOFF_JOBS)
+
+# One run of the locked testbench on the mask set's sources in the simulator, for the planted faults
+# of the SRAM clock gates: LP_TEST names the run
+LP_TEST := schedules
+lp-bench-only: lp-sources
+	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 lp/bench.sh --source $(LP_SOURCES) --test $(LP_TEST) \
+	  --work $(LP_BUILD)/tests/bench_$(LP_TEST)
+
 # Deck draws of a layout beyond its whole run's own, side by side: DRAW_CONFIG with each seed of
 # DRAW_SEEDS, into build/signoff/DRAW_NAME-drc-SEED. A draw depends on the seed, the window grid and
 # the layout's content, so seeds are chosen on the layout that they check.
@@ -1040,11 +1210,31 @@ fast-die-windows-only:
 # and the frozen check takes release 1.0's routed layout.
 .PHONY: signoff-rsmp8
 signoff-rsmp8: rsmp8-pair final
-	signoff run signoff/rsmp8.toml $(WHOLE_JOBS)
+	$(HEAVY) signoff run signoff/rsmp8.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory rsmp8-pair-checks-only
 	@$(MAKE) --no-print-directory rsmp8-clock-report-only rsmp8-check-size-only rsmp8-check-views-only \
 	  rsmp8-pair-timing-only rsmp8-xprop-only rsmp8-scan-only rsmp8-pair-test rsmp8-path-classes-only \
 	  rsmp8-hold-classes-only
+
+# Whole-die deck coverage of the mask set (22 x 10 windows of 9.585 um), from its whole run's draw and
+# the draws of these seeds
+LP_DIE_SEEDS :=
+.PHONY: lp-die-drc-only lp-die-windows-only
+lp-die-drc-only:
+	@$(MAKE) --no-print-directory drc-draws-only DRAW_CONFIG=signoff/rsmp_lp.toml DRAW_NAME=rsmp_lp DRAW_SEEDS="$(LP_DIE_SEEDS)"
+lp-die-windows-only:
+	$(PYTHON_EXE) scripts/drc_windows.py $(BASE_GRID) build/signoff/rsmp_lp \
+	  $(foreach seed,$(LP_DIE_SEEDS),build/signoff/rsmp_lp-drc-$(seed)) | tee $(LP_BUILD)/die_windows.txt
+
+# Whole sign-off of the mask set, its pair with its checks, and the own checks of the mask set. The
+# pair's checks take the mask set's report of the run before, and the frozen check takes release
+# 1.0's routed layout.
+.PHONY: signoff-lp
+signoff-lp: lp-pair final
+	$(HEAVY) signoff run signoff/rsmp_lp.toml $(WHOLE_JOBS)
+	@$(MAKE) --no-print-directory lp-pair-checks-only
+	@$(MAKE) --no-print-directory lp-clock-report-only lp-check-size-only lp-check-views-only \
+	  lp-pair-timing-only lp-xprop-only lp-scan-only lp-pair-test lp-path-classes-only lp-sram-clocks-only
 
 # Clock gate nets of the released layouts counted as clock-tree leaves, at TT (level, layout,
 # extraction, SDC). The nets over 20 sinks are listed and not judged, because these layouts stay

@@ -44,15 +44,16 @@ run_check() {
   } | print_locked
 }
 
-# Copy and patch the sources of releases 1.1, 1.3, 2.0 and 3.0 before the lanes start. Checks in two
+# Copy and patch the sources of releases 1.1, 1.3, 2.0, 3.0 and 4.0 before the lanes start. Checks in two
 # lanes read the copies of the later releases, and two lanes must never build the same copy at once.
 lane=sources
 lane_threads=2
-run_check sources "patches of releases 1.1, 1.3, 2.0 and 3.0 on copies of the sources" eco-sources metal-sources \
-  fast-sources rsmp8-sources
+run_check sources "patches of releases 1.1, 1.3, 2.0, 3.0 and 4.0 on copies of the sources" eco-sources \
+  metal-sources fast-sources rsmp8-sources lp-sources
 
-# Layout of release 1.0, of the 1.2288 GHz grade and of the eight-tap derivative. The grade's
-# floorplan starts from the base's, so the flows run in one lane. Their checks then run side by side,
+# Layout of release 1.0, of the 1.2288 GHz grade, of the eight-tap derivative and of the low-power
+# mask set. The grade's and the mask set's floorplans start from the base's, so the flows run in one
+# lane. Their checks then run side by side,
 # each reading its own stage folders. The flows run on the 8 threads of the release build, since
 # placement differs with the thread count.
 layout_lane() {
@@ -61,6 +62,7 @@ layout_lane() {
   run_check place "synthesis, floorplan and placement" place
   run_check fast-place "synthesis, floorplan and placement of the 1.2288 GHz grade" fast-place
   run_check rsmp8-place "synthesis, floorplan and placement of the eight-tap derivative" rsmp8-place
+  run_check lp-place "synthesis, floorplan and placement of the low-power mask set" lp-place
 
   base_layout_lane &
   local base_pid=$!
@@ -83,7 +85,8 @@ base_layout_lane() {
   run_check xprop "four-state reset check" xprop
 }
 
-# Checks of the grade's and the derivative's placements, synthesized netlists and sources
+# Checks of the grade's, the derivative's and the mask set's placements, synthesized netlists and
+# sources
 grade_layout_lane() {
   lane=grade
   lane_threads=3
@@ -97,10 +100,15 @@ grade_layout_lane() {
   run_check rsmp8-check-floorplan "floorplan and scan targets of the derivative" rsmp8-check-floorplan
   run_check rsmp8-xprop "four-state reset check of the derivative" rsmp8-xprop
   run_check rsmp8-pair-test "two-copy testbench at TAPS 8" rsmp8-pair-test
+  run_check lp-equivalence "equivalence of the mask set's placed netlist" lp-equivalence
+  run_check lp-early "early sign-off of the mask set's placed design" lp-early
+  run_check lp-check-floorplan "floorplan and scan targets of the mask set" lp-check-floorplan
+  run_check lp-xprop "four-state reset check of the mask set" lp-xprop
+  run_check lp-pair-test "two-copy testbench on the mask set's sources" lp-pair-test
 }
 
-# Testbench, coverage and mutants of releases 1.0 and 1.1, and the reset checks and two-copy
-# testbench of the later releases
+# Testbench, coverage and mutants of releases 1.0, 1.1 and 4.0, and the reset checks and two-copy
+# testbench of release 1.3
 first_bench_lane() {
   lane=bench1
   lane_threads=4
@@ -109,6 +117,7 @@ first_bench_lane() {
   run_check eco-xprop "four-state reset check of release 1.1" eco-xprop
   run_check metal-xprop "four-state reset check of release 1.3" metal-xprop
   run_check metal-pair-test "two-copy testbench on the sources of release 1.3" metal-pair-test
+  run_check lp-function-checks "testbench, coverage, mutants and limits of the low-power mask set" lp-function-checks
 }
 
 # Testbench, coverage and mutants of the grade, of release 1.3 and of the derivative

@@ -27,6 +27,14 @@ if {$spef_file ne ""} {
   set_propagated_clock [all_clocks]
   read_spef $spef_file
   puts "classes: $def_file with $spef_file, propagated clocks, $check at $corner"
+} elseif {[info exists env(CLASS_CLOCKS)] && $env(CLASS_CLOCKS) eq "cts"} {
+  set ::clock_tree_built 1
+  read_sdc $env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  source $env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "classes: $def_file with wires estimated from placement, built trees, $check at $corner"
 } else {
   read_sdc $env(FUNC_SDC)
   source $env(PLATFORM_DIR)/setRC.tcl
