@@ -1067,11 +1067,14 @@ lp-sram-aims: eco-views
 # Each SRAM clock pin of the mask set against release 1.1's arrival at SS (within 10 ps), and its
 # clock slew at TT (under 60 ps), with the sign-off extraction
 lp-sram-clocks-only:
+	status=0; \
 	SRAM_DEF=$(LP_BUILD)/final/rsmp.def SRAM_SPEF=build/signoff/extract_lp/parasitics/SS.spef SRAM_CORNER=SS \
 	  SRAM_AIMS=lp/sram_clock_aims.tcl SRAM_TOLERANCE=10 openroad -no_splash -exit scripts/sram_clocks.tcl 2>&1 \
-	  | tee $(LP_BUILD)/final/sram_clocks_SS.log
+	  | tee $(LP_BUILD)/final/sram_clocks_SS.log || status=1; \
 	SRAM_DEF=$(LP_BUILD)/final/rsmp.def SRAM_SPEF=build/signoff/extract_lp/parasitics/TT.spef SRAM_CORNER=TT \
-	  SRAM_SLEW_LIMIT=60 openroad -no_splash -exit scripts/sram_clocks.tcl 2>&1 | tee $(LP_BUILD)/final/sram_clocks_TT.log
+	  SRAM_SLEW_LIMIT=60 openroad -no_splash -exit scripts/sram_clocks.tcl 2>&1 \
+	  | tee $(LP_BUILD)/final/sram_clocks_TT.log || status=1; \
+	exit $$status
 
 # Worst setup path of each class at SS and worst hold path of each class at FF, the SRAM read into the
 # accumulator and the SRAM input hold among them: at placement (estimated wires, ideal clocks), after
@@ -1216,6 +1219,15 @@ signoff-rsmp8: rsmp8-pair final
 	  rsmp8-pair-timing-only rsmp8-xprop-only rsmp8-scan-only rsmp8-pair-test rsmp8-path-classes-only \
 	  rsmp8-hold-classes-only
 
+# SRAM clock gate monitor around the locked testbench, in the simulator: each SRAM clock pin must
+# pulse exactly in the cycles in which its bank needs the access
+.PHONY: lp-gate-bench lp-gate-bench-only
+lp-gate-bench: lp-sources
+	@$(MAKE) --no-print-directory lp-gate-bench-only
+lp-gate-bench-only:
+	SIMULATE=$(CURDIR)/tools/simulate.sh THREADS=2 lp/gate_bench.sh --source $(LP_SOURCES) \
+	  --work $(LP_BUILD)/tests/gate_bench
+
 # Whole-die deck coverage of the mask set (22 x 10 windows of 9.585 um), from its whole run's draw and
 # the draws of these seeds
 LP_DIE_SEEDS :=
@@ -1234,7 +1246,8 @@ signoff-lp: lp-pair final
 	$(HEAVY) signoff run signoff/rsmp_lp.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory lp-pair-checks-only
 	@$(MAKE) --no-print-directory lp-clock-report-only lp-check-size-only lp-check-views-only \
-	  lp-pair-timing-only lp-xprop-only lp-scan-only lp-pair-test lp-path-classes-only lp-sram-clocks-only
+	  lp-pair-timing-only lp-xprop-only lp-scan-only lp-pair-test lp-path-classes-only lp-sram-clocks-only \
+	  lp-gate-bench-only
 
 # Clock gate nets of the released layouts counted as clock-tree leaves, at TT (level, layout,
 # extraction, SDC). The nets over 20 sinks are listed and not judged, because these layouts stay

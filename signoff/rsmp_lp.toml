@@ -174,3 +174,21 @@ build = "make lp-sources"
 command = "make lp-bench-only LP_TEST=schedules"
 says = "bench: FAIL +test=schedules"
 needs = ["build/rsmp_lp/src/tb/rsmp_tb.sv"]
+
+# A gate that opens on a restart, or whose write compare leaves out the valid bit of the slot two
+# behind, changes no output in most runs; the gate monitor around the locked testbench catches both
+[[fault]]
+name = "read_gate_on_restart"
+patch = "lp/faults/read_gate_on_restart.patch"
+build = "make lp-sources"
+command = "make lp-gate-bench-only"
+says = "gate bench: FAIL +test=workload"
+needs = ["build/rsmp_lp/src/tb/rsmp_tb.sv"]
+
+[[fault]]
+name = "write_gate_without_second_valid"
+patch = "lp/faults/write_gate_without_second_valid.patch"
+build = "make lp-sources"
+command = "make lp-gate-bench-only"
+says = "gate bench: FAIL +test=workload"
+needs = ["build/rsmp_lp/src/tb/rsmp_tb.sv"]

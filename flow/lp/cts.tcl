@@ -155,9 +155,10 @@ proc pin_insertion {pin} {
 # the gate, whose arrival plus one loaded gate comes nearest the arrival that the gate's SRAM pin had
 # in release 1.1 (lp/sram_clock_aims.tcl), and size the gate to bring the pin nearest that arrival
 # with its slew under the limit at SS, which bounds the slew at TT. The nearest feeds by that score
-# are each tried with every size.
+# are each tried with every size. A net takes the gates of one bank at most, and a second and third
+# pass fit each gate again, because every gate that a pass hangs on a net slows the gates before it.
 set loaded_gate_delay 75.0
-set feed_trials 3
+set feed_trials 4
 set feeds {}
 foreach net [free_tree_nets $block sclk] {
   set driver [$net getFirstOutput]
@@ -165,8 +166,8 @@ foreach net [free_tree_nets $block sclk] {
   lassign [[$driver getInst] getLocation] x y
   lappend feeds [list $net $x $y [pin_insertion [get_pins [[$driver getInst] getName]/Y]]]
 }
+set gate_fits [dict create]
 foreach gate $sram_gates {
-  set gate_pin [$gate findITerm CLK]
   set out_net [[$gate findITerm GCLK] getNet]
   set sram_pin {}
   foreach iterm [$out_net getITerms] {
@@ -178,47 +179,71 @@ foreach gate $sram_gates {
   if {$sram_pin eq "" || ![dict exists $sram_clock_aims $aim_key]} {
     error "cts: [$gate getName] drives no SRAM clock pin with an aim"
   }
-  set aim [expr {[dict get $sram_clock_aims $aim_key] + $sram_gate_aim_offset}]
-  lassign [$gate getLocation] gate_x gate_y
-  set ranked {}
-  foreach feed $feeds {
-    lassign $feed net x y arrival
-    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
-    if {$distance > $sram_gate_reach} continue
-    lappend ranked [list $net [expr {abs($arrival + $loaded_gate_delay - $aim) + 0.5 * $distance}]]
-  }
-  if {![llength $ranked]} {
-    error "cts: no tree net within $sram_gate_reach um of [$gate getName]"
-  }
-  set ranked [lrange [lsort -real -index 1 $ranked] 0 [expr {$feed_trials - 1}]]
-  set sta_pin [get_pins $sram_pin]
-  set fit {}
-  foreach candidate $ranked {
-    set net [lindex $candidate 0]
-    $gate_pin connect $net
-    foreach size $sram_gate_sizes {
-      $gate swapMaster [[ord::get_db] findMaster $size]
-      estimate_parasitics -placement
-      set gap [expr {abs([pin_insertion $sta_pin] - $aim)}]
-      set slew [get_property $sta_pin slew_max_rise]
-      puts [format "cts: trial %s %s from %s, %.1f ps from the aim, slew %.1f ps" [$gate getName] $size [$net getName] \
-        $gap $slew]
-      if {$slew >= $sram_gate_slew_limit} continue
-      if {![llength $fit] || $gap < [lindex $fit 2]} {
-        set fit [list $net $size $gap $slew]
-      }
+  regexp {gen_bank\\?\[(\d+)\\?\]} [$gate getName] -> bank
+  dict set gate_fits [$gate getName] [list $sram_pin $aim_key $bank]
+}
+set feed_banks [dict create]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  foreach gate $sram_gates {
+    lassign [dict get $gate_fits [$gate getName]] sram_pin aim_key bank
+    set gate_pin [$gate findITerm CLK]
+    if {[$gate_pin getNet] ne "NULL"} {
+      set old_net [[$gate_pin getNet] getName]
+      dict set feed_banks $old_net [lsearch -all -inline -not -exact [dict get $feed_banks $old_net] $bank]
+      $gate_pin disconnect
     }
-    $gate_pin disconnect
+    set aim [expr {[dict get $sram_clock_aims $aim_key] + $sram_gate_aim_offset}]
+    lassign [$gate getLocation] gate_x gate_y
+    set ranked {}
+    foreach feed $feeds {
+      lassign $feed net x y arrival
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+      if {$distance > $sram_gate_reach} continue
+      if {[dict exists $feed_banks [$net getName]] &&
+          [llength [lsearch -all -inline -not -exact [dict get $feed_banks [$net getName]] $bank]] > 0} continue
+      lappend ranked [list $net [expr {abs($arrival + $loaded_gate_delay - $aim) + 0.5 * $distance}]]
+    }
+    if {![llength $ranked]} {
+      error "cts: no free tree net within $sram_gate_reach um of [$gate getName]"
+    }
+    set ranked [lrange [lsort -real -index 1 $ranked] 0 [expr {$feed_trials - 1}]]
+    set sta_pin [get_pins $sram_pin]
+    set fit {}
+    foreach candidate $ranked {
+      set net [lindex $candidate 0]
+      $gate_pin connect $net
+      foreach size $sram_gate_sizes {
+        $gate swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set gap [expr {abs([pin_insertion $sta_pin] - $aim)}]
+        set slew [get_property $sta_pin slew_max_rise]
+        if {$slew >= $sram_gate_slew_limit} continue
+        if {![llength $fit] || $gap < [lindex $fit 2]} {
+          set fit [list $net $size $gap $slew]
+        }
+      }
+      $gate_pin disconnect
+    }
+    if {![llength $fit]} {
+      error "cts: no feed and size of [$gate getName] keeps the slew at $sram_pin under $sram_gate_slew_limit ps"
+    }
+    lassign $fit net size gap slew
+    $gate_pin connect $net
+    $gate swapMaster [[ord::get_db] findMaster $size]
+    dict lappend feed_banks [$net getName] $bank
+    puts [format "cts: pass %d, %s a %s from %s, %.1f ps from the aim of %.1f ps at %s, slew %.1f ps" \
+      $pass [$gate getName] $size [$net getName] $gap $aim $aim_key $slew]
   }
-  if {![llength $fit]} {
-    error "cts: no feed and size of [$gate getName] keeps the slew at $sram_pin under $sram_gate_slew_limit ps"
-  }
-  lassign $fit net size gap slew
-  $gate_pin connect $net
-  $gate swapMaster [[ord::get_db] findMaster $size]
+}
+
+# Keep the gates from repair, and report each SRAM clock pin against its aim once every gate hangs
+# on its feed
+estimate_parasitics -placement
+foreach gate $sram_gates {
   $gate setDoNotTouch 1
-  puts [format "cts: %s a %s from %s, %.1f ps from the aim of %.1f ps at %s, slew %.1f ps" \
-    [$gate getName] $size [$net getName] $gap $aim $aim_key $slew]
+  lassign [dict get $gate_fits [$gate getName]] sram_pin aim_key bank
+  set aim [expr {[dict get $sram_clock_aims $aim_key] + $sram_gate_aim_offset}]
+  puts [format "cts: %s at %.1f ps, aim %.1f ps" $aim_key [pin_insertion [get_pins $sram_pin]] $aim]
 }
 
 # Legalize the new buffers
