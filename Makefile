@@ -1219,6 +1219,22 @@ signoff-rsmp8: rsmp8-pair final
 	  rsmp8-pair-timing-only rsmp8-xprop-only rsmp8-scan-only rsmp8-pair-test rsmp8-path-classes-only \
 	  rsmp8-hold-classes-only
 
+# Power of release 1.1 and of the mask set over the same windows of the locked testbench, one
+# configuration of signoff/power/ for each level and window, with that window's run as the workload
+POWER_LEVELS := eco lp
+POWER_WINDOWS := workload round_robin tone one_in_four
+POWER_RUNS := $(foreach level,$(POWER_LEVELS),$(foreach window,$(POWER_WINDOWS),$(level)-$(window)))
+POWER_JOBS := 2
+.PHONY: lp-power-runs lp-power-table-only
+lp-power-runs:
+	mkdir -p build/signoff
+	printf '%s\n' $(POWER_RUNS) | xargs -P $(POWER_JOBS) -n 1 sh -c \
+	  'signoff run signoff/power/$${1%%-*}_$${1#*-}.toml --only power --out build/signoff/power-$$1 -j 2 \
+	    > build/signoff/power-$$1.log 2>&1' sh; status=$$?; \
+	for run in $(POWER_RUNS); do tail -n 3 build/signoff/power-$$run.log; done; exit $$status
+lp-power-table-only:
+	$(PYTHON_EXE) scripts/power_table.py --out $(LP_BUILD)/power_table.txt
+
 # SRAM clock gate monitor around the locked testbench, in the simulator: each SRAM clock pin must
 # pulse exactly in the cycles in which its bank needs the access
 .PHONY: lp-gate-bench lp-gate-bench-only
@@ -1242,12 +1258,14 @@ lp-die-windows-only:
 # pair's checks take the mask set's report of the run before, and the frozen check takes release
 # 1.0's routed layout.
 .PHONY: signoff-lp
-signoff-lp: lp-pair final
+signoff-lp: lp-pair final eco-final
 	$(HEAVY) signoff run signoff/rsmp_lp.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory lp-pair-checks-only
 	@$(MAKE) --no-print-directory lp-clock-report-only lp-check-size-only lp-check-views-only \
 	  lp-pair-timing-only lp-xprop-only lp-scan-only lp-pair-test lp-path-classes-only lp-sram-clocks-only \
 	  lp-gate-bench-only
+	@$(MAKE) --no-print-directory lp-power-runs
+	@$(MAKE) --no-print-directory lp-power-table-only
 
 # Clock gate nets of the released layouts counted as clock-tree leaves, at TT (level, layout,
 # extraction, SDC). The nets over 20 sinks are listed and not judged, because these layouts stay
@@ -1266,23 +1284,34 @@ released-gate-leaves-only:
 	done; exit $$status
 
 # Every level from a clean checkout: releases 1.3, 1.1 and 1.0 of the base grade with the pair on
-# 1.3, the 1.2288 GHz grade with its pair, and the eight-tap derivative with its pair. Release 1.0's
-# layout comes first, since every level reads it, and the three lines of levels then run side by
-# side, each with its log in build/logs/ and its sign-off runs on 5 threads. The gate nets of the
-# released layouts are listed last.
-SIGNOFF_LINES := signoff-releases signoff-fast signoff-rsmp8
+# 1.3, the 1.2288 GHz grade with its pair, the eight-tap derivative with its pair, and the low-power
+# mask set with its pair. Release 1.0's and 1.1's layouts come first, since every level reads 1.0's
+# and the mask set's power table reads 1.1's. The four lines of levels then run side by side, each
+# with its log in build/logs/. Their whole sign-off runs and pair checks take the lock of HEAVY one
+# at a time, on 5 threads each, so that the machine's memory in use stays under three quarters of
+# its size. scripts/memory_watch.sh samples it from the start to the end and fails the target if
+# the peak reaches three quarters. The gate nets of the released layouts are listed last.
+SIGNOFF_LINES := signoff-releases signoff-fast signoff-rsmp8 signoff-lp
 WHOLE_JOBS :=
 .PHONY: signoff signoff-releases
 signoff:
-	@$(MAKE) --no-print-directory final
 	mkdir -p build/logs
-	status=0; pids=; for line in $(SIGNOFF_LINES); do \
-	  $(MAKE) --no-print-directory $$line WHOLE_JOBS='-j 5' PAIR_JOBS=5 > build/logs/$$line.log 2>&1 & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid || status=1; done; \
-	for line in $(SIGNOFF_LINES); do \
-	  echo "signoff: $$line, log build/logs/$$line.log"; grep -E '^SIGNOFF |FAIL' build/logs/$$line.log || true; \
-	done; exit $$status
-	@$(MAKE) --no-print-directory released-gate-leaves
+	rm -f build/logs/memory.stop
+	status=0; started=$$SECONDS; \
+	scripts/memory_watch.sh build/logs/memory.log build/logs/memory.stop > /dev/null & watcher=$$!; \
+	$(MAKE) --no-print-directory final eco-final || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  pids=; for line in $(SIGNOFF_LINES); do \
+	    $(MAKE) --no-print-directory $$line WHOLE_JOBS='-j 5' PAIR_JOBS=5 > build/logs/$$line.log 2>&1 & pids="$$pids $$!"; \
+	  done; for pid in $$pids; do wait $$pid || status=1; done; \
+	  for line in $(SIGNOFF_LINES); do \
+	    echo "signoff: $$line, log build/logs/$$line.log"; grep -E '^SIGNOFF |FAIL' build/logs/$$line.log || true; \
+	  done; \
+	fi; \
+	if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory released-gate-leaves || status=1; fi; \
+	touch build/logs/memory.stop; wait $$watcher || status=1; \
+	echo "signoff: ended after $$(( (SECONDS - started) / 60 )) min with status $$status"; \
+	cat build/logs/memory.log; exit $$status
 signoff-releases:
 	@$(MAKE) --no-print-directory signoff-metal
 	@$(MAKE) --no-print-directory signoff-eco

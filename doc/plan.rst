@@ -787,3 +787,100 @@ seeds 1 to 500 at ``TAPS`` = 8 and 23 at ``TAPS`` = 9, with 400 tries),
 which seed 1 does not meet. That miss is a limit of the locked testbench in
 every release.
 
+
+Low-power mask set (release 4.0)
+--------------------------------
+
+Release 1.1 clocks both pins of every bank SRAM on every ``sclk`` edge, and
+the SRAM's view charges each clock edge whatever its enables do. Release 4.0
+is a low-power mask set of the base grade, ``rsmp_lp``, whose SRAM clocks
+run only for the accesses that a slot needs. It has the function, registers,
+``CAPS`` value (0x0000_2009), pins, outline, SRAM positions, latency and
+modes of release 1.1 at 1.10592 GHz, and software can't tell the two apart.
+It lowers the typical draw, not the worst case: a full-rate schedule that
+repeats no tag within two slots costs what it costs on release 1.1.
+
+Gating by need
+~~~~~~~~~~~~~~
+
+Each bank gains two clock gates of the block's own kind
+(``rsmp_clock_gate``), one for each SRAM clock pin:
+
+================  =================================================================
+Gate              Opens in a cycle with
+================  =================================================================
+Read              A valid slot that does not restart and has no valid slot of its
+                  tag one or two ahead (the stage and the accumulator)
+Write             A valid accumulator whose tag no valid slot one or two behind
+                  holds (the stage and the bank's input)
+Both              ``scan_en`` high
+================  =================================================================
+
+A slot that shares its tag with a slot one or two ahead forwards from the
+accumulator or the write register, and a restart needs no old word, so the
+read is unused. A slot one or two behind with the same tag takes the word by
+forwarding and writes the channel's word later, so the write is unused. The
+tag registers hold their last value through idle cycles, so each compare
+includes its slot's valid bit. Without it, the last slot before a gap would
+lose its write. The forward selects, the accumulate loop and the latency of
+12 stay as they are, and the outputs stay bit-exact to the model.
+``lp/sram_clock_gates.patch`` holds the change, in ``rsmp_bank`` and in the
+SRAM wrapper, which takes a read clock and a write clock.
+
+Clock and timing
+~~~~~~~~~~~~~~~~
+
+A gate adds its own delay ahead of the SRAM's clock pin, and the paths that
+the SRAM's arrival sets are thin (SRAM read data into the accumulator at SS,
+SRAM inputs' hold at FF). Each gate therefore stands beside its SRAM pin and
+is fed from the ``sclk`` tree one gate delay earlier than that pin's arrival
+in release 1.1, and each SRAM clock pin keeps that arrival within 10 ps at SS.
+The gate is sized for a clock slew under 60 ps at TT.
+``lp/sram_clock_aims.tcl`` holds release 1.1's arrivals, measured by
+``scripts/sram_clocks.tcl`` on its routed layout with its sign-off
+extraction (``make lp-sram-aims``). The clock stage tries the nearest tree
+nets with each of the sizes ICGx1 to ICGx5 and keeps the pair that brings the
+pin nearest its aim, in three passes, with no net taking the gates of more
+than one bank. It aims 10 ps late, because the routed pins came out that much
+earlier than the stage's estimate. ``make lp-sram-clocks-only`` checks every
+pin on the routed layout at SS and TT. The insertion window of 250 to 350 ps
+and the skew of 80 ps hold for every sink, and the clock report counts the
+SRAM clock pins with the registers.
+
+Layout
+~~~~~~
+
+The floorplan, pins and supply straps are release 1.0's, by query, as the
+speed grade's are, and the outline, pins and pin order are held against
+release 1.0's routed layout. The scan chains keep their 16 ports and are
+stitched again on the mask set's own placement, so ``rsmp_lp`` has its own
+chain view. Utilization at placement stays at 53% within one point, and at
+most 28% of the cells are SLVT. The layout settings are in ``flow/lp/``.
+
+Power
+~~~~~
+
+Over the throughput window of the locked testbench's sustained workload
+(edges 1344 to 9344), about 45% of the slots have an unused read and as many
+an unused write, so gating saves about a fifth of the power of release 1.1,
+which the limits bound at 90.0 mW. Outside the workload the saving follows
+the schedule: none for channels taken in turn at full rate, most of the SRAM
+power for one channel or two alternating, and three quarters of it when one
+cycle in four carries a slot. The power table of ``make lp-power-table-only``
+measures both releases over the same windows (*Galop-RSMP integration
+notes*, section Release 4.0). Every SRAM figure rests on the kit's
+placeholder view of the SRAM, so the saving is an estimate.
+
+Sources and checks
+~~~~~~~~~~~~~~~~~~
+
+``make lp-sources`` builds ``build/rsmp_lp/src`` from the sources of
+release 1.1 with ``lp/sram_clock_gates.patch`` after it, and touches RTL
+files only. ``rtl/``, ``tb/``, ``tests/``, ``model/``, the released patches
+and the flows of releases 1.0 to 3.0 stay as released. The testbench of
+release 1.1 stays locked and judges ``rsmp_lp`` unchanged. It cannot see a
+gate that opens too often, since the outputs stay exact, so
+``lp/sram_gate_monitor.sv`` runs it unchanged and checks, in every cycle of
+every bank, that each SRAM clock pin pulses exactly when the bank's inputs
+need the access (``make lp-gate-bench-only``). The level is configured in
+``signoff/rsmp_lp.toml``, with its limits in ``signoff/rsmp_lp.limits.toml``.

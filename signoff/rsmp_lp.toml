@@ -77,7 +77,7 @@ needs = ["build/rsmp_lp/final/rsmp.def"]
 
 [[fault]]
 name = "crowded_gate_leaf"
-build = "python3 rsmp8/faults/join_gate_leaves.py build/rsmp_lp/final/rsmp.def"
+build = "python3 lp/faults/crowd_gate_net.py build/rsmp_lp/final/rsmp.def"
 command = "make lp-clock-report-only"
 says = "sinks, over the cap of 20"
 needs = ["build/rsmp_lp/final/rsmp.def"]
