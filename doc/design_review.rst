@@ -627,3 +627,134 @@ for the clock gate nets (runs 029 to 032).
      - CI's layout lane runs on 8 threads, and its second testbench lane
        on 3 to stay at 15.
      - CI on a clean clone (run 032)
+
+Review of the low-power mask set (release 4.0)
+----------------------------------------------
+
+Release 4.0 is the low-power mask set ``rsmp_lp`` of the base grade, whose
+bank SRAM clocks are gated by need (``doc/plan.rst``, section Low-power mask
+set). The plan was reviewed by reading, against the RTL of the banks, the
+locked testbench's workload, the SRAM's Liberty view and the sign-off
+command's power check, before work on it started. Two faults and three
+lesser points were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-33
+     - The saving depends on the schedule. Channels taken in turn at full
+       rate repeat no tag within two slots, so nothing is saved and a copy
+       still draws what release 1.1 draws. The draft set the target on the
+       testbench's mixed traffic alone, so a column's supply sized from its
+       figure would be about 0.3 A short.
+     - High
+     - The release lowers the typical draw, not the worst case. The power
+       table gives both releases over four windows, the integration notes
+       name release 1.1's current as the sizing figure, and on the tone and
+       the round robin ``rsmp_lp`` may cost at most 1% more than release
+       1.1.
+     - ``make lp-power-table-only`` (run 035: +0.21% on the tone, -6.13% on
+       the round robin), *Galop-RSMP integration notes*, section Release 4.0
+   * - DR-34
+     - The power check averages the whole run unless told otherwise. The
+       SRAM clocks of ``rsmp_lp`` stop during start-up and drain, and release
+       1.1's never do, so a comparison over whole runs reads about 79 mW
+       where full-rate traffic of the same mix draws about 84 mW.
+     - Medium
+     - The locked limits judge power over the workload's throughput window
+       (1216 to 8448 ns). Release 1.1 is measured over the same window, and
+       each window of the power table is a configuration of its own with its
+       run as the workload.
+     - Run 034 (87.66 mW against the goal of 90.0 mW), run 035
+   * - DR-35
+     - The tag registers hold their last value through idle cycles, so a
+       write gate that closes when "the slot behind holds the same tag"
+       drops the last write before a gap, and the channel's next slot reads
+       an older word.
+     - Medium
+     - Each compare includes its slot's valid bit, on the read side as on
+       the write side.
+     - Planted faults ``write_gate_without_valid`` and
+       ``read_gate_without_valid`` (caught by the locked testbench's
+       schedules run) and ``write_gate_without_second_valid`` (caught by
+       the gate monitor), run 034
+   * - DR-36
+     - A gate hung below the SRAM's present leaf buffer adds 70 to 80 ps at
+       SS and puts the SRAM clock pins at about 340 to 370 ps. SRAM read data
+       into the accumulator would then miss setup at SS and the SRAM inputs
+       would miss hold at FF, while the insertion window alone still passes.
+     - High
+     - Each gate stands beside its SRAM pin and is fed from the tree one
+       gate delay earlier, so each pin keeps release 1.1's arrival within 10
+       ps at SS, and its size keeps the clock slew under 60 ps at TT. The
+       SRAM read into the accumulator at SS and the SRAM input hold at FF
+       are reported at placement, after the clock trees and at sign-off.
+     - ``make lp-sram-clocks-only`` and ``make lp-path-classes-only`` (runs
+       033 and 034)
+   * - DR-37
+     - Lesser points:
+
+       - The draft kept the scan chains of release 1.1, but they are
+         stitched again in ``rsmp_lp``'s own placement.
+       - Every SRAM figure, the saving among them, rests on the kit's
+         placeholder view of the SRAM.
+     - Low
+     - - The mask set has its own chain order and chain view, in its
+         hand-off set.
+       - The plan and the integration notes call the saving an estimate.
+     - ``make lp-scan-only`` (run 034), ``make lp-handoff``
+
+Findings at the closure of the low-power mask set (release 4.0)
+---------------------------------------------------------------
+
+The rows below were found while the mask set was laid out, signed off and
+measured (runs 033 to 035).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-38
+     - The clock stage fitted each SRAM gate on its own, so a gate hung
+       later on the same tree net slowed the gates fitted before it, and the
+       routed pins came out about 10 ps earlier than the stage's estimate. On
+       the first layouts bank 4's pins arrived 17 to 25 ps after release
+       1.1's, and twelve pins 10 to 15 ps before.
+     - Medium
+     - Each net takes the gates of one bank at most, every gate is fitted
+       three times, and the stage aims 10 ps late. Every pin then lands
+       within 9.7 ps of release 1.1's arrival at SS.
+     - ``make lp-sram-clocks-only`` (run 033)
+   * - DR-39
+     - The locked testbench can't see a gate that opens when its bank needs
+       no access, since the outputs stay bit-exact. The sign-off mutant draw
+       kept "``!restart`` stuck at 1" in the read gate as a survivor, and the
+       sign-off command builds its mutants on a flattened copy in which the
+       bank's inputs have no names, so a monitor bench does not build there.
+     - Medium
+     - ``lp/sram_gate_monitor.sv`` runs the locked testbench unchanged and
+       checks each SRAM clock pin against its bank's inputs in every cycle,
+       as the project's own check. The survivor stays in the sign-off draw
+       and is caught by the planted fault ``read_gate_on_restart``.
+     - ``make lp-gate-bench-only`` (run 034)
+   * - DR-40
+     - The plan counted the round robin of the schedules run as a schedule
+       with no unused access, but the run enables channels 0 to 27 of the
+       32 slots, so four slots in 32 carry no access and ``rsmp_lp`` saves
+       6.1% there. The tone is the only window that holds the mask set to
+       release 1.1's power.
+     - Low
+     - The power table names the round robin as it runs, and the 1% limit
+       holds on both windows.
+     - Run 035

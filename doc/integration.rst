@@ -127,6 +127,96 @@ the section Timing views describes. Two copies of the grade are assembled as
 ``rsmp_fast_pair`` (``make fast-pair``, ``build/rsmp_fast_pair/``) and take
 the checks of ``rsmp_pair``.
 
+Release 4.0, low-power mask set ``rsmp_lp``
+-------------------------------------------
+
+Release 4.0 is a low-power mask set of the base grade, ``rsmp_lp``. It has
+the function, registers, ``CAPS`` value (0x0000_2009), pins, outline, SRAM
+positions, latency (12 ``sclk`` cycles) and modes of release 1.1 at
+1.10592 GHz, and software can't tell the two apart. Each bank SRAM's read
+and write clock pins are gated by need, so the SRAMs take a clock edge only
+for an access that a slot uses. It drops into the same column and pair as
+release 1.1, and the sections Column, Pins, Power, Clocks, Port timing and
+Reset and start-up hold for it. The figures of this section come from run
+034, the whole sign-off of ``rsmp_lp`` under its limits, and from the power
+table of run 035.
+
+What you change coming from release 1.1:
+
+==================  ===============================================================
+Item                For ``rsmp_lp``
+==================  ===============================================================
+Outline, pins       None. Release 1.0's outline, pins, pin order, SRAM positions
+                    and supply straps
+Software            None. ``ID``, ``CAPS`` and every register read as on release 1.1
+Timing views        The mask set's own LEF and Liberty at SS, TT and FF
+Chain view          The mask set's own ``rsmp.scan``. The 16 chains keep their ports
+                    and are stitched again on the mask set's placement, so their
+                    order and lengths differ from release 1.1's
+Supply current      Lower on schedules that repeat a channel within two slots or
+                    leave cycles idle, the same on channels taken in turn (below)
+Column supply       Size it from release 1.1's current, as before
+==================  ===============================================================
+
+Supply current
+~~~~~~~~~~~~~~
+
+The saving follows the schedule. A bank skips the SRAM read of a slot that
+restarts its channel or that shares its channel with one of the two slots
+ahead, and the write of a slot whose channel one of the two slots behind
+holds. Idle cycles clock neither pin. The power table measures both releases
+over the same windows of the locked testbench, each at SS with 2 mW for each
+SRAM, and gives the current as that power over 0.63 V:
+
+==================================================  =========  =========  =========  =========
+Schedule (window of the testbench)                  1.1, mW    4.0, mW    1.1, A     4.0, A
+                                                                          column     column
+==================================================  =========  =========  =========  =========
+Sustained workload, mixed traffic (throughput       111.45     87.66      1.415      1.113
+window, edges 1344 to 9344)
+Round robin of 32 channel slots, channels 0 to 27   107.35     100.77     1.363      1.280
+enabled (edges 3244 to 4744)
+Tone on three channels in turn (edges 318 to 9338)  106.17     106.40     1.348      1.351
+One slot in four on random channels (edges 1244     85.04      42.39      1.080      0.538
+to 3244)
+==================================================  =========  =========  =========  =========
+
+A copy draws one eighth of a column's current: 139.1 mA on the workload and
+168.9 mA on the tone, against 176.9 mA and 168.5 mA for release 1.1.
+Channels taken in turn at full rate, as in the tone, repeat no channel within
+two slots, so nothing is saved and ``rsmp_lp`` costs 0.21% more than
+release 1.1 for its 18 clock gates. The round robin saves 6.1% only because
+four of its 32 slots carry disabled channels.
+
+Size a column's supply from release 1.1's current, 1.42 A for eight copies
+on the workload's window, because a full-rate schedule with no repeated
+channel draws it on ``rsmp_lp`` too. The saving rests on the kit's
+placeholder view of the SRAM, which charges 1.345 pJ on each edge of each
+clock pin whatever its enables do, so every SRAM figure here, and the saving
+with it, is an estimate. Measure it again on the SRAM that the chip takes.
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make lp-handoff`` collects the mask set's hand-off set in
+``build/rsmp_lp/handoff/``, with a ``MANIFEST`` of sizes and SHA-256
+checksums. It holds the files of the base's set, under the same names:
+``rsmp.gds``, ``rsmp.def``, ``rsmp.lef``, ``rsmp_SS.lib``, ``rsmp_TT.lib``,
+``rsmp_FF.lib`` (timing models at 904.22 ps, each written in a session of its
+own corner), ``rsmp.v``, ``rsmp_SS.spef``, ``rsmp_TT.spef``,
+``rsmp_FF.spef``, ``rsmp_func.sdc``, ``rsmp_shift.sdc`` and the chain view
+``rsmp.scan``. The cell is ``rsmp`` in every release, so keep the sets apart
+by folder, and take the mask set's chain view for its scan patterns: the
+chain order of release 1.1 does not hold for it.
+
+Pair ``rsmp_lp_pair``
+~~~~~~~~~~~~~~~~~~~~~
+
+Two copies of the mask set are assembled from the hand-off set as
+``rsmp_lp_pair`` (``make lp-pair``, ``build/rsmp_lp_pair/``) by the pair flow
+of the other releases: both in R0, stacked with no gap, 210.870 x 191.700 um,
+the timing bus joined at y = 95.850 um.
+
 Release 3.0, eight-tap derivative ``rsmp8``
 -------------------------------------------
 

@@ -123,6 +123,19 @@ with ``rsmp8`` and never with ``rsmp``, whose width differs. Use the
 derivative's own GDS, LEF and Liberty views, since the base's views do not
 describe it.
 
+Low-power mask set
+------------------
+
+``rsmp_lp`` is release 4.0, a mask set of the base grade whose bank SRAMs
+take a clock edge only for an access that a slot needs. Its ports, pins,
+registers, function, clocks, port budgets and latency are those of release
+1.1, and no register tells the two apart: ``ID`` reads 0x5253_4D50 and
+``CAPS`` 0x0000_2009 in both. The chip's own identification names the mask
+set. ``rsmp_lp`` takes the place of release 1.1 in a column, since both
+have the same outline, pins and straps, and its power depends on the
+schedule (*Galop-RSMP integration notes*, section Release 4.0). Use its own
+Liberty views and chain view.
+
 Sample input and output
 -----------------------
 

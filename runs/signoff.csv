@@ -72,6 +72,23 @@ rsmp_fast_pair,core_area_um2,40423.8
 rsmp_fast_pair,die_area_um2,40423.8
 rsmp_fast_pair,die_aspect_ratio,1.1
 rsmp_fast_pair,wire_length_um,7.056
+rsmp_lp,bench_latency_cycles,12
+rsmp_lp,bench_throughput_gsps,2.2119
+rsmp_lp,cell_area_um2,10035.4
+rsmp_lp,core_area_um2,19554
+rsmp_lp,die_area_um2,20211.9
+rsmp_lp,die_aspect_ratio,2.2
+rsmp_lp,excepted_endpoints,310
+rsmp_lp,exceptions,9
+rsmp_lp,hold_slack_ns,0.006376
+rsmp_lp,latency_spread_cycles,0
+rsmp_lp,max_delays_ns,0.90422
+rsmp_lp,period_ns,0.90422
+rsmp_lp,power_mw,87.6648
+rsmp_lp,setup_slack_ns,0.041336
+rsmp_lp,synth_cells,51483
+rsmp_lp,timed_endpoints,48223
+rsmp_lp,wire_length_um,382133
 rsmp_metal,bench_latency_cycles,12
 rsmp_metal,bench_throughput_gsps,2.2119
 rsmp_metal,cell_area_um2,10083.6

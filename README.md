@@ -442,6 +442,43 @@ Open points that no check fails, for both grades unless a point names one:
 - The three SPEF files of the hand-off are identical, because the kit has
   one set of RC rules for every corner.
 
+## Release 4.0
+
+Release 4.0 is the low-power mask set `rsmp_lp` (`doc/plan.rst`, section
+Low-power mask set; review rows DR-33 to DR-40 in `doc/design_review.rst`).
+The integrator's guide is `doc/integration.rst`, section Release 4.0. It
+adds:
+
+- `lp/sram_clock_gates.patch` and `make lp-sources`: the sources of release
+  1.1 with a read and a write clock gate in each bank, opened only for an
+  access that a slot needs, and an SRAM wrapper with a clock pin of each.
+  The patch touches RTL files only, and `rtl/`, `tb/`, `tests/`, `model/`
+  and the released patches are unchanged.
+- `flow/lp/`: the mask set's settings and stage scripts beside the base's.
+  The floorplan takes release 1.0's pins, SRAM positions and straps by
+  query, placement stands each SRAM gate beside its SRAM pin, and the clock
+  stage feeds each gate from the tree so that its pin keeps release 1.1's
+  arrival (`lp/sram_clock_aims.tcl`, written by `make lp-sram-aims`).
+- `signoff/rsmp_lp.toml` with a `[frozen]` table that keeps ports, pins,
+  pin order and outline against release 1.0's routed layout, and 18 planted
+  faults (16 outside a release run), among them a write gate whose compares
+  leave out the valid bits.
+- `lp/sram_gate_monitor.sv` and `make lp-gate-bench-only`: the locked
+  testbench, unchanged, with a monitor that checks every SRAM clock pulse
+  against its bank's needs.
+- `signoff/power/` and `make lp-power-runs lp-power-table-only`: power of
+  releases 1.1 and 4.0 over four windows of the locked testbench, with each
+  SRAM's power and each gate's open fraction.
+- `make lp-sram-clocks-only`: each SRAM clock pin against release 1.1's
+  arrival at SS and its slew at TT.
+- `make lp-handoff`, `make lp-pair` and `signoff/rsmp_lp_pair.toml`: the
+  hand-off set and the pair, as for releases 2.0 and 3.0.
+- `make signoff` runs the mask set in a fourth line, and its whole sign-off
+  runs and pair checks take a lock one at a time, with the machine's memory
+  sampled by `scripts/memory_watch.sh`.
+
+Releases 1.0 to 3.0 keep their flows, settings, stage keys and layouts.
+
 ## Release 3.0
 
 Release 3.0 is the eight-tap derivative `rsmp8` (`doc/plan.rst`, section
@@ -712,6 +749,11 @@ It runs these checks and ends with a count of passed and failed checks:
   global placement on its fixed outline, the equivalence and early sign-off
   of that placement, the floorplan and scan check, the four-state reset
   check and the two-copy testbench at `TAPS` = 8.
+- The low-power mask set: the locked testbench of release 1.1 with
+  coverage, mutants and the mask set's locked limits, the flow through
+  global placement on the floorplan of release 1.0, the equivalence and
+  early sign-off of that placement, the floorplan and scan check, the
+  four-state reset check and the two-copy testbench.
 
 The checks run side by side in lanes with fixed thread counts, 15 threads
 in all. The three flows share one lane on 8 threads, the thread count of
@@ -739,7 +781,7 @@ draws on the layouts that it built.
 | `make synth`, `floorplan`, `place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make equivalence`, `early`, `check-floorplan` | Flow checks of the placed design |
 | `make cts`, `route`, `final` | Clock trees, routing, final database, GDS, layout picture and chain view |
-| `make signoff` | Release 1.0's layout, then three lines side by side with logs in `build/logs/`: `signoff-releases` (`signoff-metal`, `signoff-eco`, `signoff-base`), `signoff-fast` and `signoff-rsmp8`, and last `released-gate-leaves` |
+| `make signoff` | The layouts of releases 1.0 and 1.1, then four lines side by side with logs in `build/logs/`: `signoff-releases` (`signoff-metal`, `signoff-eco`, `signoff-base`), `signoff-fast`, `signoff-rsmp8` and `signoff-lp`, and last `released-gate-leaves`. Whole runs and pair checks take a lock one at a time, and the machine's memory in use is sampled from start to end (`build/logs/memory.log`); the target fails at a peak of three quarters of the memory |
 | `make drc-coverage` | The further deck draws of every layout after `make signoff`: the seams of the three pairs, the windows of the metal change of 1.3 and the derivative's whole die, with the listings of the windows that each draw took in |
 | `make released-gate-leaves` | The clock gate nets of releases 1.0, 1.1, 1.3 and 2.0 counted as tree leaves at TT, listed in `build/gate_leaves/` |
 | `make signoff-metal` | Release 1.3 and the pair on it: the base layout, the ECO of 1.1, the metal change, the pair, the block's whole sign-off run, the pair's checks, the close-ups of the change and the own checks (clock report, size, views, two-copy timing, reset, scan, two-copy testbench) |
@@ -756,6 +798,15 @@ draws on the layouts that it built.
 | `make rsmp8-path-classes-only`, `rsmp8-hold-classes-only` | The derivative's worst setup path by class at placement and sign-off, and its worst hold path by class at FF |
 | `make rsmp8-pair`, `rsmp8-pair-checks-only`, `rsmp8-pair-drc-seeds-only`, `rsmp8-pair-seam-only` | The derivative's pair in `build/rsmp8_pair/`, the command's checks on it, six more deck draws and its seam windows and spacing |
 | `make rsmp8-die-drc-only`, `rsmp8-die-windows-only` | The derivative's further deck draws over its die, and the windows that each draw took in |
+| `make signoff-lp` | The low-power mask set and its pair: its layout, views, hand-off set and pair, its whole sign-off run, the pair's checks, its own checks and the power table |
+| `make lp-sources`, `lp-synth`, `lp-floorplan`, `lp-place`, `lp-cts`, `lp-route`, `lp-final` | The mask set's copy of the sources, synthesis, floorplan on release 1.0's pins, SRAMs and straps, placement with the spare clusters and the SRAM gates beside their pins, clock trees with the SRAM gates fed by aim, routing and the final database, GDS, picture and chain view in `build/rsmp_lp/` |
+| `make lp-equivalence`, `lp-early`, `lp-check-floorplan`, `lp-function-checks` | Flow checks of the mask set's placed design, and its testbench, coverage and mutants |
+| `make lp-extract`, `lp-views`, `lp-handoff`, `lp-path-classes-only` | The mask set's extraction, views and hand-off set, and its worst setup path by class at SS and hold path by class at FF at placement, after the clock trees and at sign-off |
+| `make lp-sram-aims`, `lp-sram-clocks-only` | Release 1.1's SRAM clock arrivals into `lp/sram_clock_aims.tcl`, and the mask set's SRAM clock pins against them at SS and their slew at TT |
+| `make lp-gate-bench-only`, `lp-bench-only` | The locked testbench with the SRAM clock gate monitor, and one run of the locked testbench, on the mask set's sources |
+| `make lp-power-runs`, `lp-power-table-only` | Power of releases 1.1 and 4.0 over four windows of the locked testbench, and their table in `build/rsmp_lp/power_table.txt` |
+| `make lp-pair`, `lp-pair-checks-only`, `lp-pair-drc-seeds-only`, `lp-pair-seam-only` | The mask set's pair in `build/rsmp_lp_pair/`, the command's checks on it, more deck draws and its seam windows |
+| `make lp-die-drc-only`, `lp-die-windows-only` | The mask set's further deck draws over its die, and the windows that each draw took in |
 | `make metal-sources`, `metal-synth`, `metal`, `metal-final` | Copy and both patches of the sources, their synthesis, the metal change of the routed database of 1.1, and its final database, GDS and chain view |
 | `make metal-proof-only`, `metal-clock-trial` | Proof of the spare mapping, and the timed trial of the clock moves that writes `eco/clock_moves.map` |
 | `make metal-views`, `metal-handoff` | Views and hand-off set of release 1.3 in `build/rsmp_metal/` |
@@ -782,10 +833,13 @@ equivalence tools that `tools/README.rst` lists with their versions. Only a
 `SIGNOFF PASS` of `signoff run signoff/rsmp_fast.toml` (release 2.0, the
 1.2288 GHz grade), `signoff/rsmp_metal.toml` (release 1.3),
 `signoff/rsmp_eco.toml` (release 1.1 and the block of 1.2) or
-`signoff/rsmp.toml` (release 1.0) is a sign-off, and for the eight-tap
-derivative (release 3.0) that of `signoff/rsmp8.toml`. The runs on
-`signoff/rsmp_pair.toml`, `signoff/rsmp_fast_pair.toml` and
-`signoff/rsmp8_pair.toml` end in `SIGNOFF PARTIAL` by design.
+`signoff/rsmp.toml` (release 1.0) is a sign-off, for the eight-tap
+derivative (release 3.0) that of `signoff/rsmp8.toml`, and for the
+low-power mask set (release 4.0) that of `signoff/rsmp_lp.toml`. The runs on
+`signoff/rsmp_pair.toml`, `signoff/rsmp_fast_pair.toml`,
+`signoff/rsmp8_pair.toml` and `signoff/rsmp_lp_pair.toml` end in
+`SIGNOFF PARTIAL` by design, and so do the power table's runs on
+`signoff/power/`.
 
 ## Repository
 
@@ -795,12 +849,13 @@ derivative (release 3.0) that of `signoff/rsmp8.toml`. The runs on
 | `pair/` | The two-copy assembly's RTL and design description |
 | `fast/` | Design descriptions of the 1.2288 GHz grade and its pair |
 | `rsmp8/` | The eight-tap derivative's patch, design descriptions of the derivative and its pair, and planted faults |
+| `lp/` | The low-power mask set's patch, design descriptions, SRAM clock aims, testbench runs and gate monitor, and planted faults |
 | `doc/` | Specification (`plan.rst`), interface and registers (`interface.rst`), floorplan, coefficients, integration notes, review findings |
 | `rtl/`, `macros/` | RTL, one module per file, and the bank SRAM's simulation model |
 | `model/`, `tb/` | Bit-exact reference model and the self-checking testbench |
 | `tests/`, `sim/` | Own checks (four-state reset, scan shift, two-copy testbench) and the kit cell models they use |
 | `constraints/` | Constraints by mode, and those of the 1.2288 GHz grade in `constraints/fast/` |
-| `flow/`, `scripts/` | Layout scripts and settings (the grade's in `flow/fast/`), own checks of the layout |
+| `flow/`, `scripts/` | Layout scripts and settings (the grade's in `flow/fast/`, the derivative's in `flow/rsmp8/`, the mask set's in `flow/lp/`), own checks of the layout |
 | `tools/` | Everything that names a particular tool |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `signoff/` | Sign-off configuration, locked limits and the pending list, and the power table's configurations in `signoff/power/` |
 | `runs/` | Table of runs and a record of each run that decided something |
