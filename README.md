@@ -263,6 +263,79 @@ one layout), and the worst hold paths at FF on the routed layout
 | Scan hops | | | +6.0 ps |
 | All paths | +44.5 ps | +35.6 ps (`u_output.select_rate[1]` to `product_low[28]` of lane 1) | +6.0 ps |
 
+## Targets and results of the low-power mask set
+
+`rsmp_lp` is signed off. The whole `signoff run signoff/rsmp_lp.toml
+--record` under its full locked limits, the power goal of 90.0 mW over the
+workload's throughput window among them, gave **SIGNOFF PASS** with 30
+checks passed and all 16 planted faults caught (run 034, commit `259c754`,
+on the layout of run 033). The table's figures are those of run 034 and its
+own checks on the same layout, recorded in `runs/signoff.csv` under
+`rsmp_lp`, and the rows marked "pair" come from `rsmp_lp_pair` (run 035).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup at SS, func (sclk 904.22 ps, hclk 4 ns) | >= 0 | +41.3 ps | run 034 |
+| Hold at FF / SS, func | >= 0 | +6.4 ps / +19.0 ps (worst at FF on a scan hop into `u_slot_table.enable_active[10]/SI`) | run 034 |
+| SRAM read data into the accumulator, setup at SS | >= 0 | +54.7 ps (release 1.1: +53.7 ps in run 009) | own check (`make lp-path-classes-only`) |
+| SRAM inputs, hold at FF | >= 0 | +29.0 ps (release 1.1: +24.2 ps in run 009), SRAM typical view | own check |
+| Setup at SS, scan shift (5.0 ns) | >= 0 | +544.0 ps | run 034 |
+| SRAM clock pins against release 1.1's arrival at SS | within 10 ps | -9.7 to +5.6 ps, 18 of 18 pins | own check (`make lp-sram-clocks-only`) |
+| SRAM clock slew at TT | < 60 ps | 56.5 ps at most | own check |
+| Clock insertion at SS, every register and SRAM clock pin (sclk / hclk) | 250 to 350 ps | 275.4 to 318.5 ps, mean 296.1 ps (SRAM pins 280.4 to 299.8 ps) / 295.2 to 296.8 ps | own check (`make lp-clock-report-only`) |
+| Clock skew, SRAM pins included / port register skew | 80 ps / 45.2 ps | 43.1 / 20.7 ps | own check / run 034 |
+| Clock slew at TT | <= 60 ps | 25.3 ps | run 034 |
+| Clock leaves and clock gate nets, sinks and load of pins and wire | 20 sinks, 20 fF | 16 sinks and 11.30 fF at most; the 18 SRAM gate nets hold one 25 fF pin each and are not capped | own check |
+| Power over the workload's throughput window at SS | <= 90.0 mW | 87.66 mW (release 1.1: 111.45 mW over the same window) | run 034, power table (run 035) |
+| Throughput | >= 2.21 GS/s | 2.2119 GS/s | run 034 (locked testbench of release 1.1) |
+| Latency, closing input to output | <= 18, equal in every run | 12, spread 0 | run 034 |
+| Cells (ceiling 100,000) | | 51,324 logic cells, cell area 10,035 um2 | run 034 |
+| Die area, ratio | 20,200 to 20,212 um2, 2.19 to 2.21 | 20,212 um2 (210.870 x 95.850 um), 2.200 | run 034 |
+| Frozen against release 1.0 (ports, pins, pin order, outline) | no change | 4 of 4 unchanged | run 034 |
+| Utilization at placement | 53% within one point | 52.68% | own check (`make lp-check-size-only`) |
+| SLVT share | <= 28% | 0% | own check |
+| Static IR drop at SS, 2 mW per SRAM | <= 2% per rail | 0.92% VDD, 1.04% VSS | run 034 |
+| Routing layers | signal M1 to M7, power M8/M9 | signal M2 to M7, pins on M9 | run 034 |
+| DRC, LVS, router violations | no marker | none; LVS traced to the cells' pins | run 034 |
+| Coverage (lines / branches) | 90% | 99.5% / 98.6% | run 034 |
+| Mutants (all / control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | run 034 |
+| SRAM clock pulses against each bank's needs, six runs of the locked testbench | no mismatch | none | own check (`make lp-gate-bench-only`) |
+| Liberty views against the extracted block (SS / TT / FF) | within 5 ps | 0.56 / 0.41 / 0.35 ps | own check (`make lp-check-views-only`) |
+| Reset check, RTL and netlist | pass | 60 and 60 passed | own check (`make lp-xprop-only`) |
+| Scan shift and order through the mask set's own chain view | pass | 64 passed, 16 chains | own check (`make lp-scan-only`) |
+| Two-copy timing bus on the assembled pair, setup / hold at SS (views / flat) | >= 0 | +433.9 / +434.4 ps, +180.2 / +180.2 ps | own check (`make lp-pair-timing-only`) |
+| Two-copy timing bus on the assembled pair, setup / hold at FF (views / flat) | >= 0 | +651.3 / +651.5 ps, +89.0 / +89.0 ps | own check |
+| Two-copy testbench | identical outputs, same latency | 37 passed | own check (`make lp-pair-test`) |
+| Hand-off set | built, with checksums | GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, chain view, `MANIFEST` | `make lp-handoff` |
+
+Worst paths by class on the routed layout with the sign-off extraction
+(`make lp-path-classes-only`, run 034): setup at SS and hold at FF.
+
+| Class | Setup at SS | Hold at FF |
+|---|---|---|
+| Output scaling | +41.3 ps | +23.1 ps |
+| Bank accumulate loop | +210.8 ps | +63.6 ps |
+| Slot table loop | +207.7 ps | +52.3 ps |
+| Multipliers | +43.8 ps | +10.8 ps |
+| SRAM reads | +54.7 ps | +195.4 ps |
+| SRAM writes (SRAM inputs) | +511.0 ps | +29.0 ps |
+| Input ports | +167.1 ps | +7.7 ps |
+| Output ports | +154.9 ps | +49.0 ps |
+| Scan hops | | +6.4 ps |
+| All paths | +41.3 ps | +6.4 ps |
+
+Power of release 1.1 and of `rsmp_lp` over the same windows of the locked
+testbench at SS, 2 mW for each SRAM included (`make lp-power-table-only`,
+run 035). Each SRAM draws the same in every bank to within 0.01 mW, and
+every gate's open fraction is the same in every bank to within 0.003:
+
+| Window (run, edges) | Release 1.1 | `rsmp_lp` | Change | SRAM, 1.1 / 4.0 | Read / write gate open |
+|---|---|---|---|---|---|
+| Workload's throughput window (workload, 1344 to 9344) | 111.45 mW | 87.66 mW | -21.3% | 6.09 / 3.41 mW | 0.551 / 0.552 |
+| Round robin of 32 slots, channels 0 to 27 (schedules, 3244 to 4744) | 107.35 mW | 100.77 mW | -6.1% | 6.09 / 5.33 mW | 0.873 / 0.872 |
+| Tone on three channels in turn (tone, 318 to 9338) | 106.17 mW | 106.40 mW | +0.21% (limit +1%) | 6.09 / 6.07 mW | 0.998 / 0.998 |
+| One slot in four (schedules, 1244 to 3244) | 85.04 mW | 42.39 mW | -50.2% | 6.10 / 1.39 mW | 0.202 / 0.216 |
+
 ## Closed and open
 
 Release 3.0, the eight-tap derivative `rsmp8`, is signed off at every
