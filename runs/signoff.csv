@@ -89,6 +89,11 @@ rsmp_lp,setup_slack_ns,0.041336
 rsmp_lp,synth_cells,51483
 rsmp_lp,timed_endpoints,48223
 rsmp_lp,wire_length_um,382133
+rsmp_lp_pair,cell_area_um2,0
+rsmp_lp_pair,core_area_um2,40423.8
+rsmp_lp_pair,die_area_um2,40423.8
+rsmp_lp_pair,die_aspect_ratio,1.1
+rsmp_lp_pair,wire_length_um,7.056
 rsmp_metal,bench_latency_cycles,12
 rsmp_metal,bench_throughput_gsps,2.2119
 rsmp_metal,cell_area_um2,10083.6

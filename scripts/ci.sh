@@ -74,7 +74,8 @@ layout_lane() {
   return $status
 }
 
-# Checks of the base's placement and synthesized netlist
+# Checks of the base's placement and synthesized netlist, then of the mask set's, whose early
+# sign-off is left to its whole run, since this lane would otherwise outlast the others
 base_layout_lane() {
   lane=base
   lane_threads=4
@@ -83,10 +84,14 @@ base_layout_lane() {
   run_check check-floorplan "floorplan and scan targets" check-floorplan
   run_check scan "scan shift through every chain" scan
   run_check xprop "four-state reset check" xprop
+  run_check lp-equivalence "equivalence of the mask set's placed netlist" lp-equivalence
+  run_check lp-check-floorplan "floorplan and scan targets of the mask set" lp-check-floorplan
+  run_check lp-xprop "four-state reset check of the mask set" lp-xprop
+  run_check lp-pair-test "two-copy testbench on the mask set's sources" lp-pair-test
+  run_check lp-gate-bench "SRAM clock gate monitor on the mask set's sources" lp-gate-bench
 }
 
-# Checks of the grade's, the derivative's and the mask set's placements, synthesized netlists and
-# sources
+# Checks of the grade's and the derivative's placements, synthesized netlists and sources
 grade_layout_lane() {
   lane=grade
   lane_threads=3
@@ -100,11 +105,6 @@ grade_layout_lane() {
   run_check rsmp8-check-floorplan "floorplan and scan targets of the derivative" rsmp8-check-floorplan
   run_check rsmp8-xprop "four-state reset check of the derivative" rsmp8-xprop
   run_check rsmp8-pair-test "two-copy testbench at TAPS 8" rsmp8-pair-test
-  run_check lp-equivalence "equivalence of the mask set's placed netlist" lp-equivalence
-  run_check lp-early "early sign-off of the mask set's placed design" lp-early
-  run_check lp-check-floorplan "floorplan and scan targets of the mask set" lp-check-floorplan
-  run_check lp-xprop "four-state reset check of the mask set" lp-xprop
-  run_check lp-pair-test "two-copy testbench on the mask set's sources" lp-pair-test
 }
 
 # Testbench, coverage and mutants of releases 1.0, 1.1 and 4.0, and the reset checks and two-copy

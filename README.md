@@ -824,9 +824,11 @@ It runs these checks and ends with a count of passed and failed checks:
   check and the two-copy testbench at `TAPS` = 8.
 - The low-power mask set: the locked testbench of release 1.1 with
   coverage, mutants and the mask set's locked limits, the flow through
-  global placement on the floorplan of release 1.0, the equivalence and
-  early sign-off of that placement, the floorplan and scan check, the
-  four-state reset check and the two-copy testbench.
+  global placement on the floorplan of release 1.0, the equivalence of that
+  placement, the floorplan and scan check, the four-state reset check, the
+  two-copy testbench and the SRAM clock gate monitor. Its early sign-off
+  (`make lp-early`) is not in CI, which would otherwise pass 20 minutes;
+  the whole sign-off run of `make signoff` judges the routed layout.
 
 The checks run side by side in lanes with fixed thread counts, 15 threads
 in all. The three flows share one lane on 8 threads, the thread count of
