@@ -1115,7 +1115,9 @@ lp-handoff-only:
 lp-layout-timing: lp-final
 	signoff run signoff/rsmp_lp.toml --only slack,electrical,clocks --out build/signoff/lp-layout-timing -j 4
 
-# Pair of the mask set: two copies abutted, from its hand-off, on the grade's seam grid
+# Pair of the mask set: two copies abutted, from its hand-off. With the pair checks' own draw, the
+# seeds of the other pairs take in every one of the 44 windows at the seam here too, as the window
+# clips of started draws showed.
 LP_PAIR_BUILD := build/rsmp_lp_pair
 LP_PAIR_SEEDS := 2 3 4 5 8 9 10 11 17
 LP_PAIR_MAKE := $(MAKE) --no-print-directory PAIR_BUILD=$(LP_PAIR_BUILD) PAIR_BLOCK=$(LP_BUILD)/handoff \
@@ -1193,14 +1195,20 @@ rsmp8-die-windows-only:
 	  $(foreach seed,$(RSMP8_DIE_SEEDS),build/signoff/rsmp8-drc-$(seed)) | tee $(RSMP8_BUILD)/die_windows.txt
 
 # Whole-die deck coverage of releases 1.3 and 2.0 (22 x 10 windows of 9.585 um) from their whole
-# runs' draws and further seeds. A seed takes other windows on each, though both share one outline.
-# The listings fail while a window of the die stays unchecked.
+# runs' draws and further seeds. A seed takes other windows on each, though both share one outline,
+# and the whole run's draw is the draw of seed 0. The seeds after 12 were chosen as the fewest that
+# take in every window that 38 started draws on each layout reached (seeds 0 to 5 and 12 to 42). The
+# listings fail while a window of the die stays unchecked.
 BASE_GRID := --top rsmp --width 210.870 --height 95.850 --columns 22 --rows 10
-FAST_DIE_SEEDS := 2 3 4 5 12
-.PHONY: metal-die-windows-only fast-die-drc-only fast-die-windows-only
+METAL_DIE_SEEDS := 2 3 4 5 12 13 15 17 19 21 22 24 32 34 35 40 42
+FAST_DIE_SEEDS := 2 3 4 5 12 13 18 19 21 22 29 32 34 38 40 41 42
+.PHONY: metal-die-drc-only metal-die-windows-only fast-die-drc-only fast-die-windows-only
+metal-die-drc-only:
+	@$(MAKE) --no-print-directory drc-draws-only DRAW_CONFIG=signoff/rsmp_metal.toml DRAW_NAME=rsmp_metal \
+	  DRAW_SEEDS="$(METAL_DIE_SEEDS)"
 metal-die-windows-only:
 	$(PYTHON_EXE) scripts/drc_windows.py $(BASE_GRID) build/signoff/rsmp_metal \
-	  $(foreach seed,$(METAL_SEEDS),build/signoff/rsmp_metal-drc-$(seed)) | tee $(METAL_BUILD)/die_windows.txt
+	  $(foreach seed,$(METAL_DIE_SEEDS),build/signoff/rsmp_metal-drc-$(seed)) | tee $(METAL_BUILD)/die_windows.txt
 fast-die-drc-only:
 	@$(MAKE) --no-print-directory drc-draws-only DRAW_CONFIG=signoff/rsmp_fast.toml DRAW_NAME=rsmp_fast \
 	  DRAW_SEEDS="$(FAST_DIE_SEEDS)"
@@ -1245,8 +1253,9 @@ lp-gate-bench-only:
 	  --work $(LP_BUILD)/tests/gate_bench
 
 # Whole-die deck coverage of the mask set (22 x 10 windows of 9.585 um), from its whole run's draw and
-# the draws of these seeds
-LP_DIE_SEEDS :=
+# the draws of these seeds, the fewest that take in every window that 110 started draws (seeds 1 to
+# 110) reached on the mask set's layout
+LP_DIE_SEEDS := 5 6 8 13 27 31 42 48 55 56 59 67 77 80 89 92 100 108
 .PHONY: lp-die-drc-only lp-die-windows-only
 lp-die-drc-only:
 	@$(MAKE) --no-print-directory drc-draws-only DRAW_CONFIG=signoff/rsmp_lp.toml DRAW_NAME=rsmp_lp DRAW_SEEDS="$(LP_DIE_SEEDS)"
@@ -1319,8 +1328,9 @@ signoff-releases:
 
 # Deck draws beyond each whole run's own, on the layouts that make signoff built and with its whole
 # runs' reports in place: the windows of the pairs' seams, the windows that the metal change of 1.3
-# touched, and every window of the derivative's die. The derivative's listings fail while a window of
-# interest stays unchecked or a draw leaves a judged marker.
+# touched, and every window of the dies of releases 1.3, 2.0, 3.0 and 4.0. The listings of the
+# derivative and of the mask set fail while a window of interest stays unchecked or a draw leaves a
+# judged marker, and so do those of the dies of 1.3 and 2.0, whose rarest windows stay unchecked.
 .PHONY: drc-coverage
 drc-coverage:
 	@$(MAKE) --no-print-directory pair-drc-seeds-only
@@ -1328,8 +1338,13 @@ drc-coverage:
 	@$(MAKE) --no-print-directory fast-pair-drc-seeds-only
 	@$(MAKE) --no-print-directory rsmp8-pair-drc-seeds-only
 	@$(MAKE) --no-print-directory rsmp8-die-drc-only
+	@$(MAKE) --no-print-directory lp-pair-drc-seeds-only
+	@$(MAKE) --no-print-directory lp-die-drc-only
+	@$(MAKE) --no-print-directory metal-die-drc-only
+	@$(MAKE) --no-print-directory fast-die-drc-only
 	@$(MAKE) --no-print-directory pair-seam-only metal-windows-only fast-pair-seam-only rsmp8-pair-seam-only \
-	  rsmp8-die-windows-only
+	  rsmp8-die-windows-only lp-pair-seam-only lp-die-windows-only
+	@$(MAKE) --no-print-directory metal-die-windows-only fast-die-windows-only
 
 print-%:
 	@echo $($*)
