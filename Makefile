@@ -1253,9 +1253,10 @@ lp-gate-bench-only:
 	  --work $(LP_BUILD)/tests/gate_bench
 
 # Whole-die deck coverage of the mask set (22 x 10 windows of 9.585 um), from its whole run's draw and
-# the draws of these seeds, the fewest that take in every window that 110 started draws (seeds 1 to
-# 110) reached on the mask set's layout
-LP_DIE_SEEDS := 5 6 8 13 27 31 42 48 55 56 59 67 77 80 89 92 100 108
+# the draws of these seeds. The first 18 are the fewest that take in the windows that 110 started
+# draws (seeds 1 to 110) reached on the mask set's layout, and 113, 130 and 147 took one more window
+# each in started draws of seeds 111 to 152. Windows c15r0 and c7r9 came up in none of them.
+LP_DIE_SEEDS := 5 6 8 13 27 31 42 48 55 56 59 67 77 80 89 92 100 108 113 130 147
 .PHONY: lp-die-drc-only lp-die-windows-only
 lp-die-drc-only:
 	@$(MAKE) --no-print-directory drc-draws-only DRAW_CONFIG=signoff/rsmp_lp.toml DRAW_NAME=rsmp_lp DRAW_SEEDS="$(LP_DIE_SEEDS)"

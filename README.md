@@ -26,7 +26,11 @@ Release 3.0 is the eight-tap derivative `rsmp8`: a new mask set at
 1.10592 GHz with the function, registers, ports and clocks of release 1.1
 (`doc/plan.rst`, section Eight-tap derivative). It is signed off on its
 fixed outline of 202.554 x 92.070 um and released with its hand-off set and
-its pair `rsmp8_pair`.
+its pair `rsmp8_pair`. Release 4.0 is the low-power mask set `rsmp_lp`: the
+function, registers, `CAPS` value, pins, outline and latency of release
+1.1, with each bank SRAM's two clock pins gated by need, signed off at 87.66
+mW over the workload's window against 90.0 mW (`doc/plan.rst`, section
+Low-power mask set).
 
 ![Routed rsmp, 210.9 x 95.9 um](doc/layout.png)
 
@@ -54,6 +58,19 @@ The derivative's pair (`doc/pair_rsmp8.png`, drawn by
 `scripts/pair_pictures.py` from the pair's GDS of run 030): two copies in
 R0 with no gap. `doc/seam_rsmp8.png` shows the timing bus crossing the seam
 at y = 92.070 um.
+
+![Routed rsmp_lp, 210.9 x 95.9 um](doc/layout_lp.png)
+
+The routed low-power mask set (`doc/layout_lp.png`, drawn from its final GDS
+by `scripts/layout_picture.py` in run 033, the layout that ships) on release
+1.0's outline, pins, SRAM positions and supply straps. Each SRAM's two clock
+gates stand at the SRAM's west edge beside its clock pins.
+
+![Two copies of rsmp_lp abutted, 210.9 x 191.7 um](doc/pair_lp.png)
+
+The mask set's pair (`doc/pair_lp.png`, drawn by `scripts/pair_pictures.py`
+from the pair's GDS of run 035): two copies in R0 with no gap.
+`doc/seam_lp.png` shows the timing bus crossing the seam at y = 95.850 um.
 
 ![Metal change at spare_regs](doc/metal_spare_regs.png)
 
@@ -338,6 +355,48 @@ every gate's open fraction is the same in every bank to within 0.003:
 
 ## Closed and open
 
+Release 4.0, the low-power mask set `rsmp_lp`, is signed off at every
+target of its locked limits, the power goal of 90.0 mW over the workload's
+window among them (run 034), and released at `34d8cbd` with a release run
+on a fresh clone that gave `SIGNOFF PASS rsmp_lp: 31 passed`, the lock, all 18
+planted faults and the record among them, with nothing pending (run 037). Its pair `rsmp_lp_pair`
+passed the seven checks of the other pairs, the power table passed on both
+judged windows (run 035), and its hand-off set is built. The figures of
+the tables above come from runs 033 to 037 and the commits that they name.
+Open on the mask set and the release:
+
+- `make signoff` was not run whole from a fresh clone of the release
+  commit. With its whole runs and pair checks one at a time it takes about
+  four and a half hours, over what this session had left. The fresh clone
+  ran the mask set's line, `make signoff-lp`, and the release run
+  (90 and 36 minutes, every final DEF equal byte for byte to the working
+  build's, run 037). Its peak of memory in use, 34.4 GB of 47.2 GB (73.0%),
+  is that of a shared machine with deck draws beside it, not of `make
+  signoff` alone, whose bound stays unmeasured.
+- DIE_WINDOWS
+- Bank 5's write clock pin arrives 9.7 ps before release 1.1's, inside the
+  10 ps bound with little margin, and the SRAM clock slew reaches 56.5 ps
+  at TT against the 60 ps bound (run 033).
+- The sign-off mutant draw keeps "`!restart` stuck at 1" in the read gate as
+  a survivor, since a gate that opens too often changes no output and the
+  command can't build the gate monitor on its flattened copy. The monitor
+  catches it as the project's own check (DR-39).
+- The saving rests on the kit's placeholder view of the SRAM and is an
+  estimate. The round robin of the schedules run leaves four of its 32
+  slots idle, so only the tone holds the mask set to release 1.1's power
+  (DR-40).
+- The mask set's early sign-off is not in CI (`make lp-early`), and the
+  surviving clock gate mutant of the other levels survives here too.
+
+Held over from release 3.0, the whole dies of releases 1.3 and 2.0 stay
+open in part (run 036). Named seeds took release 1.3's die from 146 to 201
+of its 220 windows, every named seed drawn, and release 2.0's from 150 to
+186; eight named seeds of 2.0, which would bring it to 202, were not drawn
+for lack of time. The 19 and 18 windows that none of 38 started draws
+reached, with few cells or none, stay open, and `make
+metal-die-windows-only` and `make fast-die-windows-only` fail while they do.
+No draw left a marker.
+
 Release 3.0, the eight-tap derivative `rsmp8`, is signed off at every
 target of its locked limits, the die-area goal of its fixed outline among
 them (run 029), and released at `714b42c` with a release run that passed
@@ -388,13 +447,9 @@ sign-off extraction, run 031). Each stays under the 20 fF leaf load and the
 Each released layout has 179 clock gate nets, and no other gate net
 carries more than 20 sinks.
 
-The deck covers a fifth of a die in a run. On the whole dies of the released
-layouts, release 1.3 has 146 of its 220 windows checked (its whole run and
-seeds 2 to 5 and 12) and release 2.0 has 150 (its whole run and the same
-five seeds, drawn on it in run 031). The other windows of
-both stay open, and run 031 lists them (`make metal-die-windows-only`,
-`make fast-die-windows-only`). The base pair's seam is covered in full
-(below).
+The deck covers a fifth of a die in a run. The whole dies of releases 1.3
+and 2.0 are covered in part, as release 4.0's status above gives (run 036).
+The base pair's seam is covered in full (below).
 
 Release 2.0, the 1.2288 GHz grade `rsmp_fast`, is signed off at every
 target of its limits on the layout of run 021, with an empty pending list.
