@@ -215,7 +215,11 @@ Pair ``rsmp_lp_pair``
 Two copies of the mask set are assembled from the hand-off set as
 ``rsmp_lp_pair`` (``make lp-pair``, ``build/rsmp_lp_pair/``) by the pair flow
 of the other releases: both in R0, stacked with no gap, 210.870 x 191.700 um,
-the timing bus joined at y = 95.850 um.
+the timing bus joined at y = 95.850 um. The seven checks of the other pairs
+pass on it (run 035). The bus between the two copies, timed on the assembly
+with each copy by its views and flat, meets setup with +433.9 ps at SS and
++651.3 ps at FF and hold with +180.2 ps at SS and +89.0 ps at FF, and the
+two-copy testbench passes its 37 checks.
 
 Release 3.0, eight-tap derivative ``rsmp8``
 -------------------------------------------

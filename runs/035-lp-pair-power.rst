@@ -70,3 +70,33 @@ runs.
 
 Every SRAM figure rests on the kit's placeholder view of the SRAM, so the
 saving is an estimate.
+
+Deck windows of the die
+-----------------------
+
+The whole run's draw is the draw of seed 0. Seeds 1 to 110 were started on
+the mask set's layout and stopped once their window clips stood, and the 18
+fewest seeds that take in every window that they reached were drawn whole.
+Windows c20r0, c0r1 and c17r9 had come up in none of them, so seeds 111 to
+152 were started too, and 113, 130 and 147 took them and were drawn whole.
+``make lp-die-windows-only``::
+
+    drc_windows: 218 of 220 windows of interest checked in 22 runs
+    drc_windows: never checked: c15r0, c7r9
+
+Every draw passed with no judged marker. c15r0 and c7r9 hold 11 cells and 1
+and came up in none of the 152 started draws, so they stay open.
+
+Deck windows at the seam
+------------------------
+
+The seeds of the other pairs, 2 to 5, 8 to 11 and 17, drawn whole on the
+mask set's pair (26 to 30 minutes each on 3 threads), with the pair checks'
+own draw, took in every window at the seam, as their started draws showed.
+``make lp-pair-seam-only``::
+
+    seam_windows: 44 of 44 seam windows checked in 10 runs
+    seam_windows: never checked: none
+    seam_windows: bus crossing checked
+
+Every draw passed with no judged marker.

@@ -58,4 +58,8 @@ levels stays unmeasured.
 CI
 --
 
-CI_RESULT
+``.ci/run`` on a clean clone of ``5f45f6f`` with an empty ``HOME``, beside
+deck draws on about 10 threads: 34 passed, 0 failed, all lanes ended after
+740 s (12.3 minutes). A clone of ``f483abf``, before the mask set's checks of
+its placement moved into the base lane, took 24.9 minutes beside a whole run,
+the pair's checks and deck draws, with its grade lane the last to end.

@@ -56,6 +56,11 @@ Record                                     TAPS, stage  WNS          TNS      Ho
 ``030-rsmp8-pair.rst``                     8, pair      +438.2 ps    0 ps     +86.5 ps    not run   0        two copies of ``rsmp8``
 ``031-released-layouts.rst``               9, final     not run                                              released layouts read again
 ``032-release-3-0.rst``                    8, release   +35.6 ps     0 ps     +6.0 ps     0         0        9,358 um2 cells, 18,649.1 um2 die
+``033-lp-layout.rst``                      9, route     +27.2 ps     0 ps     +6.3 ps     0         0        10,121 um2 cells, stage report
+``034-lp-signoff.rst``                     9, sign-off  +41.3 ps     0 ps     +6.4 ps     0         0        10,035 um2 cells, 87.66 mW
+``035-lp-pair-power.rst``                  9, pair      +433.9 ps    0 ps     +89.0 ps    not run   0        two copies, power table
+``036-released-die-windows.rst``           9, final     not run                                     0        deck windows of 1.3 and 2.0
+``037-release-4-0.rst``                    9, release   +41.3 ps     0 ps     +6.4 ps     0         0        10,035 um2 cells, 87.66 mW
 =========================================  ===========  ===========  =======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.

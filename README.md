@@ -323,6 +323,9 @@ own checks on the same layout, recorded in `runs/signoff.csv` under
 | Two-copy timing bus on the assembled pair, setup / hold at SS (views / flat) | >= 0 | +433.9 / +434.4 ps, +180.2 / +180.2 ps | own check (`make lp-pair-timing-only`) |
 | Two-copy timing bus on the assembled pair, setup / hold at FF (views / flat) | >= 0 | +651.3 / +651.5 ps, +89.0 / +89.0 ps | own check |
 | Two-copy testbench | identical outputs, same latency | 37 passed | own check (`make lp-pair-test`) |
+| Pair outline, LVS, grid, routing, placement, macros | 40,423.0 to 40,424.5 um2, ratio 1.095 to 1.105, pass | 40,423.8 um2 (210.870 x 191.700 um), 1.100, pass | pair, run 035 |
+| Pair DRC at the seam | no marker | none in ten draws, every one of the 44 windows at the seam checked | pair, run 035 (`make lp-pair-seam-only`) |
+| DRC over the whole die | no marker | none in 22 draws, which checked 218 of the die's 220 windows (c15r0 and c7r9 never drawn) | run 035 (`make lp-die-windows-only`) |
 | Hand-off set | built, with checksums | GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, chain view, `MANIFEST` | `make lp-handoff` |
 
 Worst paths by class on the routed layout with the sign-off extraction
@@ -373,7 +376,12 @@ Open on the mask set and the release:
   build's, run 037). Its peak of memory in use, 34.4 GB of 47.2 GB (73.0%),
   is that of a shared machine with deck draws beside it, not of `make
   signoff` alone, whose bound stays unmeasured.
-- DIE_WINDOWS
+- The deck's draws checked 218 of the mask set's 220 die windows with no
+  marker: its whole run and 21 named seeds (`make lp-die-windows-only`, run
+  035). Windows c15r0 and c7r9, which hold 11 cells and 1, came up in none
+  of 152 started draws (seeds 1 to 152), and the listing fails while they
+  stay unchecked. At the pair's seam every one of the 44 windows was
+  checked with no marker by the pair checks' draw and nine seeds (run 035).
 - Bank 5's write clock pin arrives 9.7 ps before release 1.1's, inside the
   10 ps bound with little margin, and the SRAM clock slew reaches 56.5 ps
   at TT against the 60 ps bound (run 033).
@@ -892,6 +900,9 @@ built from. The checks of the placements then run in lanes of 4 threads
 (the base's) and 3 (the grade's, then the derivative's), and the
 testbenches in lanes of 4 and 3. Every check's output is kept in
 `build/ci/`, and a failing check's output is printed whole. On a clean clone
+of `5f45f6f` (release 4.0) with an empty `HOME` the 34 checks passed in
+12.3 minutes beside deck draws that kept about 10 threads busy (run 037).
+On a clean clone
 of `9e931ab` with an empty `HOME` the 27 checks passed in 9.3 minutes on an
 otherwise idle machine. On a clean clone of `34ed22b` they passed in 18.0
 minutes beside deck draws and a release run that kept about 35 threads
