@@ -1,8 +1,8 @@
 037 Release 4.0
 ===============
 
-The release commit is ``34d8cbd``. A fresh clone of it in the workspace
-(``/work/rel40``, an empty ``build/``) ran ``make signoff-lp`` (release 1.0's
+The release commit is ``34d8cbd``. A fresh clone of it beside the working
+copy, with an empty ``build/``, ran ``make signoff-lp`` (release 1.0's
 and 1.1's layouts, the mask set's layout, views, hand-off set and pair, its
 whole sign-off run, the pair's checks, its own checks and the power table,
 whole runs on 5 threads) in 90 minutes, and then the release run,
@@ -46,7 +46,7 @@ through both steps (1,522 samples)::
     memory: peak 34.4 GB of 47.2 GB (73.0%) at 19:29:12 UTC, 1522 samples every 5 s
     memory: PASS under three quarters of the machine's memory
 
-The machine was shared: deck draws of the mask set's die and pair and of
+Other runs used the machine at the same time: deck draws of the mask set's die and pair and of
 release 1.3's die, and started draws of the die, ran beside it, so the peak
 counts them too. The whole run's own process tree held at most 16.3 GB (run
 034). ``make signoff`` now runs its whole runs and pair checks one at a time

@@ -346,7 +346,7 @@ Worst paths by class on the routed layout with the sign-off extraction
 
 Power of release 1.1 and of `rsmp_lp` over the same windows of the locked
 testbench at SS, 2 mW for each SRAM included (`make lp-power-table-only`,
-run 035). Each SRAM draws the same in every bank to within 0.01 mW, and
+run 035, configurations of commit `259c754`, on the layout of run 033). Each SRAM draws the same in every bank to within 0.01 mW, and
 every gate's open fraction is the same in every bank to within 0.003:
 
 | Window (run, edges) | Release 1.1 | `rsmp_lp` | Change | SRAM, 1.1 / 4.0 | Read / write gate open |
@@ -374,13 +374,16 @@ Open on the mask set and the release:
   ran the mask set's line, `make signoff-lp`, and the release run
   (90 and 36 minutes, every final DEF equal byte for byte to the working
   build's, run 037). Its peak of memory in use, 34.4 GB of 47.2 GB (73.0%),
-  is that of a shared machine with deck draws beside it, not of `make
-  signoff` alone, whose bound stays unmeasured.
+  was taken with deck draws running beside it, so it is not the peak of
+  `make signoff` alone, whose bound stays unmeasured. To close it, run
+  `make signoff` on a fresh clone with nothing else on the machine, and read
+  `build/logs/memory.log`.
 - The deck's draws checked 218 of the mask set's 220 die windows with no
   marker: its whole run and 21 named seeds (`make lp-die-windows-only`, run
   035). Windows c15r0 and c7r9, which hold 11 cells and 1, came up in none
   of 152 started draws (seeds 1 to 152), and the listing fails while they
-  stay unchecked. At the pair's seam every one of the 44 windows was
+  stay unchecked. Started draws from seed 153 on, stopped once their window
+  clips stand, are the way to look for them (run 035). At the pair's seam every one of the 44 windows was
   checked with no marker by the pair checks' draw and nine seeds (run 035).
 - Bank 5's write clock pin arrives 9.7 ps before release 1.1's, inside the
   10 ps bound with little margin, and the SRAM clock slew reaches 56.5 ps
@@ -400,7 +403,7 @@ Held over from release 3.0, the whole dies of releases 1.3 and 2.0 stay
 open in part (run 036). Named seeds took release 1.3's die from 146 to 201
 of its 220 windows, every named seed drawn, and release 2.0's from 150 to
 186; eight named seeds of 2.0, which would bring it to 202, were not drawn
-for lack of time. The 19 and 18 windows that none of 38 started draws
+for lack of time (`make fast-die-drc-only` draws them). The 19 and 18 windows that none of 38 started draws
 reached, with few cells or none, stay open, and `make
 metal-die-windows-only` and `make fast-die-windows-only` fail while they do.
 No draw left a marker.
