@@ -102,10 +102,11 @@ fails it for ``TAPS`` 8 to 10::
 Results
 -------
 
-The run above gives the following figures. Ripple is the largest deviation
-in the passband. Attenuation is the smallest over the alias bands up to
-``m`` = 64, and over the whole stopband from 0.8 to 64.2, both on a grid of
-1/2048. The DC error is ``A(0) - 1``. Bin sums are magnitudes in units of the
+The run above gives the following figures. Ripple is
+``20 log10(1 + max |A(f) - 1|)`` over the passband. Attenuation is the smallest
+over the alias bands up to ``m`` = 64, and over the whole stopband from 0.8 to
+64.2. Each figure is taken on a grid of 1/2048 that starts at its band's lower
+edge. The DC error is ``A(0) - 1``. Bin sums are magnitudes in units of the
 bank's least significant bit.
 
 ======  =======  ===========  ===========  ===========  =========  ==========  ==========  ==========
@@ -119,6 +120,32 @@ TAPS    Ripple   Alias bands  Alias bands  Stopband     DC error   Bin sum,    B
 9       0.0818   48.7         48.3         48.3         1.0e-05    1,499,167   1,499,183   2,355,212
 10      0.0535   48.5         48.1         45.3         0          1,460,486   1,460,502   2,255,490
 ======  =======  ===========  ===========  ===========  =========  ==========  ==========  ==========
+
+The same run prints the coefficients ``C[k][j]`` for ``j`` below
+``ceil(TAPS/2)``, as the package holds them (the table below is a copy of that
+output). ``coeff_value`` gives the rest by the symmetry above:
+``C[k][TAPS - 1 - j]`` is ``C[k][j]`` for subfilters 0 and 2 and
+``-C[k][j]`` for subfilter 1.
+
+====  =  ======  ======  ======  ======  ======
+TAPS  k  j = 0   j = 1   j = 2   j = 3   j = 4
+====  =  ======  ======  ======  ======  ======
+6     0  33      -1296   9472
+6     1  1408    -4864   -8416
+6     2  -2544   9984    -7648
+7     0  17      -238    672     15488
+7     1  -14     1600    -11264  0
+7     2  176     -2068   14272   -24832
+8     0  15      236     -1790   9728
+8     1  -464    2432    -5632   -8384
+8     2  888     -3972   11264   -8144
+9     0  -16     492     -2018   4097    11264
+9     1  -505    1776    -1344   -8832   0
+9     2  1004    -3552   6145    1568    -10208
+10    0  -52     304     -432    -976    9344
+10    1  -176    44      1936    -5888   -7232
+10    2  432     -560    -1600   8960    -7184
+====  =  ======  ======  ======  ======  ======
 
 Every bin sum stays below 2^22 with a margin of more than a factor of 2.7 at
 ``R = 0x8000_0000``, and below it at any rate. Note that aliasing into the

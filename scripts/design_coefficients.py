@@ -337,6 +337,22 @@ def write_package(path, tables):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def print_coefficients(tables):
+    # Print C[k][j] for j below ceil(TAPS/2) as the package holds them, as a table for the documents
+    columns = (max(tables) + 1) // 2
+    widths = [4, 1] + [6] * columns
+    rule = "  ".join("=" * width for width in widths)
+    print("coefficients C[k][j], j below ceil(TAPS/2)")
+    print(rule)
+    print("  ".join(f"{text:<{width}}" for text, width in zip(["TAPS", "k"] + [f"j = {j}" for j in range(columns)], widths)).rstrip())
+    print(rule)
+    for taps, table in tables.items():
+        for k in range(3):
+            cells = [str(taps), str(k)] + [str(int(table[k][j])) for j in range((taps + 1) // 2)]
+            print("  ".join(f"{text:<{width}}" for text, width in zip(cells, widths)).rstrip())
+    print(rule)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Design the Farrow subfilter coefficients.")
     parser.add_argument("--output", default=str(Path(__file__).resolve().parent.parent / "rtl" / "rsmp_coeff_pkg.sv"))
@@ -376,6 +392,7 @@ def main():
 
     write_package(args.output, tables)
     print(f"wrote {args.output}")
+    print_coefficients(tables)
     return 0
 
 
