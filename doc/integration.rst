@@ -771,31 +771,44 @@ Reset and start-up
 1. Hold ``srst_n`` and ``hresetn`` low for at least eight ``hclk`` cycles,
    with both clocks running.
 2. Release ``hresetn`` on an ``hclk`` edge and ``srst_n`` at any time. The
-   sample domain leaves reset two ``sclk`` edges after ``srst_n`` rises.
+   last ``sclk`` edge in reset is the second that samples ``srst_n`` high.
    Start the first access at least five ``hclk`` cycles after the rise of
    ``srst_n``, because earlier accesses get an ERROR response.
 3. Write ``CTRL.SYNC_DELAY`` in every copy as the Column section gives it.
-   If several copies must change together, write the same ``ARM_TIME`` in every copy and set
-   ``CTRL.ARM_TIME_EN``.
-4. Write ``RATE_PENDING[c]`` and ``ENABLE_PENDING`` for the channels.
+   If several copies must change together, set ``CTRL.ARM_TIME_EN``.
+4. Write ``RATE_PENDING[c]`` and ``ENABLE_PENDING`` for the channels. With
+   ``ARM_TIME_EN`` set, write the same ``ARM_TIME`` in every copy, a count
+   that the timing bus reaches after your last ``ARM`` write and less than
+   2^47 counts before the strobe that is to apply the change.
 5. Write ``ARM`` in every copy, then let the timing generator send a
-   strobe. ``EVENT_COUNT``, ``ENABLE_ACTIVE`` and ``RATE_ACTIVE[c]`` show
-   that the event has acted.
+   strobe. ``ARM`` reads 0 for each channel that the event loaded, and
+   ``ENABLE_ACTIVE`` and ``RATE_ACTIVE[c]`` show the new values.
+   ``EVENT_COUNT`` counts every event, also one whose strobe did not
+   qualify.
 
 A later rate or enable change repeats steps 4 and 5. Slots that were in the
 pipeline at the event finish normally, and the bins still open in the banks
-are dropped. Write ``CTRL`` only while no strobe is in flight, because a
-change of ``SYNC_DELAY`` can drop or repeat that strobe's event.
+are dropped. A change of ``SYNC_DELAY`` while a strobe is in flight can drop
+or repeat that strobe's event, which changes only ``EVENT_COUNT`` when no
+channel is armed, so write ``CTRL`` before you arm, or while no strobe is in
+flight.
+
+Every access needs ``sclk`` running. An access to a copy whose ``sclk`` is
+stopped waits with ``ahb_hreadyout`` low until ``sclk`` runs again or
+``hresetn`` is asserted, and ``srst_n`` does not end it, so address a copy
+only while its ``sclk`` runs. ``hclk`` may stop while no access is in
+flight.
 
 The SRAMs need no clearing after power-up. The first slot of a channel
 after an event reads zero in place of the SRAM word, so their contents never
 reach an output.
 
 A copy in reset still forwards the timing bus, so you can reset one copy
-without disturbing those above it. A strobe that reaches a copy while its
-sample domain is in reset makes no event there. During ``hresetn`` alone
-the sample domain keeps running. The full behaviour of each reset is in
-*Galop-RSMP specification*, section Resets.
+without disturbing those above it. A strobe that a copy samples while its
+sample domain is in reset makes no event there, except one sampled on the
+last edge in reset. ``hresetn`` alone may be as short as one ``hclk`` cycle,
+and the sample domain keeps running through it. The full behaviour of each
+reset is in *Galop-RSMP specification*, section Resets.
 
 Scan
 ----

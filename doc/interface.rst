@@ -156,8 +156,9 @@ Timing bus
 ----------
 
 ``tbus_n_sync`` and ``tbus_n_time`` are ``tbus_s_sync`` and ``tbus_s_time``
-delayed by one ``sclk`` edge, in every mode and in reset. In a column of
-``N`` copies, program copy ``k`` (0 at the bottom) with
+delayed by one ``sclk`` edge, in functional mode and in reset. In scan shift
+the bus registers are on the scan chains, so ``tbus_n_*`` carries chain
+data. In a column of ``N`` copies, program copy ``k`` (0 at the bottom) with
 ``CTRL.SYNC_DELAY = N - 1 - k``, and the sync event of one strobe falls on
 the same edge in every copy.
 
@@ -223,8 +224,8 @@ exactly on -32768 or 32767 without clipping does not set it.
 
 A typical handler reads ``SAT_STATUS``, lowers the gain ahead of each channel
 whose bit is set, and writes the value it read back to ``SAT_STATUS``. Only
-the bits that were read are cleared, so a channel that saturates after the
-read is not lost.
+the bits that read as 1 are cleared, so a channel whose bit read 0 keeps a
+saturation that comes after the read.
 
 Error responses
 ~~~~~~~~~~~~~~~
@@ -235,7 +236,10 @@ The slave gives the two-cycle ERROR response, and changes nothing, for:
 - a transfer with ``ahb_hsize`` other than ``3'b010``;
 - a write to a read-only register;
 - a write to ``RATE_PENDING[c]`` whose bit 31 is 0 (a rate below 0.5);
-- every access while the sample domain is in reset, as ``plan.rst`` states.
+- every access while the sample domain is in reset and ``sclk`` runs
+  (``plan.rst``, section Resets). An access while ``sclk`` is stopped gets
+  no response until ``sclk`` runs again or ``hresetn`` is asserted
+  (``plan.rst``, section Configuration bridge).
 
 IDLE and BUSY transfers get a zero-wait OKAY response. Read data is zero
 with an ERROR response.
@@ -258,12 +262,16 @@ A slot of an armed channel in the event cycle   Computed with the old state. The
 Two strobes closer than ``SYNC_DELAY``          Two events, each ``SYNC_DELAY + 2`` edges after
                                                 its own strobe. The second event finds the channels
                                                 that the first disarmed unarmed
-A strobe while the sample domain is in reset    Ignored, and forwarded on ``tbus_n_*``. It makes no
-                                                event, also after the reset ends
+A strobe around a reset of the sample domain    Forwarded on ``tbus_n_*``. Sampled at edge ``t``, it
+                                                makes its event only when no edge from ``t + 1`` to
+                                                its event edge is in reset: one sampled on the last
+                                                edge in reset makes its event, one sampled on an
+                                                earlier edge in reset none
 A strobe that does not qualify (``ARM_TIME``)   Makes an event and counts in ``EVENT_COUNT``, and
                                                 loads no channel
-A slot in the first cycle after ``srst_n``      Ignored: the domain is still in reset for two
-rises                                           edges, and every channel is disabled after reset
+A slot sampled on or before the last edge in    Ignored, and every channel is disabled after reset
+reset (the second ``sclk`` edge that samples
+``srst_n`` high)
 An access in the first ``hclk`` cycle after     ERROR response
 ``srst_n`` rises
 An access in the first ``hclk`` cycle after     Served normally

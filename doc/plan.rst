@@ -240,10 +240,10 @@ registered strobe enters a 16-stage shift register, and the sync event is
 the stage that ``CTRL.SYNC_DELAY`` (0 to 15) selects. Every strobe therefore
 makes exactly one event, however close the strobes are. The tap is read in
 the cycle of the event, so a change of ``SYNC_DELAY`` while a strobe is in
-the shift register can drop or repeat that strobe's event. Write ``CTRL``
-only while no strobe is in flight. With the strobe
-sampled on ``tbus_s_sync`` at ``sclk`` edge ``t``, the event acts on edge
-``t + SYNC_DELAY + 2``.
+flight can drop or repeat that strobe's event, which changes only
+``EVENT_COUNT`` when no channel is armed. Write ``CTRL`` before you arm, or
+while no strobe is in flight. With the strobe sampled on ``tbus_s_sync`` at
+``sclk`` edge ``t``, the event acts on edge ``t + SYNC_DELAY + 2``.
 
 At the event, each channel that is armed, and for which the strobe
 qualifies, loads ``rate_pending`` into ``rate_active`` and
@@ -254,8 +254,11 @@ A strobe qualifies when ``CTRL.ARM_TIME_EN`` is 0, or when its time count
 ``T`` (``tbus_s_time`` in the strobe's cycle) is at or after ``ARM_TIME``,
 that is ``(T - ARM_TIME) mod 2^48 < 2^47``. The comparison is made when the
 strobe arrives, and the result travels with it through the shift register.
-Software sets the same ``ARM_TIME`` in every copy before arming, so that a
-strobe that falls between the arm writes of two copies changes none of them.
+For each change, software sets the same ``ARM_TIME`` in every copy before
+arming, at a count that the timing bus reaches after its last arm write and
+less than 2^47 counts before the strobe that is to apply the change, so that
+a strobe that falls between the arm writes of two copies changes none of
+them.
 
 When several things meet on the event edge:
 
@@ -347,9 +350,16 @@ and write data are held stable in the fabric domain while the request is
 high, and the read data and error flag are held in the sample domain while
 the acknowledge is high.
 
-An access with an OKAY response takes at least four ``hclk`` cycles of wait
-state. The exact count varies with the phase of the two clocks, and software
-and testbenches must not rely on it.
+An access with an OKAY response takes four to eight ``hclk`` cycles of wait
+state, and no access takes more than eight, while ``sclk`` runs at its rated
+frequency. The exact count varies with the phase of the two clocks, and
+software and testbenches must not rely on it.
+
+Every access needs ``sclk`` running. An access to a copy whose ``sclk`` is
+stopped waits with ``ahb_hreadyout`` low until ``sclk`` runs again or
+``hresetn`` is asserted, and ``srst_n`` does not end it, so address a copy
+only while its ``sclk`` runs. ``hclk`` may stop while no access is in
+flight.
 
 Resets
 ------
@@ -358,37 +368,46 @@ Every reset inside the block is synchronous, because the kit's scan
 flip-flops have no asynchronous reset.
 
 ``srst_n`` resets the sample domain. It is asynchronous at its pin and
-passes a two-flop synchronizer, so the domain enters and leaves reset two
-``sclk`` edges after the pin changes. It must stay low for at least eight
-``hclk`` cycles. During ``srst_n`` alone:
+passes a two-flop synchronizer. With edge ``k`` the first ``sclk`` edge that
+samples ``srst_n`` low, the domain takes its reset values on edge ``k + 2``,
+so ``dout_*`` launched on edge ``k + 2`` is zero and ``dout_*`` launched on
+edge ``k + 1`` is not forced to zero. With edge ``m`` the first edge that
+samples it high, edge ``m + 1`` is the last in reset. ``srst_n`` must stay
+low for at least eight ``hclk`` cycles. The bus register has no reset, so a
+strobe sampled on ``tbus_s_sync`` at edge ``t`` makes its event only when no
+edge from ``t + 1`` to its event edge is in reset: one sampled on edge
+``m + 1`` makes its event, and one sampled on edge ``m`` makes none. During
+``srst_n`` alone:
 
-- ``din_*`` and ``tbus_s_sync`` are ignored, ``dout_valid`` is low and every
-  ``dout_*`` bit is zero.
+- ``din_*`` is ignored, a strobe makes an event only by the rule above,
+  ``dout_valid`` is low and every ``dout_*`` bit is zero.
 - Every channel returns to the reset values above (disabled and unarmed),
   and ``CTRL``, ``ARM_TIME``, ``SYNC_TIME`` and ``SAT_STATUS`` return to
   zero.
 - ``tbus_n_*`` keeps forwarding ``tbus_s_*``.
-- The AHB slave answers every access with an ERROR response. An access that
-  waits for the bridge when the fabric half sees the reset ends with ERROR,
-  and whether its write took effect does not matter, because the reset
-  clears every register. An access whose address phase is on one of the
-  first two ``hclk`` edges after ``srst_n`` rises also ends with ERROR.
-  Accesses whose address phase is five ``hclk`` cycles or more after the
-  rise are served. The margin covers one late resolution in each of the two
-  synchronizers on the way.
+- While ``sclk`` runs, the AHB slave answers every access with an ERROR
+  response. An access that waits for the bridge when the fabric half sees
+  the reset ends with ERROR, and whether its write took effect does not
+  matter, because the reset clears every register. An access whose address
+  phase is on one of the first two ``hclk`` edges after ``srst_n`` rises
+  also ends with ERROR. Accesses whose address phase is five ``hclk`` cycles
+  or more after the rise are served. The margin covers one late resolution
+  in each of the two synchronizers on the way.
 
 ``hresetn`` resets the fabric domain. It is released on an ``hclk`` edge, as
 AHB defines it, so it is timed as an ``hclk`` input and used without a
 synchronizer, and the slave leaves reset on the same edge as the master. An
 access whose address phase is on the first ``hclk`` edge after ``hresetn``
 rises is served normally. The sample half of the bridge sees ``hresetn``
-through a synchronizer. During ``hresetn`` alone:
+through a synchronizer. ``hresetn`` alone may be as short as one ``hclk``
+cycle. During ``hresetn`` alone:
 
 - The slave and the fabric half of the bridge return to idle, with
   ``ahb_hreadyout`` high and ``ahb_hresp`` low.
 - The sample domain keeps running, and its registers keep their values.
 - A write in flight when ``hresetn`` asserts either takes effect exactly as
-  written or not at all. The order is free, and no response is given for it.
+  written or not at all, before the first access after ``hresetn`` is
+  served. No response is given for it.
 
 A clock gate never hides a reset: its enable includes the domain's reset
 wherever the registers behind it have a reset value.
@@ -440,9 +459,9 @@ Programmed as the column asks, copy 0 with ``CTRL.SYNC_DELAY = 1`` and copy
 edge in both, three edges after copy 0 samples it. Given the same samples
 and programming otherwise, the two copies then give the same outputs on
 every edge. After a reset of one copy, ``CTRL`` is zero in that copy, so
-software programs ``SYNC_DELAY`` again and arms both copies on one strobe
-before their outputs agree again. The two-copy testbench
-(``tests/pair/rsmp_pair_tb.sv``) checks these rules.
+software programs ``CTRL`` again and makes one change in both copies on one
+strobe (section Sync event) before their outputs agree again. The two-copy
+testbench (``tests/pair/rsmp_pair_tb.sv``) checks these rules.
 
 Faster speed grade (release 2.0)
 --------------------------------
