@@ -17,8 +17,8 @@ subfilter 1 is zero. The integral of ``h`` is 1, so a bin collects a DC gain
 of ``1/R`` and the output scaling by the rate word brings it back to 1.
 
 ``scripts/design_coefficients.py`` designs the sets for ``TAPS`` 6 to 10 and
-writes ``rtl/rsmp_coeff_pkg.sv``. It needs Python 3 with NumPy, takes about
-ten seconds and gives the same package on every run::
+writes ``rtl/rsmp_coeff_pkg.sv``. It needs Python 3 with NumPy, takes a few
+seconds and gives the same package on every run::
 
     python3 scripts/design_coefficients.py
 

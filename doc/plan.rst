@@ -352,8 +352,11 @@ the acknowledge is high.
 
 An access with an OKAY response takes four to eight ``hclk`` cycles of wait
 state, and no access takes more than eight, while ``sclk`` runs at its rated
-frequency. The exact count varies with the phase of the two clocks, and
-software and testbenches must not rely on it.
+frequency. The bound is counted from the logic of both halves of the
+bridge, with each crossing at its bound of one ``sclk`` period and one late
+resolution in each synchronizer. No simulation measured it. The exact count
+varies with the phase of the two clocks, and software and testbenches must
+not rely on it.
 
 Every access needs ``sclk`` running. An access to a copy whose ``sclk`` is
 stopped waits with ``ahb_hreadyout`` low until ``sclk`` runs again or
