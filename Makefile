@@ -8,9 +8,16 @@ DESIGN := rsmp
 BUILD := build/$(DESIGN)
 THREADS := 8
 SIGNOFF_JOBS := 4
-# Whole sign-off runs and the pairs' checks take most of the machine's memory, so they run one at a
-# time under this lock wherever make runs them side by side
-HEAVY = mkdir -p build && flock build/.heavy.lock
+# Memory shares in GB of the sign-off runs, which take most of the machine's memory. A run starts
+# only when its share is free within 60% of the machine, which leaves room beside them for the steps
+# that hold no share, such as layout stages and simulations. The shares are the peaks of the runs'
+# process trees in run 038, rounded up.
+budget = python3 scripts/memory_budget.py $(1)
+WHOLE_GB := 20
+EXTRACT_GB := 12
+EXTRACT_JOBS := 3
+POWER_GB := 8
+PAIR_GB := 8
 TAPS :=
 
 include tools/tools.mk
@@ -253,7 +260,7 @@ layout-timing: final
 # first, because the planted faults of the sign-off run time them. make signoff signs off the
 # current release, 1.3, further below.
 signoff-base: views
-	$(HEAVY) signoff run signoff/rsmp.toml $(WHOLE_JOBS)
+	$(call budget,$(WHOLE_GB)) signoff run signoff/rsmp.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory clock-report-only CLOCK_STAGE=final
 	@$(MAKE) --no-print-directory check-size check-views pair-timing-only xprop
 	@$(MAKE) --no-print-directory scan SCAN_STAGE=final
@@ -271,7 +278,7 @@ extract: final
 	@$(MAKE) --no-print-directory extract-stage
 extract-stage: $(EXTRACT_DIR)/key-$(EXTRACT_KEY)
 $(EXTRACT_DIR)/key-%:
-	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(EXTRACT_DIR)
+	$(call budget,$(EXTRACT_GB)) signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(EXTRACT_DIR) -j $(EXTRACT_JOBS)
 	touch $@
 
 # Block views: LEF abstract and Liberty at SS, TT and FF, from the sign-off extraction
@@ -455,7 +462,7 @@ eco-handoff: eco-views
 # Whole sign-off of release 1.1 and its own checks
 .PHONY: signoff-eco
 signoff-eco: eco-views
-	$(HEAVY) signoff run signoff/rsmp_eco.toml $(WHOLE_JOBS)
+	$(call budget,$(WHOLE_GB)) signoff run signoff/rsmp_eco.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory eco-clock-report-only eco-check-size-only eco-check-views-only eco-xprop-only \
 	  eco-scan-only pair-test
 
@@ -506,12 +513,12 @@ PAIR_CONFIG := signoff/$(PAIR_NAME).toml
 PAIR_SEEDS := 2 3 4 5 8 9 10 11 17
 PAIR_SEED_JOBS := 5
 PAIR_RECORD :=
-PAIR_JOBS := 7
+PAIR_JOBS := 3
 .PHONY: pair-checks pair-checks-only pair-drc-seeds pair-drc-seeds-only pair-seam-only
 pair-checks: pair
 	@$(MAKE) --no-print-directory pair-checks-only
 pair-checks-only:
-	$(HEAVY) signoff run $(PAIR_CONFIG) --only $(PAIR_CHECKS) --out build/signoff/$(PAIR_NAME) -j $(PAIR_JOBS) $(PAIR_RECORD)
+	$(call budget,$(PAIR_GB)) signoff run $(PAIR_CONFIG) --only $(PAIR_CHECKS) --out build/signoff/$(PAIR_NAME) -j $(PAIR_JOBS) $(PAIR_RECORD)
 
 # Further draws of the deck's windows, side by side, and the seam windows that all draws checked
 pair-drc-seeds: pair
@@ -682,7 +689,7 @@ metal-windows-only:
 # checks, and the project's own checks. The pair's checks take the block's report of the run before.
 .PHONY: signoff-metal
 signoff-metal: metal-views pair
-	$(HEAVY) signoff run signoff/rsmp_metal.toml $(WHOLE_JOBS)
+	$(call budget,$(WHOLE_GB)) signoff run signoff/rsmp_metal.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory pair-checks-only
 	@$(MAKE) --no-print-directory metal-pictures-only
 	@$(MAKE) --no-print-directory metal-clock-report-only metal-check-size-only metal-check-views-only \
@@ -834,7 +841,7 @@ fast-function-checks: fast-sources
 # check takes release 1.0's routed layout.
 .PHONY: signoff-fast
 signoff-fast: fast-pair final
-	$(HEAVY) signoff run signoff/rsmp_fast.toml $(WHOLE_JOBS)
+	$(call budget,$(WHOLE_GB)) signoff run signoff/rsmp_fast.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory fast-pair-checks-only
 	@$(MAKE) --no-print-directory fast-clock-report-only fast-check-size-only fast-check-views-only \
 	  fast-pair-timing-only fast-xprop-only fast-scan-only fast-pair-test fast-path-classes-only
@@ -1221,7 +1228,7 @@ fast-die-windows-only:
 # and the frozen check takes release 1.0's routed layout.
 .PHONY: signoff-rsmp8
 signoff-rsmp8: rsmp8-pair final
-	$(HEAVY) signoff run signoff/rsmp8.toml $(WHOLE_JOBS)
+	$(call budget,$(WHOLE_GB)) signoff run signoff/rsmp8.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory rsmp8-pair-checks-only
 	@$(MAKE) --no-print-directory rsmp8-clock-report-only rsmp8-check-size-only rsmp8-check-views-only \
 	  rsmp8-pair-timing-only rsmp8-xprop-only rsmp8-scan-only rsmp8-pair-test rsmp8-path-classes-only \
@@ -1237,7 +1244,7 @@ POWER_JOBS := 2
 lp-power-runs:
 	mkdir -p build/signoff
 	printf '%s\n' $(POWER_RUNS) | xargs -P $(POWER_JOBS) -n 1 sh -c \
-	  'signoff run signoff/power/$${1%%-*}_$${1#*-}.toml --only power --out build/signoff/power-$$1 -j 2 \
+	  '$(call budget,$(POWER_GB)) signoff run signoff/power/$${1%%-*}_$${1#*-}.toml --only power --out build/signoff/power-$$1 -j 2 \
 	    > build/signoff/power-$$1.log 2>&1' sh; status=$$?; \
 	for run in $(POWER_RUNS); do tail -n 3 build/signoff/power-$$run.log; done; exit $$status
 lp-power-table-only:
@@ -1269,7 +1276,7 @@ lp-die-windows-only:
 # 1.0's routed layout.
 .PHONY: signoff-lp
 signoff-lp: lp-pair final eco-final
-	$(HEAVY) signoff run signoff/rsmp_lp.toml $(WHOLE_JOBS)
+	$(call budget,$(WHOLE_GB)) signoff run signoff/rsmp_lp.toml $(WHOLE_JOBS)
 	@$(MAKE) --no-print-directory lp-pair-checks-only
 	@$(MAKE) --no-print-directory lp-clock-report-only lp-check-size-only lp-check-views-only \
 	  lp-pair-timing-only lp-xprop-only lp-scan-only lp-pair-test lp-path-classes-only lp-sram-clocks-only \
@@ -1297,10 +1304,10 @@ released-gate-leaves-only:
 # 1.3, the 1.2288 GHz grade with its pair, the eight-tap derivative with its pair, and the low-power
 # mask set with its pair. Release 1.0's and 1.1's layouts come first, since every level reads 1.0's
 # and the mask set's power table reads 1.1's. The four lines of levels then run side by side, each
-# with its log in build/logs/. Their whole sign-off runs and pair checks take the lock of HEAVY one
-# at a time, on 5 threads each, so that the machine's memory in use stays under three quarters of
-# its size. scripts/memory_watch.sh samples it from the start to the end and fails the target if
-# the peak reaches three quarters. The gate nets of the released layouts are listed last.
+# with its log in build/logs/. Their sign-off runs wait for their memory shares, the whole runs on
+# 5 threads each, so that the machine's memory in use stays under three quarters of its size.
+# scripts/memory_watch.sh samples it from the start to the end and fails the target if the peak
+# reaches three quarters. The gate nets of the released layouts are listed last.
 SIGNOFF_LINES := signoff-releases signoff-fast signoff-rsmp8 signoff-lp
 WHOLE_JOBS :=
 .PHONY: signoff signoff-releases
@@ -1312,7 +1319,7 @@ signoff:
 	$(MAKE) --no-print-directory final eco-final || status=1; \
 	if [ $$status -eq 0 ]; then \
 	  pids=; for line in $(SIGNOFF_LINES); do \
-	    $(MAKE) --no-print-directory $$line WHOLE_JOBS='-j 5' PAIR_JOBS=5 > build/logs/$$line.log 2>&1 & pids="$$pids $$!"; \
+	    $(MAKE) --no-print-directory $$line WHOLE_JOBS='-j 5' > build/logs/$$line.log 2>&1 & pids="$$pids $$!"; \
 	  done; for pid in $$pids; do wait $$pid || status=1; done; \
 	  for line in $(SIGNOFF_LINES); do \
 	    echo "signoff: $$line, log build/logs/$$line.log"; grep -E '^SIGNOFF |FAIL' build/logs/$$line.log || true; \
