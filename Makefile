@@ -502,8 +502,8 @@ $(PAIR_BUILD)/key-%:
 pair-timing: pair
 	@$(MAKE) --no-print-directory metal-pair-timing-only
 
-# Sign-off checks of the pair, which is no signed-off level: its verdict is PARTIAL by design, since
-# the block's whole sign-off judges the ports' buffers and budgets and the IR drop
+# Whole sign-off of the pair as a top over the block's hand-off, and its layout checks alone for
+# work on the assembly
 PAIR_CHECKS := macros,placement,routing,grid,drc,lvs,goals
 PAIR_NAME := rsmp_pair
 PAIR_CONFIG := signoff/$(PAIR_NAME).toml
@@ -514,11 +514,15 @@ PAIR_SEEDS := 2 3 4 5 8 9 10 11 17
 PAIR_SEED_JOBS := 5
 PAIR_RECORD :=
 PAIR_JOBS := 3
-.PHONY: pair-checks pair-checks-only pair-drc-seeds pair-drc-seeds-only pair-seam-only
+.PHONY: pair-signoff pair-signoff-only pair-checks pair-checks-only pair-drc-seeds pair-drc-seeds-only pair-seam-only
+pair-signoff: pair
+	@$(MAKE) --no-print-directory pair-signoff-only
+pair-signoff-only:
+	$(call budget,$(PAIR_GB)) signoff run $(PAIR_CONFIG) -j $(PAIR_JOBS) $(PAIR_RECORD)
 pair-checks: pair
 	@$(MAKE) --no-print-directory pair-checks-only
 pair-checks-only:
-	$(call budget,$(PAIR_GB)) signoff run $(PAIR_CONFIG) --only $(PAIR_CHECKS) --out build/signoff/$(PAIR_NAME) -j $(PAIR_JOBS) $(PAIR_RECORD)
+	$(call budget,$(PAIR_GB)) signoff run $(PAIR_CONFIG) --only $(PAIR_CHECKS) --out build/signoff/$(PAIR_NAME)-checks -j $(PAIR_JOBS)
 
 # Further draws of the deck's windows, side by side, and the seam windows that all draws checked
 pair-drc-seeds: pair
@@ -685,12 +689,11 @@ metal-windows-only:
 	  build/signoff/rsmp_metal $(foreach seed,$(METAL_SEEDS),build/signoff/rsmp_metal-drc-$(seed)) \
 	  | tee $(METAL_BUILD)/metal_windows.txt
 
-# Whole sign-off of release 1.3, the windows of its new metal, the pair rebuilt on it with its
-# checks, and the project's own checks. The pair's checks take the block's report of the run before.
+# Whole sign-off of release 1.3, the windows of its new metal, the pair rebuilt on it, and the
+# project's own checks. The line of releases runs the pair's whole run after release 1.0's.
 .PHONY: signoff-metal
 signoff-metal: metal-views pair
 	$(call budget,$(WHOLE_GB)) signoff run signoff/rsmp_metal.toml $(WHOLE_JOBS)
-	@$(MAKE) --no-print-directory pair-checks-only
 	@$(MAKE) --no-print-directory metal-pictures-only
 	@$(MAKE) --no-print-directory metal-clock-report-only metal-check-size-only metal-check-views-only \
 	  metal-pair-timing-only metal-xprop-only metal-scan-only metal-pair-test
@@ -786,11 +789,13 @@ fast-layout-timing: fast-final
 FAST_PAIR_SEEDS := 2 3 4 5 8 9 10 11 17
 FAST_PAIR_MAKE := $(MAKE) --no-print-directory PAIR_BUILD=build/rsmp_fast_pair PAIR_BLOCK=$(GRADE_BUILD)/handoff \
   PAIR_NAME=rsmp_fast_pair PAIR_SEEDS="$(FAST_PAIR_SEEDS)" PAIR_SEED_JOBS=5
-.PHONY: fast-pair fast-pair-stage fast-pair-checks-only fast-pair-drc-seeds-only fast-pair-seam-only
+.PHONY: fast-pair fast-pair-stage fast-pair-signoff-only fast-pair-checks-only fast-pair-drc-seeds-only fast-pair-seam-only
 fast-pair: fast-handoff
 	@$(MAKE) --no-print-directory fast-pair-stage
 fast-pair-stage:
 	@$(FAST_PAIR_MAKE) pair-stage
+fast-pair-signoff-only:
+	@$(FAST_PAIR_MAKE) pair-signoff-only
 fast-pair-checks-only:
 	@$(FAST_PAIR_MAKE) pair-checks-only
 fast-pair-drc-seeds-only:
@@ -836,15 +841,14 @@ fast-pair-test: fast-sources
 fast-function-checks: fast-sources
 	signoff run signoff/rsmp_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff/fast-function -j $(SIGNOFF_JOBS)
 
-# Whole sign-off of the grade, its pair with its checks, deck draws and seam windows, and the own
-# checks of the grade. The pair's checks take the grade's report of the run before, and the frozen
-# check takes release 1.0's routed layout.
+# Whole sign-off of the grade and of its pair, and the own checks of the grade. The pair's run
+# takes the grade's report of the run before, and the frozen check takes release 1.0's routed layout.
 .PHONY: signoff-fast
 signoff-fast: fast-pair final
 	$(call budget,$(WHOLE_GB)) signoff run signoff/rsmp_fast.toml $(WHOLE_JOBS)
-	@$(MAKE) --no-print-directory fast-pair-checks-only
 	@$(MAKE) --no-print-directory fast-clock-report-only fast-check-size-only fast-check-views-only \
 	  fast-pair-timing-only fast-xprop-only fast-scan-only fast-pair-test fast-path-classes-only
+	@$(MAKE) --no-print-directory fast-pair-signoff-only
 
 # Release 3.0: the eight-tap derivative rsmp8, a new mask set at TAPS 8 with eight bank SRAMs on an
 # outline of its own, at the base grade's clocks and constraints. It is built from a copy of the
@@ -950,11 +954,13 @@ RSMP8_PAIR_BUILD := build/rsmp8_pair
 RSMP8_PAIR_SEEDS := 3 6 9 10 11 17
 RSMP8_PAIR_MAKE := $(MAKE) --no-print-directory PAIR_BUILD=$(RSMP8_PAIR_BUILD) PAIR_BLOCK=$(RSMP8_BUILD)/handoff \
   PAIR_NAME=rsmp8_pair PAIR_SEEDS="$(RSMP8_PAIR_SEEDS)" PAIR_SEED_JOBS=5 PAIR_SEAM_WINDOW="19.8 91.47 23.4 92.67"
-.PHONY: rsmp8-pair rsmp8-pair-stage rsmp8-pair-checks-only rsmp8-pair-drc-seeds-only rsmp8-pair-seam-only
+.PHONY: rsmp8-pair rsmp8-pair-stage rsmp8-pair-signoff-only rsmp8-pair-checks-only rsmp8-pair-drc-seeds-only rsmp8-pair-seam-only
 rsmp8-pair: rsmp8-handoff
 	@$(MAKE) --no-print-directory rsmp8-pair-stage
 rsmp8-pair-stage:
 	@$(RSMP8_PAIR_MAKE) pair-stage
+rsmp8-pair-signoff-only:
+	@$(RSMP8_PAIR_MAKE) pair-signoff-only
 rsmp8-pair-checks-only:
 	@$(RSMP8_PAIR_MAKE) pair-checks-only
 rsmp8-pair-drc-seeds-only:
@@ -1122,18 +1128,20 @@ lp-handoff-only:
 lp-layout-timing: lp-final
 	signoff run signoff/rsmp_lp.toml --only slack,electrical,clocks --out build/signoff/lp-layout-timing -j 4
 
-# Pair of the mask set: two copies abutted, from its hand-off. With the pair checks' own draw, the
+# Pair of the mask set: two copies abutted, from its hand-off. With the pair run's own draw, the
 # seeds of the other pairs take in every one of the 44 windows at the seam here too, as the window
 # clips of started draws showed.
 LP_PAIR_BUILD := build/rsmp_lp_pair
 LP_PAIR_SEEDS := 2 3 4 5 8 9 10 11 17
 LP_PAIR_MAKE := $(MAKE) --no-print-directory PAIR_BUILD=$(LP_PAIR_BUILD) PAIR_BLOCK=$(LP_BUILD)/handoff \
   PAIR_NAME=rsmp_lp_pair PAIR_SEEDS="$(LP_PAIR_SEEDS)" PAIR_SEED_JOBS=5
-.PHONY: lp-pair lp-pair-stage lp-pair-checks-only lp-pair-drc-seeds-only lp-pair-seam-only
+.PHONY: lp-pair lp-pair-stage lp-pair-signoff-only lp-pair-checks-only lp-pair-drc-seeds-only lp-pair-seam-only
 lp-pair: lp-handoff
 	@$(MAKE) --no-print-directory lp-pair-stage
 lp-pair-stage:
 	@$(LP_PAIR_MAKE) pair-stage
+lp-pair-signoff-only:
+	@$(LP_PAIR_MAKE) pair-signoff-only
 lp-pair-checks-only:
 	@$(LP_PAIR_MAKE) pair-checks-only
 lp-pair-drc-seeds-only:
@@ -1223,16 +1231,16 @@ fast-die-windows-only:
 	$(PYTHON_EXE) scripts/drc_windows.py $(BASE_GRID) build/signoff/rsmp_fast \
 	  $(foreach seed,$(FAST_DIE_SEEDS),build/signoff/rsmp_fast-drc-$(seed)) | tee $(GRADE_BUILD)/die_windows.txt
 
-# Whole sign-off of the derivative, its pair with its checks, deck draws and seam windows, and the
-# own checks of the derivative. The pair's checks take the derivative's report of the run before,
-# and the frozen check takes release 1.0's routed layout.
+# Whole sign-off of the derivative and of its pair, and the own checks of the derivative. The
+# pair's run takes the derivative's report of the run before, and the frozen check takes release
+# 1.0's routed layout.
 .PHONY: signoff-rsmp8
 signoff-rsmp8: rsmp8-pair final
 	$(call budget,$(WHOLE_GB)) signoff run signoff/rsmp8.toml $(WHOLE_JOBS)
-	@$(MAKE) --no-print-directory rsmp8-pair-checks-only
 	@$(MAKE) --no-print-directory rsmp8-clock-report-only rsmp8-check-size-only rsmp8-check-views-only \
 	  rsmp8-pair-timing-only rsmp8-xprop-only rsmp8-scan-only rsmp8-pair-test rsmp8-path-classes-only \
 	  rsmp8-hold-classes-only
+	@$(MAKE) --no-print-directory rsmp8-pair-signoff-only
 
 # Power of release 1.1 and of the mask set over the same windows of the locked testbench, one
 # configuration of signoff/power/ for each level and window, with that window's run as the workload
@@ -1271,18 +1279,18 @@ lp-die-windows-only:
 	$(PYTHON_EXE) scripts/drc_windows.py $(BASE_GRID) build/signoff/rsmp_lp \
 	  $(foreach seed,$(LP_DIE_SEEDS),build/signoff/rsmp_lp-drc-$(seed)) | tee $(LP_BUILD)/die_windows.txt
 
-# Whole sign-off of the mask set, its pair with its checks, and the own checks of the mask set. The
-# pair's checks take the mask set's report of the run before, and the frozen check takes release
+# Whole sign-off of the mask set and of its pair, and the own checks of the mask set. The pair's
+# run takes the mask set's report of the run before, and the frozen check takes release
 # 1.0's routed layout.
 .PHONY: signoff-lp
 signoff-lp: lp-pair final eco-final
 	$(call budget,$(WHOLE_GB)) signoff run signoff/rsmp_lp.toml $(WHOLE_JOBS)
-	@$(MAKE) --no-print-directory lp-pair-checks-only
 	@$(MAKE) --no-print-directory lp-clock-report-only lp-check-size-only lp-check-views-only \
 	  lp-pair-timing-only lp-xprop-only lp-scan-only lp-pair-test lp-path-classes-only lp-sram-clocks-only \
 	  lp-gate-bench-only
 	@$(MAKE) --no-print-directory lp-power-runs
 	@$(MAKE) --no-print-directory lp-power-table-only
+	@$(MAKE) --no-print-directory lp-pair-signoff-only
 
 # Clock gate nets of the released layouts counted as clock-tree leaves, at TT (level, layout,
 # extraction, SDC). The nets over 20 sinks are listed and not judged, because these layouts stay
@@ -1304,8 +1312,8 @@ released-gate-leaves-only:
 # 1.3, the 1.2288 GHz grade with its pair, the eight-tap derivative with its pair, and the low-power
 # mask set with its pair. Release 1.0's and 1.1's layouts come first, since every level reads 1.0's
 # and the mask set's power table reads 1.1's. The four lines of levels then run side by side, each
-# with its log in build/logs/. Their sign-off runs wait for their memory shares, the whole runs on
-# 5 threads each, so that the machine's memory in use stays under three quarters of its size.
+# with its log in build/logs/. Their sign-off runs wait for their memory shares, the whole runs of
+# the blocks on 5 threads each, so that the machine's memory in use stays under three quarters of its size.
 # scripts/memory_watch.sh samples it from the start to the end and fails the target if the peak
 # reaches three quarters. The gate nets of the released layouts are listed last.
 SIGNOFF_LINES := signoff-releases signoff-fast signoff-rsmp8 signoff-lp
@@ -1333,6 +1341,7 @@ signoff-releases:
 	@$(MAKE) --no-print-directory signoff-metal
 	@$(MAKE) --no-print-directory signoff-eco
 	@$(MAKE) --no-print-directory signoff-base
+	@$(MAKE) --no-print-directory pair-signoff-only
 
 # Deck draws beyond each whole run's own, on the layouts that make signoff built and with its whole
 # runs' reports in place: the windows of the pairs' seams, the windows that the metal change of 1.3

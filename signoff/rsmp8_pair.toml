@@ -6,6 +6,20 @@ synth = "build/rsmp8_pair/synth/rsmp_pair.v"
 def = "build/rsmp8_pair/layout/rsmp_pair.def"
 gds = "build/rsmp8_pair/layout/rsmp_pair.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/pair/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pair/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["copy0_srst_n", "copy1_srst_n"]
+modes = ["func"]
+reason = "each copy's srst_n is asynchronous at its pin and reaches only that copy's two-flop synchronizer u_srst_sync"
+
 # The eight-tap derivative, from its hand-off
 [[macro]]
 name = "rsmp"

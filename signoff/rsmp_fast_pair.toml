@@ -6,6 +6,22 @@ synth = "build/rsmp_fast_pair/synth/rsmp_pair.v"
 def = "build/rsmp_fast_pair/layout/rsmp_pair.def"
 gds = "build/rsmp_fast_pair/layout/rsmp_pair.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/pair/func.sdc"]
+vars = { SAMPLE_PERIOD = "813.80", SAMPLE_SETUP_UNCERTAINTY = "24.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pair/shift.sdc"]
+vars = { SAMPLE_PERIOD = "813.80", SAMPLE_SETUP_UNCERTAINTY = "24.5" }
+
+[[crossing]]
+scheme = "reset"
+from = ["copy0_srst_n", "copy1_srst_n"]
+modes = ["func"]
+reason = "each copy's srst_n is asynchronous at its pin and reaches only that copy's two-flop synchronizer u_srst_sync"
+
 # The 1.2288 GHz grade of the block, from its hand-off
 [[macro]]
 name = "rsmp"
