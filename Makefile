@@ -514,13 +514,18 @@ PAIR_SEEDS := 2 3 4 5 8 9 10 11 17
 PAIR_SEED_JOBS := 5
 PAIR_RECORD :=
 PAIR_JOBS := 3
-.PHONY: pair-signoff pair-signoff-only pair-checks pair-checks-only pair-drc-seeds pair-drc-seeds-only pair-seam-only
+.PHONY: pair-signoff pair-signoff-only pair-budgets-only pair-checks pair-checks-only pair-drc-seeds pair-drc-seeds-only pair-seam-only
 pair-signoff: pair
 	@$(MAKE) --no-print-directory pair-signoff-only
 pair-signoff-only:
 	$(call budget,$(PAIR_GB)) signoff run $(PAIR_CONFIG) -j $(PAIR_JOBS) $(PAIR_RECORD)
 pair-checks: pair
 	@$(MAKE) --no-print-directory pair-checks-only
+
+# Port budgets of the pair's whole run, counted from the copies' mean clock arrival that the block's
+# views record, in place of the command's sdc items, which count them from the pair's own registers
+pair-budgets-only:
+	python3 scripts/pair_budgets.py $(PAIR_CONFIG) build/signoff/$(PAIR_NAME) $(patsubst %/handoff,%/views,$(PAIR_BLOCK))
 pair-checks-only:
 	$(call budget,$(PAIR_GB)) signoff run $(PAIR_CONFIG) --only $(PAIR_CHECKS) --out build/signoff/$(PAIR_NAME)-checks -j $(PAIR_JOBS)
 
@@ -796,6 +801,7 @@ fast-pair-stage:
 	@$(FAST_PAIR_MAKE) pair-stage
 fast-pair-signoff-only:
 	@$(FAST_PAIR_MAKE) pair-signoff-only
+	@$(FAST_PAIR_MAKE) pair-budgets-only
 fast-pair-checks-only:
 	@$(FAST_PAIR_MAKE) pair-checks-only
 fast-pair-drc-seeds-only:
@@ -961,6 +967,7 @@ rsmp8-pair-stage:
 	@$(RSMP8_PAIR_MAKE) pair-stage
 rsmp8-pair-signoff-only:
 	@$(RSMP8_PAIR_MAKE) pair-signoff-only
+	@$(RSMP8_PAIR_MAKE) pair-budgets-only
 rsmp8-pair-checks-only:
 	@$(RSMP8_PAIR_MAKE) pair-checks-only
 rsmp8-pair-drc-seeds-only:
@@ -1142,6 +1149,7 @@ lp-pair-stage:
 	@$(LP_PAIR_MAKE) pair-stage
 lp-pair-signoff-only:
 	@$(LP_PAIR_MAKE) pair-signoff-only
+	@$(LP_PAIR_MAKE) pair-budgets-only
 lp-pair-checks-only:
 	@$(LP_PAIR_MAKE) pair-checks-only
 lp-pair-drc-seeds-only:
@@ -1341,7 +1349,7 @@ signoff-releases:
 	@$(MAKE) --no-print-directory signoff-metal
 	@$(MAKE) --no-print-directory signoff-eco
 	@$(MAKE) --no-print-directory signoff-base
-	@$(MAKE) --no-print-directory pair-signoff-only
+	@$(MAKE) --no-print-directory pair-signoff-only pair-budgets-only
 
 # Deck draws beyond each whole run's own, on the layouts that make signoff built and with its whole
 # runs' reports in place: the windows of the pairs' seams, the windows that the metal change of 1.3

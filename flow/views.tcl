@@ -92,3 +92,14 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/rsmp.lef
   puts "views: wrote $views_dir/rsmp.lef"
 }
+
+# Record the mean clock arrival at the registers of this corner, from which the port budgets count
+# A top of copies times its ports against these, because it sees none of the copies' registers.
+set ::clock_tree_built 1
+set arrival_file [open $views_dir/clock_arrival_$corner.tcl w]
+foreach clock {sclk hclk} {
+  set arrival [mean_clock_arrival $clock]
+  puts $arrival_file [format "set clock_arrival(%s) %.2f" $clock $arrival]
+  puts [format "views: mean %s arrival %.2f ps" $clock $arrival]
+}
+close $arrival_file

@@ -1,18 +1,81 @@
 include = "signoff/rsmp_lp_pair.limits.toml"
 design = "lp/rsmp_lp_pair.json"
 
+# The pair adds no cell of its own to the two copies
+cells = 0
+
 [files]
 synth = "build/rsmp_lp_pair/synth/rsmp_pair.v"
 def = "build/rsmp_lp_pair/layout/rsmp_pair.def"
 gds = "build/rsmp_lp_pair/layout/rsmp_pair.gds"
 
+# The copies' clocks and port budgets, as the block's specification gives them for each copy
+[[timing.clock]]
+name = ["sclk"]
+modes = ["func"]
+period_ns = 0.90422
+uncertainty_ns = [0.008, 0.0272]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.12]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.15]
+
+[[timing.port]]
+name = ["copy0_din_*", "copy1_din_*"]
+modes = ["func"]
+input_ns = [0.0, 0.362]
+
+[[timing.port]]
+name = ["copy0_tbus_s_*"]
+modes = ["func"]
+input_ns = [0.0, 0.452]
+
+[[timing.port]]
+name = ["copy1_tbus_n_*"]
+modes = ["func"]
+output_ns = [0.0, 0.452]
+
+[[timing.port]]
+name = ["copy0_dout_*", "copy1_dout_*"]
+modes = ["func"]
+output_ns = [0.0, 0.452]
+
+[[timing.port]]
+name = ["copy0_ahb_*", "copy0_hresetn", "copy1_ahb_*", "copy1_hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pair/func.sdc"]
+vars = { CLOCK_ARRIVAL_DIR = "build/rsmp_lp/views" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pair/shift.sdc"]
+vars = { CLOCK_ARRIVAL_DIR = "build/rsmp_lp/views" }
 
 [[crossing]]
 scheme = "reset"

@@ -10,6 +10,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Port budgets count from each copy's mean clock arrival at its registers, as at the block. The
+# pair sees none of those registers, so it takes the arrival of this corner from the block's views.
+source $::env(CLOCK_ARRIVAL_DIR)/clock_arrival_$::env(SIGNOFF_CORNER).tcl
+set sample_arrival $clock_arrival(sclk)
+set fabric_arrival $clock_arrival(hclk)
+
 # Scan chains 0 to 14 of each copy are clocked by sclk and chain 15 by hclk
 foreach copy {copy0 copy1} {
   set inputs {}
