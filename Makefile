@@ -14,7 +14,7 @@ SIGNOFF_JOBS := 4
 # process trees in run 038, rounded up.
 budget = python3 scripts/memory_budget.py $(1)
 WHOLE_GB := 20
-EXTRACT_GB := 12
+EXTRACT_GB := 8
 EXTRACT_JOBS := 3
 POWER_GB := 8
 PAIR_GB := 8
