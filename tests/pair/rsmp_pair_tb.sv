@@ -26,6 +26,7 @@ module rsmp_pair_tb;
   localparam int IDLE_CHANNEL = 30;
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY = 2'b01;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -36,6 +37,11 @@ module rsmp_pair_tb;
   localparam logic [11:0] ADDRESS_ENABLE_ACTIVE = 12'h018;
   localparam logic [11:0] ADDRESS_EVENT_COUNT = 12'h01C;
   localparam logic [11:0] ADDRESS_SYNC_TIME_LO = 12'h020;
+  localparam logic [11:0] ADDRESS_DISARM = 12'h010;
+  localparam logic [11:0] ADDRESS_SYNC_TIME_HI = 12'h024;
+  localparam logic [11:0] ADDRESS_ARM_TIME_LO = 12'h028;
+  localparam logic [11:0] ADDRESS_ARM_TIME_HI = 12'h02C;
+  localparam logic [11:0] ADDRESS_SAT_STATUS = 12'h030;
   localparam logic [11:0] ADDRESS_RATE_PENDING = 12'h100;
   localparam logic [11:0] ADDRESS_RATE_ACTIVE = 12'h200;
 
@@ -46,8 +52,6 @@ module rsmp_pair_tb;
   logic        hresetn [2] = '{1'b0, 1'b0};
   logic        tbus_s_sync = 1'b0;
   logic [47:0] tbus_s_time = '0;
-  wire         seam_sync;
-  wire  [47:0] seam_time;
   wire         tbus_n_sync;
   wire  [47:0] tbus_n_time;
 
@@ -78,78 +82,72 @@ module rsmp_pair_tb;
   wire         ahb_hresp [2];
   wire  [15:0] scan_out [2];
 
-  rsmp u_copy0 (
-    .sclk          (sclk),
-    .srst_n        (srst_n[0]),
-    .din_valid     (din_valid[0]),
-    .din_tag       (din_tag[0]),
-    .din_i0        (din_i0[0]),
-    .din_q0        (din_q0[0]),
-    .din_i1        (din_i1[0]),
-    .din_q1        (din_q1[0]),
-    .dout_valid    (dout_valid[0]),
-    .dout_tag0     (dout_tag0[0]),
-    .dout_tag1     (dout_tag1[0]),
-    .dout_i0       (dout_i0[0]),
-    .dout_q0       (dout_q0[0]),
-    .dout_i1       (dout_i1[0]),
-    .dout_q1       (dout_q1[0]),
-    .hclk          (hclk),
-    .hresetn       (hresetn[0]),
-    .ahb_hsel      (ahb_hsel[0]),
-    .ahb_haddr     (ahb_haddr[0]),
-    .ahb_htrans    (ahb_htrans[0]),
-    .ahb_hwrite    (ahb_hwrite[0]),
-    .ahb_hsize     (ahb_hsize[0]),
-    .ahb_hwdata    (ahb_hwdata[0]),
-    .ahb_hready    (ahb_hreadyout[0]),
-    .ahb_hrdata    (ahb_hrdata[0]),
-    .ahb_hreadyout (ahb_hreadyout[0]),
-    .ahb_hresp     (ahb_hresp[0]),
-    .tbus_s_sync   (tbus_s_sync),
-    .tbus_s_time   (tbus_s_time),
-    .tbus_n_sync   (seam_sync),
-    .tbus_n_time   (seam_time),
-    .scan_en       (1'b0),
-    .scan_in       (16'd0),
-    .scan_out      (scan_out[0])
-  );
-
-  rsmp u_copy1 (
-    .sclk          (sclk),
-    .srst_n        (srst_n[1]),
-    .din_valid     (din_valid[1]),
-    .din_tag       (din_tag[1]),
-    .din_i0        (din_i0[1]),
-    .din_q0        (din_q0[1]),
-    .din_i1        (din_i1[1]),
-    .din_q1        (din_q1[1]),
-    .dout_valid    (dout_valid[1]),
-    .dout_tag0     (dout_tag0[1]),
-    .dout_tag1     (dout_tag1[1]),
-    .dout_i0       (dout_i0[1]),
-    .dout_q0       (dout_q0[1]),
-    .dout_i1       (dout_i1[1]),
-    .dout_q1       (dout_q1[1]),
-    .hclk          (hclk),
-    .hresetn       (hresetn[1]),
-    .ahb_hsel      (ahb_hsel[1]),
-    .ahb_haddr     (ahb_haddr[1]),
-    .ahb_htrans    (ahb_htrans[1]),
-    .ahb_hwrite    (ahb_hwrite[1]),
-    .ahb_hsize     (ahb_hsize[1]),
-    .ahb_hwdata    (ahb_hwdata[1]),
-    .ahb_hready    (ahb_hreadyout[1]),
-    .ahb_hrdata    (ahb_hrdata[1]),
-    .ahb_hreadyout (ahb_hreadyout[1]),
-    .ahb_hresp     (ahb_hresp[1]),
-    .tbus_s_sync   (seam_sync),
-    .tbus_s_time   (seam_time),
-    .tbus_n_sync   (tbus_n_sync),
-    .tbus_n_time   (tbus_n_time),
-    .scan_en       (1'b0),
-    .scan_in       (16'd0),
-    .scan_out      (scan_out[1])
+  // One sclk and one hclk drive both copies, as in a column
+  rsmp_pair dut (
+    .copy0_sclk           (sclk),
+    .copy0_srst_n         (srst_n[0]),
+    .copy0_din_valid      (din_valid[0]),
+    .copy0_din_tag        (din_tag[0]),
+    .copy0_din_i0         (din_i0[0]),
+    .copy0_din_q0         (din_q0[0]),
+    .copy0_din_i1         (din_i1[0]),
+    .copy0_din_q1         (din_q1[0]),
+    .copy0_dout_valid     (dout_valid[0]),
+    .copy0_dout_tag0      (dout_tag0[0]),
+    .copy0_dout_tag1      (dout_tag1[0]),
+    .copy0_dout_i0        (dout_i0[0]),
+    .copy0_dout_q0        (dout_q0[0]),
+    .copy0_dout_i1        (dout_i1[0]),
+    .copy0_dout_q1        (dout_q1[0]),
+    .copy0_hclk           (hclk),
+    .copy0_hresetn        (hresetn[0]),
+    .copy0_ahb_hsel       (ahb_hsel[0]),
+    .copy0_ahb_haddr      (ahb_haddr[0]),
+    .copy0_ahb_htrans     (ahb_htrans[0]),
+    .copy0_ahb_hwrite     (ahb_hwrite[0]),
+    .copy0_ahb_hsize      (ahb_hsize[0]),
+    .copy0_ahb_hwdata     (ahb_hwdata[0]),
+    .copy0_ahb_hready     (ahb_hreadyout[0]),
+    .copy0_ahb_hrdata     (ahb_hrdata[0]),
+    .copy0_ahb_hreadyout  (ahb_hreadyout[0]),
+    .copy0_ahb_hresp      (ahb_hresp[0]),
+    .copy0_scan_en        (1'b0),
+    .copy0_scan_in        (16'd0),
+    .copy0_scan_out       (scan_out[0]),
+    .copy0_tbus_s_sync    (tbus_s_sync),
+    .copy0_tbus_s_time    (tbus_s_time),
+    .copy1_sclk           (sclk),
+    .copy1_srst_n         (srst_n[1]),
+    .copy1_din_valid      (din_valid[1]),
+    .copy1_din_tag        (din_tag[1]),
+    .copy1_din_i0         (din_i0[1]),
+    .copy1_din_q0         (din_q0[1]),
+    .copy1_din_i1         (din_i1[1]),
+    .copy1_din_q1         (din_q1[1]),
+    .copy1_dout_valid     (dout_valid[1]),
+    .copy1_dout_tag0      (dout_tag0[1]),
+    .copy1_dout_tag1      (dout_tag1[1]),
+    .copy1_dout_i0        (dout_i0[1]),
+    .copy1_dout_q0        (dout_q0[1]),
+    .copy1_dout_i1        (dout_i1[1]),
+    .copy1_dout_q1        (dout_q1[1]),
+    .copy1_hclk           (hclk),
+    .copy1_hresetn        (hresetn[1]),
+    .copy1_ahb_hsel       (ahb_hsel[1]),
+    .copy1_ahb_haddr      (ahb_haddr[1]),
+    .copy1_ahb_htrans     (ahb_htrans[1]),
+    .copy1_ahb_hwrite     (ahb_hwrite[1]),
+    .copy1_ahb_hsize      (ahb_hsize[1]),
+    .copy1_ahb_hwdata     (ahb_hwdata[1]),
+    .copy1_ahb_hready     (ahb_hreadyout[1]),
+    .copy1_ahb_hrdata     (ahb_hrdata[1]),
+    .copy1_ahb_hreadyout  (ahb_hreadyout[1]),
+    .copy1_ahb_hresp      (ahb_hresp[1]),
+    .copy1_scan_en        (1'b0),
+    .copy1_scan_in        (16'd0),
+    .copy1_scan_out       (scan_out[1]),
+    .copy1_tbus_n_sync    (tbus_n_sync),
+    .copy1_tbus_n_time    (tbus_n_time)
   );
 
   // Check bookkeeping
@@ -200,10 +198,11 @@ module rsmp_pair_tb;
   string name_invariants [2];
   string name_lane1 [2];
   string name_identity [2];
+  string name_in_flight [2];
+  string name_saturated [2];
 
   localparam string NAME_IDENTICAL = "copies give identical outputs";
   localparam string NAME_SAME_EVENT = "sync event on the same edge in both copies";
-  localparam string NAME_SEAM = "copy 1 tbus_s is copy 0's bus one edge later";
   localparam string NAME_NORTH = "copy 1 tbus_n is copy 0's bus two edges later";
   localparam string NAME_STROBE_THROUGH_RESET = "strobe forwarded through a copy in srst_n";
   localparam string NAME_LATENCY_EQUAL = "latency equal in both copies";
@@ -226,7 +225,11 @@ module rsmp_pair_tb;
       name_bus_in_reset[copy] = $sformatf("bus forwarded through copy %0d in srst_n", copy);
       name_invariants[copy] = $sformatf("copy %0d model invariants hold", copy);
       name_lane1[copy] = $sformatf("copy %0d lane 1 carried samples", copy);
+      name_in_flight[copy] = $sformatf("copy %0d access in flight at srst_n ends with ERROR or served", copy);
+      name_saturated[copy] = $sformatf("copy %0d outputs saturated high and low", copy);
     end
+
+    // Checks of every test, start-up and its resets included
     for (int copy = 0; copy < 2; copy++) begin
       declare(name_identity[copy]);
       declare(name_outputs[copy]);
@@ -239,21 +242,42 @@ module rsmp_pair_tb;
     declare(NAME_IDENTICAL);
     declare(NAME_SAME_EVENT);
     declare(NAME_LATENCY_EQUAL);
-    declare(NAME_SEAM);
     declare(NAME_NORTH);
-    declare(NAME_STROBE_THROUGH_RESET);
     for (int copy = 0; copy < 2; copy++) begin
       declare(name_bus_in_reset[copy]);
       declare(name_zero_in_reset[copy]);
-      declare(name_error_in_reset[copy]);
-      declare(name_first_after_srst[copy]);
-      declare(name_ctrl_cleared[copy]);
       declare(name_idle_in_hreset[copy]);
-      declare(name_first_after_hreset[copy]);
       declare(name_invariants[copy]);
     end
+
+    // Checks of one test
+    case (test_name)
+      "pair": begin
+        declare(NAME_STROBE_THROUGH_RESET);
+        for (int copy = 0; copy < 2; copy++) begin
+          declare(name_error_in_reset[copy]);
+          declare(name_first_after_srst[copy]);
+          declare(name_ctrl_cleared[copy]);
+          declare(name_first_after_hreset[copy]);
+        end
+      end
+      "registers": begin
+        declare(NAME_STROBE_THROUGH_RESET);
+        declare(name_in_flight[0]);
+        declare(name_in_flight[1]);
+      end
+      "saturate": begin
+        declare(name_saturated[0]);
+        declare(name_saturated[1]);
+      end
+      default: begin
+      end
+    endcase
     declare(NAME_FINISH);
   endfunction
+
+  // Test of this run
+  string test_name = "pair";
 
   // Random streams: one for each copy's samples and one for the rest
   logic [63:0] random_state [3];
@@ -275,8 +299,11 @@ module rsmp_pair_tb;
     return random_below(stream, 2) ? magnitude : -magnitude;
   endfunction
 
+  // The strobe tests add the same delay to both copies, which keeps their events aligned
+  int sync_delay_added = 0;
+
   function automatic int sync_delay_of(int copy);
-    return (copy == 0) ? COPY0_SYNC_DELAY : COPY1_SYNC_DELAY;
+    return sync_delay_added + ((copy == 0) ? COPY0_SYNC_DELAY : COPY1_SYNC_DELAY);
   endfunction
 
   // Clocks
@@ -304,6 +331,9 @@ module rsmp_pair_tb;
   // Traffic settings
   rsmp_model   model [2];
   bit          traffic_on = 0;
+  bit          full_scale = 0;
+  int          square_period [32];
+  int          square_count [2][32];
   bit          mirror = 0;
   int          stream [2][$];
   int          last_tag [2] = '{0, 0};
@@ -333,6 +363,8 @@ module rsmp_pair_tb;
   logic [47:0] drive_time = '0;
   bit          bus_strobe [2] = '{0, 0};
   logic [47:0] bus_time [2] = '{48'd0, 48'd0};
+  bit          bus_in_reset [2] = '{0, 0};
+  bit          copy0_forwarded_in_reset = 0;
 
   // Sample domain reset of each copy as seen at the pin
   bit          in_reset [2] = '{0, 0};
@@ -355,6 +387,7 @@ module rsmp_pair_tb;
 
   // Advance the models on every sclk edge
   initial begin : sample_edges
+    bit last_in_reset;
     forever begin
       @(posedge sclk);
       edge_count++;
@@ -363,6 +396,11 @@ module rsmp_pair_tb;
       bus_time[1] = bus_time[0];
       bus_strobe[0] = drive_strobe;
       bus_time[0] = drive_time;
+
+      // Note which copies were in srst_n as the value now at tbus_n passed them
+      bus_in_reset[0] = copy0_forwarded_in_reset;
+      bus_in_reset[1] = !srst_n[1];
+      copy0_forwarded_in_reset = !srst_n[0];
 
       for (int copy = 0; copy < 2; copy++) begin
         // The domain ignores slots and strobes from the first edge that samples srst_n low until
@@ -380,13 +418,17 @@ module rsmp_pair_tb;
         end
         if (in_reset[copy] && exit_edge[copy] >= 0 && edge_count >= exit_edge[copy] + 2) begin
           in_reset[copy] = 0;
-          if (model[copy] != null) begin
-            model[copy].leave_reset();
-          end
+        end
+
+        // The last edge in reset ignores its slot, but a strobe sampled on it makes its event, so
+        // the model leaves reset one edge early and sees no slot on that edge
+        last_in_reset = in_reset[copy] && exit_edge[copy] >= 0 && edge_count == exit_edge[copy] + 1;
+        if (model[copy] != null && last_in_reset) begin
+          model[copy].leave_reset();
         end
 
         if (model[copy] != null) begin
-          model[copy].clock(edge_count, drive_valid[copy], drive_tag[copy], drive_sample[copy][0],
+          model[copy].clock(edge_count, drive_valid[copy] && !last_in_reset, drive_tag[copy], drive_sample[copy][0],
                             drive_sample[copy][1], drive_sample[copy][2], drive_sample[copy][3], bus_strobe[copy],
                             bus_time[copy]);
           if (model[copy].closed_count > 0) begin
@@ -495,27 +537,21 @@ module rsmp_pair_tb;
                                 lane_text(0, 0), lane_text(0, 1), dout_valid[1], lane_text(1, 0), lane_text(1, 1)));
   endfunction
 
-  // Check the bus at the seam and at copy 1's north pins
+  // Check the bus at copy 1's north pins. The seam is inside the pair, so a copy in srst_n is
+  // judged by the value that it forwarded.
   function automatic void check_bus();
-    bit seam_ok;
     bit north_ok;
-    seam_ok = seam_sync === bus_strobe[0] && seam_time === bus_time[0];
     north_ok = tbus_n_sync === bus_strobe[1] && tbus_n_time === bus_time[1];
-    count(NAME_SEAM, seam_ok,
-          seam_ok ? "" : $sformatf("seam %b %h, expected %b %h", seam_sync, seam_time, bus_strobe[0], bus_time[0]));
     count(NAME_NORTH, north_ok,
           north_ok ? "" : $sformatf("tbus_n %b %h, expected %b %h", tbus_n_sync, tbus_n_time, bus_strobe[1],
                                     bus_time[1]));
-    if (!srst_n[0]) begin
-      count(name_bus_in_reset[0], seam_ok, "seam differs while copy 0 is in srst_n");
-      if (bus_strobe[0]) begin
-        count(NAME_STROBE_THROUGH_RESET, seam_sync === 1'b1, "strobe lost at the seam");
-      end
-    end
-    if (!srst_n[1]) begin
-      count(name_bus_in_reset[1], north_ok, "tbus_n differs while copy 1 is in srst_n");
-      if (bus_strobe[1]) begin
-        count(NAME_STROBE_THROUGH_RESET, tbus_n_sync === 1'b1, "strobe lost at copy 1's tbus_n");
+    for (int copy = 0; copy < 2; copy++) begin
+      if (bus_in_reset[copy]) begin
+        count(name_bus_in_reset[copy], north_ok, $sformatf("tbus_n differs after copy %0d forwarded in srst_n", copy));
+        if (bus_strobe[1]) begin
+          count(NAME_STROBE_THROUGH_RESET, tbus_n_sync === 1'b1,
+                $sformatf("strobe lost in copy %0d", copy));
+        end
       end
     end
   endfunction
@@ -542,9 +578,26 @@ module rsmp_pair_tb;
       tag = random_below(copy, 32);
     end
     drive_tag[copy] = tag;
+    if (full_scale && drive_valid[copy]) begin
+      square_sample(copy, tag);
+      return;
+    end
     for (int index = 0; index < 4; index++) begin
       drive_sample[copy][index] = int'($signed(16'(random_word(copy))));
     end
+  endfunction
+
+  // Drive a full-scale square of the channel's period, in slots, with Q the negated I
+  function automatic void square_sample(int copy, int tag);
+    int level;
+    int period;
+    period = (square_period[tag] > 0) ? square_period[tag] : 1;
+    level = ((square_count[copy][tag] / period) % 2 == 0) ? 32767 : -32768;
+    square_count[copy][tag]++;
+    drive_sample[copy][0] = level;
+    drive_sample[copy][1] = (level > 0) ? -32768 : 32767;
+    drive_sample[copy][2] = level;
+    drive_sample[copy][3] = (level > 0) ? -32768 : 32767;
   endfunction
 
   // Check the last edge, then drive the next one, half a cycle after each edge
@@ -664,22 +717,135 @@ module rsmp_pair_tb;
     end
   endtask
 
+  // Judge one response against the copy's model
+  function automatic void judge(int copy, logic [11:0] address, bit write, logic [2:0] size,
+                                logic [31:0] write_data, bit done, bit error, logic [31:0] read_data);
+    bit model_error;
+    logic [31:0] model_data;
+    bit ok;
+    model[copy].access(address, write, size, write_data, model_error, model_data);
+    ok = done && error == model_error && (!error || read_data === '0)
+         && (write || error || read_data === model_data);
+    count(name_registers[copy], ok,
+          ok ? "" : $sformatf("%s %h size %0d: done %b, %s, data %h; expected %s, data %h", write ? "write" : "read",
+                              address, size, done, error ? "ERROR" : "OKAY", read_data,
+                              model_error ? "ERROR" : "OKAY", model_data));
+  endfunction
+
   // One access, checked against the copy's model
   task automatic access(int copy, logic [11:0] address, bit write, logic [31:0] write_data,
                         output logic [31:0] read_data);
     bit error;
     bit done;
-    bit model_error;
-    logic [31:0] model_data;
-    bit ok;
     ahb_transfer(copy, address, write, write_data, error, read_data, done);
-    model[copy].access(address, write, 3'b010, write_data, model_error, model_data);
-    ok = done && error == model_error && (!error || read_data === '0)
-         && (write || error || read_data === model_data);
-    count(name_registers[copy], ok,
-          ok ? "" : $sformatf("%s %h: done %b, %s, data %h; expected %s, data %h", write ? "write" : "read", address,
-                              done, error ? "ERROR" : "OKAY", read_data, model_error ? "ERROR" : "OKAY", model_data));
+    judge(copy, address, write, 3'b010, write_data, done, error, read_data);
   endtask
+
+  // Transfers that the pipelined master sends back to back
+  typedef struct {
+    logic [11:0] address;
+    bit          write;
+    logic [31:0] data;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    bit          select;
+  } transfer_t;
+
+  transfer_t transfers [$];
+
+  function automatic void add_transfer(logic [11:0] address, bit write, logic [31:0] data = '0,
+                                       logic [2:0] size = 3'b010, logic [1:0] trans = HTRANS_NONSEQ,
+                                       bit select = 1);
+    transfer_t item;
+    item.address = address;
+    item.write = write;
+    item.data = data;
+    item.size = size;
+    item.trans = trans;
+    item.select = select;
+    transfers.push_back(item);
+  endfunction
+
+  // Send the list to one copy with each address phase in the data phase of the one before. An
+  // IDLE, BUSY or unselected transfer must end in one cycle with OKAY.
+  task automatic ahb_burst(int copy);
+    int addressed;
+    int in_data;
+    int next;
+    int waits;
+    logic ready;
+    bit error;
+    logic [31:0] read_data;
+    @(posedge hclk);
+    #1.0;
+    addressed = -1;
+    in_data = -1;
+    next = 0;
+    waits = 0;
+    while (next < transfers.size() || addressed >= 0 || in_data >= 0) begin
+      if (next == 0 || (addressed < 0 && in_data < 0)) begin
+        ready = 1'b1;
+      end else begin
+        #(HCLK_PERIOD - 2.0);
+        ready = ahb_hreadyout[copy];
+        error = ahb_hresp[copy] !== 1'b0;
+        read_data = ahb_hrdata[copy];
+        @(posedge hclk);
+        #1.0;
+      end
+      if (ready !== 1'b1) begin
+        waits++;
+        if (waits > AHB_TIMEOUT) begin
+          count(name_registers[copy], 0, $sformatf("transfer to %h never completed", transfers[in_data].address));
+          break;
+        end
+        continue;
+      end
+      waits = 0;
+
+      // Finish the data phase that this edge ended
+      if (in_data >= 0) begin
+        if (transfers[in_data].select && transfers[in_data].trans == HTRANS_NONSEQ) begin
+          judge(copy, transfers[in_data].address, transfers[in_data].write, transfers[in_data].size,
+                transfers[in_data].data, 1, error, read_data);
+        end else begin
+          count(name_registers[copy], !error, $sformatf("%s transfer to %h answered ERROR",
+                                                         transfers[in_data].select ? "IDLE or BUSY" : "unselected",
+                                                         transfers[in_data].address));
+        end
+      end
+
+      // Move the address phase into the data phase and start the next one
+      in_data = addressed;
+      if (in_data >= 0) begin
+        ahb_hwdata[copy] = transfers[in_data].write ? transfers[in_data].data : random_word(2);
+      end
+      if (next < transfers.size()) begin
+        addressed = next;
+        next++;
+        ahb_hsel[copy] = transfers[addressed].select;
+        ahb_htrans[copy] = transfers[addressed].trans;
+        ahb_haddr[copy] = transfers[addressed].address;
+        ahb_hwrite[copy] = transfers[addressed].write;
+        ahb_hsize[copy] = transfers[addressed].size;
+      end else begin
+        addressed = -1;
+        ahb_hsel[copy] = 0;
+        ahb_htrans[copy] = HTRANS_IDLE;
+        ahb_hsize[copy] = 3'b010;
+      end
+    end
+    ahb_hsel[copy] = 0;
+    ahb_htrans[copy] = HTRANS_IDLE;
+    ahb_hsize[copy] = 3'b010;
+  endtask
+
+  function automatic string outcome(bit done, bit error);
+    if (!done) begin
+      return "never completed";
+    end
+    return error ? "ERROR" : "OKAY";
+  endfunction
 
   task automatic write_register(int copy, logic [11:0] address, logic [31:0] value);
     logic [31:0] unused;
@@ -746,10 +912,8 @@ module rsmp_pair_tb;
   endtask
 
   task automatic program_both(logic [31:0] rate_mask, logic [31:0] arm_mask);
-    fork
-      program_copy(0, rate_mask, arm_mask);
-      program_copy(1, rate_mask, arm_mask);
-    join
+    program_copy(0, rate_mask, arm_mask);
+    program_copy(1, rate_mask, arm_mask);
   endtask
 
   task automatic check_active(int copy, logic [31:0] mask);
@@ -829,20 +993,20 @@ module rsmp_pair_tb;
   endtask
 
   // Program both copies alike, arm every channel and load them on one strobe
-  task automatic resync(string reason);
+  task automatic resync(string reason, bit keep_rates = 0);
     logic [31:0] rate_mask;
     stream[1] = stream[0];
-    plan_channels(0);
+    if (!keep_rates) begin
+      plan_channels(0);
+    end
     plan_rate[1] = plan_rate[0];
     plan_enable[1] = plan_enable[0];
     rate_mask = channel_mask(0) | (32'h1 << PROBE);
     program_both(rate_mask, 32'hFFFF_FFFF);
     mirror = 1;
     sync_both(reason, 1);
-    fork
-      check_active(0, rate_mask);
-      check_active(1, rate_mask);
-    join
+    check_active(0, rate_mask);
+    check_active(1, rate_mask);
   endtask
 
   // Start-up: both resets, then the identity of each copy
@@ -910,10 +1074,8 @@ module rsmp_pair_tb;
     plan_enable[1] = plan_enable[0];
     program_both(change_mask, change_mask);
     sync_both("rate change", 0);
-    fork
-      check_active(0, change_mask);
-      check_active(1, change_mask);
-    join
+    check_active(0, change_mask);
+    check_active(1, change_mask);
     wait_edges(600);
 
     change_mask = 32'h0000_07C0;
@@ -923,10 +1085,8 @@ module rsmp_pair_tb;
     plan_rate[1] = plan_rate[0];
     program_both(change_mask, change_mask);
     sync_traffic("rate change under traffic", change_mask);
-    fork
-      check_active(0, change_mask);
-      check_active(1, change_mask);
-    join
+    check_active(0, change_mask);
+    check_active(1, change_mask);
     wait_edges(600);
   endtask
 
@@ -942,17 +1102,33 @@ module rsmp_pair_tb;
       plan_channels(copy);
       rate_mask[copy] = channel_mask(copy) | (32'h1 << PROBE);
     end
-    fork
-      program_copy(0, rate_mask[0], 32'hFFFF_FFFF);
-      program_copy(1, rate_mask[1], 32'hFFFF_FFFF);
-    join
+    program_copy(0, rate_mask[0], 32'hFFFF_FFFF);
+    program_copy(1, rate_mask[1], 32'hFFFF_FFFF);
     sync_both("separate streams", 0);
-    fork
-      check_active(0, rate_mask[0]);
-      check_active(1, rate_mask[1]);
-    join
+    check_active(0, rate_mask[0]);
+    check_active(1, rate_mask[1]);
     wait_edges(800);
   endtask
+
+  // Drive srst_n of one copy after a wait, on the next falling sclk edge, beside an access in
+  // flight. A process of its own does this, because Verilator fails to build a fork inside the
+  // main sequence.
+  event        change_sample_reset;
+  int          change_copy = 0;
+  logic        change_level = 1'b1;
+  realtime     change_wait = 0.0;
+  realtime     change_time = 0.0;
+
+  initial begin : sample_reset_change
+    forever begin
+      @(change_sample_reset);
+      #(change_wait);
+      @(negedge sclk);
+      #0.01;
+      srst_n[change_copy] = change_level;
+      change_time = $realtime;
+    end
+  end
 
   // srst_n of one copy alone in mid-traffic, with a strobe that only the other copy takes
   task automatic sample_reset_alone(int copy);
@@ -961,7 +1137,6 @@ module rsmp_pair_tb;
     bit error;
     bit done;
     logic [31:0] read_data;
-    realtime released;
     other = 1 - copy;
 
     // Arm a change in the running copy, so that the strobe it alone takes shows at its outputs
@@ -986,19 +1161,15 @@ module rsmp_pair_tb;
 
     // Release srst_n between the drive point of an access and the hclk edge that samples it
     #1.0;
-    fork
-      ahb_transfer(copy, ADDRESS_CTRL, 0, '0, error, read_data, done, 1);
-      begin
-        @(negedge sclk);
-        #0.01;
-        srst_n[copy] = 1;
-        released = $realtime;
-      end
-    join
+    change_copy = copy;
+    change_level = 1;
+    change_wait = 0.0;
+    -> change_sample_reset;
+    ahb_transfer(copy, ADDRESS_CTRL, 0, '0, error, read_data, done, 1);
     count(name_first_after_srst[copy], done && error && read_data === '0,
           $sformatf("read of CTRL: done %b, error %b, data %h", done, error, read_data));
-    $display("pair: srst_n of copy %0d released at %0.3f ns, first access %s", copy, released,
-             !done ? "never completed" : error ? "ERROR" : "OKAY");
+    $display("pair: srst_n of copy %0d released at %0.3f ns, first access %s", copy, change_time,
+             outcome(done, error));
     repeat (SETTLE_HCLK_CYCLES) @(posedge hclk);
 
     // Reset clears CTRL in the reset copy, and the strobe counted only in the other one
@@ -1006,6 +1177,8 @@ module rsmp_pair_tb;
     count(name_ctrl_cleared[copy], read_data === '0, $sformatf("CTRL %h", read_data));
     check_register(copy, ADDRESS_EVENT_COUNT);
     check_register(copy, ADDRESS_ENABLE_ACTIVE);
+    check_register(copy, ADDRESS_SAT_STATUS);
+    check_register(copy, ADDRESS_ARM_TIME_LO);
     check_active(other, 32'h1 << channel);
     resync($sformatf("copies resynchronized after srst_n of copy %0d", copy));
     wait_edges(300);
@@ -1042,9 +1215,345 @@ module rsmp_pair_tb;
     count(name_first_after_hreset[copy], done && !error && read_data === 32'(sync_delay_of(copy)),
           $sformatf("read of CTRL: done %b, error %b, data %h", done, error, read_data));
     $display("pair: hresetn of copy %0d released, first access %s, CTRL %h", copy,
-             !done ? "never completed" : error ? "ERROR" : "OKAY", read_data);
+             outcome(done, error), read_data);
     check_active(copy, change_mask);
     resync($sformatf("copies rearmed after hresetn of copy %0d", copy));
+    wait_edges(300);
+  endtask
+
+  // Register map, error responses and back-to-back transfers, the same in both copies
+  task automatic sweep_registers(int copy, logic [31:0] values [8]);
+    logic [11:0] unmapped [11];
+    logic [11:0] read_only [8];
+    unmapped = '{12'h034, 12'h038, 12'h040, 12'h0FC, 12'h180, 12'h1FC, 12'h280, 12'h2FC, 12'h300, 12'h800, 12'hFFC};
+    read_only = '{ADDRESS_ID, ADDRESS_CAPS, ADDRESS_ENABLE_ACTIVE, ADDRESS_EVENT_COUNT, ADDRESS_SYNC_TIME_LO,
+                  ADDRESS_SYNC_TIME_HI, ADDRESS_RATE_ACTIVE, ADDRESS_RATE_ACTIVE + 12'h07C};
+    transfers.delete();
+
+    // Unmapped and unaligned addresses
+    foreach (unmapped[index]) begin
+      add_transfer(unmapped[index], 0);
+      add_transfer(unmapped[index], 1, values[0]);
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      add_transfer(ADDRESS_CTRL + 12'(offset), 1, 32'h0000_0003);
+      add_transfer(ADDRESS_RATE_PENDING + 12'(offset), 0);
+    end
+    add_transfer(ADDRESS_CTRL, 0);
+
+    // Sizes other than a word
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        add_transfer(ADDRESS_ARM_TIME_LO, 1, values[1], 3'(size));
+        add_transfer(ADDRESS_ID, 0, '0, 3'(size));
+      end
+    end
+    add_transfer(ADDRESS_ARM_TIME_LO, 0);
+
+    // Writes to read-only registers, and rate words below 0.5
+    foreach (read_only[index]) begin
+      add_transfer(read_only[index], 1, values[2]);
+    end
+    add_transfer(ADDRESS_ENABLE_ACTIVE, 0);
+    add_transfer(ADDRESS_RATE_ACTIVE, 0);
+    add_transfer(ADDRESS_RATE_PENDING + 12'h050, 1, 32'h9000_0000);
+    add_transfer(ADDRESS_RATE_PENDING + 12'h050, 1, 32'h7FFF_FFFF);
+    add_transfer(ADDRESS_RATE_PENDING + 12'h050, 1, 32'h0000_0000);
+    add_transfer(ADDRESS_RATE_PENDING + 12'h050, 0);
+    add_transfer(ADDRESS_RATE_PENDING + 12'h050, 1, 32'hFFFF_FFFF);
+    add_transfer(ADDRESS_RATE_PENDING + 12'h050, 0);
+
+    // Fields of the read-write registers
+    add_transfer(ADDRESS_CTRL, 1, 32'hFFFF_FFFF);
+    add_transfer(ADDRESS_CTRL, 0);
+    add_transfer(ADDRESS_CTRL, 1, 32'(sync_delay_of(copy)));
+    add_transfer(ADDRESS_ARM_TIME_HI, 1, 32'hFFFF_FFFF);
+    add_transfer(ADDRESS_ARM_TIME_HI, 0);
+    add_transfer(ADDRESS_ARM_TIME_LO, 1, values[3]);
+    add_transfer(ADDRESS_ARM_TIME_LO, 0);
+    add_transfer(ADDRESS_ARM_TIME_HI, 1, values[4]);
+    add_transfer(ADDRESS_ARM_TIME_HI, 0);
+    add_transfer(ADDRESS_ENABLE_PENDING, 1, values[5]);
+    add_transfer(ADDRESS_ENABLE_PENDING, 0);
+    add_transfer(ADDRESS_ENABLE_PENDING, 1, plan_enable[copy]);
+    add_transfer(ADDRESS_ARM, 1, 32'h0000_0005);
+    add_transfer(ADDRESS_ARM, 1, 32'h8000_0002);
+    add_transfer(ADDRESS_ARM, 1, 32'h0000_0000);
+    add_transfer(ADDRESS_ARM, 0);
+    add_transfer(ADDRESS_DISARM, 1, 32'h0000_0001);
+    add_transfer(ADDRESS_ARM, 0);
+    add_transfer(ADDRESS_DISARM, 0);
+    add_transfer(ADDRESS_DISARM, 1, 32'hFFFF_FFFF);
+    add_transfer(ADDRESS_ARM, 0);
+    add_transfer(ADDRESS_SAT_STATUS, 0);
+    add_transfer(ADDRESS_SAT_STATUS, 1, 32'hFFFF_FFFF);
+    add_transfer(ADDRESS_SAT_STATUS, 0, '0, 3'b001);
+
+    // IDLE, BUSY and unselected transfers between accesses, none of which may write
+    add_transfer(ADDRESS_ARM_TIME_LO, 1, values[6], 3'b010, HTRANS_IDLE);
+    add_transfer(ADDRESS_ARM_TIME_LO, 1, values[6], 3'b010, HTRANS_BUSY);
+    add_transfer(ADDRESS_ARM_TIME_LO, 0);
+    add_transfer(ADDRESS_ARM_TIME_LO, 1, values[6], 3'b010, HTRANS_NONSEQ, 0);
+    add_transfer(ADDRESS_ARM_TIME_LO, 0, '0, 3'b010, HTRANS_BUSY);
+    add_transfer(ADDRESS_ARM_TIME_LO, 0);
+
+    // Write and read of one register back to back, with an error between accesses
+    add_transfer(ADDRESS_RATE_PENDING + 12'h070, 1, values[7] | 32'h8000_0000);
+    add_transfer(ADDRESS_RATE_PENDING + 12'h070, 0);
+    add_transfer(12'h040, 1, 32'h0000_0001);
+    add_transfer(ADDRESS_ARM_TIME_LO, 1, values[7]);
+    add_transfer(ADDRESS_ARM_TIME_LO, 0);
+    add_transfer(ADDRESS_RATE_PENDING + 12'h070, 1, ~values[7] | 32'h8000_0000);
+    add_transfer(ADDRESS_RATE_PENDING + 12'h070, 0);
+    for (int channel = 16; channel < 24; channel++) begin
+      add_transfer(ADDRESS_RATE_PENDING + 12'(4 * channel), 1, random_rate());
+      add_transfer(ADDRESS_RATE_PENDING + 12'(4 * channel), 0);
+    end
+    ahb_burst(copy);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] values [8];
+    bit error;
+    bit done;
+    logic [31:0] read_data;
+    longint release_edge;
+    use_channels(0, 0, 20);
+    traffic_on = 1;
+    resync("first configuration");
+    wait_edges(200);
+
+    $display("pair: register map, error responses and back-to-back transfers in both copies");
+    foreach (values[index]) begin
+      values[index] = random_word(2);
+    end
+    sweep_registers(0, values);
+    sweep_registers(1, values);
+
+    // Read back every pending rate, since a write must reach its own channel alone
+    for (int copy = 0; copy < 2; copy++) begin
+      transfers.delete();
+      for (int channel = 0; channel < 32; channel++) begin
+        add_transfer(ADDRESS_RATE_PENDING + 12'(4 * channel), 0);
+      end
+      ahb_burst(copy);
+    end
+
+    // Read SYNC_TIME in halves after a strobe, the high half as held by the low read
+    $display("pair: SYNC_TIME read in halves after a strobe at edge %0d", edge_count + 12);
+    strobe_edges.push_back(edge_count + 12);
+    wait_edges(20);
+    for (int copy = 0; copy < 2; copy++) begin
+      transfers.delete();
+      add_transfer(ADDRESS_SYNC_TIME_HI, 0);
+      add_transfer(ADDRESS_SYNC_TIME_LO, 0);
+      add_transfer(ADDRESS_SYNC_TIME_HI, 0);
+      add_transfer(ADDRESS_EVENT_COUNT, 0);
+      ahb_burst(copy);
+    end
+    resync("copies rearmed after the register sweep");
+    wait_edges(300);
+
+    // Reset each copy in turn with a CTRL write in flight, after the same write completed, so
+    // that CTRL must read zero after the reset whichever way the write went
+    for (int copy = 0; copy < 2; copy++) begin
+      $display("pair: srst_n of copy %0d asserted while a CTRL write waits for the bridge", copy);
+      compare_from = -1;
+      write_register(copy, ADDRESS_CTRL, 32'h0000_0100 | 32'(sync_delay_of(copy)));
+      @(posedge hclk);
+      #1.0;
+      change_copy = copy;
+      change_level = 0;
+      change_wait = HCLK_PERIOD + 1.0;
+      -> change_sample_reset;
+      ahb_transfer(copy, ADDRESS_CTRL, 1, 32'h0000_0100 | 32'(sync_delay_of(copy)), error, read_data, done, 1);
+      count(name_in_flight[copy], done && (!error || read_data === '0),
+            $sformatf("write of CTRL: done %b, error %b, data %h", done, error, read_data));
+      $display("pair: access in flight at srst_n, response %s", outcome(done, error));
+      repeat (SRST_HCLK_CYCLES) @(posedge hclk);
+
+      // Release srst_n so that edge release_edge is the first to sample it high, with strobes
+      // that the copy samples on the edge before it, on it and on the edge after it. Only the
+      // last one makes an event in that copy.
+      release_edge = edge_count + 12;
+      for (int offset = -1; offset <= 1; offset++) begin
+        strobe_edges.push_back(release_edge + offset - copy);
+      end
+      wait_until_edge(release_edge - 1);
+      #0.01;
+      srst_n[copy] = 1;
+      $display("pair: srst_n of copy %0d released before edge %0d, strobes sampled there on edges %0d to %0d", copy,
+               release_edge, release_edge - 1, release_edge + 1);
+      repeat (SETTLE_HCLK_CYCLES) @(posedge hclk);
+      check_register(copy, ADDRESS_CTRL);
+      check_register(copy, ADDRESS_EVENT_COUNT);
+      check_register(1 - copy, ADDRESS_EVENT_COUNT);
+      check_register(copy, ADDRESS_ARM_TIME_LO);
+      resync($sformatf("copies resynchronized after srst_n of copy %0d", copy));
+      wait_edges(300);
+    end
+  endtask
+
+  // Two strobes at each spacing and SYNC_DELAY, with ARM_TIME off or at the second strobe
+  task automatic strobe_pair(int delay, int spacing, bit timed, logic [31:0] armed, logic [31:0] disarmed);
+    longint first_edge;
+    longint second_edge;
+    logic [47:0] arm_time;
+    sync_delay_added = delay;
+    for (int copy = 0; copy < 2; copy++) begin
+      write_register(copy, ADDRESS_CTRL, (32'(timed) << 8) | 32'(sync_delay_of(copy)));
+    end
+    for (int channel = 0; channel < 32; channel++) begin
+      if (armed[channel]) begin
+        plan_rate[0][channel] = random_rate();
+        for (int copy = 0; copy < 2; copy++) begin
+          write_register(copy, ADDRESS_RATE_PENDING + 12'(4 * channel), plan_rate[0][channel]);
+        end
+      end
+    end
+    plan_rate[1] = plan_rate[0];
+    for (int copy = 0; copy < 2; copy++) begin
+      write_register(copy, ADDRESS_ARM, armed);
+      if (disarmed != 0) begin
+        write_register(copy, ADDRESS_DISARM, disarmed);
+      end
+    end
+
+    // Place the strobes after the ARM_TIME writes of both copies
+    first_edge = edge_count + 260;
+    second_edge = first_edge + spacing;
+    arm_time = time_start + 48'(second_edge);
+    for (int copy = 0; copy < 2; copy++) begin
+      write_register(copy, ADDRESS_ARM_TIME_LO, arm_time[31:0]);
+      write_register(copy, ADDRESS_ARM_TIME_HI, 32'(arm_time[47:32]));
+    end
+    if (edge_count + 2 >= first_edge) begin
+      count(NAME_SAME_EVENT, 0, $sformatf("strobes at edge %0d planned too close to the ARM_TIME writes", first_edge));
+    end
+    $display("pair: strobes at edges %0d and %0d, SYNC_DELAY %0d and %0d, ARM_TIME_EN %0d at the second strobe",
+             first_edge, second_edge, sync_delay_of(0), sync_delay_of(1), timed);
+    strobe_edges.push_back(first_edge);
+    strobe_edges.push_back(second_edge);
+    wait_until_edge(second_edge + sync_delay_of(0) + 20);
+    for (int copy = 0; copy < 2; copy++) begin
+      check_register(copy, ADDRESS_ARM);
+      check_active(copy, armed);
+    end
+  endtask
+
+  // ARM_TIME a distance from one strobe's count
+  task automatic strobe_at_distance(logic [47:0] distance);
+    longint strobe_edge;
+    logic [47:0] arm_time;
+    for (int copy = 0; copy < 2; copy++) begin
+      write_register(copy, ADDRESS_CTRL, 32'h0000_0100 | 32'(sync_delay_of(copy)));
+      write_register(copy, ADDRESS_ARM, 32'h0000_0003);
+    end
+    strobe_edge = edge_count + 200;
+    arm_time = time_start + 48'(strobe_edge) + distance;
+    for (int copy = 0; copy < 2; copy++) begin
+      write_register(copy, ADDRESS_ARM_TIME_LO, arm_time[31:0]);
+      write_register(copy, ADDRESS_ARM_TIME_HI, 32'(arm_time[47:32]));
+    end
+    $display("pair: strobe at edge %0d, ARM_TIME %h counts after it", strobe_edge, distance);
+    strobe_edges.push_back(strobe_edge);
+    wait_until_edge(strobe_edge + 20);
+    for (int copy = 0; copy < 2; copy++) begin
+      check_register(copy, ADDRESS_ARM);
+      check_active(copy, 32'h0000_0003);
+    end
+  endtask
+
+  task automatic test_strobes();
+    int delays [3];
+    int spacings [2];
+    logic [47:0] distances [5];
+    string switched [2];
+    delays = '{0, 5, 14};
+    spacings = '{1, 6};
+    distances = '{48'd1, 48'd0, 48'hFFFF_FFFF_FFFF, 48'h8000_0000_0000, 48'h7FFF_FFFF_FFFF};
+    use_channels(0, 0, 15);
+    traffic_on = 1;
+    resync("first configuration");
+    foreach (delays[delay_index]) begin
+      foreach (spacings[spacing_index]) begin
+        for (int timed = 0; timed < 2; timed++) begin
+          strobe_pair(delays[delay_index], spacings[spacing_index], timed[0], 32'h0000_C007,
+                      (timed == 1) ? 32'h0000_0004 : 32'h0000_0000);
+        end
+      end
+    end
+    sync_delay_added = 0;
+    foreach (distances[index]) begin
+      strobe_at_distance(distances[index]);
+    end
+    for (int copy = 0; copy < 2; copy++) begin
+      write_register(copy, ADDRESS_CTRL, 32'(sync_delay_of(copy)));
+    end
+
+    // Disable two channels on an event with their slots on every edge around it, then enable them
+    switched = '{"disabled", "enabled"};
+    for (int enabled = 0; enabled < 2; enabled++) begin
+      plan_enable[0][14] = enabled[0];
+      plan_enable[0][15] = enabled[0];
+      plan_enable[1] = plan_enable[0];
+      for (int copy = 0; copy < 2; copy++) begin
+        write_register(copy, ADDRESS_ENABLE_PENDING, plan_enable[copy]);
+        write_register(copy, ADDRESS_ARM, 32'h0000_C000);
+      end
+      sync_traffic($sformatf("channels 14 and 15 %s under traffic", switched[enabled]), 32'h0000_C000);
+      for (int copy = 0; copy < 2; copy++) begin
+        check_active(copy, 32'h0000_C000);
+      end
+    end
+    resync("copies rearmed after the strobes");
+    wait_edges(300);
+  endtask
+
+  // Full-scale squares at rates that clip, then SAT_STATUS read and cleared in parts
+  task automatic test_saturate();
+    logic [31:0] rates [8];
+    int periods [8];
+    logic [31:0] status [2];
+    rates = '{32'h8000_0000, 32'h8000_0000, 32'hC000_0000, 32'hFD70_A3D7, 32'hFFFF_FFFF, 32'h8000_0000,
+              32'hA000_0000, 32'hE000_0000};
+    periods = '{1, 2, 3, 16, 32, 64, 24, 100};
+    use_channels(0, 0, 7);
+    plan_channels(0);
+    foreach (rates[channel]) begin
+      plan_rate[0][channel] = rates[channel];
+      square_period[channel] = periods[channel];
+    end
+    full_scale = 1;
+    traffic_on = 1;
+    resync("full-scale squares", 1);
+    wait_edges(3000);
+
+    traffic_on = 0;
+    wait_edges(LATENCY + LATE_SLACK + 4);
+    for (int copy = 0; copy < 2; copy++) begin
+      count(name_saturated[copy], model[copy].saturated_high > 0 && model[copy].saturated_low > 0,
+            $sformatf("%0d outputs saturated high, %0d low", model[copy].saturated_high, model[copy].saturated_low));
+      $display("pair: copy %0d, %0d outputs saturated high and %0d low, SAT_STATUS %h", copy,
+               model[copy].saturated_high, model[copy].saturated_low, model[copy].sat_status);
+      status[copy] = model[copy].sat_status;
+      check_register(copy, ADDRESS_SAT_STATUS);
+      write_register(copy, ADDRESS_SAT_STATUS, status[copy] & 32'h5555_5555);
+      check_register(copy, ADDRESS_SAT_STATUS);
+      write_register(copy, ADDRESS_SAT_STATUS, 32'hFFFF_FFFF);
+      check_register(copy, ADDRESS_SAT_STATUS);
+    end
+
+    // Saturate again after the clear
+    traffic_on = 1;
+    wait_edges(1500);
+    traffic_on = 0;
+    wait_edges(LATENCY + LATE_SLACK + 4);
+    for (int copy = 0; copy < 2; copy++) begin
+      check_register(copy, ADDRESS_SAT_STATUS);
+    end
+    full_scale = 0;
+    traffic_on = 1;
     wait_edges(300);
   endtask
 
@@ -1091,10 +1600,13 @@ module rsmp_pair_tb;
         passed++;
       end
     end
-    if (failed > 0) begin
+    $display("result: %0d passed, %0d failed", passed, failed);
+    if (failed == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
       $error("pair: %0d checks failed", failed);
     end
-    $display("result: %0d passed, %0d failed", passed, failed);
   endfunction
 
   initial begin : watchdog
@@ -1114,19 +1626,31 @@ module rsmp_pair_tb;
       random_state[index] = 64'h9E37_79B9_7F4A_7C15 ^ {seed, ~seed} ^ (64'(index + 1) << 40);
       repeat (4) void'(random_word(index));
     end
+    void'($value$plusargs("test=%s", test_name));
     hclk_offset = 0.001 * random_below(2, 4000);
     time_start = {16'(random_word(2)), random_word(2)};
     declare_checks();
-    $display("pair: seed %0d, hclk offset %0.3f ns, SYNC_DELAY %0d in copy 0 and %0d in copy 1", seed, hclk_offset,
-             COPY0_SYNC_DELAY, COPY1_SYNC_DELAY);
+    $display("pair: test %s, seed %0d, hclk offset %0.3f ns, SYNC_DELAY %0d in copy 0 and %0d in copy 1", test_name,
+             seed, hclk_offset, COPY0_SYNC_DELAY, COPY1_SYNC_DELAY);
 
     start_up();
-    run_mirror();
-    run_separate();
-    sample_reset_alone(0);
-    fabric_reset_alone(0);
-    sample_reset_alone(1);
-    fabric_reset_alone(1);
+    case (test_name)
+      "pair": begin
+        run_mirror();
+        run_separate();
+        sample_reset_alone(0);
+        fabric_reset_alone(0);
+        sample_reset_alone(1);
+        fabric_reset_alone(1);
+      end
+      "registers": test_registers();
+      "strobes": test_strobes();
+      "saturate": test_saturate();
+      default: begin
+        $display("pair: FAIL unknown test %s", test_name);
+        count(NAME_FINISH, 0, $sformatf("unknown test %s", test_name));
+      end
+    endcase
     finish_run();
   end
 

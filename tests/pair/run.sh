@@ -41,6 +41,7 @@ if [ "$THREADS" -gt 4 ]; then
 fi
 simulator=${SIMULATE:-$root/tools/simulate.sh}
 bench=$source/tests/pair/rsmp_pair_tb.sv
+top=$root/pair/rsmp_pair.sv
 listing=$root/eco/rsmp_eco.json
 log=$work/sim.log
 started=$SECONDS
@@ -54,14 +55,15 @@ finish() {
   exit
 }
 
-# List the sources on --source, then the model, the SRAM and kit models and the bench of that copy
-echo "pair: sources from $source, seed $seed, $THREADS threads"
-if ! python3 - "$listing" "$source" "$bench" > "$work/files.f" <<'EOF'
+# List the sources on --source and the pair's top, then the model, the SRAM and kit models and the bench of that copy
+echo "pair: sources from $source, top $top, seed $seed, $THREADS threads"
+if ! python3 - "$listing" "$source" "$top" "$bench" > "$work/files.f" <<'EOF'
 import json, os, sys
-listing, source, bench = sys.argv[1:4]
+listing, source, top, bench = sys.argv[1:5]
 design = json.load(open(listing))
 base = os.path.commonpath(design["files"] + [design["model"]])
 files = [os.path.join(source, os.path.relpath(name, base)) for name in design["files"]]
+files += [top]
 files += [os.path.join(source, "macros", macro + ".sv") for macro in design.get("macros", [])]
 files += [os.path.join(source, "sim", "kit_cells.sv")]
 files += [os.path.join(source, os.path.relpath(design["model"], base)), bench]
