@@ -514,7 +514,7 @@ PAIR_SEEDS := 2 3 4 5 8 9 10 11 17
 PAIR_SEED_JOBS := 5
 PAIR_RECORD :=
 PAIR_JOBS := 3
-.PHONY: pair-signoff pair-signoff-only pair-budgets-only pair-checks pair-checks-only pair-drc-seeds pair-drc-seeds-only pair-seam-only
+.PHONY: pair-signoff pair-signoff-only pair-budgets-only pair-netlist-only pair-checks pair-checks-only pair-drc-seeds pair-drc-seeds-only pair-seam-only
 pair-signoff: pair
 	@$(MAKE) --no-print-directory pair-signoff-only
 pair-signoff-only:
@@ -526,6 +526,12 @@ pair-checks: pair
 # views record, in place of the command's sdc items, which count them from the pair's own registers
 pair-budgets-only:
 	python3 scripts/pair_budgets.py $(PAIR_CONFIG) build/signoff/$(PAIR_NAME) $(patsubst %/handoff,%/views,$(PAIR_BLOCK))
+
+# Pin connections of both copies in the pair's synthesized, assembled and final netlists against its
+# RTL, in place of the command's rtl check, which can't read the copies' RTL at this level
+pair-netlist-only:
+	python3 scripts/pair_netlist.py $(PAIR_RTL) $(PAIR_SYNTH_DIR)/rsmp_pair.v $(PAIR_LAYOUT_DIR)/rsmp_pair.v \
+	  build/signoff/$(PAIR_NAME)/layout/final.v
 pair-checks-only:
 	$(call budget,$(PAIR_GB)) signoff run $(PAIR_CONFIG) --only $(PAIR_CHECKS) --out build/signoff/$(PAIR_NAME)-checks -j $(PAIR_JOBS)
 
@@ -801,7 +807,7 @@ fast-pair-stage:
 	@$(FAST_PAIR_MAKE) pair-stage
 fast-pair-signoff-only:
 	@$(FAST_PAIR_MAKE) pair-signoff-only
-	@$(FAST_PAIR_MAKE) pair-budgets-only
+	@$(FAST_PAIR_MAKE) pair-budgets-only pair-netlist-only
 fast-pair-checks-only:
 	@$(FAST_PAIR_MAKE) pair-checks-only
 fast-pair-drc-seeds-only:
@@ -967,7 +973,7 @@ rsmp8-pair-stage:
 	@$(RSMP8_PAIR_MAKE) pair-stage
 rsmp8-pair-signoff-only:
 	@$(RSMP8_PAIR_MAKE) pair-signoff-only
-	@$(RSMP8_PAIR_MAKE) pair-budgets-only
+	@$(RSMP8_PAIR_MAKE) pair-budgets-only pair-netlist-only
 rsmp8-pair-checks-only:
 	@$(RSMP8_PAIR_MAKE) pair-checks-only
 rsmp8-pair-drc-seeds-only:
@@ -1149,7 +1155,7 @@ lp-pair-stage:
 	@$(LP_PAIR_MAKE) pair-stage
 lp-pair-signoff-only:
 	@$(LP_PAIR_MAKE) pair-signoff-only
-	@$(LP_PAIR_MAKE) pair-budgets-only
+	@$(LP_PAIR_MAKE) pair-budgets-only pair-netlist-only
 lp-pair-checks-only:
 	@$(LP_PAIR_MAKE) pair-checks-only
 lp-pair-drc-seeds-only:
@@ -1349,7 +1355,7 @@ signoff-releases:
 	@$(MAKE) --no-print-directory signoff-metal
 	@$(MAKE) --no-print-directory signoff-eco
 	@$(MAKE) --no-print-directory signoff-base
-	@$(MAKE) --no-print-directory pair-signoff-only pair-budgets-only
+	@$(MAKE) --no-print-directory pair-signoff-only pair-budgets-only pair-netlist-only
 
 # Deck draws beyond each whole run's own, on the layouts that make signoff built and with its whole
 # runs' reports in place: the windows of the pairs' seams, the windows that the metal change of 1.3
