@@ -249,22 +249,28 @@ built. The block itself does not change.
        while input setup and output hold would read too kind by the same
        amounts.
      - High
-     - The pair is not a timed level. Its locked limits hold no clocks or
-       port budgets, and the bus between the copies is timed by
-       ``make pair-timing`` on the assembled pair, through both views and
-       flat. Port budgets stay judged at the block, from its registers.
-     - ``make pair-timing`` (``runs/013-pair-assembly.rst``)
+     - The pair is run whole as a timed level (``make pair-signoff``). The
+       views stage records each copy's mean clock arrival at its registers
+       for every corner (``clock_arrival_CORNER.tcl``), and
+       ``constraints/pair/`` adds it to the block's budgets on every port,
+       so the ports are timed as at the block. The command's ``sdc`` items
+       for port delays still read them against the pair's own registers and
+       stay pending with a ``tool:`` reason, and ``make pair-budgets-only``
+       compares each port's delays, less the copies' arrival, with the
+       block's limits in every mode and corner.
+     - ``make pair-signoff``, ``make pair-budgets-only``,
+       ``make pair-timing`` (run 038)
    * - DR-12
      - The command wants a buffer at each port that switches. The pair's
        ports meet the copies' pins directly, and the buffers lie inside the
-       block, so ``electrical:port_buffers`` would fail on every one.
+       block, so ``electrical:port_buffers`` fails on every one.
        A ring of buffers would change the abutment, and listing the ports
        as analog would misstate them.
      - High
-     - The command runs on the pair with ``--only`` macros, placement,
-       routing, grid, drc, lvs and goals, and its verdict there is
-       ``PARTIAL`` by design. The block stays the one signed-off level.
-     - ``make pair-checks`` (run 013)
+     - Not fixed. The item stays in ``signoff/pending`` as a miss with its
+       count of ports, so no pair is signed off while it stands. Each copy's
+       own whole run passes the item on the same pins.
+     - ``make pair-signoff`` (run 038)
    * - DR-13
      - The pair has 22 x 20 windows of 9.585 um and the deck runs on 88 of
        them. With no wire of the pair's own the draw is uniform, and both
