@@ -10,8 +10,9 @@ THREADS := 8
 SIGNOFF_JOBS := 4
 # Memory shares in GB of the sign-off runs, which take most of the machine's memory. A run starts
 # only when its share is free within 60% of the machine, which leaves room beside them for the steps
-# that hold no share, such as layout stages and simulations. The shares are the peaks of the runs'
-# process trees in run 038, rounded up.
+# that hold no share, such as layout stages and simulations. The shares lie above the largest
+# process trees sampled in run 038 (whole run 17.1 GB, extraction 7.4, pair run 6.2). That of the
+# power runs was not measured.
 budget = python3 scripts/memory_budget.py $(1)
 WHOLE_GB := 20
 EXTRACT_GB := 8

@@ -33,6 +33,20 @@ rsmp8,setup_slack_ns,0.035577
 rsmp8,synth_cells,47749
 rsmp8,timed_endpoints,45221
 rsmp8,wire_length_um,347915
+rsmp8_pair,cell_area_um2,0
+rsmp8_pair,core_area_um2,37298.3
+rsmp8_pair,die_area_um2,37298.3
+rsmp8_pair,die_aspect_ratio,1.1
+rsmp8_pair,excepted_endpoints,4
+rsmp8_pair,exceptions,5
+rsmp8_pair,hold_slack_ns,0.014091
+rsmp8_pair,max_delays_ns,0.90422
+rsmp8_pair,period_ns,0.90422
+rsmp8_pair,power_mw,192.597
+rsmp8_pair,setup_slack_ns,0.107255
+rsmp8_pair,synth_cells,0
+rsmp8_pair,timed_endpoints,1352
+rsmp8_pair,wire_length_um,7.056
 rsmp_eco,bench_latency_cycles,12
 rsmp_eco,bench_throughput_gsps,2.2119
 rsmp_eco,cell_area_um2,10083.6
@@ -71,6 +85,15 @@ rsmp_fast_pair,cell_area_um2,0
 rsmp_fast_pair,core_area_um2,40423.8
 rsmp_fast_pair,die_area_um2,40423.8
 rsmp_fast_pair,die_aspect_ratio,1.1
+rsmp_fast_pair,excepted_endpoints,4
+rsmp_fast_pair,exceptions,5
+rsmp_fast_pair,hold_slack_ns,0.013692
+rsmp_fast_pair,max_delays_ns,0.8138
+rsmp_fast_pair,period_ns,0.8138
+rsmp_fast_pair,power_mw,236.242
+rsmp_fast_pair,setup_slack_ns,0.057103
+rsmp_fast_pair,synth_cells,0
+rsmp_fast_pair,timed_endpoints,1352
 rsmp_fast_pair,wire_length_um,7.056
 rsmp_lp,bench_latency_cycles,12
 rsmp_lp,bench_throughput_gsps,2.2119
@@ -93,6 +116,15 @@ rsmp_lp_pair,cell_area_um2,0
 rsmp_lp_pair,core_area_um2,40423.8
 rsmp_lp_pair,die_area_um2,40423.8
 rsmp_lp_pair,die_aspect_ratio,1.1
+rsmp_lp_pair,excepted_endpoints,4
+rsmp_lp_pair,exceptions,5
+rsmp_lp_pair,hold_slack_ns,0.012281
+rsmp_lp_pair,max_delays_ns,0.90422
+rsmp_lp_pair,period_ns,0.90422
+rsmp_lp_pair,power_mw,175.33
+rsmp_lp_pair,setup_slack_ns,0.123005
+rsmp_lp_pair,synth_cells,0
+rsmp_lp_pair,timed_endpoints,1352
 rsmp_lp_pair,wire_length_um,7.056
 rsmp_metal,bench_latency_cycles,12
 rsmp_metal,bench_throughput_gsps,2.2119
@@ -115,4 +147,13 @@ rsmp_pair,cell_area_um2,0
 rsmp_pair,core_area_um2,40423.8
 rsmp_pair,die_area_um2,40423.8
 rsmp_pair,die_aspect_ratio,1.1
+rsmp_pair,excepted_endpoints,4
+rsmp_pair,exceptions,5
+rsmp_pair,hold_slack_ns,0.014363
+rsmp_pair,max_delays_ns,0.90422
+rsmp_pair,period_ns,0.90422
+rsmp_pair,power_mw,213.48
+rsmp_pair,setup_slack_ns,0.12883
+rsmp_pair,synth_cells,0
+rsmp_pair,timed_endpoints,1352
 rsmp_pair,wire_length_um,7.056

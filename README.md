@@ -140,7 +140,7 @@ and a fresh clone's `make signoff` repeated every figure of the table
 | Pair grid: VDD and VSS each one net through both copies | pass | pass | pair, run 017 |
 | Pair routing, placement and macros (the block's LEF, GDS and Liberty) | pass | pass | pair, run 017 |
 | Pair DRC, 88 of 440 windows a run | no marker | none in five draws; 29 of the 44 seam windows and both at the bus crossing checked | pair, run 017 |
-| Two-copy testbench on the sources of 1.3, copies at SYNC_DELAY 1 and 0 | identical outputs, same latency | 37 passed, latency 12 and 12 | own check (`make metal-pair-test`) |
+| Two-copy testbench on the sources of 1.3, copies at SYNC_DELAY 1 and 0 | identical outputs, same latency | 36 passed, latency 12 and 12 (run 038) | own check (`make metal-pair-test`) |
 | Power at SS (workload) | | 106.7 mW | run 016 |
 
 Run numbers refer to the records in `runs/`. The own checks ran on the
@@ -187,7 +187,7 @@ and rows marked "pair" from the grade's pair `rsmp_fast_pair` (run 022).
 | Two-copy timing bus, hold at SS (views / flat) | >= 0 | +174.4 / +174.6 ps | own check, run 022 |
 | Two-copy timing bus, setup at FF (views / flat) | >= 0 | +553.1 / +553.5 ps | own check, run 022 |
 | Two-copy timing bus, hold at FF (views / flat) | >= 0 | +91.2 / +91.3 ps | own check, run 022 |
-| Two-copy testbench at 0.8138 ns | identical outputs, same latency | 37 passed | own check (`make fast-pair-test`) |
+| Two-copy testbench at 0.8138 ns | identical outputs, same latency | 36 passed (run 038) | own check (`make fast-pair-test`) |
 | Pair outline, two copies of the grade with no gap | 40,423.0 to 40,424.5 um2, ratio 1.095 to 1.105 | 40,423.8 um2 (210.870 x 191.700 um), 1.100 | pair, run 022 |
 | Pair LVS, grid, routing, placement and macros (the grade's LEF, GDS and Liberty) | pass | pass | pair, run 022 |
 | Pair DRC, 88 of 440 windows a run | no marker | none in ten draws; all 44 windows that touch the seam checked, both at the bus crossing among them | pair, run 022 |
@@ -259,7 +259,7 @@ the same clone.
 | Pair outline, two copies with no gap | 37,297.5 to 37,299.0 um2, ratio 1.095 to 1.105 | 37,298.3 um2 (202.554 x 184.140 um), 1.100 | pair, run 030 |
 | Pair LVS, grid, routing, placement, macros | pass | pass | pair, run 030 |
 | Pair DRC, 80 of 399 windows a run | no marker | none in seven draws, every one of the 21 windows at the seam checked (seeds 3, 6, 9, 10, 11 and 17 and the checks' own draw) | pair, run 030 (`make rsmp8-pair-seam-only`) |
-| Two-copy testbench at `TAPS` = 8 | identical outputs, same latency | 37 passed | own check (`make rsmp8-pair-test`) |
+| Two-copy testbench at `TAPS` = 8 | identical outputs, same latency | 36 passed (run 038) | own check (`make rsmp8-pair-test`) |
 
 Worst setup paths by class at SS (`make rsmp8-path-classes-only`), at
 placement on estimated wires with ideal clocks (run 025) and on the routed
@@ -322,7 +322,7 @@ own checks on the same layout, recorded in `runs/signoff.csv` under
 | Scan shift and order through the mask set's own chain view | pass | 64 passed, 16 chains | own check (`make lp-scan-only`) |
 | Two-copy timing bus on the assembled pair, setup / hold at SS (views / flat) | >= 0 | +433.9 / +434.4 ps, +180.2 / +180.2 ps | own check (`make lp-pair-timing-only`) |
 | Two-copy timing bus on the assembled pair, setup / hold at FF (views / flat) | >= 0 | +651.3 / +651.5 ps, +89.0 / +89.0 ps | own check |
-| Two-copy testbench | identical outputs, same latency | 37 passed | own check (`make lp-pair-test`) |
+| Two-copy testbench | identical outputs, same latency | 36 passed (run 038) | own check (`make lp-pair-test`) |
 | Pair outline, LVS, grid, routing, placement, macros | 40,423.0 to 40,424.5 um2, ratio 1.095 to 1.105, pass | 40,423.8 um2 (210.870 x 191.700 um), 1.100, pass | pair, run 035 |
 | Pair DRC at the seam | no marker | none in ten draws, every one of the 44 windows at the seam checked | pair, run 035 (`make lp-pair-seam-only`) |
 | DRC over the whole die | no marker | none in 22 draws, which checked 218 of the die's 220 windows (c15r0 and c7r9 never drawn) | run 035 (`make lp-die-windows-only`) |
@@ -358,6 +358,41 @@ every gate's open fraction is the same in every bank to within 0.003:
 
 ## Closed and open
 
+`make signoff` failed its memory bar on a clean checkout of `1353725`: the
+four lines reached their sign-off extraction together, and the machine
+peaked at 41.3 GB of 47.2 GB in a sampled repeat (run 038). Each sign-off
+run of the lines now waits for its memory share within 60% of the machine
+(`scripts/memory_budget.py`), and extraction runs on 3 threads. A clean
+clone with these shares ran `make signoff` for 3 h 43 min before it was
+stopped for lack of session time: the machine's memory peaked at 28.2 GB
+(59.7%, PASS), and four of the six whole runs of the blocks passed with 30
+checks each. The whole runs of releases 1.1 and 1.0, the power runs and the
+pairs' runs of the final commit were not reached in it, so `make signoff`
+has not run to its end on the final commit (run 038).
+
+Every pair is now run whole at the end of its line, with the two-copy
+testbench as its bench, its port budgets counted from the copies' mean clock
+arrival and the block's clock and port limits for the copies' ports. No pair
+is signed off: each ends `SIGNOFF OPEN` on these items of `signoff/pending`,
+the same for all four pairs (run 038):
+
+| Item | Kind | Figure | What stands in |
+|---|---|---|---|
+| `electrical:port_buffers` | miss | 630 ports meet a copy's pin with no buffer at the pair | each copy's own buffer at every port (DR-12) |
+| `parasitics` | `tool:` | 636 of 685 loaded nets without parasitics, port pins drawn on the copies' pins | `routing` and `lvs` pass them, `make pair-timing` on the pair's extraction |
+| `crossings:reset/*` | `tool:` | the copies' reset synchronizers are not seen | each copy's own run |
+| `sdc:input_delay/*`, `sdc:output_delay/*` | `tool:` | delays read against 0 ps, not the copies' mean arrival (287.03 ps sclk at SS on 1.3) | `make pair-budgets-only`: 630 and 628 delays in each corner, none short |
+| `rtl` | `tool:` | elaboration stops on the kit's clock gate inside the copies | `make pair-netlist-only`: 734 pin bits in three netlists |
+
+The pair's mutants reach 26 of 30 on release 1.3's pair, exactly at the bar,
+and the other three pairs' coverage, mutants, gate simulation and decks
+were not run whole with this configuration. With each copy at its own run's
+power the pairs draw 213.5 mW (release 1.3), 236.2 mW (grade), 192.6 mW
+(derivative) and 175.3 mW (mask set). The reference model drops a strobe sampled on the last
+edge in reset, which the plan, the interface document and the RTL make
+into an event; the block's testbench follows the model there, so that edge
+is untested at the block (run 038). It is listed and not changed.
+
 Release 4.0, the low-power mask set `rsmp_lp`, is signed off at every
 target of its locked limits, the power goal of 90.0 mW over the workload's
 window among them (run 034), and released at `34d8cbd` with a release run
@@ -368,16 +403,10 @@ judged windows (run 035), and its hand-off set is built. The figures of
 the tables above come from runs 033 to 037 and the commits that they name.
 Open on the mask set and the release:
 
-- `make signoff` was not run whole from a fresh clone of the release
-  commit. With its whole runs and pair checks one at a time it takes about
-  four and a half hours, over what this session had left. The fresh clone
-  ran the mask set's line, `make signoff-lp`, and the release run
-  (90 and 36 minutes, every final DEF equal byte for byte to the working
-  build's, run 037). Its peak of memory in use, 34.4 GB of 47.2 GB (73.0%),
-  was taken with deck draws running beside it, so it is not the peak of
-  `make signoff` alone, whose bound stays unmeasured. To close it, run
-  `make signoff` on a fresh clone with nothing else on the machine, and read
-  `build/logs/memory.log`.
+- The fresh clone of the release commit ran the mask set's line, `make
+  signoff-lp`, and the release run (90 and 36 minutes, every final DEF equal
+  byte for byte to the working build's, run 037). `make signoff` itself is
+  the subject of run 038.
 - The deck's draws checked 218 of the mask set's 220 die windows with no
   marker: its whole run and 21 named seeds (`make lp-die-windows-only`, run
   035). Windows c15r0 and c7r9, which hold 11 cells and 1, came up in none
@@ -489,9 +518,10 @@ testbench, the reset check and the two-copy testbench all fail on release
 
 Release 1.2's pair is rebuilt on the block of release 1.3. Every check that
 the command ran on it passed in run 017, the two-copy testbench passes on
-the sources of 1.3, and the bus meets setup and hold at SS and FF. The
-pair's verdict is `SIGNOFF PARTIAL` by design (`doc/design_review.rst`,
-DR-11 and DR-12).
+the sources of 1.3, and the bus meets setup and hold at SS and FF. That
+run took seven checks alone (`SIGNOFF PARTIAL`). `make signoff` now runs
+the pair whole, and it stays open on the items of `signoff/pending` (run
+038, `doc/design_review.rst` DR-11 and DR-12).
 
 Open points that no check fails, for both grades unless a point names one:
 
@@ -612,9 +642,8 @@ adds:
   arrival at SS and its slew at TT.
 - `make lp-handoff`, `make lp-pair` and `signoff/rsmp_lp_pair.toml`: the
   hand-off set and the pair, as for releases 2.0 and 3.0.
-- `make signoff` runs the mask set in a fourth line, and its whole sign-off
-  runs and pair checks take a lock one at a time, with the machine's memory
-  sampled by `scripts/memory_watch.sh`.
+- `make signoff` runs the mask set in a fourth line, with the machine's
+  memory sampled by `scripts/memory_watch.sh`.
 
 Releases 1.0 to 3.0 keep their flows, settings, stage keys and layouts.
 
@@ -777,10 +806,9 @@ function and keeps the block of release 1.1. What it adds:
 - The GDS of release 1.1 now draws the SRAM as its LEF pins (run 014), and
   the block was signed off whole again on it.
 
-The pair's verdict is `SIGNOFF PARTIAL` by design: the command judges a
-level's port buffers, port budgets, timing, power and IR drop by its own
-cells and registers, and the pair has none, so those checks stay with the
-block's whole sign-off (run 014). The release run
+The command ran seven checks on the pair (`SIGNOFF PARTIAL`), and port
+buffers, port budgets, timing, power and IR drop were judged at the block
+alone (run 014). Run 038 runs the pair whole. The release run
 `signoff run signoff/rsmp_eco.toml --release` on the release commit gave
 **SIGNOFF PASS** with nothing pending (run 015): 31 checks passed, among
 them all twelve planted faults (the two-copy testbench's and the bus fault
@@ -925,31 +953,31 @@ draws on the layouts that it built.
 | `make synth`, `floorplan`, `place` | Synthesis, floorplan with power grid and scan flip-flops, placement with scan chains |
 | `make equivalence`, `early`, `check-floorplan` | Flow checks of the placed design |
 | `make cts`, `route`, `final` | Clock trees, routing, final database, GDS, layout picture and chain view |
-| `make signoff` | The layouts of releases 1.0 and 1.1, then four lines side by side with logs in `build/logs/`: `signoff-releases` (`signoff-metal`, `signoff-eco`, `signoff-base`), `signoff-fast`, `signoff-rsmp8` and `signoff-lp`, and last `released-gate-leaves`. Whole runs and pair checks take a lock one at a time, and the machine's memory in use is sampled from start to end (`build/logs/memory.log`); the target fails at a peak of three quarters of the memory |
+| `make signoff` | The layouts of releases 1.0 and 1.1, then four lines side by side with logs in `build/logs/`: `signoff-releases` (`signoff-metal`, `signoff-eco`, `signoff-base`), `signoff-fast`, `signoff-rsmp8` and `signoff-lp`, and last `released-gate-leaves`. Each sign-off run waits for its memory share (`scripts/memory_budget.py`: whole runs 20 GB, extraction 8, pair runs and power runs 8, within 60% of the machine), and the machine's memory in use is sampled from start to end (`build/logs/memory.log`); the target fails at a peak of three quarters of the memory. Each line ends with the whole run of its pair |
 | `make drc-coverage` | The further deck draws of every layout after `make signoff`: the seams of the three pairs, the windows of the metal change of 1.3 and the derivative's whole die, with the listings of the windows that each draw took in |
 | `make released-gate-leaves` | The clock gate nets of releases 1.0, 1.1, 1.3 and 2.0 counted as tree leaves at TT, listed in `build/gate_leaves/` |
-| `make signoff-metal` | Release 1.3 and the pair on it: the base layout, the ECO of 1.1, the metal change, the pair, the block's whole sign-off run, the pair's checks, the close-ups of the change and the own checks (clock report, size, views, two-copy timing, reset, scan, two-copy testbench) |
+| `make signoff-metal` | Release 1.3 and the pair on it: the base layout, the ECO of 1.1, the metal change, the pair, the block's whole sign-off run, the close-ups of the change and the own checks (clock report, size, views, two-copy timing, reset, scan, two-copy testbench) |
 | `make signoff-eco`, `signoff-base` | The whole sign-off and own checks of release 1.1 (`signoff/rsmp_eco.toml`) and of release 1.0 (`signoff/rsmp.toml`) |
-| `make signoff-fast` | The 1.2288 GHz grade and its pair: the grade's layout, views, hand-off set and pair, its whole sign-off run, the pair's checks and the grade's own checks |
+| `make signoff-fast` | The 1.2288 GHz grade and its pair: the grade's layout, views, hand-off set and pair, its whole sign-off run, the grade's own checks and the pair's whole run |
 | `make fast-sources`, `fast-synth`, `fast-floorplan`, `fast-place`, `fast-cts`, `fast-route`, `fast-final` | The grade's copy of the sources of 1.1, synthesis at 813.80 ps, floorplan on release 1.0's pins and SRAMs, placement with the spare clusters, clock trees, routing and the final database, GDS, picture and chain view in `build/rsmp_fast/` |
 | `make fast-equivalence`, `fast-early`, `fast-check-floorplan`, `fast-function-checks` | Flow checks of the grade's placed design, and its testbench, coverage and mutants at 813.80 ps |
 | `make fast-extract`, `fast-views`, `fast-handoff`, `fast-path-classes-only` | The grade's extraction, views and hand-off set, and its worst setup path by class at placement and sign-off |
-| `make fast-pair`, `fast-pair-checks-only`, `fast-pair-drc-seeds-only`, `fast-pair-seam-only` | The grade's pair in `build/rsmp_fast_pair/`, the command's checks on it, nine more deck draws and its seam windows |
-| `make signoff-rsmp8` | The derivative and its pair: the derivative's layout, views, hand-off set and pair, its whole sign-off run, the pair's checks and the derivative's own checks |
+| `make fast-pair`, `fast-pair-signoff-only`, `fast-pair-checks-only`, `fast-pair-drc-seeds-only`, `fast-pair-seam-only` | The grade's pair in `build/rsmp_fast_pair/`, its whole run with its port budgets, the command's layout checks alone, nine more deck draws and its seam windows |
+| `make signoff-rsmp8` | The derivative and its pair: the derivative's layout, views, hand-off set and pair, its whole sign-off run, the derivative's own checks and the pair's whole run |
 | `make rsmp8-sources`, `rsmp8-synth`, `rsmp8-floorplan`, `rsmp8-place`, `rsmp8-cts`, `rsmp8-route`, `rsmp8-final` | The derivative's copy of the sources, synthesis at `TAPS` = 8, floorplan on its fixed outline, placement with the spare clusters, clock trees, routing and the final database, GDS, picture and chain view in `build/rsmp8/` |
 | `make rsmp8-equivalence`, `rsmp8-early`, `rsmp8-check-floorplan`, `rsmp8-function-checks` | Flow checks of the derivative's placed design, and its testbench, coverage and mutants |
 | `make rsmp8-extract`, `rsmp8-views`, `rsmp8-handoff` | The derivative's extraction, views and hand-off set in `build/rsmp8/handoff/` |
 | `make rsmp8-path-classes-only`, `rsmp8-hold-classes-only` | The derivative's worst setup path by class at placement and sign-off, and its worst hold path by class at FF |
-| `make rsmp8-pair`, `rsmp8-pair-checks-only`, `rsmp8-pair-drc-seeds-only`, `rsmp8-pair-seam-only` | The derivative's pair in `build/rsmp8_pair/`, the command's checks on it, six more deck draws and its seam windows and spacing |
+| `make rsmp8-pair`, `rsmp8-pair-signoff-only`, `rsmp8-pair-checks-only`, `rsmp8-pair-drc-seeds-only`, `rsmp8-pair-seam-only` | The derivative's pair in `build/rsmp8_pair/`, its whole run with its port budgets, the command's layout checks alone, six more deck draws and its seam windows and spacing |
 | `make rsmp8-die-drc-only`, `rsmp8-die-windows-only` | The derivative's further deck draws over its die, and the windows that each draw took in |
-| `make signoff-lp` | The low-power mask set and its pair: its layout, views, hand-off set and pair, its whole sign-off run, the pair's checks, its own checks and the power table |
+| `make signoff-lp` | The low-power mask set and its pair: its layout, views, hand-off set and pair, its whole sign-off run, its own checks, the power table and the pair's whole run |
 | `make lp-sources`, `lp-synth`, `lp-floorplan`, `lp-place`, `lp-cts`, `lp-route`, `lp-final` | The mask set's copy of the sources, synthesis, floorplan on release 1.0's pins, SRAMs and straps, placement with the spare clusters and the SRAM gates beside their pins, clock trees with the SRAM gates fed by aim, routing and the final database, GDS, picture and chain view in `build/rsmp_lp/` |
 | `make lp-equivalence`, `lp-early`, `lp-check-floorplan`, `lp-function-checks` | Flow checks of the mask set's placed design, and its testbench, coverage and mutants |
 | `make lp-extract`, `lp-views`, `lp-handoff`, `lp-path-classes-only` | The mask set's extraction, views and hand-off set, and its worst setup path by class at SS and hold path by class at FF at placement, after the clock trees and at sign-off |
 | `make lp-sram-aims`, `lp-sram-clocks-only` | Release 1.1's SRAM clock arrivals into `lp/sram_clock_aims.tcl`, and the mask set's SRAM clock pins against them at SS and their slew at TT |
 | `make lp-gate-bench-only`, `lp-bench-only` | The locked testbench with the SRAM clock gate monitor, and one run of the locked testbench, on the mask set's sources |
 | `make lp-power-runs`, `lp-power-table-only` | Power of releases 1.1 and 4.0 over four windows of the locked testbench, and their table in `build/rsmp_lp/power_table.txt` |
-| `make lp-pair`, `lp-pair-checks-only`, `lp-pair-drc-seeds-only`, `lp-pair-seam-only` | The mask set's pair in `build/rsmp_lp_pair/`, the command's checks on it, more deck draws and its seam windows |
+| `make lp-pair`, `lp-pair-signoff-only`, `lp-pair-checks-only`, `lp-pair-drc-seeds-only`, `lp-pair-seam-only` | The mask set's pair in `build/rsmp_lp_pair/`, its whole run with its port budgets, the command's layout checks alone, more deck draws and its seam windows |
 | `make lp-die-drc-only`, `lp-die-windows-only` | The mask set's further deck draws over its die, and the windows that each draw took in |
 | `make metal-sources`, `metal-synth`, `metal`, `metal-final` | Copy and both patches of the sources, their synthesis, the metal change of the routed database of 1.1, and its final database, GDS and chain view |
 | `make metal-proof-only`, `metal-clock-trial` | Proof of the spare mapping, and the timed trial of the clock moves that writes `eco/clock_moves.map` |
@@ -963,7 +991,7 @@ draws on the layouts that it built.
 | `make handoff` | The hand-off set in `build/rsmp/handoff/`: GDS, LEF, Liberty, routed netlist and DEF, SPEF, SDC of both modes, chain view, and `MANIFEST` with sizes and checksums |
 | `make xprop`, `scan` | Four-state reset check, scan shift and chain order check (`tests/README.rst`) |
 | `make function-checks` | Testbench, mutants and limits through the sign-off command |
-| `make pair`, `pair-checks`, `pair-drc-seeds`, `pair-seam-only` | The two-copy assembly in `build/rsmp_pair/`, the command's checks on it, nine more draws of the deck, the seam windows that the draws checked, and the nearest shapes of the two copies across the seam |
+| `make pair`, `pair-signoff`, `pair-budgets-only`, `pair-checks`, `pair-drc-seeds`, `pair-seam-only` | The two-copy assembly in `build/rsmp_pair/`, its whole run, its port budgets counted from the copies' clock arrival, the command's layout checks alone, nine more draws of the deck, the seam windows that the draws checked, and the nearest shapes of the two copies across the seam |
 | `make pair-timing`, `pair-test` | Timing bus on the assembled pair at SS and FF, and the two-copy testbench on the sources of 1.1 |
 
 Each stage saves its database under `build/rsmp/` and runs again only when
@@ -981,9 +1009,10 @@ equivalence tools that `tools/README.rst` lists with their versions. Only a
 derivative (release 3.0) that of `signoff/rsmp8.toml`, and for the
 low-power mask set (release 4.0) that of `signoff/rsmp_lp.toml`. The runs on
 `signoff/rsmp_pair.toml`, `signoff/rsmp_fast_pair.toml`,
-`signoff/rsmp8_pair.toml` and `signoff/rsmp_lp_pair.toml` end in
-`SIGNOFF PARTIAL` by design, and so do the power table's runs on
-`signoff/power/`.
+`signoff/rsmp8_pair.toml` and `signoff/rsmp_lp_pair.toml` are whole runs
+that end in `SIGNOFF OPEN` on the items of `signoff/pending`, so no pair
+is signed off (run 038). The power table's runs on `signoff/power/` end in
+`SIGNOFF PARTIAL`, since they run the power check alone.
 
 ## Repository
 
