@@ -144,7 +144,9 @@ pairs, so each pair ends ``SIGNOFF OPEN`` and none is signed off:
   counts port delays from the pair's own registers, of which there are none.
   ``make pair-budgets-only`` compares them, less the copies' arrival, with
   the block's budgets: 630 delays in each corner of the functional mode and
-  628 in shift, none short. It failed on a budget cut by 100 ps, an unparsed
+  628 in shift, none short, on the runs of all four pairs (sclk arrival at
+  SS 287.03 ps on release 1.3, 300.10 on the grade, 293.84 on the
+  derivative, 288.34 on the mask set). It failed on a budget cut by 100 ps, an unparsed
   line and a missing arrival file.
 - ``rtl``, ``tool:``: elaboration stops on the kit's clock gate cell inside
   the copies, which the command reads as a black box. ``make
