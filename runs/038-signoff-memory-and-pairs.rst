@@ -172,6 +172,14 @@ make its event. The block's testbench drives the model the same way, so
 it does not test that edge. The pair's testbench lets its model leave reset
 one edge early. The model and the block's testbench are not changed here.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``8386756`` with an empty ``HOME``, beside
+the verification run and a trial of the pair: 34 passed, 0 failed, all lanes
+ended after 1533 s (25.6 minutes). The later commits change documents, the
+run records and a comment alone.
+
 Not run
 -------
 
