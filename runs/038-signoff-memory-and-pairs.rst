@@ -78,7 +78,8 @@ ps sclk and 281.01 ps hclk at SS, 178.09 and 162.47 ps at FF) every slack
 item passes.
 
 Whole run of ``signoff/rsmp_pair.toml`` on the layouts of a clean clone of
-``1353725`` with this tree's configuration (the block's report taken from
+``1353725`` with the configuration, constraints, design files and
+testbench of ``8386756`` (the block's report taken from
 the verification run, whose layout is equal to it)::
 
     OPEN  parasitics   0 of 3 items passed, 38 s
@@ -130,7 +131,9 @@ configuration were not run whole; the pair of release 1.3 is the one pair
 run whole here.
 
 The items that stay open are listed in ``signoff/pending`` for all four
-pairs, so each pair ends ``SIGNOFF OPEN`` and none is signed off:
+pairs. The pair of release 1.3 ends ``SIGNOFF OPEN`` on them; the other
+three showed the same items open in the checks that ran, and were not run
+whole. None is signed off:
 
 - ``electrical:port_buffers``, a miss: 630 ports meet a copy's pin with no
   buffer at the pair. Each copy buffers every port inside, and a ring of
@@ -153,6 +156,13 @@ pairs, so each pair ends ``SIGNOFF OPEN`` and none is signed off:
   pair-netlist-only`` compares all 734 pin bits of both copies in the
   synthesized, assembled and final netlists with the RTL, and failed on two
   swapped address bits and on a south bus tied to the wrong net.
+
+The two-copy testbench run by ``tests/pair/run.sh`` without ``+test``
+keeps the former sequence, with the bus now judged at copy 1's north pins
+in place of the seam: 36 passed, 0 failed on the sources of 1.3, 2.0, 3.0
+and 4.0 (``make metal-pair-test``, ``fast-pair-test``, ``rsmp8-pair-test``
+and ``lp-pair-test``, in the CI run below too), where the former bench gave
+37. The planted fault ``pair_same_sync_delay`` still fails it (2 failed).
 
 Mutants on the pair of release 1.3 (``--only coverage,mutants``, final
 testbench): 26 of 30 caught, exactly at the bar, and 19 of 20 in control
@@ -188,5 +198,5 @@ Not run
 - The deck draws of ``make drc-coverage`` on the pairs' seams were not
   repeated; the whole run's own draw replaces the draw of the seven checks.
 - The whole runs of ``rsmp_fast_pair``, ``rsmp8_pair`` and ``rsmp_lp_pair``
-  with this tree's configuration. Their mutants are drawn from their own
+  with the configuration of ``8386756``. Their mutants are drawn from their own
   sources and were not run; 26 of 30 on the base pair leaves no margin.

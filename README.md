@@ -363,7 +363,7 @@ four lines reached their sign-off extraction together, and the machine
 peaked at 41.3 GB of 47.2 GB in a sampled repeat (run 038). Each sign-off
 run of the lines now waits for its memory share within 60% of the machine
 (`scripts/memory_budget.py`), and extraction runs on 3 threads. A clean
-clone with these shares ran `make signoff` for 3 h 43 min before it was
+clone of `f5f4e66`, whose shares are those of the final commit, ran `make signoff` for 3 h 43 min before it was
 stopped for lack of session time: the machine's memory peaked at 28.2 GB
 (59.7%, PASS), and four of the six whole runs of the blocks passed with 30
 checks each. The whole runs of releases 1.1 and 1.0, the power runs and the
@@ -373,8 +373,10 @@ has not run to its end on the final commit (run 038).
 Every pair is now run whole at the end of its line, with the two-copy
 testbench as its bench, its port budgets counted from the copies' mean clock
 arrival and the block's clock and port limits for the copies' ports. No pair
-is signed off: each ends `SIGNOFF OPEN` on these items of `signoff/pending`,
-the same for all four pairs (run 038):
+is signed off. The pair of release 1.3, run whole with the configuration of
+`8386756`, ends `SIGNOFF OPEN` on these items of `signoff/pending`, and the
+other three pairs showed the same items open in the checks that ran on them
+(run 038):
 
 | Item | Kind | Figure | What stands in |
 |---|---|---|---|
@@ -388,8 +390,8 @@ The pair's mutants reach 26 of 30 on release 1.3's pair, exactly at the bar,
 and the other three pairs' coverage, mutants, gate simulation and decks
 were not run whole with this configuration. With each copy at its own run's
 power the pairs draw 213.5 mW (release 1.3), 236.2 mW (grade), 192.6 mW
-(derivative) and 175.3 mW (mask set). The reference model drops a strobe sampled on the last
-edge in reset, which the plan, the interface document and the RTL make
+(derivative) and 175.3 mW (mask set), recorded in `runs/signoff.csv`. The
+reference model drops a strobe sampled on the last edge in reset, which the plan, the interface document and the RTL make
 into an event; the block's testbench follows the model there, so that edge
 is untested at the block (run 038). It is listed and not changed.
 
