@@ -62,9 +62,13 @@ Record                                     TAPS, stage  WNS          TNS      Ho
 ``036-released-die-windows.rst``           9, final     not run                                     0        deck windows of 1.3 and 2.0
 ``037-release-4-0.rst``                    9, release   +41.3 ps     0 ps     +6.4 ps     0         0        10,035 um2 cells, 87.66 mW
 ``038-signoff-memory-and-pairs.rst``       9, pair      +128.8 ps    0 ps     +14.4 ps    not run   0        pair run whole, OPEN [2]
+``039-signoff-to-its-end.rst``             9, all       +25.1 ps     0 ps     +6.0 ps     0         0        make signoff, exit 0 [3]
 =========================================  ===========  ===========  =======  ==========  ========  =======  =========================
 
 [1] The synthesis tool's own estimate of the layout.
+
+[3] The worst setup and hold of the six blocks' whole runs; the pairs end
+OPEN on ``signoff/pending``.
 
 [2] The worst paths of the pair's own sign-off run, through the copies'
 Liberty views with the ports counted from the copies' clock arrival.

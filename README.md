@@ -358,25 +358,17 @@ every gate's open fraction is the same in every bank to within 0.003:
 
 ## Closed and open
 
-`make signoff` failed its memory bar on a clean checkout of `1353725`: the
-four lines reached their sign-off extraction together, and the machine
-peaked at 41.3 GB of 47.2 GB in a sampled repeat (run 038). Each sign-off
-run of the lines now waits for its memory share within 60% of the machine
-(`scripts/memory_budget.py`), and extraction runs on 3 threads. A clean
-clone of `f5f4e66`, whose shares are those of the final commit, ran `make signoff` for 3 h 43 min before it was
-stopped for lack of session time: the machine's memory peaked at 28.2 GB
-(59.7%, PASS), and four of the six whole runs of the blocks passed with 30
-checks each. The whole runs of releases 1.1 and 1.0, the power runs and the
-pairs' runs of the final commit were not reached in it, so `make signoff`
-has not run to its end on the final commit (run 038).
+`make signoff` on a clean checkout of `11a59ce`, alone on a machine of
+47.2 GB, ran to its end in 381 minutes and exited 0 (run 039). Every block
+level ends `SIGNOFF PASS`: release 1.0 (`rsmp`, 29 checks), 1.1
+(`rsmp_eco`, 30), 1.3 (`rsmp_metal`, 30), 2.0 (`rsmp_fast`, 30), 3.0
+(`rsmp8`, 30) and 4.0 (`rsmp_lp`, 30). The project's own scripts in its
+four lines passed, and the machine's memory peaked at 27.4 GB of 47.2 GB (58.0%), under the
+three quarters that the target allows.
 
-Every pair is now run whole at the end of its line, with the two-copy
-testbench as its bench, its port budgets counted from the copies' mean clock
-arrival and the block's clock and port limits for the copies' ports. No pair
-is signed off. The pair of release 1.3, run whole with the configuration of
-`8386756`, ends `SIGNOFF OPEN` on these items of `signoff/pending`, and the
-other three pairs showed the same items open in the checks that ran on them
-(run 038):
+No pair is signed off. The four pairs' whole runs in it end `SIGNOFF OPEN`
+on these items of `signoff/pending` alone, and the `tool:` items gave the
+same findings again with the command's version 1.6d (run 039):
 
 | Item | Kind | Figure | What stands in |
 |---|---|---|---|
@@ -386,14 +378,25 @@ other three pairs showed the same items open in the checks that ran on them
 | `sdc:input_delay/*`, `sdc:output_delay/*` | `tool:` | delays read against 0 ps, not the copies' mean arrival (287.03 ps sclk at SS on 1.3) | `make pair-budgets-only`: 630 and 628 delays in each corner, none short |
 | `rtl` | `tool:` | elaboration stops on the kit's clock gate inside the copies | `make pair-netlist-only`: 734 pin bits in three netlists |
 
-The pair's mutants reach 26 of 30 on release 1.3's pair, exactly at the bar,
-and the other three pairs' coverage, mutants, gate simulation and decks
-were not run whole with this configuration. With each copy at its own run's
-power the pairs draw 213.5 mW (release 1.3), 236.2 mW (grade), 192.6 mW
-(derivative) and 175.3 mW (mask set), recorded in `runs/signoff.csv`. The
-reference model drops a strobe sampled on the last edge in reset, which the plan, the interface document and the RTL make
-into an event; the block's testbench follows the model there, so that edge
-is untested at the block (run 038). It is listed and not changed.
+Each pair's own figures in that run, with each copy at its own run's power:
+
+| Pair | Checks passed | Setup / hold, worst | Mutants (all / control) | Coverage (lines / branches) | Power at SS |
+|---|---|---|---|---|---|
+| `rsmp_pair` (1.3) | 24 | +128.8 / +14.4 ps | 26 of 30 / 19 of 20 | 99.5 / 98.6% | 213.5 mW |
+| `rsmp_fast_pair` (2.0) | 24 | +57.1 / +13.7 ps | 26 of 30 / 19 of 20 | 99.5 / 98.6% | 236.2 mW |
+| `rsmp8_pair` (3.0) | 24 | +107.3 / +14.1 ps | 27 of 30 / 19 of 20 | 99.5 / 98.6% | 192.6 mW |
+| `rsmp_lp_pair` (4.0) | 24 | +123.0 / +12.3 ps | 26 of 30 / 19 of 20 | 99.5 / 98.6% | 175.3 mW |
+
+The pairs of releases 1.3, 2.0 and 4.0 catch mutants exactly at the bar
+of 26 of 30. Their survivors are the overflow detection bit 17 of
+`rsmp_output.sv:170`, an inverted clock at a clock gate and at a bank's
+write clock, a channel's phase not reset, and the timing bus's strobe shift
+register not cleared in reset. The two-copy testbench does not yet kill
+them. The reference model drops a strobe sampled on the last edge in reset,
+which the plan, the interface document and the RTL make into an event; the
+block's testbench follows the model there, so that edge is untested at the
+block. Both are listed and not changed. The mask set's whole run held 21.5 GB at the
+machine's peak, 1.5 GB over its memory share (run 039).
 
 Release 4.0, the low-power mask set `rsmp_lp`, is signed off at every
 target of its locked limits, the power goal of 90.0 mW over the workload's
@@ -408,7 +411,7 @@ Open on the mask set and the release:
 - The fresh clone of the release commit ran the mask set's line, `make
   signoff-lp`, and the release run (90 and 36 minutes, every final DEF equal
   byte for byte to the working build's, run 037). `make signoff` itself is
-  the subject of run 038.
+  the subject of run 039.
 - The deck's draws checked 218 of the mask set's 220 die windows with no
   marker: its whole run and 21 named seeds (`make lp-die-windows-only`, run
   035). Windows c15r0 and c7r9, which hold 11 cells and 1, came up in none
@@ -1013,7 +1016,7 @@ low-power mask set (release 4.0) that of `signoff/rsmp_lp.toml`. The runs on
 `signoff/rsmp_pair.toml`, `signoff/rsmp_fast_pair.toml`,
 `signoff/rsmp8_pair.toml` and `signoff/rsmp_lp_pair.toml` are whole runs
 that end in `SIGNOFF OPEN` on the items of `signoff/pending`, so no pair
-is signed off (run 038). The power table's runs on `signoff/power/` end in
+is signed off (run 039). The power table's runs on `signoff/power/` end in
 `SIGNOFF PARTIAL`, since they run the power check alone.
 
 ## Repository
